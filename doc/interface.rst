@@ -1,0 +1,179 @@
+NILTAVA-DEMOD interface
+=======================
+
+NILTAVA-DEMOD takes channelized samples of 128 MR-FSK channels on s_axis in the clk_core domain and returns decisions and read-back words on m_axis in the clk_pkt domain. This page gives everything that is seen at the ports and in the registers. The frame, the schedule and the lane arithmetic are in the specification.
+
+Ports
+-----
+
+========================  =====  =====  ========  =====================================================
+Port                      Dir    Width  Clock     Function
+========================  =====  =====  ========  =====================================================
+clk_core                  in     1                core clock, 102.4 MHz
+clk_pkt                   in     1                packet-engine clock, 62.5 MHz, asynchronous to clk_core
+rst_core_n                in     1                core reset, low active, asynchronous assertion
+rst_pkt_n                 in     1                packet-side reset, low active, asynchronous assertion
+s_axis_tdata              in     32     clk_core  sample or configuration word
+s_axis_tuser              in     8      clk_core  [6:0] channel, [7] configuration word
+s_axis_tvalid             in     1      clk_core  word present
+s_axis_tlast              in     1      clk_core  last word of a frame (word 511)
+m_axis_tdata              out    32     clk_pkt   decision pair or read-back word
+m_axis_tuser              out    2      clk_pkt   word type
+m_axis_tvalid             out    1      clk_pkt   beat present
+m_axis_tlast              out    1      clk_pkt   last beat of a packet
+test_mode                 in     1                test mode, low in operation
+scan_en                   in     1                scan shift enable, low in operation
+scan_in                   in     8                scan chain inputs
+scan_out                  out    8                scan chain outputs
+========================  =====  =====  ========  =====================================================
+
+Neither stream has tready. The channelizer never waits, and the packet engine takes every beat.
+The parameter LANES (2 to 4, default 4) sets the number of detector lanes, and the block serves channels 0 to 32 x LANES - 1.
+Chains 0 to 6 are clocked by clk_core and chain 7 by clk_pkt. scan_out is low while test_mode is low.
+
+Input stream
+------------
+
+The input is counted in frames of 512 clk_core cycles. Word k of a frame (k = 0 to 511) is sample k div 128 of channel k mod 128, so the four samples of a channel arrive 128 cycles apart and the first sample of every channel arrives in the first quarter of the frame.
+The block counts cycles, not beats: a cycle with s_axis_tvalid low still takes its slot, and its sample is taken as zero.
+
+============  ====================================
+tdata bits    Sample word (tuser[7] = 0)
+============  ====================================
+[7:0]         I of antenna 0, two's complement
+[15:8]        Q of antenna 0
+[23:16]       I of antenna 1
+[31:24]       Q of antenna 1
+============  ====================================
+
+s_axis_tuser[6:0] must equal k mod 128. The block uses its own count, and a mismatch on a valid word sets the status bit align_error.
+
+Alignment. After rst_core_n the block is unaligned and ignores every word. The first valid word with s_axis_tlast high marks word 511, and the next cycle is word 0 of frame 0. From then on the count runs freely. A valid tlast at any other count sets align_error and realigns the count, so the next cycle is word 0. The frame that was cut short is then processed as if its missing words were zero.
+
+Configuration words
+-------------------
+
+A valid word with tuser[7] high is a configuration word. It takes the slot of the channel in tuser[6:0], and that channel's sample in this slot is taken as zero. The opcode is in tdata[31:28].
+
+======  ======================  =========================================================================
+Opcode  Request                 Fields
+======  ======================  =========================================================================
+1       write channel           [5:0] new channel configuration of channel tuser[6:0]
+2       read channel            none
+3       read lane state         [4:1] context word (0 to 15), [0] half (0 low, 1 high)
+4       write global register   [21:16] address, [15:0] data
+5       read global register    [21:16] address
+other   none                    ignored, and sets status bit bad_opcode
+======  ======================  =========================================================================
+
+Channel configuration (6 bits a channel, cleared by rst_core_n):
+
+===  ===========  ==============================================================
+Bit  Name         Meaning
+===  ===========  ==============================================================
+0    enable       1 runs the channel
+1    rate         0 for 200 kbaud, 1 for 100 kbaud
+2    index        modulation index, 0 for 0.5, 1 for 1.0
+3    fec          1 decodes the K=4 rate-1/2 code
+4    pair_phase   starting pair phase of the code (see the specification)
+5    sfd_search   1 lets the lane set the pair phase from the start-of-frame delimiter
+===  ===========  ==============================================================
+
+Channels are configured while idle: write rate, index, fec, pair_phase and sfd_search with enable low, then set enable. A write takes effect in the register at once. The lane takes the configuration at the start of the channel's next slot, so a write in the cycle of that slot's start is seen one frame later.
+When enable rises, the channel's next slot writes start values into all 16 context words and produces no decision. Processing starts in the slot after it, one frame later. When enable falls, the channel produces no decision from its next slot on, and every decision of it still in the pipeline is dropped.
+A write or a read of a channel that the build does not serve (channel 32 x LANES or above) changes nothing. A read of one is answered with kind not_served.
+
+Global registers
+----------------
+
+========  ===========  ======  ================================================================
+Address   Name         Access  Content
+========  ===========  ======  ================================================================
+0x00      id           R       0x4E44
+0x01      build        R       [3:0] LANES, [15:8] number of served channels
+0x02      status       R/W1C   [0] align_error, [1] readback_overflow, [2] bad_opcode, [3] read_refused
+0x03      sfd          R/W     start-of-frame delimiter, first bit in bit 15, reset value 0x904E
+0x04      frame        R       frame count, low 16 bits
+========  ===========  ======  ================================================================
+
+Writes to read-only or unused addresses are ignored. A read of an unused address returns 0.
+
+Output stream
+-------------
+
+m_axis_tuser gives the type of each beat.
+
+=====  ===========  ============================================
+tuser  Type         Packet
+=====  ===========  ============================================
+0      decision     one packet an output frame, tlast on pair 63
+1      read-back    one beat, tlast high
+=====  ===========  ============================================
+
+Decision words. Word i of an output frame (i = 0 to 63) carries channel 2i in tdata[15:0] and channel 2i+1 in tdata[31:16]. Each half is:
+
+=======  ==========  =================================================================
+Bits     Field       Meaning
+=======  ==========  =================================================================
+[15]     valid       1 when the half holds a decision
+[14]     fec         1 for a decoded bit, 0 for a channel bit
+[13]     rate        the channel's rate setting
+[12:10]  confidence  0 (least) to 7 (most), from the soft value
+[9]      bit         the decided bit
+[8]      reserved    0
+[7:0]    frame       number of the frame that held the symbol's first sample, modulo 256
+=======  ==========  =================================================================
+
+A half is invalid (all zero) when its channel is disabled or not served, or has no decision in that output frame (the odd coded symbol of a pair with FEC, the second frame of a 100 kbaud symbol, the first slots after enabling). A word with two invalid halves is not sent, except word 63: once any word of an output frame has been sent, word 63 is sent and carries tlast. An output frame with no valid half sends nothing.
+
+Latency. Every decision leaves exactly L = 31,744 clk_core cycles (62 frames) after the first sample of its symbol, plus at most one clk_core cycle for the pair, plus the crossing into clk_pkt (two to four clk_pkt cycles) and at most one clk_pkt beat behind a read-back word. The bench measures the largest such time, which must stay below 32,768 cycles. For a decoded bit, the symbol is the first coded symbol of its pair.
+
+Read-back words. Every read request gives exactly one read-back beat, within two frames:
+
+=======  ==========  ================================================================
+Bits     Field       Meaning
+=======  ==========  ================================================================
+[31:30]  kind        0 channel configuration, 1 lane state, 2 global register, 3 not_served
+[29:23]  channel     channel of the request (0 for a global register)
+[22:17]  address     context word and half {word, half} or the global address
+[16]     refused     1 when a lane-state read was refused (see below)
+[15:0]   data        the value, zero when refused or not served
+=======  ==========  ================================================================
+
+A channel or global read is answered at once. A lane-state read is answered in the channel's next slot with the half of the context word as it stands at the start of that slot. One lane-state read can be pending in the block. Another one that arrives while it is pending is answered at once with refused set and read_refused in status. Read-back beats leave in the order they are answered, which for lane-state reads need not be the order of the requests. They are sent only outside decision packets.
+At most 64 read requests may arrive in any 512 consecutive cycles. The read-back queue holds 128 words. An answer that finds it full is dropped and sets readback_overflow.
+
+Resets
+------
+
+Both clocks must run while either reset is low. Each reset must stay low for at least 3 clk_pkt cycles plus 3 clk_core cycles (80 ns). Both resets are released synchronously inside the block.
+
+============  ==========================================================================================
+Reset         Effect
+============  ==========================================================================================
+rst_core_n    Clears the input count and alignment, the stager, the channel configuration, the global registers, the scheduler and the lanes. Every channel is then disabled. The clk_pkt side sees the reset through a synchroniser: m_axis_tvalid falls on a clk_pkt edge within three clk_pkt cycles and no beat leaves until release restarts. m_axis never changes between clk_pkt edges.
+rst_pkt_n     Clears the clk_pkt side at once (m_axis_tvalid low) and the release of decisions on the clk_core side. s_axis, the lanes and the registers run on, and no sample is lost.
+both          Both of the above.
+============  ==========================================================================================
+
+While the output path is in reset, or until release restarts, decisions that fall due are dropped and read-back answers are dropped. Release restarts at the first frame boundary after both sides have left reset. The first beat after a reset is therefore a decision word of a whole output frame or a read-back answer to a request made after the reset.
+s_axis accepts words from the first clk_core cycle after rst_core_n has been released internally (two clk_core cycles after the rising edge): a word in that cycle is counted, and a tlast in it aligns the block.
+
+Where requests meet
+-------------------
+
+==========================================  ===================================================================
+Case                                        Outcome
+==========================================  ===================================================================
+Configuration write and the same channel's  The slot takes the register value before the write.
+slot start in one cycle
+Two configuration words for one channel     Each takes its own slot, in arrival order.
+Lane-state read and the channel's slot      A request that arrives after the slot's first context read is answered one frame later.
+start
+Channel enabled in mid-frame                The next slot of the channel initializes it, whether that slot is in this frame or the next.
+Context bank ports                          Never one address on both ports in a cycle: a channel's words are read and written once a frame, in slots of the same lane at least 16 cycles apart.
+Survivor bank ports                         Never one address on both ports in a cycle: reads and writes of a channel take different stages.
+Stager banks                                Frame f is written to bank f mod 2 while frame f - 1 is read from the other.
+Reorder buffer across clocks                Decisions of output frame R are written during frame R - 1 into area R mod 2 and read during frame R, so a word is never written while it can be read.
+Read-back queue across clocks               Written on clk_core behind its Gray write pointer, read on clk_pkt behind its Gray read pointer. A full queue drops the answer.
+==========================================  ===================================================================
