@@ -29,7 +29,7 @@ scan_out                  out    8                scan chain outputs
 
 Neither stream has tready. The channelizer never waits, and the packet engine takes every beat.
 The parameter LANES (2 to 4, default 4) sets the number of detector lanes, and the block serves channels 0 to 32 x LANES - 1.
-Chains 0 to 6 are clocked by clk_core and chain 7 by clk_pkt. scan_out is low while test_mode is low.
+Chains 0 to 6 are clocked by clk_core and chain 7 by clk_pkt. In operation scan_out follows the last flop of each chain and carries no meaning, so it must not be checked outside test mode.
 
 Input stream
 ------------
@@ -48,7 +48,7 @@ tdata bits    Sample word (tuser[7] = 0)
 
 s_axis_tuser[6:0] must equal k mod 128. The block uses its own count, and a mismatch on a valid word sets the status bit align_error.
 
-Alignment. After rst_core_n the block is unaligned and ignores every word. The first valid word with s_axis_tlast high marks word 511, and the next cycle is word 0 of frame 0. From then on the count runs freely. A valid tlast at any other count sets align_error and realigns the count, so the next cycle is word 0. The frame that was cut short is then processed as if its missing words were zero.
+Alignment. After rst_core_n the block is unaligned and ignores every word. The first valid word with s_axis_tlast high marks word 511, and the next cycle is word 0 of frame 0. From then on the count runs freely. A valid tlast at any other count sets align_error and realigns the count, so the next cycle is word 0. The frame that was cut short is then processed as if its missing words were zero. A realignment also stops the output path as a core reset does, so decisions of frames released across it are dropped and release restarts at the next frame boundary after a whole frame has been written.
 
 Configuration words
 -------------------
@@ -79,8 +79,8 @@ Bit  Name         Meaning
 5    sfd_search   1 lets the lane set the pair phase from the start-of-frame delimiter
 ===  ===========  ==============================================================
 
-Channels are configured while idle: write rate, index, fec, pair_phase and sfd_search with enable low, then set enable. A write takes effect in the register at once. The lane takes the configuration at the start of the channel's next slot, so a write in the cycle of that slot's start is seen one frame later.
-When enable rises, the channel's next slot writes start values into all 16 context words and produces no decision. Processing starts in the slot after it, one frame later. When enable falls, the channel produces no decision from its next slot on, and every decision of it still in the pipeline is dropped.
+Channels are configured while idle: write rate, index, fec, pair_phase and sfd_search with enable low, then set enable. A write takes effect in the register at once. A configuration word that arrives in frame g is always seen by the channel's slot that processes the samples of frame g, which starts during frame g + 1.
+When enable rises in frame g, the slot that processes frame g writes start values into all 16 context words and produces no decision. Processing starts with the samples of frame g + 1. When enable falls, the channel produces no decision from its next slot on, and every decision of it still in the pipeline is dropped.
 A write or a read of a channel that the build does not serve (channel 32 x LANES or above) changes nothing. A read of one is answered with kind not_served.
 
 Global registers
@@ -126,7 +126,7 @@ Bits     Field       Meaning
 
 A half is invalid (all zero) when its channel is disabled or not served, or has no decision in that output frame (the odd coded symbol of a pair with FEC, the second frame of a 100 kbaud symbol, the first slots after enabling). A word with two invalid halves is not sent, except word 63: once any word of an output frame has been sent, word 63 is sent and carries tlast. An output frame with no valid half sends nothing.
 
-Latency. Every decision leaves exactly L = 31,744 clk_core cycles (62 frames) after the first sample of its symbol, plus at most one clk_core cycle for the pair, plus the crossing into clk_pkt (two to four clk_pkt cycles) and at most one clk_pkt beat behind a read-back word. The bench measures the largest such time, which must stay below 32,768 cycles. For a decoded bit, the symbol is the first coded symbol of its pair.
+Latency. Every decision leaves exactly L = 31,744 clk_core cycles (62 frames) after the first sample of its symbol, plus at most one clk_core cycle for the pair, plus the crossing into clk_pkt and the output pipeline (five to nine clk_pkt cycles, which is at most 15 clk_core cycles) and at most one clk_pkt beat behind a read-back word. Every decision therefore leaves between L and L + 18 clk_core cycles after its symbol's first sample. The bench measures the largest such time, which must stay below 32,768 cycles. For a decoded bit, the symbol is the first coded symbol of its pair.
 
 Read-back words. Every read request gives exactly one read-back beat, within two frames:
 
@@ -140,23 +140,23 @@ Bits     Field       Meaning
 [15:0]   data        the value, zero when refused or not served
 =======  ==========  ================================================================
 
-A channel or global read is answered at once. A lane-state read is answered in the channel's next slot with the half of the context word as it stands at the start of that slot. One lane-state read can be pending in the block. Another one that arrives while it is pending is answered at once with refused set and read_refused in status. Read-back beats leave in the order they are answered, which for lane-state reads need not be the order of the requests. They are sent only outside decision packets.
+A channel or global read is answered at once. A lane-state read that arrives in frame g is answered in the slot that processes frame g, with the half of the context word as it stands at the start of that slot. One lane-state read can be pending in the block. Another one that arrives while it is pending is answered at once with refused set and read_refused in status. Read-back beats leave in the order they are answered, which for lane-state reads need not be the order of the requests. They are sent only outside decision packets.
 At most 64 read requests may arrive in any 512 consecutive cycles. The read-back queue holds 128 words. An answer that finds it full is dropped and sets readback_overflow.
 
 Resets
 ------
 
-Both clocks must run while either reset is low. Each reset must stay low for at least 3 clk_pkt cycles plus 3 clk_core cycles (80 ns). Both resets are released synchronously inside the block.
+Both clocks must run while either reset is low. Each reset must stay low for at least 3 clk_pkt cycles plus 3 clk_core cycles (80 ns). Both resets are released synchronously inside the block. Both must be asserted at power-up, because rst_core_n does not clear the clk_pkt side.
 
 ============  ==========================================================================================
 Reset         Effect
 ============  ==========================================================================================
-rst_core_n    Clears the input count and alignment, the stager, the channel configuration, the global registers, the scheduler and the lanes. Every channel is then disabled. The clk_pkt side sees the reset through a synchroniser: m_axis_tvalid falls on a clk_pkt edge within three clk_pkt cycles and no beat leaves until release restarts. m_axis never changes between clk_pkt edges.
+rst_core_n    Clears the input count and alignment, the stager, the channel configuration, the global registers, the scheduler and the lanes. Every channel is then disabled. The clk_pkt side sees the reset through a synchroniser: m_axis_tvalid falls on a clk_pkt edge within four clk_pkt cycles and no beat leaves until release restarts. m_axis never changes between clk_pkt edges.
 rst_pkt_n     Clears the clk_pkt side at once (m_axis_tvalid low) and the release of decisions on the clk_core side. s_axis, the lanes and the registers run on, and no sample is lost.
 both          Both of the above.
 ============  ==========================================================================================
 
-While the output path is in reset, or until release restarts, decisions that fall due are dropped and read-back answers are dropped. Release restarts at the first frame boundary after both sides have left reset. The first beat after a reset is therefore a decision word of a whole output frame or a read-back answer to a request made after the reset.
+While the output path is in reset, or until release restarts, decisions that fall due are dropped and read-back answers are dropped. Release restarts with the first output frame whose words were all written after both sides left reset: output frame 1 after the alignment that follows a core reset, frame F + 2 after a packet reset that ends in frame F, and frame F + 3 after a realignment in frame F. The first beat after a reset is therefore a decision word of a whole output frame or a read-back answer to a request made after the reset.
 s_axis accepts words from the first clk_core cycle after rst_core_n has been released internally (two clk_core cycles after the rising edge): a word in that cycle is counted, and a tlast in it aligns the block.
 
 Where requests meet
@@ -165,10 +165,13 @@ Where requests meet
 ==========================================  ===================================================================
 Case                                        Outcome
 ==========================================  ===================================================================
-Configuration write and the same channel's  The slot takes the register value before the write.
-slot start in one cycle
+Configuration write and the same channel's  Cannot meet: a word in frame g always arrives before the slot
+slot start                                  that processes frame g starts.
 Two configuration words for one channel     Each takes its own slot, in arrival order.
-Lane-state read and the channel's slot      A request that arrives after the slot's first context read is answered one frame later.
+Pair-phase update from a lane and a         The configuration write wins, and the update is lost.
+configuration write of the channel in one
+cycle
+Lane-state read and the channel's slot      Cannot meet, for the same reason.
 start
 Channel enabled in mid-frame                The next slot of the channel initializes it, whether that slot is in this frame or the next.
 Context bank ports                          Never one address on both ports in a cycle: a channel's words are read and written once a frame, in slots of the same lane at least 16 cycles apart.
