@@ -1,0 +1,548 @@
+NILTAVA-DEMOD specification
+===========================
+
+NILTAVA-DEMOD demodulates the 128 MR-FSK channels of a smart-utility network concentrator. It sits between the channelizer to
+the west and the packet engine to the east. Samples arrive on s_axis, one 32-bit word per clk_core cycle (102.4 MHz), and
+decisions leave on m_axis in the packet engine's clock domain (clk_pkt, 62.5 MHz, asynchronous to clk_core). The block is one
+flat level, niltava_demod, built from sky130_fd_sc_hd cells and eleven sky130_sram_macros, and it is closed at the aged slow
+corner (ss, 1.60 V, 100 C, delays and output transitions scaled by 1.06).
+
+You find what is seen at the ports and in the registers in NILTAVA-DEMOD interface, and the integer arithmetic of a lane in Lane
+datapath. This page gives the structure, the schedule, the budgets and the physical plan, and derives the main sizes and
+margins. Figures that rest on the SRAMs' typical-only timing view or on the specification's SRAM power estimate are marked as
+estimates.
+
+Data flow
+---------
+
+Data moves from west to east. The input register takes s_axis at the west edge, and the sample stager writes each frame into one
+of two 512x32 banks while the other bank, holding the previous frame, is read for the lanes. Configuration words go to
+config_regs, which holds the per-channel configuration and answers read requests. The scheduler issues one channel-symbol every
+4 cycles to one of four detector lanes. The crossbar carries context words (carrier, timing, trellis and Viterbi state) and
+survivor bytes between the lanes and four context banks and four survivor banks, and the stager broadcasts samples to every
+lane. Each lane derotates both antennas, combines them, interpolates, correlates, runs the 16-state trellis with a max-log soft
+output and decodes the K=4 rate-1/2 code. The output unit writes decision halves into the reorder buffer, releases each pair
+word at its fixed latency, and streams it on m_axis from clk_pkt registers at the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 44 14
+
+   * - Unit
+     - Module
+     - Function
+     - Cells (estimate)
+   * - Input and stager
+     - sample_stager
+     - Input register, frame count and alignment, configuration detect, ping-pong write, broadcast read
+     - 1,500
+   * - Configuration
+     - config_regs
+     - Global registers, 128 x 6 configuration bits, read requests and answers
+     - 2,500
+   * - Scheduler and crossbar
+     - lane_scheduler, bank_crossbar
+     - Issue, bank addresses, 4x4 rotation, capture registers, lane clock enables
+     - 3,500
+   * - Detector lane (one of LANES)
+     - detector_lane
+     - Derotator, antenna combining, interpolator, correlator, trellis, Viterbi decoder
+     - 17,000 each
+   * - Output
+     - output_reorder
+     - Reorder buffer writes, release timer, Gray pointers, clk_pkt reader, read-back queue
+     - 1,500
+
+At LANES = 4 this is about 77,000 synthesized cells, and about 90,000 placed with scan, clock tree, hold and repair cells. The
+cell counts of the runs are kept with the runs, not here.
+
+Frame and schedule
+------------------
+
+A frame is 512 clk_core cycles (5.000 us) and holds one 200-kbaud symbol of every channel. Word k of the frame carries sample k
+div 128 of channel k mod 128, so the first sample of every channel arrives in the first quarter of the frame.
+
+The frame has 128 issue slots of 4 cycles. Slot s goes to lane s mod 4. It carries channel c = LANES (s div 4) + s mod 4 when s
+mod 4 is below LANES and is idle otherwise, so channel c takes slot 4 (c div LANES) + c mod LANES. At LANES = 4 slot s carries
+channel s. A slot issued in processing frame f works on the samples of frame f - 1.
+
+A lane spends 16 cycles on each slot, in four phases of 4 cycles. In phase u it owns context bank u and survivor bank u, both
+ports. Lane l starts its slots 4l cycles after lane 0, so at every cycle the four lanes are in four different phases. The table
+shows which bank each lane reads in four consecutive groups of 4 cycles.
+
+====  ==========  ==========  ===========  ============
+Lane  Cycles 0-3  Cycles 4-7  Cycles 8-11  Cycles 12-15
+====  ==========  ==========  ===========  ============
+0     bank 0      bank 1      bank 2       bank 3
+1     bank 3      bank 0      bank 1       bank 2
+2     bank 2      bank 3      bank 0       bank 1
+3     bank 1      bank 2      bank 3       bank 0
+====  ==========  ==========  ===========  ============
+
+Every column holds each bank exactly once, which is the 4x4 crossbar. The write window of a lane is the same rotation one phase
+earlier (see Lane pipeline), so in any cycle the lane that reads bank u writes bank u + 1 (mod 4). The rotation therefore cannot
+put two lanes on one bank port. The two ports of a context bank never meet at one address either. The reading lane reads the
+channel it holds now, the writing lane writes the channel it issued four lane slots (64 cycles) before, and a channel is issued
+once a frame. At LANES below 4 the idle lanes' windows are empty and the rotation is unchanged.
+
+The scheduler forms every bank address from the channels it has issued, and the crossbar carries data only. The crossbar's
+multiplexers are registered at their outputs.
+
+Stager ping-pong and broadcast
+    Input frame f is written into stager bank f mod 2 at address k, one word a cycle. The other bank holds frame f - 1, and its
+    read port reads one word a cycle, sample j of channel c at address 128 j + c. The read data goes on one bus to every lane,
+    and the lane in phase 0 takes it.
+
+    The schedule runs 32 cycles ahead of the input. Processing frame f starts 32 cycles before input frame f, and its slot s is
+    issued at cycle 4s of the processing frame. The first slots therefore read bank (f - 1) mod 2 while the input still writes
+    its last 32 words, and the last slot reads it until about 27 cycles before input frame f + 1 starts to overwrite it. The
+    reads of the first slots are of the first channels' samples, written long before, so each word is read after it is written
+    and before it is overwritten, and the two ports never hold one address. The lead is what gives the last slots' decisions
+    time to reach the reorder buffer (see Latency).
+
+    A configuration word takes the slot of the channel in its tuser[6:0], and the stager writes zero for that sample.
+
+Channels served
+    LANES is the sizing parameter (default 4, accepted 2 to 4). A fifth lane would serve nothing, because the 128 slots and the
+    bank ports are full at four lanes. If you build with fewer lanes, the schedule keeps its timing and the slots of the missing
+    lanes stay idle.
+
+    =====  ===============  =====================  ==============
+    LANES  Channels served  Idle slots in a frame  Last busy slot
+    =====  ===============  =====================  ==============
+    4      0 to 127         0                      127
+    3      0 to 95          32                     126
+    2      0 to 63          64                     125
+    =====  ===============  =====================  ==============
+
+    A configuration write or read of a channel that the build does not serve is handled as NILTAVA-DEMOD interface,
+    Configuration words says.
+
+Memories
+--------
+
+=================================  ===========  =====  ==================================  =================================
+Macro                              Wrapper      Count  Port 0 (read and write)             Port 1 (read)
+=================================  ===========  =====  ==================================  =================================
+sky130_sram_2kbyte_1rw1r_32x512_8  sram_512x32  2      Stager: input writes, clk_core      Stager: broadcast reads, clk_core
+sky130_sram_2kbyte_1rw1r_32x512_8  sram_512x32  4      Context: lane write-back, clk_core  Context: lane reads, clk_core
+sky130_sram_1kbyte_1rw1r_8x1024_8  sram_1024x8  4      Survivor: lane writes, clk_core     Survivor: lane reads, clk_core
+sky130_sram_1kbyte_1rw1r_32x256_8  sram_256x32  1      Reorder: output writes, clk_core    Reorder: stream reads, clk_pkt
+=================================  ===========  =====  ==================================  =================================
+
+The instances are u_stager/u_bank_0 and u_bank_1, u_context_bank_0 to 3, u_survivor_bank_0 to 3 and u_output/u_buffer, each with
+its macro as u_macro. A macro registers its inputs on the rising edge and returns read data after the falling edge. The wrapper
+puts a capture register on every dout bit, with no logic between the pin and the register, so read data appears at the wrapper's
+output two cycles after the request is presented at its inputs. Every chip select is held inactive while scan_en is high, so
+shift leaves the memories alone. Each wrapper asserts in simulation that its two ports never hold one address in one cycle while
+both are enabled.
+
+Reset clears no memory. Every word is written before it is read. The stager is written by the frame it holds, a context channel
+by the start values of its first slot, the survivor ring before the age count in context bank 3 lets its bytes be used, and the
+reorder buffer before each word's release.
+
+Context banks
+    Bank u holds words 4c to 4c + 3 of channel c, 512 words in all, so the banks are full at 128 channels. At 128 channels every
+    read port and every write port of the four banks is busy in every cycle, and nothing but the lanes uses them. Bank 0 holds
+    the carrier loop and the antenna 1 phase offset, bank 1 the six combined samples of the interpolator history and the timing
+    loop, bank 2 the 16 trellis path metrics, and bank 3 the Viterbi metrics, the traceback state, the delimiter history, the
+    waiting decisions and the age count. The bit layout is in Lane datapath, Context layout. When a channel is enabled, its next
+    slot writes start values into all 16 words and produces no decision. A lane-state read is answered from the lane's read
+    stream in the channel's next slot.
+
+Survivor banks
+    Bank u holds bytes 8c to 8c + 7 of channel c at ring positions 0 to 7, 1,024 bytes in all. Stage q lies in bank q mod 4.
+
+    At 200 kbaud all eight positions form one ring of 32 stages (with FEC) or a delay line of 64 decisions, two to a byte
+    (without FEC). The traceback needs D + 1 = 28 stages and the delay line 58 decisions, so both fit.
+
+    At 100 kbaud the positions form two sets of four, chosen by frame parity. The first half of a symbol writes its eight
+    combined correlations into one set, and the ring (16 stages, or a delay line of 32 decisions) lives in the other. Every slot
+    reads all 16 bytes of one set and writes into the other, so no read address depends on data and the two ports of a bank
+    never meet. The traceback needs 13 stages and the delay line 28 decisions. The exact positions are in Lane datapath,
+    Survivor banks.
+
+Reorder buffer and read-back queue
+    ==========  =====================================================================
+    Words       Use
+    ==========  =====================================================================
+    0 to 63     decision area 0: pair word i of every even output frame at word i
+    64 to 127   decision area 1: pair word i of every odd output frame at word 64 + i
+    128 to 255  read-back queue of 128 words
+    ==========  =====================================================================
+
+    Pair word i holds channel 2i in its low half and channel 2i + 1 in its high half. The decision halves of output frame R are
+    written by the write-backs of the slots issued in frame R - 1, each under the byte mask of its half, with the frame field (R
+    - 62) mod 256 filled in by the output unit. A half is written as zero when the slot's decision is not valid or its channel
+    is disabled, also while that channel's lane is stopped. At LANES below 4 the words of the channels that the build does not
+    serve must be written as zero in the idle slots, since no lane ever writes them and word 63 is always sent. Area R mod 2 is
+    read on clk_pkt during frame R. Its next writes, for output frame R + 2, start about 80 cycles into frame R + 1, long after
+    the last read.
+
+    The read-back queue has its own Gray write pointer, which crosses into clk_pkt, and its own Gray read pointer, which crosses
+    back. At most 64 read requests arrive in any 512 cycles and every answer leaves within two frames, so no more than 128
+    answers wait at once and the queue holds 128 words. An answer that finds the queue full is dropped as NILTAVA-DEMOD
+    interface, Output stream says.
+
+Lane pipeline
+-------------
+
+The lane contract times everything from t0, the cycle in which issue_valid is high at the lane's ports. The constants are in the
+package niltava_pkg.
+
+==================  =====  =========================================================================================
+Constant            Value  Meaning
+==================  =====  =========================================================================================
+READ_LEAD           6      Read data of bank u, word w, reaches the lane at t0 + 6 + 4u + w. Sample j arrives with w = j in
+                           phase 0.
+WRITE_LEAD          2      The lane drives survivor read addresses and the writes of bank u, word w, at t0 + 2 + 4u + w.
+WRITEBACK_SLOTS     4      The writes in a slot's window belong to the channel issued 4 lane slots (64 cycles) earlier.
+DECISION_LEAD       17     The decision half and the pair-phase update leave the lane at t0 + 17, for the write-back channel.
+==================  =====  =========================================================================================
+
+The read leads follow from the registers on the way. A survivor read address leaves the lane in cycle n, the crossbar register
+presents it to the wrapper in n + 1, the wrapper's capture register holds the byte in n + 3, and the crossbar data register
+delivers it in n + 4. This loop of READ_LEAD - WRITE_LEAD = 4 cycles is why the write window runs one phase ahead of the read
+window. Context and sample addresses come from the scheduler, which has until t0 + 3 to present them to the wrappers. A pipeline
+register in the middle of the stager broadcast is allowed, and its cycle then comes out of those three.
+
+A lane keeps four slots in flight, so each slot has 64 cycles to compute before its write window opens at t0 + 66. A lane slot
+that was not issued (idle, or a disabled channel) leaves every write enable and decision_valid low at its write-back. A slot
+with issue_init writes the start values at its own write-back. The Viterbi unit of a lane runs on its own gated clock, enabled
+for slots whose channel has FEC on.
+
+Latency
+-------
+
+Every decision is released into the output stream exactly L = 62 frames (31,744 clk_core cycles) after its symbol's first
+sample, on every channel and in every mode. A slot issued in frame f writes the decision of the symbol whose first sample was in
+frame g = f - 61, for output frame f + 1 = g + 62. The table follows one symbol through each mode. With FEC, the symbol of a
+decoded bit is the first coded symbol of its pair.
+
+=================  ===========================================================  ==========  ====================
+Mode               Decision ready in processing frame                           Waits       Written in frame
+=================  ===========================================================  ==========  ====================
+200 kbaud, FEC     g + 60: the soft value of the pair's second symbol comes     1 frame     g + 61
+                   out in g + 4, the stage's add-compare-select runs there,
+                   stage q + 27 follows in g + 58, and the traceback takes the
+                   slots of g + 59 and g + 60
+200 kbaud, no FEC  g + 3: the soft output is for the oldest symbol of the       58 frames   g + 61
+                   branch, so it needs frames g + 1 and g + 2
+100 kbaud, FEC     g + 57: the pair's second symbol (frames g + 2, g + 3) has   4 frames    g + 61
+                   its soft value in g + 8, stage q + 12 follows in g + 56,
+                   and the traceback runs in the first-half slot of g + 57
+100 kbaud, no FEC  g + 6: the soft value needs the trellis of the symbol two    55 frames   g + 61
+                   later, whose second half is processed in g + 6
+=================  ===========================================================  ==========  ====================
+
+The mode that sets L is 200 kbaud with FEC. A traceback depth of D = 27 stages (12 at 100 kbaud) absorbs the two symbols by
+which the soft output trails the newest symbol, and keeps L at 62 frames. Waiting decisions stay in context bank 3 or in the
+delay line.
+
+Release
+    Pair word i of output frame R is due at cycle 2i + 1 of input frame R, when channel 2i + 1's first sample in frame R - 62
+    becomes L old, and the output unit moves the release pointer past it then. Channel 2i therefore leaves at most one clk_core
+    cycle late.
+
+    A decision leaves the lane 81 cycles after its slot's issue, so the last slots of processing frame R - 1 write in the first
+    cycles of processing frame R, and every word must be written before the pointer passes it. The schedule's lead of 32 cycles
+    puts pair i's release at about cycle 2i + 30 of the processing frame. The table counts in processing-frame cycles and leaves
+    out the two or so cycles of the write pipeline.
+
+    =====  ==========================  ===============  ===================  ======
+    LANES  Last write (channel, slot)  Write at cycle   Pair, released at    Margin
+    =====  ==========================  ===============  ===================  ======
+    4      127, 127                    77               63, 156              79
+    3      95, 126                     73               47, 124              51
+    2      63, 125                     69               31, 92               23
+    =====  ==========================  ===============  ===================  ======
+
+    Without the lead, the LANES = 2 build would write pair 31 after its release, so the lead must stay above about 10 cycles. It
+    must also stay below about 130 cycles, since slot 0 reads sample 3 of channel 0 (written at input cycle 384 of the previous
+    frame) at processing cycle 9.
+
+Port latency
+    A released pair reaches m_axis after the crossing (the Gray pointer's synchroniser, the buffer read and the output
+    register), which takes two to four clk_pkt cycles, and it can wait one beat behind a read-back word. The pair rate is one
+    word every 2 clk_core cycles (51.2 M/s), below the reader's 62.5 M/s, so no backlog builds within a packet. The largest
+    first-sample-to-beat time is therefore L + 1 clk_core cycle + 5 clk_pkt cycles, or L + 9.2 cycles (31,754), against the
+    specification's 64 frames (32,768). The tolerance that the testbench applies is given in NILTAVA-DEMOD interface, Output
+    stream.
+
+Clocks, resets and test
+-----------------------
+
+=======  =========  =======  ===========  =======  ====================  ================
+Mode     test_mode  scan_en  clk_core     clk_pkt  Setup uncertainty     Hold uncertainty
+=======  =========  =======  ===========  =======  ====================  ================
+func     0          0        9.765625 ns  16.0 ns  0.293 ns and 0.48 ns  0.05 ns
+shift    1          1        40 ns        40 ns    1.2 ns                0.05 ns
+capture  1          0        40 ns        40 ns    1.2 ns                0.05 ns
+=======  =========  =======  ===========  =======  ====================  ================
+
+Setup uncertainty is 3% of each period. In func the two clocks are asynchronous. Cell and net delays carry 5% derates early and
+late, and the SRAM arcs 10%, because the macros have a typical view only.
+
+Crossings
+    Only Gray pointers and reset requests cross between the clocks, each bit through a sync_bit wrapper (two flops, named
+    \*_sync_meta and \*_sync_out).
+
+    ========================================  ===================  ======================================
+    Signal                                    Direction            Purpose
+    ========================================  ===================  ======================================
+    Release pointer (Gray)                    clk_core to clk_pkt  Pair words that the reader may send
+    Read-back write pointer (Gray)            clk_core to clk_pkt  Answers waiting in the read-back queue
+    Read-back read pointer (Gray)             clk_pkt to clk_core  Queue words that the reader has sent
+    Core reset request and acknowledgement    both ways            Output path handshake after rst_core_n
+    Packet reset request and acknowledgement  both ways            Output path handshake after rst_pkt_n
+    ========================================  ===================  ======================================
+
+    Each path into a synchroniser's first stage is bounded by set_max_delay -ignore_clock_latency of one clk_core period (9.766
+    ns) with set_false_path -hold. The bound keeps the bits of a pointer within one period of each other, which is no more than
+    the shortest time between two changes, so the receiving side never sees two bits in flight. The reset ports are bounded in
+    the same way, because they are asynchronous inputs. No clock groups or blanket false paths are used. The reorder buffer's
+    data crosses inside the macro (port 0 on clk_core, port 1 on clk_pkt). The Liberty view has no arc between the two port
+    clocks, and the pointers guarantee that a word is written before the reader can address it.
+
+Resets
+    Both resets assert asynchronously and are released synchronously through reset_sync wrappers in their own domains.
+    rst_core_n clears the clk_core logic and rst_pkt_n the clk_pkt logic. Only rst_pkt_n clears clk_pkt flops asynchronously, so
+    a core reset changes m_axis only on clk_pkt edges. What each reset does at the ports is in NILTAVA-DEMOD interface, Resets.
+
+    The output path resets through a handshake, so that no pointer is cleared while the other side still acts on it:
+
+    1. A core reset freezes the pointers on the clk_core side and sends a request into clk_pkt through a synchroniser. The reader
+       stops on a clk_pkt edge, and m_axis_tvalid falls there. A packet reset clears the clk_pkt side at once and sends its
+       request into clk_core, where release stops.
+    2. The side that received the request clears its pointers and acknowledges through a synchroniser. The requesting side clears
+       its own pointers when the acknowledgement arrives. While the handshake runs, neither side acts on the pointers it
+       receives.
+    3. The output path stays in reset until the handshake has completed and both resets are released. Release restarts at the
+       next frame boundary, with the first output frame whose words were all written after the reset. Decisions that fall due
+       before then, and read-back answers, are dropped.
+
+    A reset must stay low for at least 3 clk_pkt cycles plus 3 clk_core cycles. The request needs up to 3 cycles of the
+    receiving clock to be captured (one cycle to the first sampling edge and two synchroniser stages), and the acknowledgement
+    needs up to 3 cycles of the first clock to return. With 3 x 16.0 ns + 3 x 9.766 ns = 77.3 ns, the minimum is 80 ns. Every
+    reset of that length completes the handshake while it is still asserted, so it ends in the same state whatever the phase of
+    the clocks. Both clocks must run during a reset.
+
+Scan
+    Every flop is on a scan chain. There are eight chains. Chains 0 to 6 hold the clk_core flops and chain 7 the clk_pkt flops,
+    so no chain mixes clocks and none needs a lockup latch. The layout flow swaps the flops to scan flops after the floorplan
+    and stitches the chains by location after global placement, with lengths balanced within each clock. No chain ends on a
+    synchroniser's first stage. scan_en has its own buffer tree. test_mode bypasses the reset synchronisers, so the resets act
+    straight from their ports during test. Shift and capture run both clocks at 25 MHz.
+
+Clock gating
+    Each lane runs on a clock_gate wrapper (sky130_fd_sc_hd__sdlclkp, with SCE tied to scan_en so that every gate passes the
+    clock during shift). A lane stops only when every channel it serves is disabled, its pipeline has drained (WRITEBACK_SLOTS
+    lane slots plus one frame after its last enabled slot) and no lane-state read is pending. The Viterbi unit inside each lane
+    has a gate of its own, enabled by the FEC bit of the slot. The output unit writes the zero halves of a stopped lane's
+    channels itself.
+
+Timing budget at the aged slow corner
+-------------------------------------
+
+The budget uses figures from the aged slow Liberty. A scan flop (sdfxtp) has about 0.83 ns from clock to Q and up to 0.51 ns of
+setup, a full adder or a mux4 takes about 1.2 ns, and a buf_8 driving 500 um of met3 (about 0.1 pF) about 0.45 ns, so buffered
+wire costs about 0.9 ns a millimetre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Path
+     - Derivation
+     - Budget
+   * - Register to register
+     - 9.766 period - 0.293 uncertainty - 0.83 clock to Q - 0.51 setup = 8.13 ns, less about 0.6 ns of the 5% derates on
+       data and clock.
+     - 7.5 ns of logic and wire
+   * - SRAM dout to capture register (estimate)
+     - 4.883 from the falling edge - 0.58 macro arc (0.529 ns at most in its view, plus the 10% derate) - 0.51 setup - 0.293
+       uncertainty. The capture registers sit within 100 um of the pins, because the view's table ends at 28 fF of load.
+     - 3.5 ns of wire and skew
+   * - Register to SRAM address and data (estimate)
+     - Full period less 0.83 clock to Q, 0.11 macro setup (0.103 ns plus 10%), uncertainty and derates. Strong drivers within
+       100 um of the pins hold the slew down. The pins' own 0.04 ns limit is met by no cell and is listed as a macro pin
+       exception.
+     - about 8 ns
+   * - s_axis to input register
+     - 9.766 - 3.9 input delay - 0.293 uncertainty = 5.57 ns, less the register's setup. The input registers sit at the west
+       edge.
+     - 5.0 ns
+   * - Output register to m_axis
+     - 16.0 - 7.2 output delay - 0.48 uncertainty = 8.32 ns, less the register's clock to Q. The output registers sit at the
+       east edge.
+     - 7.5 ns
+   * - Crossbar
+     - Capture register, mux4 and about 2 mm of buffered wire to the lane's input register: 0.83 + 1.2 + 1.8 + 0.51 + 0.293.
+     - about 4.6 ns used of 9.77
+   * - Stager broadcast
+     - Capture register, bank select and up to 2.5 mm of buffered wire: 0.83 + 0.6 + 2.25 + 0.51 + 0.293.
+     - about 4.5 ns used of 9.77
+
+Port budgets count from the mean arrival of each clock at the registers, so the clock tree's insertion delay is not part of
+them. The SRAM dout path starts from the falling edge at the macro's clock pin, so any duty-cycle distortion of the tree comes
+out of its 3.5 ns. Multipliers are pipelined over two stages and an add-compare-select takes one cycle. Placed timing with scan
+flops, clock gates, derates and uncertainty must reach a worst setup slack of -0.49 ns (5% of the period) or better before the
+floorplan is final.
+
+Floorplan
+---------
+
+Outline
+    =========================================  =========
+    Item                                       Area
+    =========================================  =========
+    Six 32x512 macros, 683.1 x 416.54 um       1.707 mm2
+    Four 8x1024 macros, 455.3 x 446.46 um      0.813 mm2
+    One 32x256 macro, 479.78 x 397.5 um        0.191 mm2
+    Standard cells (estimate until synthesis)  1.0 mm2
+    Total at 55% utilization                   6.747 mm2
+    =========================================  =========
+
+    At 1.5:1 along the data flow this gives 3,181 by 2,121 um. The first cut is 3,180 by 2,120 um. Utilization here counts
+    macros and standard cells against the whole outline. When the RTL is frozen, you compute the outline again in the same way
+    from the measured cell area.
+
+Columns
+    Every macro has pins on all four edges, with port 0 data and a few address bits of both ports on the south, port 0 control
+    on the west, port 1 data on the north and port 1 control on the east. Every macro edge therefore faces a channel of at least
+    80 um or an area of cells. Five columns follow the data flow. Their widths come from the macro sizes, and the lane column
+    takes the rest.
+
+    .. list-table::
+       :header-rows: 1
+       :widths: 10 18 72
+
+       * - Column
+         - x (um)
+         - Contents
+       * - Input
+         - 0 to 576.5
+         - An 80 um strip at the west pins for the input registers and the configuration decode. The two stager banks turned
+           R270 (416.54 wide, 683.1 high) at x 80 to 496.5, stacked with three 80 um channels (1,606 um). An 80 um channel to
+           the east.
+       * - Context
+         - 576.5 to 1,339.6
+         - Four context banks in R0 at x 576.5 to 1,259.6, stacked with five 80 um channels (2,066 um). An 80 um channel to the
+           east. The stager broadcast crosses in these channels.
+       * - Lanes
+         - 1,339.6 to 2,044.9
+         - Four lanes stacked (705 um wide), with the crossbar multiplexers along both sides.
+       * - Survivor
+         - 2,044.9 to 2,620.2
+         - Survivor banks 0 to 2 in R0 at x 2,044.9 to 2,500.2, stacked with four 80 um channels (1,659 um). A 120 um channel to
+           the east, because the pin edges of both columns face it.
+       * - Output
+         - 2,620.2 to 3,180
+         - Survivor bank 3 and the reorder buffer above it, in R0 at x 2,620.2, stacked about the middle of the column with 80 um
+           channels (1,084 um). Then an 80 um strip at the east pins for the clk_pkt logic and the output registers, which is
+           also the channel of the macros' east edges.
+
+    R270 turns the stager banks' south edge (port 0, input writes) to the west strip and their north edge (port 1, broadcast
+    reads) to the east channel. Note that R90 would do the opposite. Four survivor banks with five channels would need 2,186 um,
+    more than the height, so bank 3 moves to the output column. Keeping it near the middle of the column holds its crossbar to
+    the lanes to about 2 mm. The lane column is the densest area. The lanes' cells (about 0.88 mm2 of the 1.0 mm2, an estimate)
+    fill it to about 59%, and placement may spread them into the neighbouring channels.
+
+Rows and blockages
+    Rows beside a macro are either at least 14 um high or blocked, because shorter rows get no tap cells. A macro that would
+    leave such a row at the core edge is placed flush with the edge. The mouths of the channels between macros get soft
+    placement blockages, so that the placer does not crowd them and global routing does not overflow there.
+
+Pins
+    =========================================  =====  ==============================  =====
+    Pins                                       Count  Edge                            Layer
+    =========================================  =====  ==============================  =====
+    s_axis_tdata, tuser, tvalid, tlast         42     west, beside the input strip    met3
+    m_axis_tdata, tuser, tvalid, tlast         36     east, beside the output strip   met3
+    clk_core                                   1      south, centre (x about 1,590)   met4
+    clk_pkt                                    1      south, below the output column  met4
+    rst_core_n, rst_pkt_n, test_mode, scan_en  4      south                           met2
+    scan_in, scan_out                          16     south                           met2
+    =========================================  =====  ==============================  =====
+
+    The clock pins are on met4, so that the trunk rule holds from the port on (see Clock structure). The other south pins can
+    use met2.
+
+Layers
+    Signals route on met1 to met4. met5 carries only the power straps and the clock trunks. The SRAMs obstruct met1 to met4, so
+    met5 crosses them.
+
+Power
+-----
+
+The grid has met1 rails along the rows, met4 vertical straps and met5 horizontal straps. The met5 straps cross the SRAMs and
+join their vccd1 and vssd1 rails on met4 through vias. The block's supply pins are its met5 straps where they meet the west and
+east edges, and the static IR drop is judged with the supply fed there only.
+
+The specification sets each SRAM at 8 mW (an estimate), 88 mW for the eleven. The cells are estimated at about 62 mW until the
+workload's activity gives a figure, so the block draws about 150 mW, or 83 mA at 1.8 V. Each rail may drop 2% (36 mV). The grid
+is sized for 1.5% (27 mV), which leaves 0.5% for the error in these estimates.
+
+Current flows from both edges along the met5 straps to the middle, where the lanes draw most. Spreading each SRAM's current over
+its column and most of the cell current over the lane column, the drop in the straps is about 1.13 mV x 1,000 um / W, where W is
+the total met5 width of one rail across the height. For 1.0% (18 mV) in met5, W must be at least 63 um. The met4 straps carry
+current for at most half a met5 pitch, and the met1 rails between two met4 straps, so they and the vias take well under 0.5%.
+
+=====================================  ==========  ==================================================
+Part (estimate)                        Budget      Condition
+=====================================  ==========  ==================================================
+met5 horizontal straps                 1.0%        at least 63 um of met5 a rail across the height
+met4 straps, vias and met1 rails       0.5%        met4 strap pitch at most 100 um
+Margin for the power estimates         0.5%
+Limit of the specification             2.0%
+=====================================  ==========  ==================================================
+
+Whatever strap pitch you choose, keep at least 63 um of met5 a rail. For example, 3.2 um straps with one power and one ground
+strap every 84 um give each rail about 81 um of met5 and about 14 mV (0.8%) of drop in the straps (an estimate). Each edge feeds
+about 42 mA a rail, which is far within the straps' current limit.
+
+Clock structure
+---------------
+
+clk_core enters at the south centre, in the lane column. Its trunk is drawn on the floorplan, not as a regular H-tree, because a
+regular tree would put branches and taps on the context and survivor banks. A met4 vertical runs up the lane column to met5
+horizontals at the heights of the channels between the context banks. met5 crosses the macros, and met4 verticals run only in
+the vertical channels and cell areas. About 16 taps sit in rows where the trunk crosses the vertical channels, the strips and
+the lane column. The tree builder builds the leaves below the taps.
+
+Every clock net that drives a clock buffer, inverter or clock gate is a trunk net, and only the leaf nets, which drive registers
+and macro clock pins alone, are not. Trunk nets run on met4 or met5 at twice the minimum width and spacing (met4 0.6 um wide and
+0.6 um apart, met5 3.2 um wide and 3.2 um apart). The clock trunk report measures the layer and width of every trunk net against
+this rule.
+
+clk_pkt enters at the south edge below the output column and has a short trunk under the same rule. Its sinks are the clk_pkt
+reader, the output registers, the synchronisers into clk_pkt and the reorder buffer's port 1.
+
+==================================  =========  =============================  ====================================================
+Figure                              Target     Limit                          Reason for the margin
+==================================  =========  =============================  ====================================================
+Clock slew, aged slow corner        0.24 ns    0.35 ns on clock nets          Sign-off holds clock pins to 150 ps at the typical
+                                                                              corner, which binds first
+Skew                                0.4 ns     0.6 ns                         Gated and free branches are balanced only coarsely
+Insertion delay                     3.8 ns     4.5 ns                         Derived below
+==================================  =========  =============================  ====================================================
+
+A clkbuf_16 driving 60 fF has an output slew of 0.133 ns at the aged slow corner and 0.081 ns at the typical corner, a ratio of
+about 1.6. A tree built to 0.24 ns at the aged slow corner therefore reads about 0.15 ns at the typical corner. Heavier cell
+loads give ratios up to 2.5, but slew that comes from wire resistance changes only with the RC corner, so a leaf with long wires
+can fall below 1.6. The clock-pin slew script therefore reads every clock pin at every corner and mode.
+
+====================================================================  ======
+Insertion delay at the aged slow corner, farthest tap (about 3.1 mm)  Delay
+====================================================================  ======
+Trunk of five clkbuf_16 stages, about 700 um of met5 (80 fF) each     1.9 ns
+Tap and leaf buffers, three stages of clkbuf_8 at up to 60 fF         1.2 ns
+Lane clock gate (sdlclkp_4 at up to 40 fF)                            0.5 ns
+Wire and input slew allowance                                         0.2 ns
+Total                                                                 3.8 ns
+====================================================================  ======
+
+Every SRAM clock pin hangs on a leaf at the same depth as the registers it exchanges data with (the scheduler's address
+registers and the capture registers), not on a tap. A clock pin on a tap would sit two leaf levels and a gate ahead of its
+registers, 0.5 to 0.8 ns of skew. The port registers at the west and east edges also hang on leaves of equal depth, because
+sign-off holds the registers on each port's paths to within 2% of the period or 300 ps of their mean arrival.
