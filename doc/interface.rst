@@ -79,8 +79,8 @@ Bit  Name         Meaning
 5    sfd_search   1 lets the lane set the pair phase from the start-of-frame delimiter
 ===  ===========  ==============================================================
 
-Channels are configured while idle: write rate, index, fec, pair_phase and sfd_search with enable low, then set enable. A write takes effect in the register at once. A configuration word that arrives in frame g is always seen by the channel's slot that processes the samples of frame g, which starts during frame g + 1.
-When enable rises in frame g, the slot that processes frame g writes start values into all 16 context words and produces no decision. Processing starts with the samples of frame g + 1. When enable falls, the channel produces no decision from its next slot on, and every decision of it still in the pipeline is dropped.
+Channels are configured while idle: write rate, index, fec, pair_phase and sfd_search with enable low, then set enable. A write takes effect in the register at once. The channel's slots take the configuration as it stood 5 cycles before they start. The slot that processes the samples of frame g starts 31 cycles before word 4 s(c) of frame g + 1, where s(c) = 4 (c div LANES) + c mod LANES is the channel's issue slot. A configuration word is therefore always seen by the slot that processes its own frame, and also by the channel's slot for the frame before when it arrives 5 or more cycles before that slot starts.
+When enable rises, the first slot that sees it writes start values into all 16 context words and produces no decision. Processing starts with the next frame's samples. When enable falls, the channel produces no decision from its next slot on, and every decision of it still in the pipeline is dropped.
 A write or a read of a channel that the build does not serve (channel 32 x LANES or above) changes nothing. A read of one is answered with kind not_served.
 
 Global registers
@@ -140,7 +140,7 @@ Bits     Field       Meaning
 [15:0]   data        the value, zero when refused or not served
 =======  ==========  ================================================================
 
-A channel or global read is answered at once. A lane-state read that arrives in frame g is answered in the slot that processes frame g, with the half of the context word as it stands at the start of that slot. One lane-state read can be pending in the block. Another one that arrives while it is pending is answered at once with refused set and read_refused in status. Read-back beats leave in the order they are answered, which for lane-state reads need not be the order of the requests. They are sent only outside decision packets.
+A channel or global read is answered at once. A lane-state read is answered in the channel's first slot that starts at least one cycle after the request, with the half of the context word as it stands at the start of that slot. One lane-state read can be pending in the block. Another one that arrives while it is pending is answered at once with refused set and read_refused in status. Read-back beats leave in the order they are answered, which for lane-state reads need not be the order of the requests. They are sent only outside decision packets.
 At most 64 read requests may arrive in any 512 consecutive cycles. The read-back queue holds 128 words. An answer that finds it full is dropped and sets readback_overflow.
 
 Resets
@@ -165,14 +165,14 @@ Where requests meet
 ==========================================  ===================================================================
 Case                                        Outcome
 ==========================================  ===================================================================
-Configuration write and the same channel's  Cannot meet: a word in frame g always arrives before the slot
-slot start                                  that processes frame g starts.
+Configuration write and the same channel's  A word 5 or more cycles before the slot starts is seen by it,
+slot start                                  a later one by the channel's next slot.
 Two configuration words for one channel     Each takes its own slot, in arrival order.
 Pair-phase update from a lane and a         The configuration write wins, and the update is lost.
 configuration write of the channel in one
 cycle
-Lane-state read and the channel's slot      Cannot meet, for the same reason.
-start
+Lane-state read and the channel's slot      A request before the slot's start cycle is answered in it,
+start                                       one in that cycle by the next slot.
 Channel enabled in mid-frame                The next slot of the channel initializes it, whether that slot is in this frame or the next.
 Context bank ports                          Never one address on both ports in a cycle: a channel's words are read and written once a frame, in slots of the same lane at least 16 cycles apart.
 Survivor bank ports                         Never one address on both ports in a cycle: reads and writes of a channel take different stages.

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Lane error rate"""
+
+import random
+import sys
+from multiprocessing import Pool
+
+import lane
+import transmitter
+
+PREAMBLE = 64
+DATA_BITS = 400
+RUNS = 24
+AMPLITUDE = 80.0
+
+
+def run_channel(bits, config, frames, options):
+    """Decisions of one channel as (symbol frame, bit), with pair phase updates applied."""
+    words = transmitter.channel_samples(bits, rate=(config >> 1) & 1, index=(config >> 2) & 1, frames=frames,
+                                        amplitude=AMPLITUDE, **options)
+    context = lane.run_slot([0] * 16, None, None, config, 0, True, transmitter.DELIMITER).context
+    survivor = [[0] * 8 for _ in range(4)]
+    decisions = []
+    for frame in range(1, frames):
+        result = lane.run_slot(context, survivor, words[4 * (frame - 1):4 * frame], config, frame & 0xFF, False,
+                               transmitter.DELIMITER)
+        lane.apply_writes(survivor, result.survivor_writes)
+        context = result.context
+        if result.phase_update:
+            config = (config & ~0x10) | (result.phase_value << 4)
+        if result.decision_valid:
+            decisions.append((frame - lane.DECISION_FRAMES, (result.decision_half >> 9) & 1))
+    return decisions
+
+
+def count_errors(decisions, reference, first, step):
+    """Errors at the best alignment of decisions against reference bits from index first on."""
+    best = None
+    for offset in range(-12, 12):
+        errors = 0
+        total = 0
+        for symbol, bit in decisions:
+            index = (symbol >> step) + offset
+            if first <= index < len(reference):
+                total += 1
+                errors += bit != reference[index]
+        if total and (best is None or errors < best[0]):
+            best = (errors, total)
+    return best or (0, 0)
+
+
+def count_decoded(decisions, data):
+    bits = [bit for _, bit in decisions]
+    best = None
+    for offset in range(len(bits)):
+        total = min(len(bits) - offset, len(data))
+        if total < 40:
+            break
+        errors = sum(bits[offset + i] != data[i] for i in range(total))
+        if best is None or errors < best[0]:
+            best = (errors, total)
+    return best or (0, 0)
+
+
+def scenario_run(arguments):
+    rate, index, fec, phase, sigma, alone, seed = arguments
+    rng = random.Random(seed * 7919 + rate * 31 + index * 17 + fec * 5 + int(phase))
+    data = [rng.randint(0, 1) for _ in range(DATA_BITS)]
+    bits = transmitter.packet_bits(data, preamble=PREAMBLE, fec=bool(fec))
+    options = dict(start=rng.uniform(2.0, 14.0 if rate == 0 else 22.0), carrier_hz=rng.uniform(-1500.0, 1500.0),
+                   carrier_phase_deg=rng.uniform(0.0, 360.0), antenna1_deg=phase, noise_sigma=sigma, seed=seed)
+    if alone:
+        options["antenna1_deg"] = 0.0
+        options["antenna1_copy"] = True
+    frames = (PREAMBLE + 16 + 140) * (2 if fec else 1) * (2 if rate else 1) + 64
+    config = 1 | (rate << 1) | (index << 2) | (fec << 3) | (fec << 5)
+    decisions = run_channel(bits, config, frames, options)
+    if fec:
+        return count_decoded(decisions, data)
+    return count_errors(decisions, bits, PREAMBLE + 16, rate)
+
+
+def main():
+    rows = []
+    for rate in (0, 1):
+        for index in (0, 1):
+            for sigma in (0.0, 40.0, 56.0):
+                for phase in (0.0, 90.0, 180.0):
+                    rows.append((rate, index, 0, phase, sigma, False))
+            rows.append((rate, index, 0, 0.0, 56.0, True))
+            rows.append((rate, index, 1, 90.0, 56.0, False))
+    tasks = [row + (seed,) for row in rows for seed in range(RUNS)]
+    print("error_rate: %d scenarios, %d runs on 8 processes" % (len(rows), len(tasks)), flush=True)
+    with Pool(8) as pool:
+        results = pool.map(scenario_run, tasks, chunksize=4)
+    print("rate   index  fec  antenna 1       sigma  errors / bits")
+    for n, row in enumerate(rows):
+        errors = sum(r[0] for r in results[n * RUNS:(n + 1) * RUNS])
+        total = sum(r[1] for r in results[n * RUNS:(n + 1) * RUNS])
+        rate, index, fec, phase, sigma, alone = row
+        where = "antenna 0 alone" if alone else "%5.0f degrees" % phase
+        print("%-6s %-6s %-4s %-15s %5.0f  %d / %d" % ("200k" if rate == 0 else "100k", "0.5" if index == 0 else "1.0",
+                                                     "on" if fec else "off", where, sigma, errors, total), flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
