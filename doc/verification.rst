@@ -1,0 +1,230 @@
+NILTAVA-DEMOD verification
+==========================
+
+The top-level testbench (tb/niltava_demod_tb.sv) drives niltava_demod at its ports only, at the default LANES = 4, and judges
+what leaves m_axis. It is written from NILTAVA-DEMOD interface and the specification, not from the RTL. Each run replays one case
+of the reference model: the model writes the stimulus and the decision and read-back beats it expects, and the testbench compares
+every beat and adds protocol checks of its own, derived from the interface. A run ends with the line BENCH PASS, or with BENCH
+FAIL lines that say what went wrong.
+
+Running the testbench
+---------------------
+
+The sign-off command builds the testbench with Verilator (--binary --timing) and runs it from the project's root once for each
+plusargs entry of the bench list in design.json, with +period_ns appended. A build of your own runs the same way from the
+project's root, with the RTL, the SRAM models in sim/ and the kit's cell models for the clock gates. The four-state simulator
+runs it too, with the commands in tools/. Add +trace to print every beat.
+
+=========================  ======================  ====================================================================
+Plusarg                    Default                 Effect
+=========================  ======================  ====================================================================
++test=NAME                 none (required)         Run name. A name starting with workload gives the figures, and a
+                                                   name starting with reset requires an access after each core reset.
++case=NAME                 the test name           Case folder under the case root
++cases=DIR                 tests/cases             Case root
++period_ns=R               9.765625                clk_core period
++pkt_period_ns=R           16.0                    clk_pkt period
++pkt_phase_ns=R            0                       Delay of the first clk_pkt edge, 0 to one clk_pkt period
++reset_delay_ns=R          0                       Delay of every reset edge after the clk_core falling edge, up to
+                                                   half a clk_core period less 0.5 ns
++watchdog_us=R             case length + 4 frames  Simulated time after which the run fails
++trace                     off                     Print every beat of m_axis
+=========================  ======================  ====================================================================
+
+The two phase plusargs move the resets against clk_pkt without changing the clk_core cycle in which the model sees them, so one
+case serves several phases of a release-pointer transfer.
+
+Case files
+----------
+
+A case is a folder tests/cases/NAME with three files written by the reference model. Each may start with ``//`` comment lines.
+
+=============  ===========================================================================================================
+File           Content
+=============  ===========================================================================================================
+stimulus.hex   One line a clk_core cycle, 11 hex digits: {rst_pkt_active, rst_core_active, s_axis_tlast, s_axis_tvalid,
+               s_axis_tuser[7:0], s_axis_tdata[31:0]}. A reset is held low in every line whose bit is 1. The file ends with
+               FFFFFFFFFFF.
+decisions.hex  Every decision beat, in order, 9 hex digits: {0, tlast, tuser[1:0], tdata[31:0]}, ending with FFFFFFFFF.
+readback.hex   Every read-back beat, in order, in the same format and with the same end line.
+=============  ===========================================================================================================
+
+The testbench drives line k at the falling edge of clk_core, so the rising edge that follows samples it. After the last line it
+holds s_axis idle and the resets as they were for 256 more cycles, then judges. A case must follow these rules, which the testbench
+checks where it can:
+
+* The first line holds both resets, and every reset lasts at least 3 clk_pkt plus 3 clk_core cycles (8 lines, 78.1 ns).
+* At most 64 read requests fall in any 512 consecutive lines.
+* A case ends at the end of a frame. The expected streams hold the packets of every output frame that starts up to that point,
+  including the one that starts with the idle cycles, whose last word leaves about 140 cycles into them.
+* A read-back answer is never in flight when a reset is asserted. Keep read requests two frames away from each reset, and
+  keep resets away from the first 160 cycles of a frame, in which decisions leave.
+* For a decision packet cut by a reset of the output path, decisions.hex holds every beat released before the cycle in which the
+  reset is asserted. Up to four trailing beats of that packet can still be in the crossing and are lost, and the testbench
+  accepts their absence.
+* In a run whose name starts with reset, every core reset is followed by a valid word in the first cycle that s_axis accepts
+  (the third line after the last reset line).
+
+Runs
+----
+
+The design.json bench list holds these ten runs. Together they take about 5 seconds of Verilator time at LANES = 4.
+
+====================================================  ===============  =================================================
+Run (plusargs)                                        Case             What it covers
+====================================================  ===============  =================================================
++test=workload                                        workload         All 128 channels at 200 and 100 kbaud, index 0.5
+                                                                       and 1.0, FEC on and off, carrier, timing and
+                                                                       antenna offsets, 133 frames. Every decision word,
+                                                                       the latency of every channel and both figures.
++test=config_readback                                 config_readback  Channel, global and lane-state reads, writes of
+                                                                       the delimiter and status, an unused opcode, a
+                                                                       refused lane-state read and a misnumbered word.
+                                                                       The read-back stream.
++test=resets                                          resets           rst_pkt_n alone, rst_core_n alone and both
+                                                                       together, each at its minimum length in mid-
+                                                                       traffic, with an access in the first accepted
+                                                                       cycle and reads after each.
++test=resets +pkt_phase_ns=5.3                        resets           The same at another phase of clk_pkt.
++test=resets +pkt_phase_ns=10.6 +reset_delay_ns=2.5   resets           The same at other phases of clk_pkt and of the
+                                                                       reset edges.
++test=phases                                          phases           Antenna 1 at 90 and 180 degrees from antenna 0.
++test=rates                                           rates            100 kbaud beside 200 kbaud, with and without FEC.
++test=enable_one                                      enable_one       Channels enabled one a frame from reset, so two
+                                                                       lanes first run one channel alone (the lane
+                                                                       clock gate case).
++test=random_start +case=enable_one                   enable_one       The same from a random start: Verilator fills
++verilator+rand+reset+2 +verilator+seed+17                             every register and memory of the design with
+                                                                       random values before the resets act.
++test=random_start_resets +case=resets                resets           The resets case from another random start.
++verilator+rand+reset+2 +verilator+seed+5
+====================================================  ===============  =================================================
+
+The case unserved is for the two-lane build and runs in tests/lanes2 (see below).
+
+Checks in every run
+-------------------
+
+The expected streams are compared beat by beat. Decision beats (tuser 0) and read-back beats (tuser 1) form two separate ordered
+streams, since read-back beats fall into gaps. A missing, extra or different beat fails the run. Besides the comparison, the
+testbench checks the following from the interface alone.
+
+Output stream
+    m_axis_tuser is 0 or 1. m_axis changes only at rising edges of clk_pkt, except when rst_pkt_n asserts. An invalid decision
+    half is all zero, and the reserved bit of a valid one is low. All valid halves of a decision packet name the same frame, and
+    each packet names a later frame than the one before, so a repeated or stale packet fails. A packet ends with tlast, and a
+    word with two invalid halves is sent only as the last one. Read-back beats have tlast high and never fall inside a decision
+    packet. scan_out stays low, and m_axis_tvalid is never unknown after reset.
+
+Latency
+    The testbench follows the frame count as the block does (alignment on the first valid tlast, realignment on a misplaced
+    one) and keeps the time of each frame's first word. A valid half with frame field F belongs to the latest frame with that
+    number that started at least L = 31,744 cycles before the beat. The first sample of channel c is c cycles after that
+    frame's start. Since a word does not carry its index, the testbench places the beats of each packet on rising word indices
+    0 to 63, with word 63 last and carrying tlast. A half of channel c fits index i when its latency lies within the window
+    below, its channel was enabled within the last two frames, and its fec and rate bits match the channel's setting. A packet
+    that cannot be placed fails. It is then placed again by the channel settings alone, in the order that keeps its worst
+    beat nearest to the window, and the failure gives the packet's range of latencies. The window follows NILTAVA-DEMOD
+    interface, Output stream (Latency):
+
+    ==========  ===============================================  =========================================
+    Bound       Time from first sample to the clk_pkt edge       At 9.766 ns and 16.0 ns
+                that takes the beat
+    ==========  ===============================================  =========================================
+    Lowest      L clk_core cycles plus one clk_pkt cycle         L + 1.64 cycles
+    Highest     L + 1 clk_core cycles plus 5 clk_pkt cycles      L + 9.19 cycles
+                (four for the crossing, one behind a read-back)
+    ==========  ===============================================  =========================================
+
+Read requests
+    Every accepted read request (opcodes 2, 3 and 5) must get exactly one answer within two frames that names its kind,
+    channel and address. A refused answer is of kind lane state, and a refused or not-served answer carries zero data. The id
+    register reads 0x4E44 and the build register LANES = 4 with 128 channels. An answer that matches no request fails.
+
+Resets
+    A reset of either domain opens a quiet period. After rst_pkt_n asserts no beat may leave from the next clk_pkt edge on.
+    After rst_core_n asserts, the beats already in the crossing may leave at the first three clk_pkt edges and none after. The
+    quiet period lasts until the first frame boundary after both resets are released, and after a core reset the block must
+    first realign. An answer to a request made before a reset must not leave after its quiet period began. Requests made during
+    the quiet period may go unanswered, since answers are dropped until release restarts.
+
+Figures
+-------
+
+The workload run prints two figures for the sign-off goals.
+
+FIGURE latency_cycles
+    The largest first-sample-to-beat time over all decision halves of the run, in clk_core cycles, rounded up. Where a beat
+    could fit more than one word index, the lowest one is taken, which gives the longest time. A packet outside the window
+    counts with its nearest placement.
+
+FIGURE symbols_per_frame
+    Channel-symbols whose decisions left, per frame, in the steady state. A decision counts the 200-kbaud symbol periods it
+    covers: 1 at 200 kbaud without FEC, 2 for a decoded bit or a 100-kbaud symbol, and 4 for a decoded bit at 100 kbaud. The
+    steady window is the largest multiple of four frames that ends with the last complete packet and starts after the first
+    symbol frame with a decision, and it must hold at least four frames. Four frames hold a whole number of decisions of
+    every mode. The figure is rounded down.
+
+The workload run also fails when any of the 128 channels was not enabled, or when no decision of an enabled channel left.
+
+Two-lane build test
+-------------------
+
+tests/lanes2 builds niltava_demod with LANES = 2 and Verilator's --assert, so the design's own assertions that no bank port is
+used twice in a cycle are active. Run it with ``make -C tests/lanes2``. It runs twice and prints LANES2 PASS or LANES2 FAIL lines
+each time.
+
+* With its own stimulus it writes channel 70, which this build does not serve, reads it back as a channel and as lane state
+  (both answers must be of kind not_served with zero data), reads the id and build registers and one channel setting, and runs
+  channels 0, 1, 5, 33, 62 and 63 in several modes for 70 frames. Every decision word must fit the running channels, word 63
+  must be sent empty, the words of channels 0, 5 and 62 must be in every packet, and every word must leave at least L cycles
+  after its first sample.
+* With +case=tests/cases/unserved it replays that case of the reference model and compares both streams beat by beat.
+
+Results
+-------
+
+The table gives the outcome on the current RTL. Verilator is the simulator of the sign-off command. The four-state simulator runs
+the same runs with the commands in tools/, and its random start uses its own two-state random mode on niltava_demod.
+
+=================================  ===================================  ==================================================
+Run                                Verilator                            Four-state simulator
+=================================  ===================================  ==================================================
+test=workload                      every beat as the model, 72          as Verilator, and unknown bit and confidence
+                                   packets outside the latency window   fields in decoded bits
+test=config_readback               pass                                 pass
+test=resets (three phases)         every beat as the model, 7 packets   as Verilator
+                                   outside the latency window
+test=phases                        every beat as the model, 7 packets   as Verilator
+                                   outside the latency window
+test=rates                         every beat as the model, 7 packets   as Verilator, and unknown bit and confidence
+                                   outside the latency window           fields in decoded bits
+test=enable_one                    every beat as the model, 8 packets   as Verilator, and unknown bit and confidence
+                                   outside the latency window           fields in decoded bits
+test=random_start                  every beat as the model, 8 packets   every beat as the model, 8 packets outside the
+                                   outside the latency window           latency window
+test=random_start_resets           every beat as the model, 7 packets   every beat as the model, 7 packets outside the
+                                   outside the latency window           latency window
+tests/lanes2 (both modes)          pass                                 not run
+=================================  ===================================  ==================================================
+
+The workload run gives FIGURE symbols_per_frame 128 and FIGURE latency_cycles 31756. Decision packets leave 8.8 to 11.5 clk_core
+cycles after L, against the window's 9.19, and the misses stand in tb/pending with their figures. The unknown fields appear only
+from the all-unknown start of the four-state simulator. From zeros or from random values the decisions equal the model's.
+
+Every check of the testbench was also seen to fail on a behavioural stand-in of the block with a planted fault: a wrong expected
+word, beats 100 ns late, a missing tlast, a stale beat after a packet-side reset, and m_axis changing at a core reset.
+
+What is not covered
+-------------------
+
+* Decision values are judged only against the reference model. The testbench has no model of its own for the lanes.
+* Read-back answers lost in a reset, and overflow of the read-back queue, are not tested, because the read rate limit keeps the
+  queue from filling.
+* Verilator's random start gives every element of one memory the same random value, so it does not test memories whose words
+  differ. The gate-level simulations of the sign-off command start from three random states and from all ones.
+* Scan shift and capture are not run here.
+* The phase coverage of the reset runs comes from two settings of the clk_pkt phase per case, not from a sweep of every cycle
+  of a transfer.
+* The two-lane test with its own stimulus checks the structure of the output only, not decision values, and its latency check
+  has a loose upper bound of L plus 20 clk_pkt cycles. Its replay of the model's case has no latency or protocol checks.

@@ -1,0 +1,69 @@
+# NILTAVA-DEMOD sign-off configuration
+include = "signoff/niltava_demod.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/niltava_demod.v"
+def = "build/place/niltava_demod.def"
+
+# Aged slow library, built by make lib from the kit's ss_100C_1v60
+[[corner]]
+name = "ss_100C_1v60_aged"
+lib = "build/lib/sky130_fd_sc_hd__ss_100C_1v60_aged.lib"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SRAMs, simulated by the project's models
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["sim/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# The SRAM views ask for 0.04 ns at the address and mask pins, which no cell of the kit can drive.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAMs' 0.04 ns transition limit on address and mask pins is met by no sky130_fd_sc_hd cell; the pins are held to the SDC's 0.75 ns"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pkt_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through reset synchronisers in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_pkt_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronisers, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*gray*"]
+reason = "Gray-coded release and read-back queue pointers, one bit change a step, into two-flop synchronisers"
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the layout flow; the RTL ties scan_out low"
