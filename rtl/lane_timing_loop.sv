@@ -1,0 +1,212 @@
+// Symbol timing loop
+
+module lane_timing_loop #(
+  parameter int FIRST = 29,
+  parameter int TED_SHIFT = 4,
+  parameter int TED_SCALE = 9,
+  parameter int TED_SCALE_SLOW = 10,
+  parameter int TAU_KP = 0,
+  parameter int TAU_KI = 8,
+  parameter int TAU_STEP = 2,
+  parameter int TAU_CROSS = 1024
+) (
+  input  logic               clk,
+  input  logic [3:0]         phase,
+  input  logic [3:0][8:0]    sample_i,
+  input  logic [3:0][8:0]    sample_q,
+  input  logic [31:0]        timing_word,
+  input  logic signed [15:0] span_early,
+  input  logic               update,
+  input  logic               half_rate,
+  output logic signed [15:0] span_late,
+  output logic [31:0]        timing_next
+);
+
+  // Size the offset step by the gains.
+  localparam int ERROR_TERM = 7 + TAU_KP;
+  localparam int INTEGRATOR_TERM = 16 - TAU_KI;
+  localparam int STEP_SUM = (ERROR_TERM > INTEGRATOR_TERM ? ERROR_TERM : INTEGRATOR_TERM) + 1;
+  localparam int STEP = STEP_SUM - TAU_STEP;
+  localparam int OFFSET_SUM = (STEP > 10 ? STEP : 10) + 1;
+
+  logic [3:0]         step;
+  logic [31:0]        state;
+  logic signed [16:0] operand_x;
+  logic signed [8:0]  operand_z;
+  logic signed [25:0] product;
+  logic signed [25:0] partial;
+  logic signed [17:0] difference_first;
+  logic signed [18:0] difference;
+  logic signed [16:0] factor_a;
+  logic signed [16:0] factor_b;
+  logic signed [33:0] factor_product;
+  logic signed [33:0] scaled;
+  logic signed [6:0]  error;
+  logic signed [15:0] integrator;
+  logic signed [16:0] integrator_sum;
+  logic signed [15:0] integrator_next;
+  logic signed [STEP_SUM-1:0]   increment_sum;
+  logic signed [STEP-1:0]       increment;
+  logic signed [OFFSET_SUM-1:0] offset_sum;
+  logic [8:0]         offset;
+  logic [8:0]         offset_limit;
+  logic [8:0]         offset_clipped;
+  logic               crossing;
+  logic               integrator_small;
+
+  assign step = phase - 4'(FIRST);
+
+  // Keep the timing word of this slot, because the interpolator loads the next one first.
+  always_ff @(posedge clk) begin
+    if (step == 4'd1) begin
+      state <= timing_word;
+    end
+  end
+
+  // Run all products of the discriminators through one multiplier. Steps 0 to 7 form the cross terms of q1, q2, q3
+  // and the span, and steps 11 and 12 multiply the first error factor by the upper and the lower part of the second.
+  always_ff @(posedge clk) begin
+    case (step)
+      4'd0: begin
+        operand_x <= 17'($signed(sample_q[1]));
+        operand_z <= $signed(sample_i[0]);
+      end
+      4'd1: begin
+        operand_x <= 17'($signed(sample_i[1]));
+        operand_z <= $signed(sample_q[0]);
+      end
+      4'd2: begin
+        operand_x <= 17'($signed(sample_q[2]));
+        operand_z <= $signed(sample_i[1]);
+      end
+      4'd3: begin
+        operand_x <= 17'($signed(sample_i[2]));
+        operand_z <= $signed(sample_q[1]);
+      end
+      4'd4: begin
+        operand_x <= 17'($signed(sample_q[3]));
+        operand_z <= $signed(sample_i[2]);
+      end
+      4'd5: begin
+        operand_x <= 17'($signed(sample_i[3]));
+        operand_z <= $signed(sample_q[2]);
+      end
+      4'd6: begin
+        operand_x <= 17'($signed(sample_q[3]));
+        operand_z <= $signed(sample_i[0]);
+      end
+      4'd7: begin
+        operand_x <= 17'($signed(sample_i[3]));
+        operand_z <= $signed(sample_q[0]);
+      end
+      4'd11: begin
+        operand_x <= factor_a;
+        operand_z <= factor_b[16:8];
+      end
+      default: begin
+        operand_x <= factor_a;
+        operand_z <= $signed({1'b0, factor_b[7:0]});
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    product <= 26'(operand_x) * 26'(operand_z);
+  end
+
+  // subtract the second cross term and form q1, the q discriminator factors and the span
+  assign difference = 19'(partial) - 19'(product);
+
+  // The first cross term of each pair, and the upper error product, are read one step after they leave the multiplier.
+  always_ff @(posedge clk) begin
+    partial <= product;
+    factor_product <= (34'(partial) <<< 8) + 34'(product);
+    integrator_next <= saturate_16(20'(integrator_sum));
+  end
+
+  always_ff @(posedge clk) begin
+    if (step == 4'd3) begin
+      difference_first <= 18'(difference);
+    end
+    if (step == 4'd5) begin
+      factor_a <= 17'(difference >>> TED_SHIFT);
+    end
+    if (step == 4'd7) begin
+      factor_b <= 17'((difference - 19'(difference_first)) >>> TED_SHIFT);
+    end
+    if (step == 4'd9) begin
+      span_late <= saturate_16(20'(difference >>> TED_SHIFT));
+    end
+    if (step == 4'd10 && half_rate) begin
+      factor_a <= 17'(span_late) + 17'(span_early);
+      factor_b <= 17'(span_late) - 17'(span_early);
+    end
+  end
+
+  // scale the error product, at 100 kbaud by the slow discriminator's own scale
+  assign scaled = half_rate ? factor_product >>> TED_SCALE_SLOW : factor_product >>> TED_SCALE;
+
+  always_ff @(posedge clk) begin
+    if (step == 4'd15) begin
+      error <= saturate_7(scaled);
+    end
+  end
+
+  // update the integrator and the offset
+  assign integrator = state[24:9];
+  assign integrator_sum = 17'(integrator) + 17'(error);
+  assign increment_sum = (STEP_SUM'(error) <<< TAU_KP) + STEP_SUM'(integrator_next >>> TAU_KI);
+  assign increment = STEP'(increment_sum >>> TAU_STEP);
+  assign offset_sum = OFFSET_SUM'($signed({1'b0, state[8:0]})) + OFFSET_SUM'(increment);
+  assign offset_limit = half_rate ? 9'd511 : 9'd255;
+
+  always_comb begin
+    if (offset_sum < 0) begin
+      offset = '0;
+    end else if (offset_sum > OFFSET_SUM'($signed({1'b0, offset_limit}))) begin
+      offset = offset_limit;
+    end else begin
+      offset = offset_sum[8:0];
+    end
+  end
+
+  // A move across the half boundary needs a large integrator, which it then clears.
+  assign crossing = offset[8] != state[8];
+  assign integrator_small = integrator_next > -16'(TAU_CROSS) && integrator_next < 16'(TAU_CROSS);
+  assign offset_clipped = state[8] ? 9'd256 : 9'd255;
+
+  always_ff @(posedge clk) begin
+    if (step == 4'd1) begin
+      if (!update) begin
+        timing_next <= state;
+      end else if (crossing && integrator_small) begin
+        timing_next <= {error, integrator_next, offset_clipped};
+      end else if (crossing) begin
+        timing_next <= {error, 16'd0, offset};
+      end else begin
+        timing_next <= {error, integrator_next, offset};
+      end
+    end
+  end
+
+  function automatic logic signed [6:0] saturate_7(input logic signed [33:0] value);
+    if (value > 34'sd63) begin
+      return 7'sd63;
+    end else if (value < -34'sd64) begin
+      return -7'sd64;
+    end else begin
+      return value[6:0];
+    end
+  endfunction
+
+  function automatic logic signed [15:0] saturate_16(input logic signed [19:0] value);
+    if (value > 20'sd32767) begin
+      return 16'sh7FFF;
+    end else if (value < -20'sd32768) begin
+      return 16'sh8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+endmodule

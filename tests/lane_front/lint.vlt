@@ -1,0 +1,6 @@
+`verilator_config
+// The package serves every unit, so each one leaves most of it unused.
+lint_off -rule UNUSEDPARAM -file "*/niltava_pkg.sv"
+// The front end needs neither the channel number nor more than the parity of the frame.
+lint_off -rule UNUSEDSIGNAL -file "*/lane_frontend.sv" -match "*issue_channel*"
+lint_off -rule UNUSEDSIGNAL -file "*/lane_frontend.sv" -match "*issue_frame*"
