@@ -45,9 +45,14 @@ File           Content
 stimulus.hex   One line a clk_core cycle, 11 hex digits: {rst_pkt_active, rst_core_active, s_axis_tlast, s_axis_tvalid,
                s_axis_tuser[7:0], s_axis_tdata[31:0]}. A reset is held low in every line whose bit is 1. The file ends with
                FFFFFFFFFFF.
-decisions.hex  Every decision beat, in order, 9 hex digits: {0, tlast, tuser[1:0], tdata[31:0]}, ending with FFFFFFFFF.
-readback.hex   Every read-back beat, in order, in the same format and with the same end line.
+decisions.hex  Every decision beat, in order, 11 hex digits: {index[7:0], 0, tlast, tuser[1:0], tdata[31:0]}, where index is
+               the beat's word index (0 to 63) in its output frame. The file ends with FFFFFFFFFFF.
+readback.hex   Every read-back beat, in order, 9 hex digits: {0, tlast, tuser[1:0], tdata[31:0]}, ending with FFFFFFFFF.
 =============  ===========================================================================================================
+
+The word index is not sent on m_axis. The model states it so that the testbench knows which channels a beat carries.
+A decisions.hex line with an index above 63 or a set spare bit fails the run before it starts, and so does a file in the
+older 9-digit format.
 
 The testbench drives line k at the falling edge of clk_core, so the rising edge that follows samples it. After the last line it
 holds s_axis idle and the resets as they were for 256 more cycles, then judges. A case must follow these rules, which the testbench
@@ -116,24 +121,31 @@ Output stream
     word with two invalid halves is sent only as the last one. Read-back beats have tlast high and never fall inside a decision
     packet. scan_out stays low, and m_axis_tvalid is never unknown after reset.
 
+Word indices
+    Every decision beat that equals the model's takes the word index of its line in decisions.hex. Within a packet the
+    indices must rise, tlast must be high exactly on word 63, and a word with two invalid halves must be word 63. The valid
+    half on side s of word i belongs to channel c = 2i + s. That channel must be enabled, or have been within the last two
+    frames, and the half's fec and rate bits must match the channel's setting. A beat that differs from the model has
+    already failed and is left out of these checks.
+
 Latency
     The testbench follows the frame count as the block does (alignment on the first valid tlast, realignment on a misplaced
     one) and keeps the time of each frame's first word. A valid half with frame field F belongs to the latest frame with that
     number that started at least L = 31,744 cycles before the beat. The first sample of channel c is c cycles after that
-    frame's start. Since a word does not carry its index, the testbench places the beats of each packet on rising word indices
-    0 to 63, with word 63 last and carrying tlast. A half of channel c fits index i when its latency lies within the window
-    below, its channel was enabled within the last two frames, and its fec and rate bits match the channel's setting. A packet
-    that cannot be placed fails. It is then placed again by the channel settings alone, in the order that keeps its worst
-    beat nearest to the window, and the failure gives the packet's range of latencies. The window follows NILTAVA-DEMOD
-    interface, Output stream (Latency):
+    frame's start. The latency of a half is the time from that first sample to the clk_pkt edge that takes the beat, with c
+    taken from the word index. Every valid half must fall within the window below, and so must word 63 when it is sent empty,
+    measured from the first sample of channel 127. A packet with a half outside fails, and the message gives the packet's
+    range of latencies and the first channel outside. The window follows NILTAVA-DEMOD interface, Output stream (Latency),
+    which allows L to L + 18 cycles:
 
     ==========  ===============================================  =========================================
     Bound       Time from first sample to the clk_pkt edge       At 9.766 ns and 16.0 ns
                 that takes the beat
     ==========  ===============================================  =========================================
     Lowest      L clk_core cycles plus one clk_pkt cycle         L + 1.64 cycles
-    Highest     L + 1 clk_core cycles plus 5 clk_pkt cycles      L + 9.19 cycles
-                (four for the crossing, one behind a read-back)
+    Highest     L + 1 clk_core cycles plus 10 clk_pkt cycles     L + 17.38 cycles
+                (nine for the crossing and the output
+                pipeline, one behind a read-back)
     ==========  ===============================================  =========================================
 
 Read requests
@@ -154,9 +166,8 @@ Figures
 The workload run prints two figures for the sign-off goals.
 
 FIGURE latency_cycles
-    The largest first-sample-to-beat time over all decision halves of the run, in clk_core cycles, rounded up. Where a beat
-    could fit more than one word index, the lowest one is taken, which gives the longest time. A packet outside the window
-    counts with its nearest placement.
+    The largest first-sample-to-beat time over all valid decision halves of the run, in clk_core cycles, rounded up. Each
+    half's channel comes from the word index in decisions.hex.
 
 FIGURE symbols_per_frame
     Channel-symbols whose decisions left, per frame, in the steady state. A decision counts the 200-kbaud symbol periods it
@@ -179,46 +190,65 @@ each time.
   channels 0, 1, 5, 33, 62 and 63 in several modes for 70 frames. Every decision word must fit the running channels, word 63
   must be sent empty, the words of channels 0, 5 and 62 must be in every packet, and every word must leave at least L cycles
   after its first sample.
-* With +case=tests/cases/unserved it replays that case of the reference model and compares both streams beat by beat.
+* With +case=tests/cases/unserved it replays that case of the reference model and compares both streams beat by beat. It
+  reads the word index of decisions.hex but does not use it.
 
 Results
 -------
 
-The table gives the outcome on the current RTL. Verilator is the simulator of the sign-off command. The four-state simulator runs
-the same runs with the commands in tools/, and its random start uses its own two-state random mode on niltava_demod.
+The table gives the outcome on the current RTL. The Verilator column is the sign-off command's bench check (``signoff run
+signoff/niltava_demod.toml --only lock,design,bench``). The four-state simulator ran the same plusargs on the RTL files in
+design.json order, the SRAM models in sim/ and the kit's cell models, and its random start uses its own two-state random mode on niltava_demod
+(seeds 17 and 5).
 
 =================================  ===================================  ==================================================
 Run                                Verilator                            Four-state simulator
 =================================  ===================================  ==================================================
-test=workload                      every beat as the model, 72          as Verilator, and unknown bit and confidence
-                                   packets outside the latency window   fields in decoded bits
+test=workload                      pass                                 unknown bit and confidence fields in decoded bits,
+                                                                        every other beat as the model
 test=config_readback               pass                                 pass
-test=resets (three phases)         every beat as the model, 7 packets   as Verilator
-                                   outside the latency window
-test=phases                        every beat as the model, 7 packets   as Verilator
-                                   outside the latency window
-test=rates                         every beat as the model, 7 packets   as Verilator, and unknown bit and confidence
-                                   outside the latency window           fields in decoded bits
-test=enable_one                    every beat as the model, 8 packets   as Verilator, and unknown bit and confidence
-                                   outside the latency window           fields in decoded bits
-test=random_start                  every beat as the model, 8 packets   every beat as the model, 8 packets outside the
-                                   outside the latency window           latency window
-test=random_start_resets           every beat as the model, 7 packets   every beat as the model, 7 packets outside the
-                                   outside the latency window           latency window
+test=resets (three phases)         pass                                 pass
+test=phases                        pass                                 pass
+test=rates                         pass                                 unknown bit and confidence fields in decoded bits
+test=enable_one                    pass                                 unknown bit and confidence fields in decoded bits
+test=random_start                  pass                                 BENCH PASS, but RTL assertions fire in the first
+                                                                        cycle under reset
+test=random_start_resets           pass                                 BENCH PASS, but RTL assertions fire, the
+                                                                        crossbar's write check until the core reset
 tests/lanes2 (both modes)          pass                                 not run
 =================================  ===================================  ==================================================
 
-The workload run gives FIGURE symbols_per_frame 128 and FIGURE latency_cycles 31756. Decision packets leave 8.8 to 11.5 clk_core
-cycles after L, against the window's 9.19, and the misses stand in tb/pending with their figures. The unknown fields appear only
-from the all-unknown start of the four-state simulator. From zeros or from random values the decisions equal the model's.
+The workload run gives FIGURE symbols_per_frame 128 and FIGURE latency_cycles 31756. Every decision half of every run leaves
+8.8 to 11.5 clk_core cycles after L, inside the window, and all 128 channels of the workload show decisions. The unknown fields
+appear only from the all-unknown start of the four-state simulator. From zeros or from random values the decisions equal the
+model's. The simulator exits with a failure on an RTL assertion even where the testbench prints BENCH PASS, so the two random
+start runs count as failing there.
 
 Every check of the testbench was also seen to fail on a behavioural stand-in of the block with a planted fault: a wrong expected
-word, beats 100 ns late, a missing tlast, a stale beat after a packet-side reset, and m_axis changing at a core reset.
+word, beats 100 ns late, a missing tlast, a stale beat after a packet-side reset, and m_axis changing at a core reset. The word
+index checks were seen to fail on the real RTL with one decisions.hex line changed each time:
+
+=================================================  ===============================================================
+Change in decisions.hex                            Failure
+=================================================  ===============================================================
+workload, a word index set equal to the one        word order ("word 35 leaves after word 35") and the channel
+before it                                          setting of the moved high half
+phases, word 35 moved to word 16                   latency window (channel 32 at L + 48.8 cycles) and channel
+                                                   setting
+phases, word 18 moved to word 19                   channel setting of both halves (channels 38 and 39 are off)
+phases, the empty word 63 moved to word 62         tlast on a word other than 63, empty word sent before 63
+workload, every beat of word 39 moved to word 40   word order, and channels 78 and 79 without a decision
+phases, an index of 64, or the older 9-digit file  the case does not load
+=================================================  ===============================================================
 
 What is not covered
 -------------------
 
 * Decision values are judged only against the reference model. The testbench has no model of its own for the lanes.
+* The block does not send the word index, so a beat is tied to its word only by its data, its place in the stream and its time.
+  The window is about 15.7 cycles wide and the beats leave near its middle, so a beat with the right data that leaves up to
+  about 6 cycles early or late still passes. Likewise an index error in the model is caught only where it breaks the order,
+  the channel settings or the window, and a shift by one or two words between channels of the same settings is not.
 * Read-back answers lost in a reset, and overflow of the read-back queue, are not tested, because the read rate limit keeps the
   queue from filling.
 * Verilator's random start gives every element of one memory the same random value, so it does not test memories whose words

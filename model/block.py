@@ -170,7 +170,7 @@ class Block:
             return
         for pair, word in enumerate(words):
             if word or pair == 63:
-                self.decisions.append(((1 if pair == 63 else 0) << 34) | word)
+                self.decisions.append((pair << 36) | ((1 if pair == 63 else 0) << 34) | word)
 
     def answer(self, word):
         if self.output_active(self.frame):

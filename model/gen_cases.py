@@ -193,7 +193,8 @@ def write_case(name, stimulus, frames, note, lanes=4):
             print("gen_cases: %s: cycle %d of %d" % (name, n, len(entries)), flush=True)
     lines.append("FFFFFFFFFFF")
     write_lines(os.path.join(folder, "stimulus.hex"), lines, GENERATED)
-    write_lines(os.path.join(folder, "decisions.hex"), ["%09X" % beat for beat in model.decisions] + ["FFFFFFFFF"], GENERATED)
+    write_lines(os.path.join(folder, "decisions.hex"), ["%011X" % beat for beat in model.decisions] + ["FFFFFFFFFFF"],
+                GENERATED)
     write_lines(os.path.join(folder, "readback.hex"), ["%09X" % beat for beat in model.readback] + ["FFFFFFFFF"], GENERATED)
     with open(os.path.join(folder, "README"), "w") as handle:
         handle.write("%s (LANES = %d, %d cycles, %d decision beats, %d read-back beats).\n"

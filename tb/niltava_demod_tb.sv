@@ -11,6 +11,7 @@ module niltava_demod_tb;
   localparam int STIMULUS_DEPTH = 1 << 17;
   localparam int BEAT_DEPTH = 1 << 15;
   localparam logic [43:0] STIMULUS_END = 44'hFFF_FFFF_FFFF;
+  localparam logic [43:0] DECISION_END = 44'hFFF_FFFF_FFFF;
   localparam logic [35:0] BEAT_END = 36'hF_FFFF_FFFF;
 
   // bookkeeping sizes
@@ -104,7 +105,7 @@ module niltava_demod_tb;
 
   // case contents
   logic [43:0] stimulus [STIMULUS_DEPTH];
-  logic [35:0] expected_decisions [BEAT_DEPTH];
+  logic [43:0] expected_decisions [BEAT_DEPTH];
   logic [35:0] expected_readback [BEAT_DEPTH];
   int stimulus_lines = 0;
   int decision_count = 0;
@@ -176,13 +177,13 @@ module niltava_demod_tb;
   real packet_time [PACKET_DEPTH];
   logic [31:0] packet_data [PACKET_DEPTH];
   bit packet_last [PACKET_DEPTH];
+  int packet_index [PACKET_DEPTH];
 
   // latency and coverage
   real latency_worst = 0.0;
   real channel_latency_low [CHANNELS];
   real channel_latency_high [CHANNELS];
   bit channel_seen [CHANNELS];
-  bit channel_placed [CHANNELS];
 
   // clocks
   initial begin : core_clock
@@ -210,6 +211,10 @@ module niltava_demod_tb;
 
   function automatic string beat_text(input logic [35:0] beat);
     return $sformatf("tlast %0d tuser %0d tdata %08h", beat[34], beat[33:32], beat[31:0]);
+  endfunction
+
+  function automatic string expected_text(input int position);
+    return $sformatf("word %0d %s", expected_decisions[position][43:36], beat_text(expected_decisions[position][35:0]));
   endfunction
 
   // load case files
@@ -248,12 +253,17 @@ module niltava_demod_tb;
 
     decision_count = -1;
     for (int beat = 0; beat < BEAT_DEPTH; beat++) begin
-      if (expected_decisions[beat] === BEAT_END) begin
+      if (expected_decisions[beat] === DECISION_END) begin
         decision_count = beat;
         break;
       end
       if ($isunknown(expected_decisions[beat])) begin
         fail($sformatf("%s: beat %0d is unreadable or the end marker is missing", decisions_path, beat));
+        break;
+      end
+      if (expected_decisions[beat][43:36] >= PAIRS || expected_decisions[beat][35]) begin
+        fail($sformatf("%s: beat %0d (%011h) has a word index above %0d or a set spare bit", decisions_path, beat,
+                       expected_decisions[beat], PAIRS - 1));
         break;
       end
     end
@@ -355,9 +365,7 @@ module niltava_demod_tb;
     return frame_start[frame] + channel * tc;
   endfunction
 
-  function automatic bit latency_fits(input int frame, input int channel, input real beat_time);
-    real latency;
-    latency = beat_time - first_sample(frame, channel);
+  function automatic bit latency_fits(input real latency);
     return latency >= latency_min - 0.001 && latency <= latency_max + 0.001;
   endfunction
 
@@ -371,157 +379,16 @@ module niltava_demod_tb;
     return half[14] == channel_config[channel][CFG_FEC] && half[13] == channel_config[channel][CFG_RATE];
   endfunction
 
-  function automatic bit index_fits(input int frame, input int index, input logic [31:0] data,
-                                    input bit last, input real beat_time, input bit timed);
-    logic [15:0] low_half;
-    logic [15:0] high_half;
-    low_half = data[15:0];
-    high_half = data[31:16];
-    if (last != (index == PAIRS - 1))
-      return 1'b0;
-    if (!low_half[15] && !high_half[15])
-      return last && index == PAIRS - 1 && (!timed || latency_fits(frame, 2 * index + 1, beat_time));
-    if (low_half[15]) begin
-      if ((timed && !latency_fits(frame, 2 * index, beat_time)) || !channel_fits(2 * index, low_half, beat_time))
-        return 1'b0;
-    end
-    if (high_half[15]) begin
-      if ((timed && !latency_fits(frame, 2 * index + 1, beat_time)) || !channel_fits(2 * index + 1, high_half, beat_time))
-        return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
   function automatic int symbol_weight(input logic [15:0] half);
     return (half[14] ? 2 : 1) * (half[13] ? 2 : 1);
   endfunction
 
-  // place the beats of the open packet on rising word indices, with or without the latency window
-  int place_lowest [PACKET_DEPTH];
-  int place_highest [PACKET_DEPTH];
-  int place_failed_beat = -1;
-
-  function automatic bit place_packet(input int frame, input bit timed);
-    place_failed_beat = -1;
-
-    // lowest index for each beat
-    for (int beat = 0; beat < packet_size; beat++) begin
-      int start;
-      start = (beat == 0) ? 0 : place_lowest[beat - 1] + 1;
-      place_lowest[beat] = -1;
-      for (int index = start; index < PAIRS; index++) begin
-        if (index_fits(frame, index, packet_data[beat], packet_last[beat], packet_time[beat], timed)) begin
-          place_lowest[beat] = index;
-          break;
-        end
-      end
-      if (place_lowest[beat] < 0) begin
-        place_failed_beat = beat;
-        return 1'b0;
-      end
-    end
-
-    // highest index for each beat
-    for (int beat = packet_size - 1; beat >= 0; beat--) begin
-      int stop;
-      stop = (beat == packet_size - 1) ? PAIRS - 1 : place_highest[beat + 1] - 1;
-      place_highest[beat] = -1;
-      for (int index = stop; index >= place_lowest[beat]; index--) begin
-        if (index_fits(frame, index, packet_data[beat], packet_last[beat], packet_time[beat], timed)) begin
-          place_highest[beat] = index;
-          break;
-        end
-      end
-      if (place_highest[beat] < 0) begin
-        place_failed_beat = beat;
-        return 1'b0;
-      end
-    end
-    return 1'b1;
-  endfunction
-
-  // distance of a beat's latency from the window, over its valid halves
-  function automatic real window_distance(input int frame, input int index, input logic [31:0] data,
-                                          input real beat_time);
-    real distance;
-    distance = 0.0;
-    for (int side = 0; side < 2; side++) begin
-      real latency;
-      if (!data[16 * side + 15] && !(data == 32'h0000_0000 && side == 1))
-        continue;
-      latency = beat_time - first_sample(frame, 2 * index + side);
-      if (latency < latency_min && latency_min - latency > distance)
-        distance = latency_min - latency;
-      if (latency > latency_max && latency - latency_max > distance)
-        distance = latency - latency_max;
-    end
-    return distance;
-  endfunction
-
-  // order-keeping placement with the smallest worst distance from the window
-  real place_cost [PACKET_DEPTH][PAIRS];
-  int place_from [PACKET_DEPTH][PAIRS];
-
-  function automatic bit place_nearest(input int frame);
-    int best_index;
-    real best_cost;
-
-    place_failed_beat = -1;
-    for (int beat = 0; beat < packet_size; beat++) begin
-      bit any;
-      any = 1'b0;
-      for (int index = 0; index < PAIRS; index++) begin
-        real distance;
-        place_cost[beat][index] = -1.0;
-        place_from[beat][index] = -1;
-        if (!index_fits(frame, index, packet_data[beat], packet_last[beat], packet_time[beat], 1'b0))
-          continue;
-        distance = window_distance(frame, index, packet_data[beat], packet_time[beat]);
-        if (beat == 0) begin
-          place_cost[beat][index] = distance;
-        end else begin
-          for (int earlier = 0; earlier < index; earlier++) begin
-            real cost;
-            if (place_cost[beat - 1][earlier] < 0.0)
-              continue;
-            cost = (place_cost[beat - 1][earlier] > distance) ? place_cost[beat - 1][earlier] : distance;
-            if (place_cost[beat][index] < 0.0 || cost < place_cost[beat][index]) begin
-              place_cost[beat][index] = cost;
-              place_from[beat][index] = earlier;
-            end
-          end
-        end
-        if (place_cost[beat][index] >= 0.0)
-          any = 1'b1;
-      end
-      if (!any) begin
-        place_failed_beat = beat;
-        return 1'b0;
-      end
-    end
-
-    // trace the best placement back
-    best_index = -1;
-    best_cost = 0.0;
-    for (int index = 0; index < PAIRS; index++) begin
-      if (place_cost[packet_size - 1][index] >= 0.0 && (best_index < 0 || place_cost[packet_size - 1][index] < best_cost)) begin
-        best_index = index;
-        best_cost = place_cost[packet_size - 1][index];
-      end
-    end
-    for (int beat = packet_size - 1; beat >= 0; beat--) begin
-      place_lowest[beat] = best_index;
-      place_highest[beat] = best_index;
-      best_index = place_from[beat][best_index];
-    end
-    return 1'b1;
-  endfunction
-
-  // judge a closed packet: framing, latency, coverage and symbol count
+  // judge a closed packet: framing, word order, latency, coverage and symbol count
   task automatic close_packet(input bit cut);
     int frame;
-    bit placed;
-    bit timed;
+    int previous;
+    int outside_channel;
+    real outside_latency;
     real low;
     real high;
 
@@ -540,62 +407,89 @@ module niltava_demod_tb;
                      frame_number[frame], frame_number[last_packet_frame]));
     last_packet_frame = frame;
 
-    // a packet that misses the window is placed again, nearest to it, to measure how far it lies outside
-    timed = 1'b1;
-    placed = place_packet(frame, 1'b1);
-    if (!placed) begin
-      timed = 1'b0;
-      placed = place_nearest(frame);
-      if (!placed)
-        fail($sformatf("decision packet of frame %0d: beat %0d (tdata %08h) fits no word index of an enabled channel in order",
-                       frame_number[frame], place_failed_beat, packet_data[place_failed_beat]));
-    end
-
     if (!cut && !packet_last[packet_size - 1])
       fail($sformatf("decision packet of frame %0d ended without tlast", frame_number[frame]));
 
-    // latency, coverage and symbol count
+    // walk the words in order
+    // A beat that differs from the model has no index. It has failed already and is skipped here.
+    previous = -1;
+    outside_channel = -1;
+    outside_latency = 0.0;
     low = 1.0e30;
     high = 0.0;
-    if (placed) begin
-      for (int beat = 0; beat < packet_size; beat++) begin
-        for (int side = 0; side < 2; side++) begin
-          logic [15:0] half;
-          int channel;
-          real latency;
-          half = side ? packet_data[beat][31:16] : packet_data[beat][15:0];
-          channel = 2 * place_lowest[beat] + side;
-          if (!half[15] && packet_data[beat] == 32'h0000_0000 && side == 1) begin
-            latency = packet_time[beat] - first_sample(frame, channel);
-            if (latency > high)
-              high = latency;
-          end
-          if (!half[15])
-            continue;
-          latency = packet_time[beat] - first_sample(frame, channel);
-          if (latency > latency_worst)
-            latency_worst = latency;
-          if (latency < low)
-            low = latency;
-          if (latency > high)
-            high = latency;
-          frame_weight[frame] += symbol_weight(half);
-          channel_placed[channel] = 1'b1;
-          if (timed && place_lowest[beat] == place_highest[beat]) begin
-            if (!channel_seen[channel] || latency < channel_latency_low[channel])
-              channel_latency_low[channel] = latency;
-            if (!channel_seen[channel] || latency > channel_latency_high[channel])
-              channel_latency_high[channel] = latency;
-            channel_seen[channel] = 1'b1;
-          end
+    for (int beat = 0; beat < packet_size; beat++) begin
+      int index;
+      index = packet_index[beat];
+      if (index < 0)
+        continue;
+
+      // check word order and tlast
+      if (index <= previous)
+        fail($sformatf("decision packet of frame %0d: word %0d leaves after word %0d", frame_number[frame], index,
+                       previous));
+      previous = index;
+      if (packet_last[beat] != (index == PAIRS - 1))
+        fail($sformatf("decision packet of frame %0d: word %0d has tlast %0d", frame_number[frame], index,
+                       packet_last[beat]));
+
+      // check an empty word, allowed only as word 63 and timed as channel 127
+      if (packet_data[beat] == 32'h0000_0000) begin
+        real latency;
+        if (index != PAIRS - 1) begin
+          fail($sformatf("decision packet of frame %0d: word %0d has two invalid halves but was sent",
+                         frame_number[frame], index));
+          continue;
         end
+        latency = packet_time[beat] - first_sample(frame, 2 * index + 1);
+        if (latency < low)
+          low = latency;
+        if (latency > high)
+          high = latency;
+        if (!latency_fits(latency) && outside_channel < 0) begin
+          outside_channel = 2 * index + 1;
+          outside_latency = latency;
+        end
+        continue;
+      end
+
+      // check each valid half on its own channel
+      for (int side = 0; side < 2; side++) begin
+        logic [15:0] half;
+        int channel;
+        real latency;
+        half = side ? packet_data[beat][31:16] : packet_data[beat][15:0];
+        if (!half[15])
+          continue;
+        channel = 2 * index + side;
+        if (!channel_fits(channel, half, packet_time[beat]))
+          fail($sformatf("decision packet of frame %0d: word %0d holds a decision of channel %0d with fec %0d and rate %0d, which no enabled setting gives",
+                         frame_number[frame], index, channel, half[14], half[13]));
+        latency = packet_time[beat] - first_sample(frame, channel);
+        if (latency > latency_worst)
+          latency_worst = latency;
+        if (latency < low)
+          low = latency;
+        if (latency > high)
+          high = latency;
+        if (!latency_fits(latency) && outside_channel < 0) begin
+          outside_channel = channel;
+          outside_latency = latency;
+        end
+        frame_weight[frame] += symbol_weight(half);
+        if (!channel_seen[channel] || latency < channel_latency_low[channel])
+          channel_latency_low[channel] = latency;
+        if (!channel_seen[channel] || latency > channel_latency_high[channel])
+          channel_latency_high[channel] = latency;
+        channel_seen[channel] = 1'b1;
       end
     end
-    if (placed && !timed)
+
+    if (outside_channel >= 0) begin
       window_misses++;
-    if (placed && !timed)
-      fail($sformatf("decision packet of frame %0d leaves %0.2f to %0.2f cycles after the first samples, outside the window of %0.2f to %0.2f",
-                     frame_number[frame], low / tc, high / tc, latency_min / tc, latency_max / tc));
+      fail($sformatf("decision packet of frame %0d leaves %0.2f to %0.2f cycles after the first samples, outside the window of %0.2f to %0.2f (channel %0d at %0.2f)",
+                     frame_number[frame], low / tc, high / tc, latency_min / tc, latency_max / tc, outside_channel,
+                     outside_latency / tc));
+    end
     frame_complete[frame] = !cut && packet_last[packet_size - 1];
     packet_size = 0;
     packet_frame = -1;
@@ -620,10 +514,10 @@ module niltava_demod_tb;
 
   task automatic skip_cut_beats(input logic [35:0] got, input bit at_end);
     while (skip_armed && skip_budget > 0 && decision_position < decision_count &&
-           (at_end || expected_decisions[decision_position] !== got) &&
-           beat_of_field(expected_decisions[decision_position], skip_field)) begin
+           (at_end || expected_decisions[decision_position][35:0] !== got) &&
+           beat_of_field(expected_decisions[decision_position][35:0], skip_field)) begin
       $display("[%0.3f ns] expected decision beat %0d (%s) was lost in the reset",
-               $realtime, decision_position, beat_text(expected_decisions[decision_position]));
+               $realtime, decision_position, expected_text(decision_position));
       decision_position++;
       skip_budget--;
     end
@@ -641,18 +535,22 @@ module niltava_demod_tb;
     logic [15:0] high_half;
     int field;
     int frame;
+    int index;
 
     got = {1'b0, m_axis_tlast, m_axis_tuser, m_axis_tdata};
     decision_beats++;
 
-    // compare with the model
+    // compare with the model, which also gives the word index
     if (skip_armed)
       skip_cut_beats(got, 1'b0);
+    index = -1;
     if (decision_position >= decision_count)
       fail($sformatf("decision beat beyond the %0d expected: %s", decision_count, beat_text(got)));
-    else if (expected_decisions[decision_position] !== got)
+    else if (expected_decisions[decision_position][35:0] !== got)
       fail($sformatf("decision beat %0d: got %s, expected %s", decision_position, beat_text(got),
-                     beat_text(expected_decisions[decision_position])));
+                     expected_text(decision_position)));
+    else
+      index = expected_decisions[decision_position][43:36];
     if (decision_position < decision_count)
       decision_position++;
     if (skip_armed && !beat_of_field(got, skip_field))
@@ -702,6 +600,7 @@ module niltava_demod_tb;
       packet_time[packet_size] = beat_time;
       packet_data[packet_size] = m_axis_tdata;
       packet_last[packet_size] = m_axis_tlast;
+      packet_index[packet_size] = index;
       packet_size++;
     end
     if (packet_size > PAIRS)
@@ -1038,7 +937,7 @@ module niltava_demod_tb;
     if (decision_position < decision_count)
       fail($sformatf("%0d of %0d expected decision beats never left, first missing: %s",
                      decision_count - decision_position, decision_count,
-                     beat_text(expected_decisions[decision_position])));
+                     expected_text(decision_position)));
     if (readback_position < readback_count)
       fail($sformatf("%0d of %0d expected read-back beats never left, first missing: %s",
                      readback_count - readback_position, readback_count,
@@ -1091,12 +990,10 @@ module niltava_demod_tb;
         if (!channel_ever[channel])
           continue;
         enabled_count++;
-        if (!channel_placed[channel]) begin
+        if (!channel_seen[channel]) begin
           fail($sformatf("channel %0d was enabled but no decision of it left", channel));
           continue;
         end
-        if (!channel_seen[channel])
-          continue;
         seen++;
         if (channel_latency_low[channel] < low)
           low = channel_latency_low[channel];
@@ -1106,8 +1003,7 @@ module niltava_demod_tb;
       if (enabled_count < CHANNELS)
         fail($sformatf("workload enables %0d channels, not all %0d", enabled_count, CHANNELS));
       if (seen > 0)
-        $display("%0d channels placed on one word index within the window, latency %0.2f to %0.2f cycles", seen, low / tc,
-                 high / tc);
+        $display("%0d channels with decisions, latency %0.2f to %0.2f cycles", seen, low / tc, high / tc);
     end
 
     $display("summary: test %s, case %s, %0d decision beats, %0d read-back beats, %0d resets, %0d failures",
@@ -1133,7 +1029,6 @@ module niltava_demod_tb;
       channel_config[channel] = '0;
       channel_disabled_at[channel] = 0.0;
       channel_seen[channel] = 1'b0;
-      channel_placed[channel] = 1'b0;
       channel_latency_low[channel] = 0.0;
       channel_latency_high[channel] = 0.0;
     end

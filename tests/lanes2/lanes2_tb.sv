@@ -77,7 +77,7 @@ module lanes2_tb;
   string case_path = "";
   bit replay = 1'b0;
   logic [43:0] stimulus [STIMULUS_DEPTH];
-  logic [35:0] expected_decisions [BEAT_DEPTH];
+  logic [43:0] expected_decisions [BEAT_DEPTH];
   logic [35:0] expected_readback [BEAT_DEPTH];
   int decision_count = 0;
   int readback_count = 0;
@@ -204,9 +204,9 @@ module lanes2_tb;
     if (decision) begin
       if (decision_position >= decision_count)
         fail($sformatf("decision beat %09h beyond the %0d expected", got, decision_count));
-      else if (expected_decisions[decision_position] !== got)
-        fail($sformatf("decision beat %0d is %09h, expected %09h", decision_position, got,
-                       expected_decisions[decision_position]));
+      else if (expected_decisions[decision_position][35:0] !== got)
+        fail($sformatf("decision beat %0d is %09h, expected word %0d %09h", decision_position, got,
+                       expected_decisions[decision_position][43:36], expected_decisions[decision_position][35:0]));
       decision_position++;
     end else begin
       if (readback_position >= readback_count)
@@ -242,7 +242,7 @@ module lanes2_tb;
     decision_count = -1;
     readback_count = -1;
     for (int beat = 0; beat < BEAT_DEPTH; beat++) begin
-      if (decision_count < 0 && expected_decisions[beat] === 36'hF_FFFF_FFFF)
+      if (decision_count < 0 && expected_decisions[beat] === 44'hFFF_FFFF_FFFF)
         decision_count = beat;
       if (readback_count < 0 && expected_readback[beat] === 36'hF_FFFF_FFFF)
         readback_count = beat;
