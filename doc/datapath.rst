@@ -245,7 +245,9 @@ Start-of-frame delimiter. The lane shifts the hard bit of every soft output into
 When sfd_search is set and hist' equals the delimiter register (sfd_pattern), the symbol after the decided one starts a pair:
 the lane sends phase_update with ``phase_value = (m_s + 1) mod 2`` for the decided symbol m_s, clears the history, and writes the
 Viterbi metrics and the held soft value as zero, whatever else the slot did to them. The add-compare-select of the first coded
-stage then starts from zero metrics. A match also occurs without FEC, and it changes only pair_phase then.
+stage then starts from zero metrics. With FEC, when the decided symbol started a pair under the old phase, that pair's stage is
+never written, so the lane writes its survivor byte as zero in the same slot (bank q mod 4, word 0) to keep every byte that a
+later traceback reads written before it is read. A match also occurs without FEC, and it changes only pair_phase then.
 
 Survivor banks
 --------------

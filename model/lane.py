@@ -445,6 +445,10 @@ def run_slot(context, survivor, samples, config, frame, init, sfd_pattern):
             result.phase_value = (decided_symbol + 1) & 1
             vit[0] &= ~0x1FFFFFFF
             vit[1] &= ~0xFFFFFF
+            # The new pair phase skips the stage of a pair cut short here, so clear its survivor byte.
+            if fec and starts_pair:
+                stage = (decided_symbol + pair_phase) >> 1
+                writes[4 * (stage & 3)] = (1, _survivor_position(rate, frame, stage), 0)
         vit[2] = (vit[2] & ~0xFFFF) | history16
 
     # Trace back the Viterbi survivors

@@ -188,9 +188,10 @@ module detector_lane
   logic [7:0]      viterbi_survivor;
   logic [7:0][5:0] viterbi_metric_new;
 
+  // Run the Viterbi clock while reset is held, as the lane clock does.
   clock_gate u_viterbi_gate (
     .clk       (clk),
-    .enable    (viterbi_enable),
+    .enable    (viterbi_enable || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (viterbi_clk)
   );
@@ -284,7 +285,7 @@ module detector_lane
   assign context_we = back_select ? back_we : frontend_we;
 
   // Check the front end's half against the lane's own
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     correlation_valid |-> second_half == (trellis_rate && !trellis_first_half))
     else $error("detector_lane %0d: front end and back end disagree on the 100 kbaud half", LANE);
   assign context_wdata = back_select ? back_wdata : frontend_wdata;

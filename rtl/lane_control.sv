@@ -55,7 +55,7 @@ module lane_control
   assign slot_index = slot_cycle - 4'd1;
 
   // Check that slots in flight keep the 16-cycle grid
-  assert property (@(posedge clk) issue_valid && stage_valid != '0 |-> slot_cycle == 4'd0)
+  assert property (@(posedge clk) disable iff (!rst_n) issue_valid && stage_valid != '0 |-> slot_cycle == 4'd0)
     else $error("lane_control: a slot was issued off the grid of the slots in flight");
 
   // Take the top bit of the timing offset from context 1 word 3

@@ -104,6 +104,8 @@ module lane_decision
   logic [4:0] stage;
   logic [4:0] byte_number;
   logic [6:0] age;
+  logic [15:0] history;
+  logic        delimiter_found;
 
   assign slot_live = slot_valid && !slot_init;
   assign rate = slot_config[CFG_RATE];
@@ -119,6 +121,8 @@ module lane_decision
   assign stage = 5'((decided_symbol + {5'd0, pair_phase}) >> 1);
   assign byte_number = decided_symbol[5:1];
   assign age = slot_state.word3[6:0];
+  assign history = {slot_state.word2[14:0], soft_bit};
+  assign delimiter_found = trellis_ran && sfd_search && history == sfd_pattern;
 
   // Run the Viterbi unit on the second symbol of a pair
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,6 +171,11 @@ module lane_decision
       end else if (trellis_ran && (fec ? !starts_pair : decided_symbol[0])) begin
         queue_we[4 * write_bank] <= 1'b1;
         queue_data[4 * write_bank] <= fec ? viterbi_survivor : {nibble, slot_state.word2[19:16]};
+      end else if (delimiter_found && fec) begin
+        // Clear the stage of the pair that the delimiter cuts short. A new pair phase of 1 never
+        // writes that stage, and the traceback of the older decisions would read it.
+        queue_we[4 * write_bank] <= 1'b1;
+        queue_data[4 * write_bank] <= 8'd0;
       end
       if (fec) begin
         queue_position <= rate ? {frame[0], stage[3:2]} : stage[4:2];
@@ -197,8 +206,6 @@ module lane_decision
   end
 
   // Assemble context bank 3 and the decision
-  logic [15:0] history;
-  logic        delimiter_found;
   logic [1:0]  decision_frame;
   logic        decision_symbol_odd;
   logic        decision_ready;
@@ -213,8 +220,6 @@ module lane_decision
   logic        phase_pending;
   logic        phase_pending_value;
 
-  assign history = {slot_state.word2[14:0], soft_bit};
-  assign delimiter_found = trellis_ran && sfd_search && history == sfd_pattern;
   assign decision_frame = frame[1:0] - 2'd1;
   assign decision_symbol_odd = rate ? decision_frame[1] : decision_frame[0];
   assign decision_ready = slot_live && age >= 7'(AGE_VALID) && (!rate || first_half)

@@ -92,7 +92,7 @@ module lane_frontend
   end
 
   // Slots come every 16 cycles, so an issue off the count may only restart an idle lane after its clock stopped.
-  issue_on_count: assert property (@(posedge clk) issue_valid |-> phase == 4'd0 || slot == '0);
+  issue_on_count: assert property (@(posedge clk) disable iff (!rst_n) issue_valid |-> phase == 4'd0 || slot == '0);
 
   // Advance the slot records at every slot start. slot[n] is the slot issued n slots ago from t0 + 1 on. A 100 kbaud
   // frame is a second half when the parity of the issue frame equals TAU[8], which is known by the first advance.

@@ -197,9 +197,11 @@ module lane_scheduler
   // Keep a lane clocked while a channel of it is enabled, for three frame boundaries after its
   // last issue, and while it holds a pending lane-state read. The enable only changes at the
   // lane's own slot start, so the lane always sees whole slots.
+  logic [3:0] lane_clock_run;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_clock_enable <= '0;
+      lane_clock_run <= '0;
       drain_count <= '0;
     end else begin
       if (frame_boundary) begin
@@ -210,16 +212,22 @@ module lane_scheduler
         end
       end
       if (schedule_cycle[1:0] == 2'd3 && decide_served) begin
-        lane_clock_enable[decide_lane] <= decide_issue
-                                        | lane_enabled[decide_lane]
-                                        | (drain_count[decide_lane] != 2'd0)
-                                        | (pending_valid & (pending_lane == decide_lane));
+        lane_clock_run[decide_lane] <= decide_issue
+                                     | lane_enabled[decide_lane]
+                                     | (drain_count[decide_lane] != 2'd0)
+                                     | (pending_valid & (pending_lane == decide_lane));
         if (decide_issue) begin
           drain_count[decide_lane] <= 2'd3;
         end
       end
     end
   end
+
+  // Run the lane clocks while the core reset is held. A simulation that starts with the reset
+  // already low sees no falling edge, and a lane register then takes its reset only at a clock
+  // edge. The reset releases on a clock edge, so the gates close before the next one and the lanes
+  // stop at slot cycle 0 as before.
+  assign lane_clock_enable = lane_clock_run | {4{~rst_n}};
 
   // rotate the slots through the banks
   always_ff @(posedge clk or negedge rst_n) begin

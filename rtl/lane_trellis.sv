@@ -42,8 +42,12 @@ module lane_trellis #(
   logic [15:0][7:0] metric_in;
 
   always_ff @(posedge clk) begin
-    if (metric_capture) begin
-      metric_read[4 * metric_word +: 4] <= context_rdata;
+    // Decode the word instead of a variable-base part-select write, which Verilator misreads once Yosys has
+    // written the RTL back for the mutant runs.
+    for (int word = 0; word < 4; word++) begin
+      if (metric_capture && metric_word == 2'(word)) begin
+        metric_read[4 * word +: 4] <= context_rdata;
+      end
     end
     if (slot_cycle == 4'd13) begin
       metric_hold <= metric_read;

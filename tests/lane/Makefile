@@ -50,7 +50,7 @@ random: $(BUILD)/lane_tb
 $(BUILD)/lane_tb: $(SOURCES) lane_tb.sv
 	@echo "lane: building"
 	mkdir -p $(BUILD)
-	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl -DFUNCTIONAL -DUNIT_DELAY= -j 8 \
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl -DFUNCTIONAL -DUNIT_DELAY= -j 4 \
 	  --top-module lane_tb -Mdir $(BUILD)/obj -o $@ $(SOURCES) $(KIT_CELLS) $(CURDIR)/lane_tb.sv \
 	  > $(BUILD)/build.log 2>&1 || (tail -20 $(BUILD)/build.log; exit 1)
 

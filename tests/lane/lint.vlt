@@ -7,3 +7,5 @@ lint_off -rule TIMESCALEMOD
 // The lane needs neither the channel number nor more than the parity of the frame in its front end.
 lint_off -rule UNUSEDSIGNAL -file "*/lane_frontend.sv" -match "*issue_channel*"
 lint_off -rule UNUSEDSIGNAL -file "*/lane_frontend.sv" -match "*issue_frame*"
+// Assertions are disabled while reset is held, which Verilator counts as a synchronous use of the reset.
+lint_off -rule SYNCASYNCNET -file "*/rtl/*" -match "*'rst_n'*"

@@ -38,7 +38,7 @@ run: $(BUILD)/lane_frontend_tb
 $(BUILD)/lane_frontend_tb: $(SOURCES) $(ROOT)/rtl/waveform_table.svh lane_frontend_tb.sv
 	@echo "lane_front: building"
 	mkdir -p $(BUILD)
-	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl -j 8 \
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl -j 4 \
 	  --top-module lane_frontend_tb -Mdir $(BUILD)/obj -o $@ $(SOURCES) $(CURDIR)/lane_frontend_tb.sv \
 	  > $(BUILD)/build.log 2>&1 || (tail -20 $(BUILD)/build.log; exit 1)
 

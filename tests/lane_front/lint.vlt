@@ -4,3 +4,5 @@ lint_off -rule UNUSEDPARAM -file "*/niltava_pkg.sv"
 // The front end needs neither the channel number nor more than the parity of the frame.
 lint_off -rule UNUSEDSIGNAL -file "*/lane_frontend.sv" -match "*issue_channel*"
 lint_off -rule UNUSEDSIGNAL -file "*/lane_frontend.sv" -match "*issue_frame*"
+// Assertions are disabled while reset is held, which Verilator counts as a synchronous use of the reset.
+lint_off -rule SYNCASYNCNET -file "*/rtl/*" -match "*'rst_n'*"
