@@ -43,6 +43,32 @@ model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAMs' 0.04 ns transition limit on address and mask pins is met by no sky130_fd_sc_hd cell; the pins are held to the SDC's 0.75 ns"
 
+# Port budgets that the locked limits leave to the implementation
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 7.2]
+
+# Scan ports get a fifth of the period of their chain's clock in every mode
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 20.0]
+
+# The neighbours drive every input with a buf_4 and load every output with 10 fF
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
 # Crossings
 [[crossing]]
 scheme = "reset"
