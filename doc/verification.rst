@@ -69,6 +69,11 @@ checks where it can:
   accepts their absence.
 * In a run whose name starts with reset, every core reset is followed by a valid word in the first cycle that s_axis accepts
   (the third line after the last reset line).
+* A realignment (a valid tlast on a word other than 511) is placed where no slot of an enabled channel started in the 100
+  cycles before it and no lane-state read is pending, because the write-backs in flight are cut at a point that depends on
+  the cycle. The model stops with an error otherwise. Read requests come four or more frames after it.
+* A case with a realignment ends before any decision of a symbol from before the cut is released, because the latency window
+  below does not allow for the shortened frame.
 
 Runs
 ----
@@ -85,6 +90,8 @@ Run (plusargs)                                        Case             What it c
 +test=config_readback                                 config_readback  Channel, global and lane-state reads, writes of
                                                                        the delimiter and status, an unused opcode, a
                                                                        refused lane-state read and a misnumbered word.
+                                                                       A realignment in frame 12, then lane-state reads
+                                                                       of every context word on every lane, 56 frames.
                                                                        The read-back stream.
 +test=resets                                          resets           rst_pkt_n alone, rst_core_n alone and both
                                                                        together, each at its minimum length in mid-
@@ -153,12 +160,14 @@ Read requests
     channel and address. A refused answer is of kind lane state, and a refused or not-served answer carries zero data. The id
     register reads 0x4E44 and the build register LANES = 4 with 128 channels. An answer that matches no request fails.
 
-Resets
+Resets and realignment
     A reset of either domain opens a quiet period. After rst_pkt_n asserts no beat may leave from the next clk_pkt edge on.
     After rst_core_n asserts, the beats already in the crossing may leave at the first three clk_pkt edges and none after. The
     quiet period lasts until the first frame boundary after both resets are released, and after a core reset the block must
     first realign. An answer to a request made before a reset must not leave after its quiet period began. Requests made during
-    the quiet period may go unanswered, since answers are dropped until release restarts.
+    the quiet period may go unanswered, since answers are dropped until release restarts. A realignment stops the output path
+    as a core reset does. Its beats may leave at the first five clk_pkt edges after the clk_core edge that takes the tlast, and
+    the quiet period lasts until the second frame boundary after the cut.
 
 Figures
 -------
@@ -241,6 +250,46 @@ workload, every beat of word 39 moved to word 40   word order, and channels 78 a
 phases, an index of 64, or the older 9-digit file  the case does not load
 =================================================  ===============================================================
 
+Mutants
+-------
+
+The sign-off command's mutant check (``signoff run signoff/niltava_demod.toml --only lock,design,bench,coverage,mutants -j 8``,
+output in build/signoff/mutants_work) catches 24 of the 30 mutants drawn over all modules (80%, 85% needed) and 18 of the 20
+drawn in control logic (14 needed). The lane-state reads and the realignment of config_readback catch mutants 26, 31 and 102.
+The survivors are listed below. All but mutant 10 change no output under any input that the interface allows.
+
+=======  ============================================  ===============================================================
+Mutant   Change                                        Why no run fails
+=======  ============================================  ===============================================================
+2        init slots marked as decided in the            The lane itself never raises decision_valid or phase_update
+         scheduler's decision history                   in the write-back of an initializing slot, so the flag is
+                                                        always ANDed with zero.
+10       bit 1 of the length of a cut frame in          Needs a cut whose length has bit 1 set, which lies off the
+         sample bank 0 stuck at 0                       16-cycle lane grid. Such a cut restarts a running lane off its
+                                                        slot count and the lane front end's issue_on_count assertion
+                                                        fires. A cut at word 485 caught the mutant on the netlist
+                                                        without assertions, where the model and the block agree.
+21       index bit of lane 3's oldest slot record       In the netlist that the check mutates, that register feeds
+         inverted                                       only its own hold path.
+23       output stop synchroniser output not reset      Both clocks run during every reset, so the first clk_pkt edge
+                                                        loads it from the first stage, which is reset, while the
+                                                        reader it drives is itself held in reset.
+25       context bank 0 read enable stuck on            At LANES = 4 every slot is served, so the read enable is low
+                                                        only before alignment, when no lane or lane-state read uses
+                                                        the data.
+32       lane 3 Viterbi pairing flag not reset          The Viterbi clock runs during reset and its first edge loads
+                                                        the reset flag before it, and the data it gates is always
+                                                        rewritten before it is read.
+106      byte mask of even-channel decision writes      The odd channel's write of the same word always follows in the
+         covers the whole word                          same frame and restores its half before any read.
+109      Viterbi clock gate enable inverted in reset    The gate then runs outside FEC slots and stops during reset.
+                                                        The control flops have an asynchronous reset, and the data
+                                                        flops load only on a start.
+=======  ============================================  ===============================================================
+
+Mutants 32 and 109 also survived a variant of the resets case with FEC channels on every lane, from random starts with seeds
+5, 7, 11 and 13.
+
 What is not covered
 -------------------
 
@@ -254,6 +303,10 @@ What is not covered
 * Verilator's random start gives every element of one memory the same random value, so it does not test memories whose words
   differ. The gate-level simulations of the sign-off command start from three random states and from all ones.
 * Scan shift and capture are not run here.
+* Only a realignment on the 16-cycle lane grid, clear of every enabled slot, is run. The write-backs cut in flight are not
+  modelled, and a cut off the grid is not run because the RTL's issue_on_count assertion fires on it.
+* Lane-state reads in the first 64 frames after the start values skip the FEC traceback fields (the high halves of context
+  words 12 to 14), which depend on survivor bytes written before the start values.
 * The phase coverage of the reset runs comes from two settings of the clk_pkt phase per case, not from a sweep of every cycle
   of a transfer.
 * The two-lane test with its own stimulus checks the structure of the output only, not decision values, and its latency check

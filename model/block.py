@@ -15,6 +15,15 @@ SCHEDULE_LEAD = 31
 CONFIG_DELAY = 5
 READ_DELAY = 1
 
+# A realignment skips the slots that would start in the first REALIGN_SKIP_WORDS words of the new
+# frame, and release restarts REALIGN_RESTART_FRAMES frames after the frame that was cut. The model
+# states the outcome only when no slot of an enabled channel started in the REALIGN_CLEAR cycles
+# before it and no lane-state read is pending, because the write-backs in flight are cut at a point
+# that depends on the cycle.
+REALIGN_SKIP_WORDS = 34
+REALIGN_RESTART_FRAMES = 3
+REALIGN_CLEAR = 100
+
 OP_WRITE_CHANNEL = 1
 OP_READ_CHANNEL = 2
 OP_READ_LANE = 3
@@ -81,6 +90,8 @@ class Block:
         self.sfd = SFD_RESET
         self.pending = None
         self.stager = {}
+        self.skip_words = 0
+        self.last_issue = None
         for channel in self.channels:
             channel.init = 0
         self.halves = {}
@@ -118,7 +129,7 @@ class Block:
             self.slot_config[written] = value
 
         # Slot starts of this cycle
-        if (k + SCHEDULE_LEAD) % 4 == 0:
+        if (k + SCHEDULE_LEAD) % 4 == 0 and k >= self.skip_words:
             slot = ((k + SCHEDULE_LEAD) // 4) % 128
             processing = frame + 1 if k + SCHEDULE_LEAD >= FRAME_CYCLES else frame
             if slot in self.slot_channel:
@@ -138,14 +149,28 @@ class Block:
 
         if valid and last and k != FRAME_CYCLES - 1:
             self.status |= STATUS_ALIGN
-            self.next_frame()
+            self.realign()
         else:
             self.count += 1
             if self.count == FRAME_CYCLES:
                 self.next_frame()
         self.cycle += 1
 
+    # Cut the frame at a misplaced tlast
+    def realign(self):
+        if self.pending is not None:
+            raise ValueError("realignment at cycle %d with a lane-state read pending" % self.cycle)
+        if self.last_issue is not None and self.cycle - self.last_issue[0] < REALIGN_CLEAR:
+            raise ValueError("realignment at cycle %d, %d cycles after a slot of channel %d started"
+                             % (self.cycle, self.cycle - self.last_issue[0], self.last_issue[1]))
+        if self.restart_pending or self.pkt_in_reset:
+            raise ValueError("realignment at cycle %d before release has restarted" % self.cycle)
+        self.output_restart = self.frame + REALIGN_RESTART_FRAMES
+        self.next_frame()
+        self.skip_words = REALIGN_SKIP_WORDS
+
     def next_frame(self):
+        self.skip_words = 0
         self.count = 0
         self.frame += 1
         self.stager.pop(self.frame - 3, None)
@@ -192,6 +217,7 @@ class Block:
             self.pending = None
         if not config & 1:
             return
+        self.last_issue = (self.cycle, channel)
         samples = []
         previous = self.stager.get(frame - 1, [0] * FRAME_CYCLES)
         for j in range(4):

@@ -126,6 +126,7 @@ class Stimulus:
         self.resets = {}
         self.gaps = set()
         self.misnumbered = {}
+        self.cuts = {}
 
     def signal(self, channel, words):
         self.signals[channel] = words
@@ -149,13 +150,17 @@ class Stimulus:
     def reset(self, frame, word, core, pkt, length=8):
         self.resets[(frame, word)] = (core, pkt, length)
 
+    def cut(self, frame, word):
+        """End a frame early with a valid tlast on a sample word, which realigns the block."""
+        self.cuts[frame] = word
+
     def lines(self, frames):
         """Cycles: power-up reset, idle, the aligning tlast, then the frames."""
         entries = [(1, 1, 0, 0, 0, 0)] * 8 + [(0, 0, 0, 0, 0, 0)] * 6 + [(0, 0, 1, 1, 127, 0)]
         held = 0
         reset_bits = (0, 0)
         for frame in range(frames):
-            for k in range(512):
+            for k in range(self.cuts.get(frame, 511) + 1):
                 if (frame, k) in self.resets:
                     core, pkt, length = self.resets[(frame, k)]
                     held = length
@@ -171,7 +176,7 @@ class Stimulus:
                 elif channel in self.signals:
                     data = self.signals[channel][4 * frame + k // 128]
                 user = self.misnumbered.get((frame, k), user)
-                last = 1 if k == 511 else 0
+                last = 1 if k == self.cuts.get(frame, 511) else 0
                 if held:
                     entries.append((reset_bits[0], reset_bits[1], last, valid, user, data))
                     held -= 1
@@ -228,8 +233,36 @@ def workload_case():
                "offsets, enabled in frame 0 and run for 133 frames")
 
 
+def lane_state_sweep(stimulus, first_frame, frames):
+    """Read lane state in a chain of three requests a frame, each after the answer before it.
+
+    Channel 13 (lane 1) and channel 67 (lane 3), both at 100 kbaud, give every half of every context
+    word and then the carrier error of the last frame again, which a first-half frame keeps. Channels
+    100 (lane 0) and 102 (lane 2) take the third request of alternate frames and give one half of
+    every word each. With FEC the traceback fields
+    in the high halves of context words 12 to 14 depend on survivor bytes written before the start
+    values for about 64 frames, so the low half is read in their place.
+    """
+    traceback_halves = {(12, 1): (12, 0), (13, 1): (13, 0), (14, 1): (14, 0)}
+    every_half = [(word, half) for word in range(16) for half in (0, 1)]
+    coded_halves = [traceback_halves.get(read, read) for read in every_half]
+    first = every_half + [(2, 1)] * (frames - 32)
+    second = coded_halves + [(2, 1)] * (frames - 32)
+    third = {100: [(word, word & 1) for word in range(16)] * 2,
+             102: [traceback_halves.get((word, 1 - (word & 1)), (word, 1 - (word & 1))) for word in range(16)] * 2}
+    for n in range(frames):
+        frame = first_frame + n
+        word, half = first[n]
+        stimulus.config(frame, 13, (3 << 28) | (word << 1) | half, word=13)
+        word, half = second[n]
+        stimulus.config(frame, 67, (3 << 28) | (word << 1) | half, word=195)
+        channel = 100 if n % 2 == 0 else 102
+        word, half = third[channel][n // 2]
+        stimulus.config(frame, channel, (3 << 28) | (word << 1) | half, word=256 + channel)
+
+
 def config_readback_case():
-    frames = 12
+    frames = 56
     stimulus = Stimulus()
     for channel in (3, 64, 100):
         stimulus.signal(channel, mixed_signal(channel, 2, 0, channel & 1, 0, frames))
@@ -272,8 +305,33 @@ def config_readback_case():
     stimulus.config(7, 51, (4 << 28) | (2 << 16) | 0x000F)
     stimulus.config(8, 52, (5 << 28) | (2 << 16))
     stimulus.config(8, 53, (5 << 28) | (4 << 16))
+
+    # Run one channel on each lane with carrier, timing and antenna offsets
+    stimulus.signal(13, mixed_signal(13, 2, 1, 0, 0, frames, phase=90.0))
+    stimulus.signal(67, channel_signal(2067, 1, 0, 1, frames, preamble=12, start=9.5, carrier_hz=1100.0,
+                                       antenna1_deg=45.0, noise_sigma=12.0))
+    stimulus.signal(101, mixed_signal(101, 2, 0, 1, 1, frames))
+    stimulus.signal(102, mixed_signal(102, 2, 0, 1, 1, frames, phase=180.0))
+    stimulus.config(1, 13, (1 << 28) | config_word(1, 1, 0, 0, 0, 0))
+    stimulus.config(1, 67, (1 << 28) | config_word(1, 1, 0, 1, 0, 1))
+    stimulus.config(1, 101, (1 << 28) | config_word(1, 0, 1, 1, 1, 1))
+    stimulus.config(1, 102, (1 << 28) | config_word(1, 0, 1, 1, 0, 0))
+
+    # Read the start values of channel 3 between its initializing slot and its first symbol
+    stimulus.config(2, 3, (3 << 28) | (9 << 1))
+
+    # Cut frame 12 on the 16-cycle lane grid, clear of every enabled slot. A cut off the grid restarts
+    # the running lanes off their slot count, which the lane front end's issue_on_count assertion rejects.
+    stimulus.cut(12, 479)
+
+    # Read status and the frame count after the cut
+    stimulus.config(16, 44, (5 << 28) | (2 << 16), word=300)
+    stimulus.config(16, 45, (5 << 28) | (4 << 16), word=301)
+
+    lane_state_sweep(stimulus, 17, 38)
     write_case("config_readback", stimulus, frames, "Channel, global and lane-state reads, writes of the delimiter and status, "
-               "an unused opcode, a refused lane-state read and a misnumbered sample word")
+               "an unused opcode, a refused lane-state read, a misnumbered sample word, a realignment by a tlast in "
+               "frame 12 and lane-state reads of every context word on every lane")
 
 
 def few_channels(stimulus, channels, frames, seed, phase=None, enable_frame=0):

@@ -28,6 +28,8 @@ module niltava_demod_tb;
   localparam int READ_WINDOW_LIMIT = 64;
   localparam int READBACK_FRAMES = 2;
   localparam int CORE_QUIET_EDGES = 4;
+  localparam int REALIGN_QUIET_EDGES = 6;
+  localparam int REALIGN_QUIET_FRAMES = 1;
   localparam int CROSSING_PKT_CYCLES = 9;
   localparam int READBACK_WAIT_BEATS = 1;
 
@@ -36,6 +38,11 @@ module niltava_demod_tb;
   localparam int RESET_SKIP_BEATS = 4;
   localparam int PROGRESS_FRAMES = 8;
   localparam int STEADY_FRAMES = 4;
+
+  // causes of an output stop
+  localparam int STOP_PACKET_RESET = 0;
+  localparam int STOP_CORE_RESET = 1;
+  localparam int STOP_REALIGNMENT = 2;
 
   // request states
   localparam int REQUEST_OPEN = 0;
@@ -159,7 +166,9 @@ module niltava_demod_tb;
   real core_release = 0.0;
   real pkt_release = 0.0;
   int reset_events = 0;
+  int realign_events = 0;
   bit quiet_open = 1'b0;
+  int quiet_hold_frames = 0;
   int quiet_from_edge = 0;
   bit skip_armed = 1'b0;
   bit cut_armed = 1'b0;
@@ -654,23 +663,32 @@ module niltava_demod_tb;
       fail($sformatf("build register reads %04h", data));
 
     // find the request
+    // An answer still allowed in the crossing is matched first, then an open one, and a request
+    // made before the last reset only when nothing newer fits, since its answer may have been dropped.
     match = -1;
-    for (int index = 0; index < request_count; index++) begin
-      bit fits;
-      if (request_state[index] == REQUEST_ANSWERED || request_state[index] == REQUEST_EXPIRED)
-        continue;
-      case (kind)
-        RB_CHANNEL: fits = request_opcode[index] == OP_READ_CHANNEL && request_channel[index] == channel &&
-                           channel < SERVED_CHANNELS;
-        RB_LANE: fits = request_opcode[index] == OP_READ_LANE && request_channel[index] == channel &&
-                        request_address[index] == address && channel < SERVED_CHANNELS;
-        RB_GLOBAL: fits = request_opcode[index] == OP_READ_GLOBAL && request_address[index] == address;
-        default: fits = (request_opcode[index] == OP_READ_CHANNEL || request_opcode[index] == OP_READ_LANE) &&
-                        request_channel[index] == channel && channel >= SERVED_CHANNELS;
-      endcase
-      if (fits) begin
-        match = index;
-        break;
+    for (int pass = 0; pass < 3 && match < 0; pass++) begin
+      for (int index = 0; index < request_count; index++) begin
+        bit fits;
+        case (pass)
+          0: fits = request_state[index] == REQUEST_STALE && pkt_edges < request_stale_edge[index];
+          1: fits = request_state[index] == REQUEST_OPEN || request_state[index] == REQUEST_OPTIONAL;
+          default: fits = request_state[index] == REQUEST_STALE;
+        endcase
+        if (!fits)
+          continue;
+        case (kind)
+          RB_CHANNEL: fits = request_opcode[index] == OP_READ_CHANNEL && request_channel[index] == channel &&
+                             channel < SERVED_CHANNELS;
+          RB_LANE: fits = request_opcode[index] == OP_READ_LANE && request_channel[index] == channel &&
+                          request_address[index] == address && channel < SERVED_CHANNELS;
+          RB_GLOBAL: fits = request_opcode[index] == OP_READ_GLOBAL && request_address[index] == address;
+          default: fits = (request_opcode[index] == OP_READ_CHANNEL || request_opcode[index] == OP_READ_LANE) &&
+                          request_channel[index] == channel && channel >= SERVED_CHANNELS;
+        endcase
+        if (fits) begin
+          match = index;
+          break;
+        end
       end
     end
 
@@ -698,15 +716,26 @@ module niltava_demod_tb;
     end
   endtask
 
-  // a reset that clears the output path
-  task automatic output_reset(input bit core);
+  // a reset or realignment that stops the output path
+  task automatic output_reset(input int cause);
     int edge_limit;
 
-    reset_events++;
+    if (cause == STOP_REALIGNMENT)
+      realign_events++;
+    else
+      reset_events++;
     beat_after_reset = 1'b1;
-    edge_limit = core ? pkt_edges + CORE_QUIET_EDGES : pkt_edges + 1;
-    $display("[%0.3f ns] %s reset asserted, no beat from clk_pkt edge %0d on", $realtime,
-             core ? "core" : "packet", edge_limit);
+    case (cause)
+      STOP_PACKET_RESET: edge_limit = pkt_edges + 1;
+      STOP_CORE_RESET: edge_limit = pkt_edges + CORE_QUIET_EDGES;
+      default: edge_limit = pkt_edges + REALIGN_QUIET_EDGES;
+    endcase
+    $display("[%0.3f ns] %s, no beat from clk_pkt edge %0d on", $realtime,
+             cause == STOP_PACKET_RESET ? "packet reset asserted" :
+             cause == STOP_CORE_RESET ? "core reset asserted" : "realignment stops the output path", edge_limit);
+
+    // A realignment keeps release stopped for a whole frame after the cut one.
+    quiet_hold_frames = (cause == STOP_REALIGNMENT) ? REALIGN_QUIET_FRAMES : 0;
 
     if (!quiet_open || edge_limit < quiet_from_edge)
       quiet_from_edge = edge_limit;
@@ -731,13 +760,13 @@ module niltava_demod_tb;
   always @(negedge rst_pkt_n) begin
     if (armed) begin
       pkt_reset_fall = $realtime;
-      output_reset(1'b0);
+      output_reset(STOP_PACKET_RESET);
     end
   end
 
   always @(negedge rst_core_n) begin
     if (armed) begin
-      output_reset(1'b1);
+      output_reset(STOP_CORE_RESET);
       aligned = 1'b0;
       epoch_frame = -1;
       for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -765,7 +794,9 @@ module niltava_demod_tb;
     epoch_frame = frames_total;
     frames_total++;
 
-    if (quiet_open && rst_core_n && rst_pkt_n && now > core_release && now > pkt_release) begin
+    if (quiet_open && quiet_hold_frames > 0) begin
+      quiet_hold_frames--;
+    end else if (quiet_open && rst_core_n && rst_pkt_n && now > core_release && now > pkt_release) begin
       quiet_open = 1'b0;
       $display("[%0.3f ns] frame %0d begins with both resets released, release may restart", now,
                frame_number[epoch_frame]);
@@ -816,6 +847,7 @@ module niltava_demod_tb;
         $display("[%0.3f ns] stimulus line %0d aligns the frame count", now, line);
       end else if (word_index != FRAME_CYCLES - 1) begin
         $display("[%0.3f ns] stimulus line %0d realigns the frame count at word %0d", now, line, word_index);
+        output_reset(STOP_REALIGNMENT);
       end
       word_index = FRAME_CYCLES - 1;
     end
@@ -1006,8 +1038,8 @@ module niltava_demod_tb;
         $display("%0d channels with decisions, latency %0.2f to %0.2f cycles", seen, low / tc, high / tc);
     end
 
-    $display("summary: test %s, case %s, %0d decision beats, %0d read-back beats, %0d resets, %0d failures",
-             test_name, case_name, decision_beats, readback_beats, reset_events, errors);
+    $display("summary: test %s, case %s, %0d decision beats, %0d read-back beats, %0d resets, %0d realignments, %0d failures",
+             test_name, case_name, decision_beats, readback_beats, reset_events, realign_events, errors);
     if (window_misses > 0)
       $display("summary: %0d decision packets left outside the latency window", window_misses);
     if (errors == 0) begin
