@@ -1,0 +1,4 @@
+# Functional mode
+
+set sdc_mode func
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,4 @@
+# Scan shift mode
+
+set sdc_mode shift
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,44 @@
+# Flow settings
+
+set design_top $::env(DESIGN_TOP)
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set lib_dir $::env(LIB_DIR)
+set sram_masters {
+    sky130_sram_2kbyte_1rw1r_32x512_8
+    sky130_sram_1kbyte_1rw1r_8x1024_8
+    sky130_sram_1kbyte_1rw1r_32x256_8
+}
+
+# Floorplan
+# Outline: synthesis measures 1.037 mm2 of cells beside 2.711 mm2 of SRAMs, so 55% utilization asks for
+# (2.711 + 1.037) / 0.55 = 6.815 mm2, which at 1.5:1 is 3,197 x 2,131 um, rounded up to 3,198 x 2,132 um.
+# The context column sets the least height: 4 x 416.54 um of banks and 5 x 80 um of channels is 2,066 um.
+# The floorplan stage prints the outline that the cell area of each new netlist asks for.
+set die_width 3198.0
+set die_height 2132.0
+set core_margin_x 10.12
+set core_margin_y 10.88
+set target_utilization 0.55
+set channel 80.0
+set edge_strip 80.0
+set mouth_depth 40.0
+set channel_density 30.0
+set row_min_height 14.0
+set macro_halo 2.0
+
+# Power grid
+set rail_width 0.48
+set met4_width 1.2
+set met4_pitch 60.0
+set met5_width 3.2
+set met5_pitch 84.0
+
+# Routing layers
+set signal_layers met1-met4
+set clock_layers met1-met5
+
+# Placement
+set place_density 0.62
+set place_routability 0
+set hold_margin 0.1
+set setup_target -0.49
