@@ -1,0 +1,142 @@
+NILTAVA-DEMOD project checks
+============================
+
+The sign-off command does not trace scan chains, and it holds clock pins only to its own typical-corner limit. Four short
+scripts of the project cover the rest of the specification's scan and clock targets. Each prints its progress, ends with a line
+that starts with PASS or FAIL, and exits non-zero on a failure. A check that cannot run (a missing file, tool, library or report
+line) fails too.
+
+=====================  =============================================  ====================  =================================
+Check                  Measures                                       Limit                 Source of the limit
+=====================  =============================================  ====================  =================================
+Scan shift             Shift latency of every chain from scan_in to   Exactly the chain's   Specification, Clocks, resets and
+                       scan_out at 25 MHz, bit by bit                 length                test (Scan)
+Clock-pin slew         Slew at every pin of the clock network, at     0.35 ns               Specification, Clock structure
+                       every corner and mode
+Clock skew and         Latest clock arrival at the registers and      4.5 ns insertion,     Specification, Clock structure
+insertion              SRAM clock pins of each clock, and its spread  0.6 ns skew
+Clock trunks           Layer, width and rule of every trunk net       met4 or met5 at       Specification, Clock structure
+                                                                      twice the least
+                                                                      width and spacing
+=====================  =============================================  ====================  =================================
+
+Running the checks
+------------------
+
+The make targets are in tools/checks.mk, which the Makefile includes. Results and logs go to build/checks/.
+
+========================  =================================================  ==============================================
+Target                    Input (variable)                                   Typical run time
+========================  =================================================  ==============================================
+check_scan_shift          Netlist (SCAN_NETLIST, default the placed one)     20 s, most of it in tracing the chains
+check_clock_slew          Clock-tree layout (CLOCK_DB), parasitics           about 2.5 minutes for nine sessions
+                          (CLOCK_SPEF)
+check_clock_skew          CLOCK_DB, CLOCK_SPEF                               25 s
+check_clock_trunks        CLOCK_DB                                           10 s
+check_clocks              The three clock checks
+========================  =================================================  ==============================================
+
+CLOCK_DB can be a DEF, which is read with the kit's LEFs and the SRAM LEFs in build/lib, or a database that OpenROAD wrote.
+Without CLOCK_SPEF the parasitics are estimated from the placement with the platform's wire values. Give CLOCK_SPEF with the
+text ``{corner}`` where the corner name goes (for example ``build/signoff/parasitics/{corner}.spef``) once extracted parasitics
+exist. You can run a clock check on its own from the project's root, for example
+``CHECK_DB=build/cts/niltava_demod.def openroad -exit checks/clock_skew.tcl``.
+
+Scan shift
+----------
+
+checks/scan_shift.tcl reads the netlist and follows every chain back from scan_out through SCD pins and through the buffers and
+inverters that repair put on the chain, until it reaches scan_in. It fails when a chain stops anywhere else, when a flop lies on
+two chains or on none, or when a scan flop takes SCE from anything but scan_en. It writes the chain lengths, the shift latencies
+and the polarities into build/checks/scan_shift/scan_chains.svh. A flop on the falling edge shortens a chain's latency by half a
+cycle, which the tracer counts.
+
+checks/scan_shift_tb.sv then simulates the netlist with the kit's cell models (FUNCTIONAL, no timing) and the SRAM models in sim/.
+test_mode and scan_en are held high and the resets inactive, and both clocks run at 40 ns in phase. Every chain gets 0011 repeated
+with the marker 11101000 after 32 bits, started one cycle later on each chain, so that two swapped chains of one length still
+differ. scan_in changes a quarter period after the rising edge and scan_out is sampled a quarter period before the next one. The
+testbench compares 64 bits at every scan_out, starting from the latency that the tracer found, and reports when the marker
+arrived. The four-state simulator of tools/checks.mk runs it in about 3 s at 176,000 cells, and a flop still unknown at the
+end of a chain fails the compare. Verilator gave the same result on the same netlist after a build of 10 minutes, so it serves
+only as a cross-check.
+
+Clock-pin slew
+--------------
+
+checks/clock_slew.tcl, run by tclsh, starts one OpenROAD session for each corner and mode, because several corners in one
+session mix their delays. Each session reads the layout, the corner's cell library with the SRAMs' typical view, and the mode's
+constraints, propagates the clocks, and walks the clock network from clk_core and clk_pkt. The walk passes through buffers,
+inverters, clock gates and muxes and stops at register and SRAM clock pins. It fails when a clock reaches any other cell. The
+largest slew (rise or fall) at every pin of that network is compared with the limit, and a pin that carries no clock in the
+mode fails too.
+
+==================  =================================================  =======
+Corner              Cell library                                       Wire RC
+==================  =================================================  =======
+ss_100C_1v60_aged   build/lib/sky130_fd_sc_hd__ss_100C_1v60_aged.lib   max
+tt_025C_1v80        sky130_fd_sc_hd__tt_025C_1v80 of the kit           nom
+ff_n40C_1v95        sky130_fd_sc_hd__ff_n40C_1v95 of the kit           min
+==================  =================================================  =======
+
+The wire RC column applies to extracted parasitics. Estimated parasitics use one set of wire values at every corner. The summary
+table gives the worst pin of each corner and mode, and build/checks/clock_slew_CORNER_MODE.rpt lists every pin over the limit.
+Note that OpenSTA's own slew check applied the 0.75 ns data limit, not the 0.35 ns clock limit, to the clock pins of a session
+that read func.sdc, so its report does not replace this check.
+
+Clock skew and insertion
+------------------------
+
+checks/clock_skew.tcl reads the layout at the aged slow corner in the functional mode (CHECK_MODE selects another mode), with the
+constraints' 5% derates. For each clock it reads the late arrival of the clock's rising edge at every register and SRAM clock
+pin that the clock reaches, also where the path inverts. The insertion delay is the latest arrival, and the skew is the latest
+less the earliest. Clock gates are not sinks. build/checks/clock_skew.rpt lists every arrival, and the log lists the SRAM clock
+pins.
+
+Clock trunks
+------------
+
+checks/clock_trunks.tcl walks the clock network from the ports. Every net that drives a clock buffer, inverter, clock gate or mux
+is a trunk net, as the specification defines it. For each trunk net it checks the following:
+
+- The net has a non-default rule whose met4 and met5 widths and spacings are at least twice the layer's least values (met4 0.6 um,
+  met5 3.2 um).
+- The router may use met4 and met5 for clock nets. A database holds this range, and for a DEF the check takes it from the flow's
+  settings (clock_layers).
+- Once routed, every wire on met4 and met5 is at least twice the least width, and no wire on met1 to met3 is longer than 5 um,
+  which allows for the access to the cells' pins.
+
+On a layout that is not yet routed the check fails, because the wires cannot be measured. With CHECK_PREROUTE=1 it checks only
+the rules and the router's layers and says so in its PASS line. The spacing is checked through the rule, which the router must
+honour, and not measured on the wires. build/checks/clock_trunks.rpt lists the length of each routed trunk net on each layer.
+
+Deliberate faults
+-----------------
+
+Each check was seen to fail on a bad input made by a script in tests/faults/.
+
+============================  ========================================================  =========================================
+Script                        Fault                                                     Result
+============================  ========================================================  =========================================
+scan_gate_open.tcl            Test enable of the lane 1 clock gate tied low             Scan shift fails: the marker never
+                                                                                        reaches scan_out on the six chains that
+                                                                                        hold lane 1 flops
+scan_chain_open.tcl           Scan input of one clk_pkt flop tied low                   The chain trace fails: chain 7 stops at
+                                                                                        1'b0
+clock_weak_driver.tcl         clkbuf_1 in place of the clkbuf_16 in front of seven      clk_pkt skew 0.371 to 0.862 ns, and that
+                              clk_pkt registers                                         pin the worst slew at typical
+clock_trunk_lowered.tcl       Rule taken off the clk_pkt root net, its wire drawn on    A rule fault and a wire fault (85 um on
+                              met2                                                      met2)
+============================  ========================================================  =========================================
+
+Status
+------
+
+The scan shift check passes on the placed netlist (176,412 cells, 24,542 flops). Every chain shifts in exactly its length:
+chains 0 to 5 hold 3,479 to 3,481 flops, chain 6 holds 3,490 and chain 7 holds 171.
+
+The clock checks have not yet run on a clock tree of the flow, because that stage does not exist yet. They were developed on a
+tree built from the placed design by the tree builder with its default settings, which is no design result. On that tree the
+slew check fails at every corner and mode (1.215 ns at the aged slow corner, 0.718 ns at typical), the skew check fails on
+clk_core (12.2 ns insertion, 5.9 ns skew) and passes on clk_pkt (3.1 ns, 0.37 ns), and the trunk check fails because the tree
+builder's own rule doubles only the spacing. Extracted parasitics have not been read yet, and the routed branch of the trunk
+check has not yet run on a routed layout of this block.
