@@ -1,0 +1,54 @@
+# Equivalence and four-state reset checks
+
+EQUIV_DIR = $(BUILD)/equiv
+XCHECK_DIR = $(BUILD)/xcheck
+CHECK_THREADS ?= 4
+export CHECK_THREADS
+
+.PHONY: equivalence equivalence-fault reset-xcheck reset-xcheck-rtl reset-xcheck-fault
+
+# Netlists by stage of the flow, and the files that make builds them by
+NETLIST_synth = $(SYNTH_DIR)/$(DESIGN_TOP).v
+NETLIST_place = $(PLACE_DIR)/$(DESIGN_TOP).v
+STAGE_DONE_synth = $(SYNTH_DIR)/$(DESIGN_TOP).v
+STAGE_DONE_place = $(PLACE_DIR)/place.odb
+
+# Equivalence of the last netlist of the flow with the RTL
+EQUIV_STAGE ?= place
+EQUIV_BUDGET_S ?= 1200
+EQUIV_LIBS = $(filter %.lib,$(LIB_FILES))
+EQUIV_NETLIST = $(NETLIST_$(EQUIV_STAGE))
+export EQUIV_LIBS EQUIV_BUDGET_S
+
+equivalence: $(STAGE_DONE_$(EQUIV_STAGE)) $(LIB_FILES)
+	@bash tools/equivalence.sh $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_STAGE) $(EQUIV_STAGE)
+
+equivalence-fault: $(STAGE_DONE_$(EQUIV_STAGE)) $(LIB_FILES)
+	@echo "[equivalence] proving a netlist with a deliberate fault, which must fail"
+	@mkdir -p $(EQUIV_DIR)
+	tclsh tests/faults/netlist_gate.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/fault_netlist.v
+	@if bash tools/equivalence.sh $(EQUIV_DIR)/fault_netlist.v $(EQUIV_DIR)/fault $(EQUIV_STAGE); then \
+	  echo "[equivalence] FAIL: the faulty netlist was proved equal"; exit 1; \
+	else \
+	  echo "[equivalence] the faulty netlist failed, as it must"; \
+	fi
+
+# Four-state reset simulation of a netlist, or of the RTL as a quicker form
+XCHECK_STAGE ?= place
+XCHECK_NETLIST = $(NETLIST_$(XCHECK_STAGE))
+
+reset-xcheck: $(STAGE_DONE_$(XCHECK_STAGE))
+	@bash tools/reset_xcheck.sh $(XCHECK_STAGE) $(XCHECK_DIR) $(XCHECK_NETLIST)
+
+reset-xcheck-rtl:
+	@bash tools/reset_xcheck.sh rtl $(XCHECK_DIR)
+
+reset-xcheck-fault: $(STAGE_DONE_$(XCHECK_STAGE))
+	@echo "[reset-xcheck] simulating a netlist with a deliberate fault, which must fail"
+	@mkdir -p $(XCHECK_DIR)
+	tclsh tests/faults/reset_open.tcl $(XCHECK_NETLIST) $(XCHECK_DIR)/fault_netlist.v
+	@if bash tools/reset_xcheck.sh fault $(XCHECK_DIR) $(XCHECK_DIR)/fault_netlist.v; then \
+	  echo "[reset-xcheck] FAIL: the faulty netlist passed"; exit 1; \
+	else \
+	  echo "[reset-xcheck] the faulty netlist failed, as it must"; \
+	fi

@@ -1,0 +1,20 @@
+# Tool commands of the flow
+
+# Synthesis
+SYNTH_TOOL = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Place and route, pinned to 8 threads
+PNR_TOOL = laypnr
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads 8 -exit
+
+# Pictures and DEF reading
+VIEW_TOOL = openroad
+VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -threads 8 -exit
+
+# Plain Tcl
+TCL_RUN = tclsh
+
+# Version lines for the record
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(VIEW_TOOL) -version
