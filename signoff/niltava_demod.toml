@@ -25,17 +25,20 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# SRAMs, simulated by the project's models
+# SRAMs, simulated by the project's models, with the run-time LEF copies that carry antenna gate areas
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/lib/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["sim/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # The SRAM views ask for 0.04 ns at the address and mask pins, which no cell of the kit can drive.
