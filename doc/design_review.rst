@@ -11,9 +11,8 @@ Rows DR-1 to DR-12 come from the first review and rows R2-1 to R2-6 from the sec
 function or a target. A minor one was an error in the plan's figures that broke nothing.
 
 The last column names the test or run that covers each fault. The bench runs are the runs of the top-level testbench
-(tb/niltava_demod_tb.sv) listed in NILTAVA-DEMOD verification, Runs. At this revision the testbench, the LANES = 2 test, the
-lane harness and the floorplan check exist but have not yet run on the complete design. An entry marked planned does not exist
-yet.
+(tb/niltava_demod_tb.sv) listed in NILTAVA-DEMOD verification, Runs. An entry marked planned does not exist yet, and one marked
+not yet run exists but has not run on the complete design.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +30,9 @@ yet.
      - The channel configuration lives in config_regs, cleared by reset. A lane stops only when every channel it serves is
        disabled, its pipeline has drained and no lane-state read is pending. An enabled channel's next slot writes start values
        into all 16 context words.
-     - Bench run lanes, which enables channels one at a time from reset on every lane and runs one channel alone on an
-       otherwise idle lane. Four-state reset simulation of the gate enables (planned).
+     - Bench run enable_one, which enables channels one at a time from reset on every lane and runs one channel alone on an
+       otherwise idle lane. Four-state reset simulation of the gate enables (make reset-xcheck), which passes on the placed
+       netlist.
    * - DR-2
      - A core reset cleared the Gray release pointer at once (0x7F to 0), so the clk_pkt synchroniser could capture a mix of
        bits, and a short reset could leave a lasting offset. A packet reset also stopped s_axis and lost samples.
@@ -40,8 +40,8 @@ yet.
      - The output path resets through a handshake and clears its pointers only after the other side has stopped. s_axis and
        the lanes depend on rst_core_n alone. A reset lasts at least 3 clk_pkt plus 3 clk_core cycles, and release restarts at a
        frame boundary.
-     - Bench runs reset_pkt, reset_core and reset_both, each at the minimum length in mid-traffic and at two clk_pkt phases,
-       with an access in the first cycle after each core reset. Four-state reset simulation (planned).
+     - Bench run resets at three clk_pkt phases: each reset alone and both together at the minimum length in mid-traffic,
+       with an access in the first cycle after each core reset. Four-state reset simulation (make reset-xcheck), which passes.
    * - DR-3
      - A 100-kbaud symbol spans two frames. The first half's eight combined correlations (128 bits) had nowhere to stay, since
        the stager bank is rewritten and every context word is taken.
@@ -63,34 +63,34 @@ yet.
      - LANES lies within 2 to 4. Slot s goes to lane s mod 4 and stays idle when s mod 4 is not below LANES, and channel c takes
        slot 4 (c div LANES) + c mod LANES.
      - LANES = 2 test (tests/lanes2), with the RTL's assertions that no bank port is used twice in a cycle. Trial synthesis
-       at each LANES in the run records (planned).
+       at LANES = 2, 3 and 4 in the trial synthesis record.
    * - DR-6
      - With one carrier phase for both antennas, antenna 1 at 180 degrees cancels antenna 0, and from 90 to 270 degrees the
        combination is worse than antenna 0 alone.
      - Serious
      - Context bank 0 keeps a phase offset for antenna 1, updated from both antennas, and the derotator turns antenna 1 by it.
-     - Bench run lanes, with antenna 1 at 90 and 180 degrees. Error-rate run of the reference model (Lane datapath,
-       Constants, planned).
+     - Bench run phases, with antenna 1 at 90 and 180 degrees. Error-rate run of the reference model (Lane datapath,
+       Constants).
    * - DR-7
      - The 512x32 macro (683.1 um) did not fit its 680 um column, the 60 um gaps broke the 80 um channel rule on pin edges, and
        four survivor banks with five channels need 2,186 um of the 2,120 um height.
      - Serious
      - Columns are cut from the LEF sizes with 80 um channels on every pin edge, and survivor bank 3 moved to the output column.
-     - Floorplan check (checks/). First placement run and its congestion map (planned).
+     - Floorplan check (checks/). First placement runs and their congestion maps (placement record).
    * - DR-8
      - A regular 16-tap H-tree on the outline runs met4 verticals at x = 795, 1,192.5 and 2,385 um, over the context and
        survivor banks, which obstruct met4. Branches and taps would land on macros.
      - Serious
      - The trunk is drawn on the floorplan, with met5 horizontals at channel heights, met4 verticals only in channels and cell areas,
        and taps in rows.
-     - Clock trunk report (planned). Skew and insertion figures of the clock tree run (planned).
+     - Clock trunk report (checks/clock_trunks.tcl, not yet run). Skew and insertion figures of the clock tree run (planned).
    * - DR-9
      - Sign-off holds clock pins to 150 ps at the typical corner, where buffers are about 1.6 times faster than at the aged
        slow corner, so a tree built to 0.35 ns fails. SRAM clock pins on the taps add 0.5 to 0.8 ns of skew.
      - Serious
      - The tree is built to 0.24 ns at the aged slow corner, and each SRAM clock pin hangs on a leaf at the depth of its
        registers.
-     - Clock-pin slew script at every corner and mode (planned). Skew script with the SRAM clock pins (planned).
+     - Clock-pin slew script at every corner and mode and skew script with the SRAM clock pins (checks/, not yet run on the design's clock tree).
    * - DR-10
      - With writes in two frames and reads in the third, one half of the reorder buffer took writes for frame R + 2 while it
        was read for frame R, and an early write could meet its own read.
@@ -109,7 +109,7 @@ yet.
      - The stager broadcast reaches about 2.5 mm, not 1.8 mm. It still fits one cycle.
      - Minor
      - The distance was corrected, and a pipeline register midway is allowed with its cycle in the schedule.
-     - Placed timing report on the broadcast paths (planned).
+     - Placed timing report (placement record): clk_core meets with +0.573 ns, broadcast paths included.
    * - R2-1
      - The soft output decided the newest symbol of the branch, of whose phase change only about 11% has arrived (BT = 0.5). At
        index 0.5 a 1 and a 0 then differ by at most 19 degrees, so moderate noise corrupts hard bits and decoder inputs, while
@@ -117,7 +117,7 @@ yet.
      - Serious
      - The soft output is for the oldest symbol of the branch. The traceback depth is 27 stages at 200 kbaud and 12 at 100
        kbaud, so L stays at 62 frames.
-     - Error-rate run of the reference model at moderate noise (Lane datapath, Constants, planned). Lane harness (tests/lane).
+     - Error-rate run of the reference model at moderate noise (Lane datapath, Constants). Lane harness (tests/lane).
        Bench run workload against the model.
    * - R2-2
      - A symbol can start at any of its four sample positions, and four cubic interpolations then need six earlier samples of
@@ -133,23 +133,24 @@ yet.
      - Serious
      - The core reset reaches clk_pkt through a synchroniser and stops the reader on a clk_pkt edge. Only rst_pkt_n clears
        clk_pkt flops asynchronously, and the pointers are cleared only after the reader has stopped.
-     - Bench runs reset_core and reset_both at two clk_pkt phases each, which check that m_axis changes only at clk_pkt
-       edges except when rst_pkt_n asserts.
+     - Bench run resets at three clk_pkt phases, which checks that m_axis changes only at clk_pkt edges except when
+       rst_pkt_n asserts.
    * - R2-4
      - A channel configured with pair phase 0 receives a packet whose first coded symbol falls in an odd frame. Every decoder
        stage then joins symbols of two pairs, and the whole packet decodes wrongly. About half of all packets start so.
      - Serious
      - With sfd_search set, the lane finds the start-of-frame delimiter in its uncoded hard decisions, sets the pair phase for
        that packet and restarts the Viterbi metrics.
-     - Packets that start in even and odd frames with sfd_search set, in a bench case (planned). Lane harness (tests/lane).
+     - Bench run workload, whose packets start in even and odd frames with sfd_search set, so the delimiter moves the pair
+       phase of 14 channels. Lane harness (tests/lane).
    * - R2-5
      - With only channel 1 enabled, lane 0 is stopped and nothing writes channel 0's half of word 0, so random SRAM contents go
        out every frame. After a core reset in mid-traffic the old decisions go out again.
      - Serious
      - The output unit writes a zero half for every disabled channel, also while its lane is stopped. After a reset, release
        restarts only with an output frame whose words were all written after the reset.
-     - Bench runs lanes and random_start (a lone channel on an otherwise idle lane, from random registers and memories) and
-       reset_core, which fails on a repeated or stale packet.
+     - Bench runs enable_one and random_start (a lone channel on an otherwise idle lane, from random registers and memories)
+       and resets, which fail on a repeated or stale packet.
    * - R2-6
      - Read-back answers had neither storage nor a path into clk_pkt, since all 256 buffer words held decisions and only the
        release pointer crossed. With no tready and no limit on requests, one holding register would lose the second of two
@@ -157,4 +158,4 @@ yet.
      - Serious
      - Two decision areas of 64 words, and words 128 to 255 as a read-back queue with its own Gray write and read pointers. At
        most 64 read requests arrive in any 512 cycles, and a full queue drops the answer and sets readback_overflow.
-     - Bench run readback, with up to 64 read requests in 512 cycles while decisions stream.
+     - Bench run config_readback, with bursts of read requests while decisions stream.
