@@ -48,7 +48,7 @@ not yet run exists but has not run on the complete design.
      - Serious
      - At 100 kbaud the survivor positions split into two sets by frame parity. One holds the first half's correlations and the
        other the survivor ring or delay line (16 stages, D = 12).
-     - Bench runs lanes and workload, with 100 and 200 kbaud channels, FEC on and off. Lane harness (tests/lane).
+     - Bench runs rates and workload, with 100 and 200 kbaud channels, FEC on and off. Lane harness (tests/lane).
    * - DR-4
      - At LANES = 2 a read request for channel 70 waits for a lane that never holds that channel, so no answer comes, and a
        shared pending register blocks every later request.
