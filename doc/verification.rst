@@ -205,33 +205,30 @@ each time.
 Results
 -------
 
-The table gives the outcome on the current RTL. The Verilator column is the sign-off command's bench check (``signoff run
-signoff/niltava_demod.toml --only lock,design,bench``). The four-state simulator ran the same plusargs on the RTL files in
-design.json order, the SRAM models in sim/ and the kit's cell models, and its random start uses its own two-state random mode on niltava_demod
-(seeds 17 and 5).
+The table gives the outcome at commit 4c7deb4, whose RTL is that of commit 1d1bd80 (which fixed the survivor byte read before its write and the lane
+resets). The Verilator column is the sign-off command's bench check (``signoff run signoff/niltava_demod.toml --only
+lock,design,bench``). The four-state simulator column is ``make simulate_bench``, which runs the same plusargs on the RTL files in
+design.json order, the SRAM models in sim/ and the kit's cell models, with its own two-state random mode on niltava_demod for the
+random starts (seeds 17 and 5).
 
 =================================  ===================================  ==================================================
 Run                                Verilator                            Four-state simulator
 =================================  ===================================  ==================================================
-test=workload                      pass                                 unknown bit and confidence fields in decoded bits,
-                                                                        every other beat as the model
+test=workload                      pass                                 pass
 test=config_readback               pass                                 pass
 test=resets (three phases)         pass                                 pass
 test=phases                        pass                                 pass
-test=rates                         pass                                 unknown bit and confidence fields in decoded bits
-test=enable_one                    pass                                 unknown bit and confidence fields in decoded bits
-test=random_start                  pass                                 BENCH PASS, but RTL assertions fire in the first
-                                                                        cycle under reset
-test=random_start_resets           pass                                 BENCH PASS, but RTL assertions fire, the
-                                                                        crossbar's write check until the core reset
+test=rates                         pass                                 pass
+test=enable_one                    pass                                 pass
+test=random_start                  pass                                 pass
+test=random_start_resets           pass                                 pass
 tests/lanes2 (both modes)          pass                                 not run
 =================================  ===================================  ==================================================
 
 The workload run gives FIGURE symbols_per_frame 128 and FIGURE latency_cycles 31756. Every decision half of every run leaves
-8.8 to 11.5 clk_core cycles after L, inside the window, and all 128 channels of the workload show decisions. The unknown fields
-appear only from the all-unknown start of the four-state simulator. From zeros or from random values the decisions equal the
-model's. The simulator exits with a failure on an RTL assertion even where the testbench prints BENCH PASS, so the two random
-start runs count as failing there.
+8.8 to 11.5 clk_core cycles after L, inside the window, and all 128 channels of the workload show decisions. Two faults that
+earlier runs of the simulator showed are fixed in the RTL: decoded bits were unknown from an all-unknown start because a
+survivor byte was read before it was written, and lane assertions fired under reset.
 
 Every check of the testbench was also seen to fail on a behavioural stand-in of the block with a planted fault: a wrong expected
 word, beats 100 ns late, a missing tlast, a stale beat after a packet-side reset, and m_axis changing at a core reset. The word
