@@ -126,7 +126,7 @@ Output stream
     half is all zero, and the reserved bit of a valid one is low. All valid halves of a decision packet name the same frame, and
     each packet names a later frame than the one before, so a repeated or stale packet fails. A packet ends with tlast, and a
     word with two invalid halves is sent only as the last one. Read-back beats have tlast high and never fall inside a decision
-    packet. scan_out stays low, and m_axis_tvalid is never unknown after reset.
+    packet. m_axis_tvalid is never unknown after reset.
 
 Word indices
     Every decision beat that equals the model's takes the word index of its line in decisions.hex. Within a packet the

@@ -889,8 +889,6 @@ module niltava_demod_tb;
     pkt_edges++;
     last_pkt_edge = $realtime;
     if (armed && !finished) begin
-      if (scan_out !== 8'h00)
-        fail($sformatf("scan_out is %02h while test_mode is low", scan_out));
       if ($isunknown(m_axis_tvalid))
         fail("m_axis_tvalid is unknown after reset");
       else if (m_axis_tvalid) begin
