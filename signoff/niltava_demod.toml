@@ -5,7 +5,8 @@ patience = 4
 
 [files]
 synth = "build/synth/niltava_demod.v"
-def = "build/place/niltava_demod.def"
+def = "build/route/niltava_demod.def"
+gds = "build/route/niltava_demod.gds"
 
 # Aged slow library, built by make lib from the kit's ss_100C_1v60
 [[corner]]
@@ -89,6 +90,11 @@ reason = "test_mode bypasses the reset synchronisers, so the tester drives the r
 scheme = "synchroniser"
 from = ["*gray*"]
 reason = "Gray-coded release and read-back queue pointers, one bit change a step, into two-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output.request_stop", "u_output.stop_ack"]
+reason = "output-path reset handshake: the stop request into clk_pkt and its acknowledge back, one level each, held until answered"
 
 # Scan, added after synthesis
 [[inserted]]
