@@ -10,11 +10,13 @@ export CHECK_THREADS
 # Netlists by stage of the flow, and the files that make builds them by
 NETLIST_synth = $(SYNTH_DIR)/$(DESIGN_TOP).v
 NETLIST_place = $(PLACE_DIR)/$(DESIGN_TOP).v
+NETLIST_route = $(ROUTE_DIR)/$(DESIGN_TOP).v
 STAGE_DONE_synth = $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_DONE_place = $(PLACE_DIR)/place.odb
+STAGE_DONE_route = $(ROUTE_DIR)/route.odb
 
 # Equivalence of the last netlist of the flow with the RTL
-EQUIV_STAGE ?= place
+EQUIV_STAGE ?= route
 EQUIV_BUDGET_S ?= 1200
 EQUIV_LIBS = $(filter %.lib,$(LIB_FILES))
 EQUIV_NETLIST = $(NETLIST_$(EQUIV_STAGE))
@@ -34,7 +36,7 @@ equivalence-fault: $(STAGE_DONE_$(EQUIV_STAGE)) $(LIB_FILES)
 	fi
 
 # Four-state reset simulation of a netlist, or of the RTL as a quicker form
-XCHECK_STAGE ?= place
+XCHECK_STAGE ?= route
 XCHECK_NETLIST = $(NETLIST_$(XCHECK_STAGE))
 
 reset-xcheck: $(STAGE_DONE_$(XCHECK_STAGE))

@@ -27,7 +27,7 @@ mkdir -p "$run_dir/in"
 # Take scan_out off both sides once the chains are stitched, and hold scan_en low
 removed=()
 constants=""
-if [ "$stage" = place ]; then
+if [ "$stage" != synth ]; then
     removed=(--remove-port scan_out)
     constants="constants: {scan_en: 0}"
 fi
@@ -46,7 +46,7 @@ grep -E "^(x|z|undriven|latch|full_case|parallel_case|warning|stop) " "$run_dir/
 
 # Copy the netlist and the stages that guide the proof
 say "copying the netlist and the synthesis stages"
-if [ "$stage" = place ]; then
+if [ "$stage" != synth ]; then
     tclsh tools/remove_output_port.tcl "$netlist" "$run_dir/in/netlist.v" "$DESIGN_TOP" scan_out || fail "scan_out not removed"
 else
     cp "$netlist" "$run_dir/in/netlist.v"
