@@ -12,6 +12,8 @@ FLOORPLAN_DIR = $(BUILD)/floorplan
 GRID_DIR = $(BUILD)/power_grid
 SCAN_DIR = $(BUILD)/scan
 PLACE_DIR = $(BUILD)/place
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
 
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60_aged.lib \
@@ -19,10 +21,10 @@ LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60_aged.lib \
 SDC_FILES = constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 FLOW_COMMON = flow/settings.tcl flow/read_design.tcl flow/read_constraints.tcl
 
-export DESIGN_TOP RTL_FILES LIB_DIR SYNTH_DIR FLOORPLAN_DIR GRID_DIR SCAN_DIR PLACE_DIR
+export DESIGN_TOP RTL_FILES LIB_DIR SYNTH_DIR FLOORPLAN_DIR GRID_DIR SCAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR
 
-.PHONY: all lib synth floorplan power_grid scan place check picture clean versions FORCE \
-        model-cases cases-check lane-test lanes2-test bench early placed-slack ci
+.PHONY: all lib synth floorplan power_grid scan place cts route gds check picture clean versions FORCE \
+        model-cases cases-check lane-test lanes2-test bench early flow-gate ci signoff
 all: place
 
 # Refresh a stage's stamp only when the content of its inputs changes, so that
@@ -92,6 +94,35 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.stamp
 	$(PNR_RUN) -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null
 	@grep "^\[place\]" $(PLACE_DIR)/place.log
 
+# Clock tree, routing and the merged GDS
+GDS_RUN = klayout -zz -r
+cts: $(CTS_DIR)/cts.odb
+	@echo "[cts] $(CTS_DIR)/cts.odb is up to date"
+$(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(call refresh_stamp,,cts)
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.stamp
+	@echo "[cts] log in $(CTS_DIR)/cts.log"
+	$(PNR_RUN) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null
+	@grep "^\[cts\]" $(CTS_DIR)/cts.log
+
+route: $(ROUTE_DIR)/route.odb
+	@echo "[route] $(ROUTE_DIR)/route.odb is up to date"
+$(ROUTE_DIR)/inputs.stamp: $(CTS_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(call refresh_stamp,,route)
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.stamp
+	@echo "[route] log in $(ROUTE_DIR)/route.log"
+	$(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null
+	@grep "^\[route\]" $(ROUTE_DIR)/route.log
+
+gds: $(ROUTE_DIR)/$(DESIGN_TOP).gds
+	@echo "[gds] $(ROUTE_DIR)/$(DESIGN_TOP).gds is up to date"
+$(ROUTE_DIR)/gds.stamp: $(ROUTE_DIR)/route.odb flow/gds.py FORCE
+	$(call refresh_stamp,$(ROUTE_DIR)/$(DESIGN_TOP).def,gds)
+$(ROUTE_DIR)/$(DESIGN_TOP).gds: $(ROUTE_DIR)/gds.stamp
+	@echo "[gds] merging the cell and SRAM layouts into $@, log in $(ROUTE_DIR)/gds.log"
+	$(GDS_RUN) flow/gds.py > $(ROUTE_DIR)/gds.log 2>&1 || { tail $(ROUTE_DIR)/gds.log; exit 1; }
+	@grep "^\[gds\]" $(ROUTE_DIR)/gds.log
+
 # Floorplan and scan targets on the placed design
 check: $(PLACE_DIR)/place.odb
 	@echo "[check] floorplan and scan targets on $(PLACE_DIR)/$(DESIGN_TOP).def"
@@ -140,20 +171,38 @@ early: $(PLACE_DIR)/place.odb
 	@echo "[early] sign-off early run on $(PLACE_DIR)/$(DESIGN_TOP).def"
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACE_DIR)/$(DESIGN_TOP).def -j 8 --out $(BUILD)/signoff/early
 
-# Negative placed slack fails unless the pending list holds it
-placed-slack: $(PLACE_DIR)/place.odb
-	checks/placed_slack.sh $(PLACE_DIR)/place.log signoff/pending
+# Negative slack or router markers fail unless the pending list holds them
+flow-gate: $(ROUTE_DIR)/route.odb
+	checks/flow_gate.sh $(PLACE_DIR)/place.log signoff/pending
+	checks/flow_gate.sh $(ROUTE_DIR)/route.log signoff/pending
 
 # Everything CI runs, as far as the flow goes
 ci: lib
 	$(MAKE) cases-check
 	$(MAKE) bench
 	$(MAKE) lane-test lanes2-test
-	$(MAKE) place
-	$(MAKE) placed-slack check check_scan_shift
+	$(MAKE) route gds
+	$(MAKE) flow-gate check
+	$(MAKE) check_scan_shift SCAN_NETLIST=$(ROUTE_DIR)/$(DESIGN_TOP).v
 	$(MAKE) early
 	$(MAKE) equivalence reset-xcheck
 	@echo "[ci] done"
+
+# The whole sign-off on the routed layout, then the project's own checks
+SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN_TOP)
+signoff: gds
+	@echo "[signoff] whole sign-off run, report in $(SIGNOFF_DIR)"
+	signoff run signoff/$(DESIGN_TOP).toml -j 8 --out $(SIGNOFF_DIR); echo $$? > $(BUILD)/signoff.status
+	checks/own_check.sh floorplan $(MAKE) check
+	checks/own_check.sh scan_shift $(MAKE) check_scan_shift SCAN_NETLIST=$(ROUTE_DIR)/$(DESIGN_TOP).v
+	checks/own_check.sh reset_xcheck $(MAKE) reset-xcheck
+	checks/own_check.sh clock_slew $(MAKE) check_clock_slew CLOCK_DB=$(ROUTE_DIR)/$(DESIGN_TOP).def \
+	    CLOCK_SPEF='$(SIGNOFF_DIR)/parasitics/{corner}.spef'
+	checks/own_check.sh clock_skew $(MAKE) check_clock_skew CLOCK_DB=$(ROUTE_DIR)/$(DESIGN_TOP).def \
+	    CLOCK_SPEF='$(SIGNOFF_DIR)/parasitics/{corner}.spef'
+	checks/own_check.sh clock_trunks $(MAKE) check_clock_trunks CLOCK_DB=$(ROUTE_DIR)/$(DESIGN_TOP).def
+	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "[signoff] the sign-off command failed"; exit 1; }
+	@echo "[signoff] done"
 
 # Checks, equivalence and simulation, which use the stage folders above
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))

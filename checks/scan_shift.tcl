@@ -52,9 +52,14 @@ foreach statement [split $text ";"] {
             }
         }
     } elseif {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|bufbuf)_\d+$} $master]} {
-        dict set drivers [dict get $pins X] [list $name [dict get $pins A] buf]
+        # Antenna repair leaves buffers whose output drives nothing, and these are on no chain.
+        if {[dict exists $pins X] && [dict exists $pins A]} {
+            dict set drivers [dict get $pins X] [list $name [dict get $pins A] buf]
+        }
     } elseif {[regexp {__(inv|clkinv|bufinv)_\d+$} $master]} {
-        dict set drivers [dict get $pins Y] [list $name [dict get $pins A] inv]
+        if {[dict exists $pins Y] && [dict exists $pins A]} {
+            dict set drivers [dict get $pins Y] [list $name [dict get $pins A] inv]
+        }
     }
 }
 unset text

@@ -22,7 +22,7 @@ set target_utilization 0.55
 set channel 80.0
 set edge_strip 80.0
 set mouth_depth 40.0
-set channel_density 30.0
+set channel_density 10.0
 set row_min_height 14.0
 set macro_halo 2.0
 
@@ -42,3 +42,7 @@ set place_density 0.62
 set place_routability 0
 set hold_margin 0.1
 set setup_target -0.49
+
+# Routing
+# Global-route capacity held back on each signal layer
+set route_adjustments {met1 0.05 met2 0.0 met3 0.0 met4 0.0}
