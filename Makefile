@@ -137,8 +137,8 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	@echo "[clean] removing $(LIB_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR)"
-	rm -rf $(LIB_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR)
+	@echo "[clean] removing $(LIB_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR)"
+	rm -rf $(LIB_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR)
 
 # Reference model and its case files
 model-cases:

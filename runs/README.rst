@@ -13,9 +13,20 @@ real6        placement       +0.323 (1)  0      +0.151 (1)   25,533 (3.4%)      
 real8        placement       n/a         0      n/a          5,038 (0.6%)        n/a    6.82 mm2 die     placement.rst
 real11       placement       +0.573      0      +0.113       6,986 (0.9%)        n/a    6.82 mm2 die     placement.rst
 real12       placement       n/a         n/a    n/a          7,143 (0.9%)        n/a    6.82 mm2 die     placement.rst
+route2       GDS, sign-off   +0.361      0      +0.066       0                   16     1.396 mm2 cells  signoff_route2.rst
+route7       GDS, sign-off   +0.301      0      +0.078       0                   0      1.408 mm2 cells  signoff_route7.rst
+route8       GDS             +0.458 (2)  0      +0.086 (2)   0                   0 (3)  6.82 mm2 die     signoff_route7.rst
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
 
 (1) These runs took the first path that the report returned, often a reset recovery path, so their slack figures are not
-comparable with real11. No run has reached the clock tree, routing or a DRC count yet.
+comparable with real11. (2) From the router's own extraction, not sign-off. (3) Router markers; the kit's DRC deck has not
+run on route8. Route2 and route7 figures are the whole sign-off's, with extracted parasitics; the DRC column is the deck's.
 
 The mutant check's results are in mutants.rst.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 1d1bd80, after the whole sign-off had run on the routed layout and called for no RTL change. The
+clock insertion delay may call for one (the lane and Viterbi clock gates in series); such a change needs the report line that
+calls for it in its commit and run record.
