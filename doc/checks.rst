@@ -131,12 +131,9 @@ clock_trunk_lowered.tcl       Rule taken off the clk_pkt root net, its wire draw
 Status
 ------
 
-The scan shift check passes on the placed netlist (176,412 cells, 24,542 flops). Every chain shifts in exactly its length:
-chains 0 to 5 hold 3,479 to 3,481 flops, chain 6 holds 3,490 and chain 7 holds 171.
-
-The clock checks have not yet run on a clock tree of the flow, because that stage does not exist yet. They were developed on a
-tree built from the placed design by the tree builder with its default settings, which is no design result. On that tree the
-slew check fails at every corner and mode (1.215 ns at the aged slow corner, 0.718 ns at typical), the skew check fails on
-clk_core (12.2 ns insertion, 5.9 ns skew) and passes on clk_pkt (3.1 ns, 0.37 ns), and the trunk check fails because the tree
-builder's own rule doubles only the spacing. Extracted parasitics have not been read yet, and the routed branch of the trunk
-check has not yet run on a routed layout of this block.
+The scan shift check passes on the routed netlist of route8: every chain shifts in exactly its length (chains 0 to 5 hold
+3,479 to 3,481 flops, chain 6 holds 3,490 and chain 7 holds 171). The clock checks ran on the routed layout of route7 with the
+sign-off run's extracted parasitics. The slew check passes at typical and fast and fails at the aged slow corner (0.379 ns on
+7 of 26,968 pins). The skew check passes clk_pkt (2.35 ns insertion) and fails clk_core (5.479 ns insertion, 0.712 ns skew).
+The trunk check finds no rule or layer fault on the 300 trunk nets but 142 short default-width pieces near pins. Each miss
+stands in signoff/pending under its key, and make signoff reports it as open.
