@@ -32,20 +32,37 @@ route8          +0.458 ns     +5.852 ns     0      +0.086 / +0.178  0         55
 
 (slack from the router's own extraction; cells include fill)
 
-Route8 is the layout that make gds now builds. Its sign-off results are in the next section.
+Route8 is the layout that make gds now builds. The layout checks of sign-off ran on it (--only antenna, routing, drc, lvs,
+slack, electrical, clocks, placement; 32 minutes) and all passed:
 
-The project's own clock checks on route7, with the sign-off run's extracted parasitics at each corner:
+::
+
+    PASS  placement    4 of 4 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        66 of 66 items passed      setup +0.344 ns (aged slow), hold +0.083 ns (fast)
+    PASS  clocks       24 of 24 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+
+The other checks (function, logic, power, ir, sdc) did not run again on route8, since only the antenna repair changed; the
+whole run of route7 stands for them.
+
+The project's own clock checks on route7, with the sign-off run's extracted parasitics at each corner (route8 in brackets):
 
 =================  ==================================================  ============  ======
 Check              Figure                                              Limit         Result
 =================  ==================================================  ============  ======
 clock-pin slew     0.379 ns at the aged slow corner (7 of 26,968       0.35 ns       fail
-                   pins), under 0.35 ns at typical and fast
+                   pins; 0.376 ns, 12), under 0.35 ns at typical
+                   and fast
 skew, clk_core     0.712 ns over every register and SRAM clock pin     0.6 ns        fail
-insertion,         5.479 ns                                            4.5 ns        fail
+                   (0.757 ns)
+insertion,         5.479 ns (5.473 ns)                                 4.5 ns        fail
 clk_core
 clock trunks       300 nets, no rule or layer fault, 142 short         met4/met5,    fail
-                   default-width pieces near pins                      2x rule
+                   default-width pieces near pins (142)                2x rule
 scan shift         all 8 chains, route8 netlist                                      pass
 reset simulation   8 clock gates and 11 SRAMs known after reset                      pass
 =================  ==================================================  ============  ======
