@@ -15,12 +15,12 @@ real11       placement       +0.573      0      +0.113       6,986 (0.9%)       
 real12       placement       n/a         n/a    n/a          7,143 (0.9%)        n/a    6.82 mm2 die     placement.rst
 route2       GDS, sign-off   +0.361      0      +0.066       0                   16     1.396 mm2 cells  signoff_route2.rst
 route7       GDS, sign-off   +0.301      0      +0.078       0                   0      1.408 mm2 cells  signoff_route7.rst
-route8       GDS             +0.458 (2)  0      +0.086 (2)   0                   0 (3)  6.82 mm2 die     signoff_route7.rst
+route8       GDS, layout     +0.344      0      +0.083       0                   0      1.404 mm2 cells  signoff_route7.rst
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
 
 (1) These runs took the first path that the report returned, often a reset recovery path, so their slack figures are not
-comparable with real11. (2) From the router's own extraction, not sign-off. (3) Router markers; the kit's DRC deck has not
-run on route8. Route2 and route7 figures are the whole sign-off's, with extracted parasitics; the DRC column is the deck's.
+comparable with real11. Route2 and route7 figures are the whole sign-off's and route8's those of sign-off's layout checks,
+with extracted parasitics; their DRC column is the kit's deck.
 
 The mutant check's results are in mutants.rst.
 
