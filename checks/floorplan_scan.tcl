@@ -62,11 +62,11 @@ if {$utilization < $low || $utilization > $high} {
     pass [format {utilization %.1f%% (%d cells without taps, %.3f mm2, SRAMs %.3f mm2)} [expr {100 * $utilization}] $cells [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}]]
 }
 
-# Macro orientation: stager banks R90, all other SRAMs R0
+# Macro orientation: stager banks R270, all other SRAMs R0
 if {[llength $macros] != 11} { fail "[llength $macros] SRAMs, not 11" }
 foreach inst $macros {
     set name [$inst getName]
-    set want [expr {[regexp {u_stager[./]u_bank_} $name] ? "R90" : "R0"}]
+    set want [expr {[regexp {u_stager[./]u_bank_} $name] ? "R270" : "R0"}]
     if {[$inst getOrient] ne $want} { fail "$name is [$inst getOrient], not $want" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$name is not fixed" }
 }
@@ -137,6 +137,7 @@ foreach bterm [$block getBTerms] {
         foreach box [$bpin getBoxes] {
             set layer [[$box getTechLayer] getName]
             if {$layer ni {met1 met2 met3 met4}} { fail "$name has a pin on $layer" }
+            if {$name in {clk_core clk_pkt} && $layer ne "met4"} { fail "$name has a pin on $layer, not on the trunk's met4" }
         }
     }
     incr pins

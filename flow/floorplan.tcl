@@ -83,7 +83,7 @@ proc grid {value} {
     expr {round($value / 0.005) * 0.005}
 }
 
-# Input column: stager banks turned R90, port 0 data to the west pins and port 1 data to the east
+# Input column: stager banks turned R270, port 0 data to the west pins and port 1 data to the lanes in the east
 # Their supply rings then run east to west on met4, so the met5 straps of the power grid are laid over
 # the lower rails (see the power grid stage), and the banks sit where no regular strap comes too near.
 set stager_x [expr {$core_margin_x + $edge_strip}]
@@ -103,7 +103,7 @@ while {![strap_clear $stager_y] || ![strap_clear [expr {$stager_y + $bank_width 
 foreach entry $stager {
     lassign $entry index inst
     set y [grid [expr {$stager_y + $index * ($bank_width + $channel)}]]
-    place_macro -macro_name [$inst getName] -location [list [grid $stager_x] $y] -orientation R90
+    place_macro -macro_name [$inst getName] -location [list [grid $stager_x] $y] -orientation R270
 }
 
 # Context column: four banks stacked with 80 um channels
@@ -224,8 +224,10 @@ for {set chain 0} {$chain < 7} {incr chain} {
     lappend south "scan_in\[$chain\]" $x "scan_out\[$chain\]" [expr {$x + 20}]
 }
 lappend south {scan_in[7]} [expr {$output_centre + 60}] {scan_out[7]} [expr {$output_centre + 80}]
+# Put the clock pins on met4, the trunk's vertical layer, and the other south pins on met2
 foreach {name x} $south {
-    place_pin -pin_name $name -layer met2 -location [list $x 0] -force_to_die_boundary
+    set layer [expr {$name in {clk_core clk_pkt} ? "met4" : "met2"}]
+    place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary
 }
 set unplaced 0
 foreach term [$block getBTerms] {

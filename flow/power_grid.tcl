@@ -25,12 +25,12 @@ add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch -off
 add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch -offset [expr {$met5_pitch / 4}] \
     -extend_to_boundary
 
-# Lay a pair of met5 straps centred on the lower supply rails of each SRAM turned R90
+# Lay a pair of met5 straps centred on the lower supply rails of each SRAM turned R270
 # Their met4 rails run west to east there, parallel to the regular met5 straps, which therefore never
 # cross them. The pair spans the whole core, so that it also meets the met4 straps.
 set core_bottom [[$block getCoreArea] yMin]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R90"} continue
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270}} continue
     set bottom [expr {([[$inst getBBox] yMin] - $core_bottom) / double($dbu)}]
     add_pdn_stripe -grid core -layer met5 -width 1.6 -spacing 1.8 -pitch 1000 -offset [expr {$bottom + 2.23}] \
         -number_of_straps 1 -starts_with GROUND -extend_to_boundary
