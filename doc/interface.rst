@@ -48,7 +48,7 @@ tdata bits    Sample word (tuser[7] = 0)
 
 s_axis_tuser[6:0] must equal k mod 128. The block uses its own count, and a mismatch on a valid word sets the status bit align_error.
 
-Alignment. After rst_core_n the block is unaligned and ignores every word. The first valid word with s_axis_tlast high marks word 511, and the next cycle is word 0 of frame 0. From then on the count runs freely. A valid tlast at any other count sets align_error and realigns the count, so the next cycle is word 0. A realignment disturbs the slots around it: slots that would start in the first 34 cycles of the new frame are not issued, so the first channels of the schedule skip the frame that was cut short, and slots whose write-back was in flight at the cut lose it. A realignment also stops the output path as a core reset does, so decisions of frames released across it are dropped and release restarts with output frame F + 3 for a cut in frame F. A realignment that moves the slot grid while lanes still hold slots in flight can cut their context write-backs at any point, so the channels' state is then undefined until they are enabled again: realign only with every channel disabled.
+Alignment. After rst_core_n the block is unaligned and ignores every word. The first valid word with s_axis_tlast high marks word 511, and the next cycle is word 0 of frame 0. From then on the count runs freely. A valid tlast at any other count sets align_error and realigns the count, so the next cycle is word 0. A realignment disturbs the slots around it: slots that would start in the first 34 cycles of the new frame are not issued, so the first channels of the schedule skip the frame that was cut short, and slots whose write-back was in flight at the cut lose it. A realignment also stops the output path as a core reset does, so decisions of frames released across it are dropped and release restarts with output frame F + 3 for a cut in frame F. A realignment that moves the slot grid while lanes still hold slots in flight can cut their context write-backs at any point, so the channels' state is then undefined until they are enabled again. A cut whose length is not a multiple of 16 words therefore needs every lane stopped: disable every channel at least three frames before it, and make no lane-state read in the frame before it. A cut whose length is a multiple of 16 words may be made with channels enabled, provided none of their slots started in the 100 cycles before it. Release restarts at the schedule frame, 32 cycles before word 0 of the restart frame, and a read answered in those cycles is sent.
 
 Configuration words
 -------------------

@@ -71,7 +71,13 @@ checks where it can:
   (the third line after the last reset line).
 * A realignment (a valid tlast on a word other than 511) is placed where no slot of an enabled channel started in the 100
   cycles before it and no lane-state read is pending, because the write-backs in flight are cut at a point that depends on
-  the cycle. The model stops with an error otherwise. Read requests come four or more frames after it.
+  the cycle. A cut whose length is not a multiple of 16 words moves the slot count of every lane that still runs, so it is
+  placed only where every lane has stopped: every channel disabled, no slot of an enabled channel in the last 1,600 cycles
+  (three frames and a margin) and no lane-state answer in the last 64 cycles. The model stops with an error otherwise. A read
+  request in the two frames after the cut is dropped, because release restarts three frames after it.
+* Release restarts with the block's schedule frame, 32 cycles ahead of the input frame that the model counts, so an answer
+  in the last 32 cycles before a restart can leave. The model stops with an error on any read-back answer in the last 64
+  cycles before a restart.
 * A case with a realignment ends before any decision of a symbol from before the cut is released, because the latency window
   below does not allow for the shortened frame.
 
@@ -96,7 +102,10 @@ Run (plusargs)                                        Case             What it c
 +test=resets                                          resets           rst_pkt_n alone, rst_core_n alone and both
                                                                        together, each at its minimum length in mid-
                                                                        traffic, with an access in the first accepted
-                                                                       cycle and reads after each.
+                                                                       cycle and reads after each. A realignment off
+                                                                       the lane grid (word 485) with every lane
+                                                                       stopped, two enables right after it, a dropped
+                                                                       read and lane-state reads.
 +test=resets +pkt_phase_ns=5.3                        resets           The same at another phase of clk_pkt.
 +test=resets +pkt_phase_ns=10.6 +reset_delay_ns=2.5   resets           The same at other phases of clk_pkt and of the
                                                                        reset edges.
@@ -167,7 +176,7 @@ Resets and realignment
     first realign. An answer to a request made before a reset must not leave after its quiet period began. Requests made during
     the quiet period may go unanswered, since answers are dropped until release restarts. A realignment stops the output path
     as a core reset does. Its beats may leave at the first five clk_pkt edges after the clk_core edge that takes the tlast, and
-    the quiet period lasts until the second frame boundary after the cut.
+    the quiet period lasts until the third frame boundary after the cut, where release restarts.
 
 Figures
 -------
@@ -225,6 +234,11 @@ test=random_start_resets           pass                                 pass
 tests/lanes2 (both modes)          pass                                 not run
 =================================  ===================================  ==================================================
 
+After the resets case gained its realignment off the lane grid, all ten runs passed the bench check again, and the
+four-state simulator was run again on test=resets, test=config_readback and test=random_start_resets only, which passed.
+The testbench's quiet period after a realignment now ends at the third frame boundary after the cut, where release restarts.
+It ended one frame earlier before, which failed a read request that the block rightly dropped in the second frame after a cut.
+
 The workload run gives FIGURE symbols_per_frame 128 and FIGURE latency_cycles 31756. Every decision half of every run leaves
 8.8 to 11.5 clk_core cycles after L, inside the window, and all 128 channels of the workload show decisions. Two faults that
 earlier runs of the simulator showed are fixed in the RTL: decoded bits were unknown from an all-unknown start because a
@@ -250,38 +264,59 @@ phases, an index of 64, or the older 9-digit file  the case does not load
 Mutants
 -------
 
-The sign-off command's mutant check (``signoff run signoff/niltava_demod.toml --only lock,design,bench,coverage,mutants -j 8``,
-output in build/signoff/mutants_work) catches 24 of the 30 mutants drawn over all modules (80%, 85% needed) and 18 of the 20
-drawn in control logic (14 needed). The lane-state reads and the realignment of config_readback catch mutants 26, 31 and 102.
-The survivors are listed below. All but mutant 10 change no output under any input that the interface allows.
+The sign-off command's mutant check (``signoff run signoff/niltava_demod.toml --only lock,design,bench,coverage,mutants -j 8``)
+caught 25 of the 30 mutants drawn over all modules (83%, 85% needed) and 18 of the 20 drawn in control logic (14 needed) in
+the whole sign-off run of route7. A run with the cases of this page (output in build/mutants2/signoff) caught 24 of 30 and 18 of 20.
+The difference is mutant 25, whose set-aside proof took 26 seconds in the whole run and ran out of its time limit in the
+other. The lane-state reads and the realignment of config_readback catch mutants 26, 31 and 102.
+
+The survivors are listed below. None of them changes an output under any input that NILTAVA-DEMOD interface allows, so no
+test on this design can catch them, and the check stays one mutant short of its bar.
 
 =======  ============================================  ===============================================================
 Mutant   Change                                        Why no run fails
 =======  ============================================  ===============================================================
-2        init slots marked as decided in the            The lane itself never raises decision_valid or phase_update
-         scheduler's decision history                   in the write-back of an initializing slot, so the flag is
-                                                        always ANDed with zero.
-10       bit 1 of the length of a cut frame in          Needs a cut whose length has bit 1 set, which lies off the
-         sample bank 0 stuck at 0                       16-cycle lane grid. Such a cut restarts a running lane off its
-                                                        slot count and the lane front end's issue_on_count assertion
-                                                        fires. A cut at word 485 caught the mutant on the netlist
-                                                        without assertions, where the model and the block agree.
-21       index bit of lane 3's oldest slot record       In the netlist that the check mutates, that register feeds
-         inverted                                       only its own hold path.
-23       output stop synchroniser output not reset      Both clocks run during every reset, so the first clk_pkt edge
-                                                        loads it from the first stage, which is reset, while the
-                                                        reader it drives is itself held in reset.
-25       context bank 0 read enable stuck on            At LANES = 4 every slot is served, so the read enable is low
-                                                        only before alignment, when no lane or lane-state read uses
-                                                        the data.
-32       lane 3 Viterbi pairing flag not reset          The Viterbi clock runs during reset and its first edge loads
-                                                        the reset flag before it, and the data it gates is always
-                                                        rewritten before it is read.
-106      byte mask of even-channel decision writes      The odd channel's write of the same word always follows in the
-         covers the whole word                          same frame and restores its half before any read.
-109      Viterbi clock gate enable inverted in reset    The gate then runs outside FEC slots and stops during reset.
-                                                        The control flops have an asynchronous reset, and the data
-                                                        flops load only on a start.
+2        init slots marked as decided in the           Both readers AND the flag with the lane's decision_valid or
+         scheduler's decision history                  phase_update for the same slot. The lane records the same
+                                                       init flag at issue and holds both low in the write-back of
+                                                       an initializing slot. A realignment clears the scheduler's
+                                                       record only, but every slot from before the cut leaves the
+                                                       lane before a slot issued after it reaches its decision.
+10       bit 1 of the length of a cut frame in         Only a cut of an even frame to a length of 4n + 2 or 4n + 3
+         sample bank 0 stuck at 0                      sets that bit, and such a cut is off the 16-cycle lane grid.
+                                                       The two words it clears are read only by the slots of the
+                                                       next frame. The interface allows the cut only with every
+                                                       channel disabled, so each of those slots is either not
+                                                       issued or the initializing slot of a channel enabled after
+                                                       the cut, which writes start values and drops its samples.
+                                                       The resets case runs this (cut at word 485, channels 100 and
+                                                       101 enabled right after) and the mutant survives it. A cut
+                                                       with a channel running catches it, but then issue_on_count
+                                                       fires on the unchanged design.
+21       index bit of lane 3's oldest slot record      The inverted output also feeds the register's own hold path,
+         inverted                                      so the register toggles in every cycle between slot starts.
+                                                       Its only reader, the start metric of context words 9 and 11
+                                                       in an initializing write-back, samples it 10 and 12 cycles
+                                                       after the slot start, where the two inversions cancel. The
+                                                       start value of channel 3, word 9, read in config_readback
+                                                       is right under the mutant.
+23       output stop synchroniser output not reset     The flop loads the reset value of the first stage at the
+                                                       first clk_pkt edge of a reset, while the reader it drives is
+                                                       held in reset by the same signal. Every reset lasts at least
+                                                       3 clk_pkt cycles with both clocks running, so only a reset
+                                                       with clk_pkt stopped would show it.
+25       context bank 0 read enable stuck on           At LANES = 4 every slot is served, so the read enable is low
+                                                       only before alignment, when no lane or lane-state read uses
+                                                       the data.
+32       lane 3 Viterbi pairing flag not reset         The lane and Viterbi clocks run during reset, so the first
+                                                       edge loads the reset flag before it. A false pairing pulse
+                                                       would only load registers that every FEC slot rewrites from
+                                                       its own start before the decision stage reads them.
+106      byte mask of even-channel decision writes     The odd channel's write of the same word always follows in the
+         covers the whole word                         same frame and restores its half before any read.
+109      Viterbi clock gate enable inverted in reset   The gate then runs outside FEC slots and stops during reset.
+                                                       The control flops have an asynchronous reset, and the data
+                                                       flops load only on a start.
 =======  ============================================  ===============================================================
 
 Mutants 32 and 109 also survived a variant of the resets case with FEC channels on every lane, from random starts with seeds
@@ -300,8 +335,11 @@ What is not covered
 * Verilator's random start gives every element of one memory the same random value, so it does not test memories whose words
   differ. The gate-level simulations of the sign-off command start from three random states and from all ones.
 * Scan shift and capture are not run here.
-* Only a realignment on the 16-cycle lane grid, clear of every enabled slot, is run. The write-backs cut in flight are not
-  modelled, and a cut off the grid is not run because the RTL's issue_on_count assertion fires on it.
+* Two realignments are run: one on the 16-cycle lane grid with channels running and clear of every enabled slot
+  (config_readback), and one off the grid with every lane stopped (resets). The write-backs cut in flight are not modelled.
+  A cut off the grid while a lane still runs is not run, because that lane then stops, or takes its next slot, off its slot
+  count, and the lane front end's issue_on_count assertion fires at its next slot in an odd frame. A lane runs for three
+  frame starts after its last slot, so this also happens when every channel was disabled shortly before the cut.
 * Lane-state reads in the first 64 frames after the start values skip the FEC traceback fields (the high halves of context
   words 12 to 14), which depend on survivor bytes written before the start values.
 * The phase coverage of the reset runs comes from two settings of the clk_pkt phase per case, not from a sweep of every cycle

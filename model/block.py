@@ -24,6 +24,19 @@ REALIGN_SKIP_WORDS = 34
 REALIGN_RESTART_FRAMES = 3
 REALIGN_CLEAR = 100
 
+# A cut whose length is not a multiple of LANE_GRID words moves the slot count, and a lane that is
+# still running then stops, or takes its next slot, off its own count. Such a cut is accepted only
+# with every channel disabled, no enabled slot in the last REALIGN_STOP_CYCLES cycles (a lane runs
+# for three frame starts after its last slot) and no lane-state read answered in the last
+# REALIGN_READ_CYCLES cycles, so that every lane has stopped.
+LANE_GRID = 16
+REALIGN_STOP_CYCLES = 3 * FRAME_CYCLES + 64
+REALIGN_READ_CYCLES = 64
+
+# Release restarts with the schedule frame, 32 cycles ahead of the input frame that the model counts,
+# so the model refuses a read-back answer in the last RESTART_GUARD_WORDS words before a restart.
+RESTART_GUARD_WORDS = 64
+
 OP_WRITE_CHANNEL = 1
 OP_READ_CHANNEL = 2
 OP_READ_LANE = 3
@@ -92,6 +105,7 @@ class Block:
         self.stager = {}
         self.skip_words = 0
         self.last_issue = None
+        self.last_lane_read = None
         for channel in self.channels:
             channel.init = 0
         self.halves = {}
@@ -165,9 +179,23 @@ class Block:
                              % (self.cycle, self.cycle - self.last_issue[0], self.last_issue[1]))
         if self.restart_pending or self.pkt_in_reset:
             raise ValueError("realignment at cycle %d before release has restarted" % self.cycle)
+        if (self.count + 1) % LANE_GRID:
+            self.check_lanes_stopped()
         self.output_restart = self.frame + REALIGN_RESTART_FRAMES
         self.next_frame()
         self.skip_words = REALIGN_SKIP_WORDS
+
+    # Refuse a cut off the lane grid while a lane may still run
+    def check_lanes_stopped(self):
+        for channel in range(self.served):
+            if self.config[channel] & 1:
+                raise ValueError("realignment off the lane grid at cycle %d with channel %d enabled" % (self.cycle, channel))
+        if self.last_issue is not None and self.cycle - self.last_issue[0] < REALIGN_STOP_CYCLES:
+            raise ValueError("realignment off the lane grid at cycle %d, %d cycles after a slot of channel %d started"
+                             % (self.cycle, self.cycle - self.last_issue[0], self.last_issue[1]))
+        if self.last_lane_read is not None and self.cycle - self.last_lane_read < REALIGN_READ_CYCLES:
+            raise ValueError("realignment off the lane grid at cycle %d, %d cycles after a lane-state answer"
+                             % (self.cycle, self.cycle - self.last_lane_read))
 
     def next_frame(self):
         self.skip_words = 0
@@ -200,6 +228,9 @@ class Block:
     def answer(self, word):
         if self.output_active(self.frame):
             self.readback.append((1 << 34) | (1 << 32) | word)
+        elif self.output_restart == self.frame + 1 and self.count >= FRAME_CYCLES - RESTART_GUARD_WORDS:
+            raise ValueError("read-back answer at cycle %d, in the last %d words before release restarts"
+                             % (self.cycle, RESTART_GUARD_WORDS))
 
     def run_slot(self, channel, frame):
         state = self.channels[channel]
@@ -215,6 +246,7 @@ class Block:
             data = (value >> 16) & 0xFFFF if half else value & 0xFFFF
             self.answer(readback_word(KIND_LANE, channel, (word << 1) | half, 0, data))
             self.pending = None
+            self.last_lane_read = self.cycle
         if not config & 1:
             return
         self.last_issue = (self.cycle, channel)

@@ -360,13 +360,30 @@ def resets_case():
     stimulus.config(75, 12, (5 << 28) | (2 << 16))
     stimulus.config(76, 2, (1 << 28) | config_word(1, 0, 0, 0, 0, 0))
 
+    # Cut the first frame after the core reset at word 485, off the lane grid, while every lane is
+    # stopped. The cut frame lands in sample bank 0 with a length of 486, and its last two words
+    # (sample 3 of channels 100 and 101) lie past the length with bit 1 cleared. Enabling both
+    # channels right after the cut gives them the cut frame in their initializing slots.
+    for channel in (100, 101):
+        stimulus.signal(channel, mixed_signal(channel, 3, 0, channel & 1, 0, frames))
+    stimulus.cut(71, 485)
+    stimulus.config(72, 100, (1 << 28) | config_word(1, 0, 0, 0, 0, 0))
+    stimulus.config(72, 101, (1 << 28) | config_word(1, 0, 1, 0, 0, 0))
+
+    # A read two frames after the cut is dropped, since release restarts three frames after it
+    stimulus.config(73, 30, (5 << 28) | (4 << 16), word=30)
+
+    # Read the lane state of both channels once they run
+    stimulus.config(75, 100, (3 << 28) | (8 << 1), word=100)
+    stimulus.config(75, 101, (3 << 28) | (9 << 1), word=485)
+
     # Both resets together
     stimulus.reset(78, 300, core=1, pkt=1)
     stimulus.config(83, 2, 2 << 28)
     stimulus.config(83, 20, (5 << 28) | (0 << 16))
     write_case("resets", stimulus, frames, "Sixteen channels with a packet-side reset alone in frame 66, a core reset alone in "
                "frame 70 and both resets in frame 78 (stream frames), each 8 cycles long and away from frame edges, "
-               "with reads after each")
+               "with reads after each, and a realignment off the lane grid in frame 71 with every lane stopped")
 
 
 def phases_case():

@@ -29,7 +29,7 @@ module niltava_demod_tb;
   localparam int READBACK_FRAMES = 2;
   localparam int CORE_QUIET_EDGES = 4;
   localparam int REALIGN_QUIET_EDGES = 6;
-  localparam int REALIGN_QUIET_FRAMES = 1;
+  localparam int REALIGN_QUIET_FRAMES = 2;
   localparam int CROSSING_PKT_CYCLES = 9;
   localparam int READBACK_WAIT_BEATS = 1;
 
@@ -734,7 +734,7 @@ module niltava_demod_tb;
              cause == STOP_PACKET_RESET ? "packet reset asserted" :
              cause == STOP_CORE_RESET ? "core reset asserted" : "realignment stops the output path", edge_limit);
 
-    // A realignment keeps release stopped for a whole frame after the cut one.
+    // A realignment keeps release stopped for the two frames after the cut one.
     quiet_hold_frames = (cause == STOP_REALIGNMENT) ? REALIGN_QUIET_FRAMES : 0;
 
     if (!quiet_open || edge_limit < quiet_from_edge)
