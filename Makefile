@@ -98,7 +98,7 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.stamp
 GDS_RUN = klayout -zz -r
 cts: $(CTS_DIR)/cts.odb
 	@echo "[cts] $(CTS_DIR)/cts.odb is up to date"
-$(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call refresh_stamp,,cts)
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.stamp
 	@echo "[cts] log in $(CTS_DIR)/cts.log"

@@ -10,69 +10,75 @@ set block [ord::get_db_block]
 set_thread_count 8
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Size up the clock gates
-# Two gates lie in series on the way to the Viterbi registers of a lane, which makes that the longest branch.
+# Size up the clock gates, which the tree copies and drives from clkbuf_16 taps
 foreach inst [$block getInsts] {
     if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
         replace_cell [$inst getName] sky130_fd_sc_hd__sdlclkp_4
     }
 }
 
-# Estimate clock wires on met4, where the trunks will run
-set_wire_rc -clock -layer met4
-
-# Build both trees at the aged slow corner from clkbuf_16 alone
-# Skew is bounded, because the tree builder otherwise spends it on data paths. A clkbuf_8 input on a trunk
-# breaks the antenna ratio under the wide trunk wires and their via stacks, so none is used. The clock
-# transition limit is held at 0.29 ns while the trees are built, because the routed trunks come out about
-# 15% slower than the builder's estimate. The constraints read after the trees restore 0.35 ns.
-set clock_root_cell sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_16}
-set_max_transition 0.29 -clock_path [all_clocks]
-set clock_slew 0.24
-set clock_skew 0.4
-puts "\[cts\] building the clock trees"
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffers -max_slew $clock_slew -max_skew $clock_skew \
-    -sink_clustering_size 30 -apply_ndr none -dont_use_dummy_load
+# Draw the trunks and build the clock trees
+# The tree builder is not used. At this size it built 12 to 13 levels and 5.47 ns of insertion delay, and below
+# drawn taps (-clk_nets) it left the gated branches unbalanced.
+source flow/clock_trunk.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+set_propagated_clock [all_clocks]
 
-# Find the trunk nets, which drive another cell of the tree
+# Find the trunk nets, which drive another cell of the tree, and give them twice the least width and spacing
+# on met4 and met5, and keep them there
 proc tree_cell {master} {
     if {[$master isBlock]} { return 0 }
     regexp {__(clkbuf|buf|bufbuf|clkinv|inv|bufinv|clkinvlp|clkdlybuf4s\d+|dlygate4sd\d+|sdlclkp|dlclkp|mux2i?|mux4)_} [$master getName]
 }
-set trunks {}
-set leaves 0
-foreach port {clk_core clk_pkt} {
-    set queue [list [[$block findBTerm $port] getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        set next {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || ![tree_cell [[$iterm getInst] getMaster]]} continue
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+create_ndr -name clock_trunk -width {met4:met5 *2} -spacing {met4:met5 *2}
+proc rule_trunks {} {
+    set block [ord::get_db_block]
+    set trunks {}
+    set leaves 0
+    foreach port {clk_core clk_pkt} {
+        set queue [list [[$block findBTerm $port] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            set next {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || ![tree_cell [[$iterm getInst] getMaster]]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+            if {[llength $next]} {
+                lappend trunks $net
+                lappend queue {*}$next
+            } else {
+                incr leaves
             }
         }
-        if {[llength $next]} {
-            lappend trunks $net
-            lappend queue {*}$next
-        } else {
-            incr leaves
-        }
+    }
+    foreach net $trunks {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+    set_net_routing -layers met4-met5 [lmap net $trunks {get_nets [$net getName]}]
+    puts "\[cts\] [llength $trunks] trunk nets on the trunk rule, $leaves leaf nets"
+}
+rule_trunks
+
+# Balance the heads, then rule the nets of the delay cells too
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+source flow/clock_balance.tcl
+rule_trunks
+
+# Hold the clock cells in place and out of repair
+set clock_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(core|pkt)_} [$inst getName]] || [string match *_copy* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend clock_cells $inst
     }
 }
-
-# Give the trunk nets twice the least width and spacing on met4 and met5, and keep them there
-set clock_trunk_layers met4-met5
-create_ndr -name clock_trunk -width {met4:met5 *2} -spacing {met4:met5 *2}
-foreach net $trunks {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
-set_net_routing -layers $clock_trunk_layers [lmap net $trunks {get_nets [$net getName]}]
-puts "\[cts\] [llength $trunks] trunk nets on the trunk rule, $leaves leaf nets"
+set_dont_touch [lmap inst $clock_cells {get_cells [$inst getName]}]
 
 # Time the ports from the built tree and repair setup, then hold at the fast corner
 set ::clock_tree_built 1

@@ -45,4 +45,6 @@ set setup_target -0.49
 
 # Routing
 # Global-route capacity held back on each signal layer
-set route_adjustments {met1 0.05 met2 0.0 met3 0.0 met4 0.0}
+# None is held back. At 0.05 on met1, one or two gcell edges at the top of the channel beside the context banks
+# stayed over capacity while all of them had free tracks.
+set route_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}

@@ -1,0 +1,433 @@
+# Clock trunks
+
+# Sourced by the clock tree stage after placement. It draws the clk_core trunk on the floorplan: a pin buffer at
+# the south centre, a met4 spine up the lane column in two halves, a pair of met5 ribs at each rib height (the
+# two strips and the channels between the context banks), and taps in the rows along the ribs. Below each tap
+# hang branch heads of two cells, then mid buffers and leaf buffers, so that every register and SRAM clock pin
+# lies nine cells from the port. A head is a clkbuf_16 pair for free registers, a copy of a lane clock gate with
+# a clkbuf_16 for gated ones, or a lane gate copy and the Viterbi gate for the Viterbi registers. clk_pkt gets a
+# pin buffer, one tap, mid and leaf buffers.
+
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
+
+# Collect the SRAM boxes by column
+proc box_of {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}
+}
+set macro_boxes {}
+set context_boxes {}
+set stager_boxes {}
+set survivor_boxes {}
+set output_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [box_of $inst]
+    lappend macro_boxes $box
+    set name [$inst getName]
+    if {[regexp {u_context_bank_\d} $name]} {
+        lappend context_boxes $box
+    } elseif {[regexp {u_stager} $name]} {
+        lappend stager_boxes $box
+    } elseif {[regexp {u_survivor_bank_3|u_output} $name]} {
+        lappend output_boxes $box
+    } else {
+        lappend survivor_boxes $box
+    }
+}
+set context_boxes [lsort -real -index 1 $context_boxes]
+proc column_edge {boxes index function} {
+    tcl::mathfunc::$function {*}[lmap box $boxes {lindex $box $index}]
+}
+
+# Place the spine in the middle of the lane column
+set lane_west [column_edge $context_boxes 2 max]
+set lane_east [column_edge $survivor_boxes 0 min]
+set spine_x [expr {($lane_west + $lane_east) / 2}]
+
+# Put the ribs on the strips and on the channels between the context banks
+set rib_heights [list [expr {([lindex $core_box 1] + [lindex $context_boxes 0 1]) / 2}]]
+for {set index 1} {$index < [llength $context_boxes]} {incr index} {
+    lappend rib_heights [expr {([lindex $context_boxes $index-1 3] + [lindex $context_boxes $index 1]) / 2}]
+}
+lappend rib_heights [expr {([lindex $context_boxes end 3] + [lindex $core_box 3]) / 2}]
+
+
+# Offer taps in the vertical channels and over the columns, and keep those clear of the SRAMs
+# The input column's few registers hang on taps two thirds across the context column, which keeps every rib
+# within about 900 um of the spine and the west ribs within about 650 um. The lane column gets three taps a rib, none in the channel beside the context banks, whose
+# mouths the crossbar and broadcast wires fill.
+set lane_width [expr {$lane_east - $lane_west}]
+set tap_columns [list \
+    [expr {([column_edge $context_boxes 0 min] + 2 * [column_edge $context_boxes 2 max]) / 3}] \
+    [expr {$lane_west + $lane_width / 6}] \
+    $spine_x \
+    [expr {$lane_east - $lane_width / 6}] \
+    [expr {([column_edge $survivor_boxes 0 min] + [column_edge $survivor_boxes 2 max]) / 2}] \
+    [expr {([column_edge $survivor_boxes 2 max] + [column_edge $output_boxes 0 min]) / 2}]]
+set tap_clearance 12.0
+proc clear_of_macros {x y} {
+    global macro_boxes tap_clearance
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $tap_clearance && $x < $x1 + $tap_clearance && $y > $y0 - $tap_clearance && $y < $y1 + $tap_clearance} {
+            return 0
+        }
+    }
+    return 1
+}
+set taps {}
+foreach y $rib_heights {
+    foreach x $tap_columns {
+        if {[clear_of_macros $x $y]} { lappend taps [list $x $y] }
+    }
+}
+puts "\[cts\] trunk: spine at x [format %.1f $spine_x], ribs at y [join [lmap y $rib_heights {format %.1f $y}] {, }],\
+ [llength $taps] tap sites"
+
+# Add a clock buffer, placed with its centre at x y in um, and its output net
+proc add_buffer {name x y master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block $master $name]
+    set x0 [expr {round($x * $dbu - [$master getWidth] / 2.0)}]
+    set y0 [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $inst
+}
+proc drive {inst net} {
+    [$inst findITerm A] connect $net
+}
+proc output_net {inst} {
+    [$inst findITerm X] getNet
+}
+
+# Find the nearest tap of a pin, by the sum of both distances
+proc nearest {sites x y} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach site $sites {
+        lassign $site site_x site_y
+        set distance [expr {abs($site_x - $x) + abs($site_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+proc pin_location {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+# Split points into k groups of about equal size, halving along the longer side of their box
+proc split_points {points k} {
+    if {$k <= 1 || [llength $points] <= 1} { return [list $points] }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+    set first_k [expr {$k / 2}]
+    set cut [expr {round([llength $points] * double($first_k) / $k)}]
+    concat [split_points [lrange $sorted 0 $cut-1] $first_k] [split_points [lrange $sorted $cut end] [expr {$k - $first_k}]]
+}
+proc centre_of {points} {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach point $points {
+        set x_sum [expr {$x_sum + [lindex $point 0]}]
+        set y_sum [expr {$y_sum + [lindex $point 1]}]
+    }
+    list [expr {$x_sum / [llength $points]}] [expr {$y_sum / [llength $points]}]
+}
+proc span_of {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+# Split points into groups of at most size points, halving any group whose span exceeds span
+proc split_groups {points size span} {
+    set groups {}
+    set pending [split_points $points [expr {([llength $points] + $size - 1) / $size}]]
+    while {[llength $pending]} {
+        set pending [lassign $pending group]
+        if {[llength $group] > 1 && [span_of $group] > $span} {
+            lappend pending {*}[split_points $group 2]
+        } else {
+            lappend groups $group
+        }
+    }
+    return $groups
+}
+proc sink_points {iterms} {
+    lmap iterm $iterms {concat [pin_location $iterm] [list $iterm]}
+}
+
+# Hang leaf buffers of at most leaf_size pins each on a head's net, through mid buffers of at most mid_size leaves
+# A mid sits at the middle of its leaves, or beside the head where the head is a clock gate that drives it. A
+# leaf's pins span at most leaf_span um (half the perimeter of their box), because the sparse registers of the
+# input column would otherwise share a leaf across hundreds of microns.
+set leaf_size 18
+set leaf_span 150.0
+set mid_size 4
+set leaf_count 0
+set mid_count 0
+proc add_leaves {name net iterms {mid_site {}}} {
+    global leaf_size leaf_span mid_size trunk_master leaf_count mid_count
+    set points {}
+    set groups {}
+    foreach point [sink_points $iterms] {
+        if {[[[[lindex $point 2] getInst] getMaster] isBlock]} {
+            # Give each SRAM clock pin a leaf of its own beside the pin
+            lappend groups [list $point]
+        } else {
+            lappend points $point
+        }
+    }
+    if {[llength $points]} {
+        lappend groups {*}[split_groups $points $leaf_size $leaf_span]
+    }
+    set leaves {}
+    set index 0
+    foreach group $groups {
+        set leaf [add_buffer "${name}_leaf$index" {*}[centre_of $group] $trunk_master]
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect [output_net $leaf]
+        }
+        lappend leaves [concat [centre_of $group] [list $leaf]]
+        incr index
+        incr leaf_count
+    }
+    set index 0
+    foreach group [split_points $leaves [expr {([llength $leaves] + $mid_size - 1) / $mid_size}]] {
+        set site [expr {[llength $mid_site] ? $mid_site : [centre_of $group]}]
+        set mid [add_buffer "${name}_mid$index" {*}$site $trunk_master]
+        drive $mid $net
+        foreach leaf $group { drive [lindex $leaf 2] [output_net $mid] }
+        incr index
+        incr mid_count
+    }
+}
+
+# Take the sinks off the clk_core port: free ones go to their nearest tap site, lane gates are kept aside
+set port_net [[$block findBTerm clk_core] getNet]
+set heads {}
+set free_sinks [lrepeat [llength $taps] {}]
+set lane_gates {}
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend lane_gates $inst
+        continue
+    }
+    set index [nearest $taps {*}[pin_location $iterm]]
+    lset free_sinks $index [concat [lindex $free_sinks $index] [list $iterm]]
+}
+
+# Split a sink list into heads of at most head_size pins each, whose pins span at most head_span um (half the
+# perimeter of their box), so that a head drives a few mids on short wires
+set head_size 360
+set head_span 500.0
+proc add_heads {kind tap iterms gate} {
+    global heads head_size head_span
+    foreach group [split_groups [sink_points $iterms] $head_size $head_span] {
+        lappend heads [list $kind $tap [lmap point $group {lindex $point 2}] $gate {}]
+    }
+}
+set index 0
+foreach sinks $free_sinks {
+    if {[llength $sinks]} { add_heads free $index $sinks {} }
+    incr index
+}
+
+# Sort each lane gate's registers to the tap sites, and keep its Viterbi gate whole
+foreach gate $lane_gates {
+    set groups [lrepeat [llength $taps] {}]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            set viterbi_sinks [lmap sink [[[$inst findITerm GCLK] getNet] getITerms] {
+                expr {[$sink isOutputSignal] ? [continue] : $sink}
+            }]
+            set tap [nearest $taps {*}[centre_of [sink_points $viterbi_sinks]]]
+            lappend heads [list viterbi $tap $viterbi_sinks $gate $inst]
+            continue
+        }
+        set index [nearest $taps {*}[pin_location $iterm]]
+        lset groups $index [concat [lindex $groups $index] [list $iterm]]
+    }
+    set index 0
+    foreach group $groups {
+        if {[llength $group]} { add_heads lane $index $group $gate }
+        incr index
+    }
+}
+
+# Build the trunk from the port: pin buffer, centre buffer, a spine driver for each side of each rib, a rib
+# driver for the inner taps of each side and one for each outer tap site, then the taps
+# Each driver sees about 1 mm of trunk wire at most, which keeps its output slew near 0.3 ns at the aged slow
+# corner.
+set used_taps [lsort -integer -unique [lmap head $heads {lindex $head 1}]]
+foreach iterm [$port_net getITerms] { $iterm disconnect }
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set row_height 2.72
+set pin_buffer [add_buffer clk_core_pin_buffer $pin_x [expr {[lindex $core_box 1] + 1.5 * $row_height}] $trunk_master]
+drive $pin_buffer $port_net
+set middle [lindex $rib_heights [expr {[llength $rib_heights] / 2}]]
+set centre_buffer [add_buffer clk_core_centre $spine_x [expr {$middle - 2 * $row_height}] $trunk_master]
+drive $centre_buffer [output_net $pin_buffer]
+set inner_reach 500.0
+set tap_buffers [dict create]
+set tap_heads 3
+set tap_count 0
+set rib_count 0
+set spine_count 0
+set rib_index 0
+foreach y $rib_heights {
+    foreach side {west east} side_offset {-1 1} {
+        set inner {}
+        set outer {}
+        foreach index $used_taps {
+            lassign [lindex $taps $index] x tap_y
+            if {$tap_y != $y || ($side eq "west") != ($x < $spine_x)} continue
+            if {abs($x - $spine_x) <= $inner_reach} {
+                lappend inner $index
+            } else {
+                lappend outer [list $index]
+            }
+        }
+        set groups [concat [expr {[llength $inner] ? [list $inner] : {}}] $outer]
+        if {![llength $groups]} continue
+        set spine [add_buffer "clk_core_spine${rib_index}_$side" [expr {$spine_x + 6.0 * $side_offset * ($rib_index + 1)}] \
+            $middle $trunk_master]
+        drive $spine [output_net $centre_buffer]
+        incr spine_count
+        set group_index 0
+        foreach members $groups {
+            set rib [add_buffer "clk_core_rib${rib_index}_${side}_$group_index" \
+                [expr {$spine_x + $side_offset * (4.0 + 6.0 * $group_index)}] $y $trunk_master]
+            drive $rib [output_net $spine]
+            incr rib_count
+            incr group_index
+            foreach index $members {
+                lassign [lindex $taps $index] x
+                # Split a site's heads into groups of three at most, each on its own tap buffer
+                set site_heads {}
+                set head_number 0
+                foreach head $heads {
+                    if {[lindex $head 1] == $index} {
+                        lappend site_heads [concat [centre_of [sink_points [lindex $head 2]]] [list $head_number]]
+                    }
+                    incr head_number
+                }
+                set part 0
+                foreach group [split_points $site_heads [expr {([llength $site_heads] + $tap_heads - 1) / $tap_heads}]] {
+                    set tap [add_buffer [format {clk_core_tap_%.0f_%.0f_%d} $x $y $part] [expr {$x + 6.0 * $part}] \
+                        [expr {$y + $row_height}] $trunk_master]
+                    drive $tap [output_net $rib]
+                    foreach entry $group { dict set tap_buffers [lindex $entry 2] $tap }
+                    incr part
+                    incr tap_count
+                }
+            }
+        }
+    }
+    incr rib_index
+}
+
+# Hang the heads on the taps
+# Both cells of a head sit at the middle of its sinks, so that the tap's clkbuf_16 and not a clock gate drives the
+# way there. A Viterbi head sits at its gate, and its mid buffers beside it, because the gate drives them straight.
+set head_index 0
+set gate_copies 0
+set head_inputs {}
+foreach head $heads {
+    lassign $head kind tap iterms gate viterbi
+    set tap_net [output_net [dict get $tap_buffers $head_index]]
+    lassign [centre_of [sink_points $iterms]] x y
+    set name "clk_core_head$head_index"
+    if {$kind eq "viterbi"} {
+        set box [$viterbi getBBox]
+        set x [expr {[$box xMin] / double($dbu)}]
+        set y [expr {[$box yMin] / double($dbu)}]
+    }
+    if {$kind eq "free"} {
+        set first [add_buffer "${name}_first" $x $y $trunk_master]
+        drive $first $tap_net
+        set second [add_buffer "${name}_second" $x $y $trunk_master]
+        drive $second [output_net $first]
+        add_leaves $name [output_net $second] $iterms
+        lappend head_inputs [list $name [$first findITerm A]]
+        incr head_index
+        continue
+    }
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$head_index"]
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
+    [$copy findITerm SCE] connect [[$gate findITerm SCE] getNet]
+    [$copy findITerm CLK] connect $tap_net
+    set gated [odb::dbNet_create $block "${name}_gated"]
+    $gated setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated
+    lappend head_inputs [list $name [$copy findITerm CLK]]
+    incr gate_copies
+    if {$kind eq "lane"} {
+        set buffer [add_buffer "${name}_gate_buffer" $x $y $trunk_master]
+        drive $buffer $gated
+        add_leaves $name [output_net $buffer] $iterms
+    } else {
+        [$viterbi findITerm CLK] disconnect
+        [$viterbi findITerm CLK] connect $gated
+        add_leaves $name [[$viterbi findITerm GCLK] getNet] $iterms [list $x $y]
+    }
+    incr head_index
+}
+foreach gate $lane_gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    [$gate findITerm CLK] disconnect
+    odb::dbInst_destroy $gate
+    if {![llength [$gated getITerms]]} { odb::dbNet_destroy $gated }
+}
+puts "\[cts\] clk_core: $tap_count taps on $rib_count rib drivers and $spine_count spine drivers, $head_index heads\
+ ([llength $lane_gates] lane gates copied $gate_copies times), $mid_count mid and $leaf_count leaf buffers"
+
+# Give clk_pkt a pin buffer and one tap at the middle of its sinks, with mid and leaf buffers below
+set pkt_net [[$block findBTerm clk_pkt] getNet]
+set pkt_sinks [$pkt_net getITerms]
+foreach iterm $pkt_sinks { $iterm disconnect }
+set pin_box [[lindex [[$block findBTerm clk_pkt] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pkt_pin_buffer [add_buffer clk_pkt_pin_buffer $pin_x [expr {[lindex $core_box 1] + 1.5 * $row_height}] $trunk_master]
+drive $pkt_pin_buffer $pkt_net
+set pkt_tap [add_buffer clk_pkt_tap {*}[centre_of [sink_points $pkt_sinks]] $trunk_master]
+drive $pkt_tap [output_net $pkt_pin_buffer]
+add_leaves clk_pkt [output_net $pkt_tap] $pkt_sinks
+
+# Connect the supplies of the new cells
+global_connect
