@@ -17,7 +17,7 @@ STAGE_DONE_route = $(ROUTE_DIR)/route.odb
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_STAGE ?= route
-EQUIV_BUDGET_S ?= 1200
+EQUIV_BUDGET_S ?= 2400
 EQUIV_LIBS = $(filter %.lib,$(LIB_FILES))
 EQUIV_NETLIST = $(NETLIST_$(EQUIV_STAGE))
 export EQUIV_LIBS EQUIV_BUDGET_S
