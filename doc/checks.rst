@@ -131,9 +131,10 @@ clock_trunk_lowered.tcl       Rule taken off the clk_pkt root net, its wire draw
 Status
 ------
 
-The scan shift check passes on the routed netlist of route8: every chain shifts in exactly its length (chains 0 to 5 hold
-3,479 to 3,481 flops, chain 6 holds 3,490 and chain 7 holds 171). The clock checks ran on the routed layout of route7 with the
-sign-off run's extracted parasitics. The slew check passes at typical and fast and fails at the aged slow corner (0.379 ns on
-7 of 26,968 pins). The skew check passes clk_pkt (2.35 ns insertion) and fails clk_core (5.479 ns insertion, 0.712 ns skew).
-The trunk check finds no rule or layer fault on the 300 trunk nets but 142 short default-width pieces near pins. Each miss
+The scan shift check passes on the routed netlist of route9: every chain shifts in exactly its length (chains 0 to 5 hold
+3,479 to 3,481 flops, chain 6 holds 3,491 and chain 7 holds 171). The clock checks ran on the routed layout of route9 with the
+sign-off run's extracted parasitics. The slew check passes at typical (0.283 ns) and fast (0.211 ns) and fails at the aged
+slow corner (0.480 ns on 55 of 30,718 pins, all on trunk nets). The skew check passes clk_pkt (1.698 ns insertion, 0.075 ns
+skew) and fails clk_core on its insertion delay (4.707 ns), while its skew (0.532 ns) is within the limit. The trunk check
+finds no rule or layer fault on the 1,432 trunk nets but 852 pieces that the router drew at the default width. Each miss
 stands in signoff/pending under its key, and make signoff reports it as open.

@@ -83,16 +83,18 @@ not yet run exists but has not run on the complete design.
      - Serious
      - The trunk is drawn on the floorplan, with met5 horizontals at channel heights, met4 verticals only in channels and cell areas,
        and taps in rows.
-     - Clock trunk report (checks/clock_trunks.tcl) and skew and insertion script on the routed layout: no rule or layer fault,
-       but short trunk pieces near pins and 5.5 ns insertion remain open (signoff/pending).
+     - Clock trunk report (checks/clock_trunks.tcl) and skew and insertion script on the routed layout of route9: the trunk is
+       drawn (pin buffer, spine, met5 ribs at the strips and context channels, taps in rows), no rule or layer fault, skew 0.532
+       ns, but 4.707 ns of insertion and 852 pieces at the default width remain open (signoff/pending).
    * - DR-9
      - Sign-off holds clock pins to 150 ps at the typical corner, where buffers are about 1.6 times faster than at the aged
        slow corner, so a tree built to 0.35 ns fails. SRAM clock pins on the taps add 0.5 to 0.8 ns of skew.
      - Serious
      - The tree is built to 0.24 ns at the aged slow corner, and each SRAM clock pin hangs on a leaf at the depth of its
        registers.
-     - Clock-pin slew script at every corner and mode and skew script with the SRAM clock pins, run on the routed layout: 147 ps
-       at typical passes sign-off, 0.379 ns at the aged slow corner is open (signoff/pending).
+     - Clock-pin slew script at every corner and mode and skew script with the SRAM clock pins, run on the routed layout of
+       route9: every SRAM clock pin has a leaf of its own at the registers' depth, 97.9 ps at typical passes sign-off, 0.480 ns at
+       the aged slow corner on 55 trunk pins is open (signoff/pending).
    * - DR-10
      - With writes in two frames and reads in the third, one half of the reorder buffer took writes for frame R + 2 while it
        was read for frame R, and an early write could meet its own read.

@@ -505,10 +505,42 @@ Clock structure
 ---------------
 
 clk_core enters at the south centre, in the lane column. Its trunk is drawn on the floorplan, not as a regular H-tree, because a
-regular tree would put branches and taps on the context and survivor banks. A met4 vertical runs up the lane column to met5
-horizontals at the heights of the channels between the context banks. met5 crosses the macros, and met4 verticals run only in
-the vertical channels and cell areas. About 16 taps sit in rows where the trunk crosses the vertical channels, the strips and
-the lane column. The tree builder builds the leaves below the taps.
+regular tree would put branches and taps on the context and survivor banks. The clock tree stage places every cell of the tree
+by script, from the SRAM positions that it reads from the layout:
+
+=============  =====  ===========================================================================================
+Level          Count  Placement and load
+=============  =====  ===========================================================================================
+Pin buffer     1      Beside the clk_core pin. Drives about 1,050 um of met4 up the spine to the centre buffer
+Centre buffer  1      In the lane column at the height of the middle rib. Drives the five spine drivers beside it
+Spine driver   5      One a rib, at the centre. Drives a met4 vertical of up to 1,000 um to its rib
+Rib driver     20     Two a side and rib, at the spine. Each drives the met5 rib out to its taps, at most about 900 um
+Tap            ~40    clkbuf_16 in the rows along the ribs, at most three heads each
+Head           ~116   Two cells at the middle of their sinks (see below)
+Mid            ~410   clkbuf_16 at the middle of up to four leaves
+Leaf           ~1440  clkbuf_16 at the middle of up to 18 clock pins, or beside a single SRAM clock pin
+=============  =====  ===========================================================================================
+
+The ribs lie on the two strips and on the channels between the context banks (five heights). Taps are offered at six columns
+(the context column's middle, three places across the lane column and the survivor column's middle, and the channel between
+the survivor and output columns) and dropped where they would fall on an SRAM. The input column's few registers hang on the
+context column's taps, which keeps every rib within about 900 um of the spine. No tap sits in the channel beside the context
+banks, whose mouths the crossbar and broadcast wires fill.
+
+Every register and SRAM clock pin is sorted to its nearest tap. The lane clock gate is copied to each tap that its registers
+reach, so that the trunk carries the free clock and every gate sits among its registers. A head is then one of three kinds,
+each two cells deep: a pair of clkbuf_16 for free registers, a copy of the lane gate with a clkbuf_16 behind it for gated
+registers, or a copy of the lane gate with the lane's Viterbi gate behind it for the Viterbi registers, whose mids sit beside
+the gate. Heads of more than 360 clock pins are split. Every register and SRAM clock pin therefore lies nine cells from the
+port, and every SRAM clock pin hangs on a leaf of its own at the same depth as the registers.
+
+Heads near the spine are reached sooner than those at the ends of the ribs, and a gate copy is slower than a clkbuf_16. The
+stage therefore balances the heads: each head whose leaves are early gets a chain of delay cells at its input (a clkbuf_16 at the
+trunk end, because the small input gate of a delay cell at the end of a long wire breaks the antenna rule, then
+clkdlybuf4s cells), and each mid that is early within its head gets one too. The first round goes by the placement estimate,
+the next two by a trial route of the whole design, which is taken back. The tree builder is not used,
+because at this size it built 12 to 13 levels, 5.47 ns of insertion delay after routing, and its -clk_nets mode below the taps
+left the gated branches unbalanced.
 
 Every clock net that drives a clock buffer, inverter or clock gate is a trunk net, and only the leaf nets, which drive registers
 and macro clock pins alone, are not. Trunk nets run on met4 or met5 at twice the minimum width and spacing (met4 0.6 um wide and
@@ -532,17 +564,23 @@ about 1.6. A tree built to 0.24 ns at the aged slow corner therefore reads about
 loads give ratios up to 2.5, but slew that comes from wire resistance changes only with the RC corner, so a leaf with long wires
 can fall below 1.6. The clock-pin slew script therefore reads every clock pin at every corner and mode.
 
-====================================================================  ======
-Insertion delay at the aged slow corner, farthest tap (about 3.1 mm)  Delay
-====================================================================  ======
-Trunk of five clkbuf_16 stages, about 700 um of met5 (80 fF) each     1.9 ns
-Tap and leaf buffers, three stages of clkbuf_8 at up to 60 fF         1.2 ns
-Lane clock gate (sdlclkp_4 at up to 40 fF)                            0.5 ns
-Wire and input slew allowance                                         0.2 ns
-Total                                                                 3.8 ns
-====================================================================  ======
+=================================================================  ======
+Insertion delay at the aged slow corner, routed (nominal extraction)  Delay
+=================================================================  ======
+Port, pin buffer and centre buffer                                 0.94 ns
+Spine driver and rib driver                                        0.7 to 1.1 ns
+Tap                                                                0.4 to 0.65 ns
+Head (two cells)                                                   0.7 to 1.0 ns
+Mid and leaf                                                       0.7 to 0.9 ns
+Latest register                                                    4.6 ns
+=================================================================  ======
 
-Every SRAM clock pin hangs on a leaf at the same depth as the registers it exchanges data with (the scheduler's address
-registers and the capture registers), not on a tap. A clock pin on a tap would sit two leaf levels and a gate ahead of its
-registers, 0.5 to 0.8 ns of skew. The port registers at the west and east edges also hang on leaves of equal depth, because
-sign-off holds the registers on each port's paths to within 2% of the period or 300 ps of their mean arrival.
+The plan's 3.8 ns assumed five trunk stages of 80 fF. The routed trunk wires read about 0.2 fF/um, so the pin, spine and rib
+drivers see 0.15 to 0.25 pF, and the gate copies, which the lane gates need, add a stage. The insertion delay limit of 4.5 ns is
+missed by about 0.1 ns, and the skew limit by about 0.25 ns (see the run record of the clock trunk).
+
+An SRAM clock pin on a tap would sit two levels and a gate ahead of its registers, 0.5 to 0.8 ns of skew, so it hangs on a leaf
+like them. The port registers at the west and east edges hang on leaves of equal depth too, because sign-off holds the
+registers on each port's paths to within 2% of the period or 300 ps of their mean arrival.
+
+clk_pkt has a pin buffer below the output column, one tap at the middle of its 172 sinks, and mids and leaves below it.

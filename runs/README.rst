@@ -16,11 +16,15 @@ real12       placement       n/a         n/a    n/a          7,143 (0.9%)       
 route2       GDS, sign-off   +0.361      0      +0.066       0                   16     1.396 mm2 cells  signoff_route2.rst
 route7       GDS, sign-off   +0.301      0      +0.078       0                   0      1.408 mm2 cells  signoff_route7.rst
 route8       GDS, layout     +0.344      0      +0.083       0                   0      1.404 mm2 cells  signoff_route7.rst
+trunk1-16    GDS             see record  0      see record   0 (runs 3, 5, 9: 1  0      n/a              clock_trunk.rst
+                                                             or 2)
+route9       GDS, sign-off   +0.502      0      +0.078       0                   0      1.438 mm2 cells  signoff_route9.rst
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
 
 (1) These runs took the first path that the report returned, often a reset recovery path, so their slack figures are not
-comparable with real11. Route2 and route7 figures are the whole sign-off's and route8's those of sign-off's layout checks,
-with extracted parasitics; their DRC column is the kit's deck.
+comparable with real11. Route2, route7 and route9 figures are the whole sign-off's and route8's those of sign-off's layout
+checks, with extracted parasitics; their DRC column is the kit's deck. runs/signoff.csv holds route9's figures, written by
+the sign-off command's --record option.
 
 The mutant check's results are in mutants.rst.
 
@@ -28,5 +32,5 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 1d1bd80, after the whole sign-off had run on the routed layout and called for no RTL change. The
-clock insertion delay may call for one (the lane and Viterbi clock gates in series); such a change needs the report line that
-calls for it in its commit and run record.
+clock tree that followed (route9) copies the lane clock gates in the layout and needed no RTL change either. A later RTL
+change needs the report line that calls for it in its commit and run record.
