@@ -65,8 +65,11 @@ clk_core  102.4 MHz  9.765625 ns  The channelizer's clock. s_axis is timed to it
 clk_pkt   62.5 MHz   16.0 ns      The packet engine's clock, asynchronous to clk_core.
 ========  =========  ===========  ====================================================
 
-The block's clock trees have a planned insertion delay of 3.8 ns, and at most 4.5 ns, at the aged slow corner. The timing views
-include it.
+The block's clock trees were planned at 3.8 ns of insertion delay, and at most 4.5 ns, at the aged slow corner. On route9 with
+sign-off's parasitics clk_core measures 4.71 ns, over the limit, and clk_pkt 1.70 ns. The timing views include it.
+
+The block is one level, so its flat timing is the sign-off command's own timing: every figure of the runs is for the whole block
+with its SRAMs, and no budget is shared out between levels inside it.
 
 Both resets are active low. They may assert and deassert at any time, because the block synchronises their release in each clock
 domain. Each reset must stay low for at least 80 ns (3 clk_pkt cycles plus 3 clk_core cycles), and both clocks must run while
