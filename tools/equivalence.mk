@@ -15,21 +15,22 @@ STAGE_DONE_synth = $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_DONE_place = $(PLACE_DIR)/place.odb
 STAGE_DONE_route = $(ROUTE_DIR)/route.odb
 
-# Equivalence of the last netlist of the flow with the RTL
-EQUIV_STAGE ?= route
-EQUIV_BUDGET_S ?= 2400
+# Equivalence of the last netlist of the flow with the RTL, in two proofs
+# The placed netlist is proved equal to the RTL, and the routed one to the placed one register by register. A
+# direct proof of the routed netlist took 15 to over 40 minutes once the clock tree copied the lane clock gates.
+EQUIV_BUDGET_S ?= 1200
 EQUIV_LIBS = $(filter %.lib,$(LIB_FILES))
-EQUIV_NETLIST = $(NETLIST_$(EQUIV_STAGE))
 export EQUIV_LIBS EQUIV_BUDGET_S
 
-equivalence: $(STAGE_DONE_$(EQUIV_STAGE)) $(LIB_FILES)
-	@bash tools/equivalence.sh $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_STAGE) $(EQUIV_STAGE)
+equivalence: $(STAGE_DONE_place) $(STAGE_DONE_route) $(LIB_FILES)
+	@bash tools/equivalence.sh $(NETLIST_place) $(EQUIV_DIR)/place place
+	@bash tools/equivalence_layout.sh $(NETLIST_place) $(NETLIST_route) $(EQUIV_DIR)/route
 
-equivalence-fault: $(STAGE_DONE_$(EQUIV_STAGE)) $(LIB_FILES)
-	@echo "[equivalence] proving a netlist with a deliberate fault, which must fail"
+equivalence-fault: $(STAGE_DONE_place) $(STAGE_DONE_route) $(LIB_FILES)
+	@echo "[equivalence] proving a routed netlist with a deliberate fault, which must fail"
 	@mkdir -p $(EQUIV_DIR)
-	tclsh tests/faults/netlist_gate.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/fault_netlist.v
-	@if bash tools/equivalence.sh $(EQUIV_DIR)/fault_netlist.v $(EQUIV_DIR)/fault $(EQUIV_STAGE); then \
+	tclsh tests/faults/netlist_gate.tcl $(NETLIST_route) $(EQUIV_DIR)/fault_netlist.v
+	@if bash tools/equivalence_layout.sh $(NETLIST_place) $(EQUIV_DIR)/fault_netlist.v $(EQUIV_DIR)/fault; then \
 	  echo "[equivalence] FAIL: the faulty netlist was proved equal"; exit 1; \
 	else \
 	  echo "[equivalence] the faulty netlist failed, as it must"; \
