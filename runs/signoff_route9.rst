@@ -70,5 +70,7 @@ What failed or went unchecked
 * Insertion delay and clock slew miss the specification (runs/clock_trunk.rst and signoff/pending).
 * The router draws 852 pieces of trunk nets at the default width, most of them under 10 um long where a wire reaches a pin,
   but 96 are 10 to 50 um long.
-* The equivalence proof of the routed netlist with 4 threads did not finish within 2,400 s while the sign-off ran beside it
-  (exit 2, no answer). It proved an earlier build of the same tree (trunk8) equal to the RTL in 1,042 s.
+* The direct equivalence proof of the routed netlist against the RTL did not finish within 2,400 s, once beside the sign-off
+  run and once alone in a CI rehearsal (exit 2, no answer); it had proved trunk8 equal in 1,042 s. make equivalence now proves
+  the placed netlist equal to the RTL (26 s) and the routed netlist equal to the placed one register by register, with copied
+  clock gates allowed (5 s). Both pass on route9.
