@@ -512,26 +512,27 @@ by script, from the SRAM positions that it reads from the layout:
 Level          Count  Placement and load
 =============  =====  ===========================================================================================
 Pin buffer     1      Beside the clk_core pin. Drives about 1,050 um of met4 up the spine to the centre buffer
-Centre buffer  1      In the lane column at the height of the middle rib. Drives the five spine drivers beside it
-Spine driver   5      One a rib, at the centre. Drives a met4 vertical of up to 1,000 um to its rib
-Rib driver     20     Two a side and rib, at the spine. Each drives the met5 rib out to its taps, at most about 900 um
-Tap            ~40    clkbuf_16 in the rows along the ribs, at most three heads each
-Head           ~116   Two cells at the middle of their sinks (see below)
-Mid            ~410   clkbuf_16 at the middle of up to four leaves
-Leaf           ~1440  clkbuf_16 at the middle of up to 18 clock pins, or beside a single SRAM clock pin
+Centre buffer  1      In the lane column at the height of the middle rib. Drives the ten spine drivers beside it
+Spine driver   10     One a side and rib, at the centre. Drives a met4 vertical of up to 1,000 um to its rib
+Rib driver     22     At the spine, one for the inner taps of a side and one for each outer tap site. Drives the met5 rib
+                      out to its taps, at most about 900 um
+Tap            66     clkbuf_16 in the rows along the ribs, at most three heads each
+Head           172    Two cells at the middle of their sinks (see below)
+Mid            483    clkbuf_16 at the middle of up to four leaves
+Leaf           1,631  clkbuf_16 at the middle of up to 18 clock pins within 150 um, or beside a single SRAM clock pin
 =============  =====  ===========================================================================================
 
 The ribs lie on the two strips and on the channels between the context banks (five heights). Taps are offered at six columns
-(the context column's middle, three places across the lane column and the survivor column's middle, and the channel between
-the survivor and output columns) and dropped where they would fall on an SRAM. The input column's few registers hang on the
-context column's taps, which keeps every rib within about 900 um of the spine. No tap sits in the channel beside the context
+(two thirds across the context column, three places across the lane column, the survivor column's middle, and the channel
+between the survivor and output columns) and dropped where they would fall on an SRAM. The input column's few registers hang
+on the context column's taps, which keeps every rib within about 900 um of the spine. No tap sits in the channel beside the context
 banks, whose mouths the crossbar and broadcast wires fill.
 
 Every register and SRAM clock pin is sorted to its nearest tap. The lane clock gate is copied to each tap that its registers
 reach, so that the trunk carries the free clock and every gate sits among its registers. A head is then one of three kinds,
 each two cells deep: a pair of clkbuf_16 for free registers, a copy of the lane gate with a clkbuf_16 behind it for gated
 registers, or a copy of the lane gate with the lane's Viterbi gate behind it for the Viterbi registers, whose mids sit beside
-the gate. Heads of more than 360 clock pins are split. Every register and SRAM clock pin therefore lies nine cells from the
+the gate. Heads of more than 360 clock pins, or whose pins span more than 500 um, are split. Every register and SRAM clock pin therefore lies nine cells from the
 port, and every SRAM clock pin hangs on a leaf of its own at the same depth as the registers.
 
 Heads near the spine are reached sooner than those at the ends of the ribs, and a gate copy is slower than a clkbuf_16. The
@@ -577,7 +578,8 @@ Latest register                                                    4.6 ns
 
 The plan's 3.8 ns assumed five trunk stages of 80 fF. The routed trunk wires read about 0.2 fF/um, so the pin, spine and rib
 drivers see 0.15 to 0.25 pF, and the gate copies, which the lane gates need, add a stage. The insertion delay limit of 4.5 ns is
-missed by about 0.1 ns, and the skew limit by about 0.25 ns (see the run record of the clock trunk).
+missed by about 0.1 ns on the router's extraction and by 0.2 ns on sign-off's (4.707 ns on route9), while the skew, 0.40 and
+0.53 ns, is within its limit (see the run records of the clock trunk and of route9).
 
 An SRAM clock pin on a tap would sit two levels and a gate ahead of its registers, 0.5 to 0.8 ns of skew, so it hangs on a leaf
 like them. The port registers at the west and east edges hang on leaves of equal depth too, because sign-off holds the
