@@ -1,11 +1,6 @@
 # Clock head balance
 
-# Sourced by the clock tree stage once the trunk and leaves are placed. The heads near the spine are reached
-# sooner than those at the ends of the ribs, and a lane gate copy is slower than a clkbuf_16, so each head whose
-# leaves are early gets a chain of delay cells at its input, up to the latest head's arrival, and each mid that
-# is early within its head gets one at its own input. The first round goes by the placement estimate. The next
-# two route the design in a trial, which is taken back, and read its extracted wires, because global routes
-# missed the routed delays of some heads by 0.5 ns.
+# Delay cells and their delays in a chain at the aged slow corner
 set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.88
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
@@ -74,6 +69,10 @@ proc add_chain {input missing name} {
 }
 
 # Balance in three rounds, since each round moves the slews and wires a little
+# Each head whose leaves are early gets a chain at its input, up to the latest head, and each mid that is early
+# within its head one at its own input. The first round goes by the placement estimate. The next two route the
+# design in a trial, which is taken back, and read its extracted wires, because global routes missed the routed
+# delays of some heads by 0.5 ns.
 for {set round 1} {$round <= 3} {incr round} {
     if {$round > 1} {
         begin_trial

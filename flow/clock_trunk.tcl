@@ -1,13 +1,5 @@
 # Clock trunks
 
-# Sourced by the clock tree stage after placement. It draws the clk_core trunk on the floorplan: a pin buffer at
-# the south centre, a met4 spine up the lane column in two halves, a pair of met5 ribs at each rib height (the
-# two strips and the channels between the context banks), and taps in the rows along the ribs. Below each tap
-# hang branch heads of two cells, then mid buffers and leaf buffers, so that every register and SRAM clock pin
-# lies nine cells from the port. A head is a clkbuf_16 pair for free registers, a copy of a lane clock gate with
-# a clkbuf_16 for gated ones, or a lane gate copy and the Viterbi gate for the Viterbi registers. clk_pkt gets a
-# pin buffer, one tap, mid and leaf buffers.
-
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set trunk_master [[ord::get_db] findMaster $trunk_cell]
@@ -62,8 +54,8 @@ lappend rib_heights [expr {([lindex $context_boxes end 3] + [lindex $core_box 3]
 
 # Offer taps in the vertical channels and over the columns, and keep those clear of the SRAMs
 # The input column's few registers hang on taps two thirds across the context column, which keeps every rib
-# within about 900 um of the spine and the west ribs within about 650 um. The lane column gets three taps a rib, none in the channel beside the context banks, whose
-# mouths the crossbar and broadcast wires fill.
+# within about 900 um of the spine and the west ribs within about 650 um. The lane column gets three taps a rib,
+# none in the channel beside the context banks, whose mouths the crossbar and broadcast wires fill.
 set lane_width [expr {$lane_east - $lane_west}]
 set tap_columns [list \
     [expr {([column_edge $context_boxes 0 min] + 2 * [column_edge $context_boxes 2 max]) / 3}] \
