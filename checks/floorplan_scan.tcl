@@ -1,9 +1,9 @@
 # Floorplan and scan check
 
-# Holds a placed DEF and the flow's settings to the floorplan and scan targets. Reads CHECK_DEF
-# (default build/place/niltava_demod.def) and exits 1 on the first group with a failure.
+# Holds a routed DEF and the flow's settings to the floorplan and scan targets. Reads CHECK_DEF
+# (default build/eco/niltava_demod.def) and exits 1 on the first group with a failure.
 source flow/settings.tcl
-set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(PLACE_DIR)/$design_top.def"}]
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(ECO_DIR)/$design_top.def"}]
 set failures 0
 proc fail {text} {
     global failures
@@ -19,7 +19,7 @@ set group_start 0
 
 # Read the layout
 if {![file exists $def_file]} {
-    puts "FAIL: no placed design at $def_file"
+    puts "FAIL: no routed design at $def_file"
     exit 1
 }
 read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
@@ -38,28 +38,36 @@ puts "check: $def_file, die $die_x x $die_y um"
 # Outline and utilization
 set ratio [expr {$die_x / $die_y}]
 if {abs($ratio - 1.5) > 0.015} { fail "outline ratio $ratio, not 1.5:1" } else { pass "outline $die_x x $die_y um, ratio [format %.3f $ratio]" }
+
+# Count the SRAMs and the placed cells with taps, without fill and decap, over the whole die
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set cells 0
+set taps 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {![string match *tapvpwrvgnd* [$master getName]]} {
+    } elseif {![regexp {__(fill|decap)_} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
         incr cells
+        if {[string match *tapvpwrvgnd* [$master getName]]} { incr taps }
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ($die_x * $die_y)}]
-set low [expr {$target_utilization - 0.08}]
-set high [expr {$target_utilization + 0.12}]
-if {$utilization < $low || $utilization > $high} {
-    fail [format {utilization %.1f%% outside %.0f%% to %.0f%%} [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+set low [expr {$target_utilization - 0.01}]
+set high [expr {$target_utilization + 0.01}]
+set counted [format {%d cells with %d taps, %.3f mm2, SRAMs %.3f mm2, die %.3f mm2} $cells $taps \
+    [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$die_x * $die_y / 1e6}]]
+if {$cells == 0 || $macro_area == 0.0} {
+    fail "no placed cells or SRAMs counted"
+} elseif {$utilization < $low || $utilization > $high} {
+    fail [format {utilization %.1f%% outside %.0f%% to %.0f%% (%s)} [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}] $counted]
 } else {
-    pass [format {utilization %.1f%% (%d cells without taps, %.3f mm2, SRAMs %.3f mm2)} [expr {100 * $utilization}] $cells [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}]]
+    pass [format {utilization %.1f%% (%s)} [expr {100 * $utilization}] $counted]
 }
 
 # Macro orientation: stager banks R270, all other SRAMs R0
@@ -168,15 +176,29 @@ foreach supply {VPWR VGND} {
     if {!$west || !$east} { fail "$supply pins do not reach both the west and the east edge" }
     if {$inside} { fail "$supply has $inside pins inside the die" }
 }
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set routed 0
+set on_met5 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    foreach wire [list [$net getWire]] {
-        if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getName] eq "met5" && ![string match clk* [$net getName]]} { fail "signal [$net getName] on met5" }
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
+            if {$on_met5 < 10} { fail "signal [$net getName] on met5" }
+            incr on_met5
+            break
         }
     }
 }
+if {$routed == 0} { fail "no routed signal net" }
+if {$on_met5} { fail "$on_met5 signal nets on met5" }
 pass "routing layers: signals $signal_layers, clocks $clock_layers, supply pins on met5 at both edges"
 
 # Scan chains
@@ -196,7 +218,7 @@ proc clock_root {iterm} {
         set master [[$inst getMaster] getName]
         if {[string match *dlclkp* $master]} {
             set iterm [$inst findITerm CLK]
-        } elseif {[regexp {__(clkbuf|clkinv|buf|inv|bufinv|bufbuf)_[0-9]+$} $master]} {
+        } elseif {[regexp {__(clkbuf|clkinv|buf|inv|bufinv|bufbuf|clkdlybuf4s\d+|dlygate4sd\d+)_[0-9]+$} $master]} {
             set iterm [$inst findITerm A]
         } else {
             return ""

@@ -10,12 +10,13 @@ set sram_masters {
 }
 
 # Floorplan
-# Outline: synthesis measures 1.037 mm2 of cells beside 2.711 mm2 of SRAMs, so 55% utilization asks for
-# (2.711 + 1.037) / 0.55 = 6.815 mm2, which at 1.5:1 is 3,197 x 2,131 um, rounded up to 3,198 x 2,132 um.
+# Outline: utilization counts the SRAMs and the placed standard cells with taps, without fill or decap, over the
+# whole die. The routed block holds 2.711 mm2 of SRAMs and about 1.52 mm2 of cells with taps, so 55% asks for
+# (2.711 + 1.52) / 0.55 = 7.69 mm2, which at 1.5:1 is 3,396 x 2,264 um. The die is 3,392 x 2,261 um (7.669 mm2).
 # The context column sets the least height: 4 x 416.54 um of banks and 5 x 80 um of channels is 2,066 um.
 # The floorplan stage prints the outline that the cell area of each new netlist asks for.
-set die_width 3198.0
-set die_height 2132.0
+set die_width 3392.0
+set die_height 2261.0
 set core_margin_x 10.12
 set core_margin_y 10.88
 set target_utilization 0.55
