@@ -114,19 +114,34 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.stamp
 	$(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null
 	@grep "^\[route\]" $(ROUTE_DIR)/route.log
 
-gds: $(ROUTE_DIR)/$(DESIGN_TOP).gds
-	@echo "[gds] $(ROUTE_DIR)/$(DESIGN_TOP).gds is up to date"
-$(ROUTE_DIR)/gds.stamp: $(ROUTE_DIR)/route.odb flow/gds.py FORCE
-	$(call refresh_stamp,$(ROUTE_DIR)/$(DESIGN_TOP).def,gds)
-$(ROUTE_DIR)/$(DESIGN_TOP).gds: $(ROUTE_DIR)/gds.stamp
-	@echo "[gds] merging the cell and SRAM layouts into $@, log in $(ROUTE_DIR)/gds.log"
-	$(GDS_RUN) flow/gds.py > $(ROUTE_DIR)/gds.log 2>&1 || { tail $(ROUTE_DIR)/gds.log; exit 1; }
-	@grep "^\[gds\]" $(ROUTE_DIR)/gds.log
+# ECO on the routed database: clock driver sizes, data limits, setup and hold, touched nets routed again
+ECO_DIR = $(BUILD)/eco
+export ECO_DIR
+.PHONY: eco
+eco: $(ECO_DIR)/eco.odb
+	@echo "[eco] $(ECO_DIR)/eco.odb is up to date"
+$(ECO_DIR)/inputs.stamp: $(ROUTE_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(call refresh_stamp,,eco)
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.stamp
+	@echo "[eco] log in $(ECO_DIR)/eco.log"
+	@rm -f $@
+	$(PNR_RUN) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null
+	@grep "^\[eco\]" $(ECO_DIR)/eco.log
 
-# Floorplan and scan targets on the placed design
-check: $(PLACE_DIR)/place.odb
-	@echo "[check] floorplan and scan targets on $(PLACE_DIR)/$(DESIGN_TOP).def"
-	$(VIEW_RUN) checks/floorplan_scan.tcl
+gds: $(ECO_DIR)/$(DESIGN_TOP).gds
+	@echo "[gds] $(ECO_DIR)/$(DESIGN_TOP).gds is up to date"
+$(ECO_DIR)/gds.stamp: $(ECO_DIR)/eco.odb flow/gds.py FORCE
+	$(call refresh_stamp,$(DESIGN_TOP).def,gds)
+$(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/gds.stamp
+	@echo "[gds] merging the cell and SRAM layouts into $@, log in $(ECO_DIR)/gds.log"
+	$(GDS_RUN) flow/gds.py > $(ECO_DIR)/gds.log 2>&1 || { tail $(ECO_DIR)/gds.log; exit 1; }
+	@grep "^\[gds\]" $(ECO_DIR)/gds.log
+
+# Floorplan and scan targets on the routed design
+CHECK_DEF ?= $(ECO_DIR)/$(DESIGN_TOP).def
+check: $(ECO_DIR)/eco.odb
+	@echo "[check] floorplan and scan targets on $(CHECK_DEF)"
+	CHECK_DEF=$(CHECK_DEF) $(VIEW_RUN) checks/floorplan_scan.tcl
 
 # Pictures of the placed design
 picture: $(PLACE_DIR)/place.odb
@@ -137,8 +152,8 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	@echo "[clean] removing $(LIB_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR)"
-	rm -rf $(LIB_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR)
+	@echo "[clean] removing $(LIB_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR)"
+	rm -rf $(LIB_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR)
 
 # Reference model and its case files
 model-cases:
@@ -166,24 +181,67 @@ bench: lib
 	@echo "[bench] sign-off lock, design, bench, coverage and mutants"
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench
 
+# Testbench with the design's assertions
+# The sign-off command builds the testbench without --assert, so the design's own assertions fire
+# only in this build. A run fails on an assertion, a crash or a missing BENCH PASS line.
+BENCH_ASSERT_DIR = $(BUILD)/bench_assert
+BENCH_ASSERT_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+BENCH_ASSERT_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_ASSERT_READ = import json; d = json.load(open("design.json")); b = d["bench"]; \
+  print("--top-module", b["top"], "--timescale", b.get("timescale") or "1ns/1ps"); \
+  print(*("-I" + path for path in d["inc"] + b["inc"])); \
+  print(*("-D" + name for name in (d.get("defines") or []) + (b.get("defines") or []))); \
+  print(*(d["files"] + b["files"]), sep="\n"); \
+  print("\n".join(b["plusargs"]), file=open("$(BENCH_ASSERT_DIR)/runs.txt", "w"))
+.PHONY: bench-assert
+bench-assert:
+	@mkdir -p $(BENCH_ASSERT_DIR)/logs
+	@python3 -c '$(BENCH_ASSERT_READ)' > $(BENCH_ASSERT_DIR)/sources.f
+	@test -s $(BENCH_ASSERT_DIR)/runs.txt || { echo "[bench-assert] no bench runs in design.json"; exit 1; }
+	@test -n "$(BENCH_ASSERT_PERIOD)" || { echo "[bench-assert] no clock period in design.json"; exit 1; }
+	@echo "[bench-assert] building the testbench with --assert, log in $(BENCH_ASSERT_DIR)/build.log"
+	@verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= -j 8 \
+	  -Mdir $(BENCH_ASSERT_DIR)/obj -o $(abspath $(BENCH_ASSERT_DIR))/bench -f $(BENCH_ASSERT_DIR)/sources.f \
+	  $(sort $(wildcard sim/*.v)) $(BENCH_ASSERT_KIT)/primitives.v $(BENCH_ASSERT_KIT)/sky130_fd_sc_hd.v \
+	  > $(BENCH_ASSERT_DIR)/build.log 2>&1 || { tail -20 $(BENCH_ASSERT_DIR)/build.log; exit 1; }
+	@failed=0; count=0; total=$$(wc -l < $(BENCH_ASSERT_DIR)/runs.txt); \
+	while IFS= read -r plusargs; do \
+	  count=$$((count + 1)); \
+	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9_.,=+-]/_/g'); \
+	  log=$(BENCH_ASSERT_DIR)/logs/$$name.log; \
+	  timeout 300 $(BENCH_ASSERT_DIR)/bench $$plusargs +period_ns=$(BENCH_ASSERT_PERIOD) < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	     ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    echo "[bench-assert] run $$count of $$total passed: $$plusargs"; \
+	  else \
+	    grep -m 6 -E 'BENCH FAIL|%Error|Assertion failed' $$log; \
+	    echo "[bench-assert] run $$count of $$total FAILED (exit $$status): $$plusargs, log $$log"; failed=1; \
+	  fi; \
+	done < $(BENCH_ASSERT_DIR)/runs.txt; \
+	if [ $$failed -ne 0 ]; then echo "[bench-assert] FAILED"; exit 1; fi; \
+	echo "[bench-assert] all $$total runs passed with assertions on"
+
 # Sign-off's early check of constraints and taps on the placed design
 early: $(PLACE_DIR)/place.odb
 	@echo "[early] sign-off early run on $(PLACE_DIR)/$(DESIGN_TOP).def"
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACE_DIR)/$(DESIGN_TOP).def -j 8 --out $(BUILD)/signoff/early
 
 # Negative slack or router markers fail unless the pending list holds them
-flow-gate: $(ROUTE_DIR)/route.odb
+flow-gate: $(ECO_DIR)/eco.odb
 	checks/flow_gate.sh $(PLACE_DIR)/place.log signoff/pending
 	checks/flow_gate.sh $(ROUTE_DIR)/route.log signoff/pending
+	checks/flow_gate.sh $(ECO_DIR)/eco.log signoff/pending
 
 # Everything CI runs, as far as the flow goes
 ci: lib
 	$(MAKE) cases-check
 	$(MAKE) bench
+	$(MAKE) bench-assert
 	$(MAKE) lane-test lanes2-test
-	$(MAKE) route gds
+	$(MAKE) eco gds
 	$(MAKE) flow-gate check
-	$(MAKE) check_scan_shift SCAN_NETLIST=$(ROUTE_DIR)/$(DESIGN_TOP).v
+	$(MAKE) check_scan_shift SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 	$(MAKE) early
 	$(MAKE) equivalence reset-xcheck
 	@echo "[ci] done"
@@ -194,13 +252,13 @@ signoff: gds
 	@echo "[signoff] whole sign-off run, report in $(SIGNOFF_DIR)"
 	signoff run signoff/$(DESIGN_TOP).toml -j 8 --out $(SIGNOFF_DIR); echo $$? > $(BUILD)/signoff.status
 	checks/own_check.sh floorplan $(MAKE) check
-	checks/own_check.sh scan_shift $(MAKE) check_scan_shift SCAN_NETLIST=$(ROUTE_DIR)/$(DESIGN_TOP).v
+	checks/own_check.sh scan_shift $(MAKE) check_scan_shift SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 	checks/own_check.sh reset_xcheck $(MAKE) reset-xcheck
-	checks/own_check.sh clock_slew $(MAKE) check_clock_slew CLOCK_DB=$(ROUTE_DIR)/$(DESIGN_TOP).def \
+	checks/own_check.sh clock_slew $(MAKE) check_clock_slew CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def \
 	    CLOCK_SPEF='$(SIGNOFF_DIR)/parasitics/{corner}.spef'
-	checks/own_check.sh clock_skew $(MAKE) check_clock_skew CLOCK_DB=$(ROUTE_DIR)/$(DESIGN_TOP).def \
+	checks/own_check.sh clock_skew $(MAKE) check_clock_skew CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def \
 	    CLOCK_SPEF='$(SIGNOFF_DIR)/parasitics/{corner}.spef'
-	checks/own_check.sh clock_trunks $(MAKE) check_clock_trunks CLOCK_DB=$(ROUTE_DIR)/$(DESIGN_TOP).def
+	checks/own_check.sh clock_trunks $(MAKE) check_clock_trunks CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "[signoff] the sign-off command failed"; exit 1; }
 	@echo "[signoff] done"
 

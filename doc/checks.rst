@@ -109,6 +109,36 @@ On a layout that is not yet routed the check fails, because the wires cannot be 
 the rules and the router's layers and says so in its PASS line. The spacing is checked through the rule, which the router must
 honour, and not measured on the wires. build/checks/clock_trunks.rpt lists the length of each routed trunk net on each layer.
 
+ECO stage
+---------
+
+The ECO stage sits between detailed routing and the GDS merge. ``make eco`` runs flow/eco.tcl on the routed database
+and writes build/eco/eco.odb with its DEF, netlist and SPEF files, and ``make gds`` merges the ECO's DEF. The stage
+reruns only when the routed database, its script or the common flow settings change. It measures the routed layout
+with the kit's extraction rules (max RC at the aged slow corner, min RC at the fast corner) and mends what it finds:
+
+====================================  ==========================  ==========================================
+Miss                                  Limit                       Edit
+====================================  ==========================  ==========================================
+Data-net slew, capacitance, fanout    0.75 ns, Liberty limits     repair_design
+Setup at the aged slow corner         0 ns                        repair_timing on failing paths, no moves
+Hold at the fast corner               0 ns (aims at 0.03 ns)      repair_timing
+Clock slew on the tree's input pins   0.30 ns, aged slow          Larger cell of the same kind, in place
+Clock slew on register and SRAM pins  0.24 ns, aged slow          Larger cell of the same kind, in place
+====================================  ==========================  ==========================================
+
+A clock driver is never buffered, only resized. Because a resize changes its branch's delay and the load on the net
+above it, the stage compares every register and SRAM clock arrival before and after, and takes back a resize that
+moves one by more than 50 ps. The other cells stay locked while the new and resized cells are legalized, and only the
+nets whose pins changed or moved are routed again. The stage then checks placement, antennas and the router's rules,
+and it prints the slacks and clock slews before and after. build/eco/eco_changes.txt lists one edit a line (instance,
+old cell, new cell or ``inserted``, net, and the slew or slack that called for it). A run with nothing to mend still
+writes the database and prints ``0 changes``. ``make flow-gate`` reads the ECO's log like the other stages' logs.
+
+Note that the stage reads its own extraction, not sign-off's. On route9 it read setup 0.095 ns worse, hold 0.008 ns
+better and the worst clock-tree slew 0.044 ns higher than the same timer with sign-off's parasitics, so its figures
+are a little pessimistic on setup and clock slew.
+
 Deliberate faults
 -----------------
 

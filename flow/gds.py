@@ -6,11 +6,11 @@ import sys
 import pya
 
 design_top = os.environ["DESIGN_TOP"]
-route_dir = os.environ["ROUTE_DIR"]
+eco_dir = os.environ["ECO_DIR"]
 kit = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
-def_file = os.path.join(route_dir, design_top + ".def")
-gds_file = os.path.join(route_dir, design_top + ".gds")
+def_file = os.path.join(eco_dir, design_top + ".def")
+gds_file = os.path.join(eco_dir, design_top + ".gds")
 srams = [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_8x1024_8",
@@ -31,7 +31,7 @@ lefdef.lef_files = [
 lefdef.read_lef_with_def = False
 options.lefdef_config = lefdef
 
-# Read the routed DEF
+# Read the DEF after the ECO
 print(f"[gds] reading {def_file}", flush=True)
 layout = pya.Layout()
 layout.read(def_file, options)

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/synth/niltava_demod.v"
-def = "build/route/niltava_demod.def"
-gds = "build/route/niltava_demod.gds"
+def = "build/eco/niltava_demod.def"
+gds = "build/eco/niltava_demod.gds"
 
 # Aged slow library, built by make lib from the kit's ss_100C_1v60
 [[corner]]

@@ -1,0 +1,455 @@
+# Routed ECO
+
+source flow/settings.tcl
+set out_dir $::env(ECO_DIR)
+file mkdir $out_dir
+read_db $::env(ROUTE_DIR)/route.odb
+source flow/read_design.tcl
+source flow/read_constraints.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+set_thread_count 8
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Keep and2_0 out of repair, as routing does, for its npc.2 spacing
+set_dont_use sky130_fd_sc_hd__and2_0
+
+# Extract the routed wires with the kit's rules, max RC for the aged slow corner and min RC for the fast one
+proc extract_corners {name} {
+    global out_dir
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+    foreach {corner model} {slow max fast min} {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $rules.$model.calibre
+        write_spef $out_dir/${name}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out_dir/${name}_$corner.spef
+    }
+}
+
+# Report the worst slacks as routing does
+proc worst_slack_of {paths} {
+    if {![llength $paths]} { return 0.0 }
+    tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
+}
+proc report_slacks {stage} {
+    foreach clock {clk_core clk_pkt} {
+        set setup [find_timing_paths -path_delay max -corner slow -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
+        set hold [find_timing_paths -path_delay min -corner fast -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
+        puts [format {[eco] %s, %s: worst setup slack %.3f ns (aged slow), worst hold slack %.3f ns (fast)} $stage $clock \
+            [worst_slack_of $setup] [worst_slack_of $hold]]
+    }
+    puts [format {[eco] %s: setup TNS %.3f ns (aged slow), hold TNS %.3f ns (fast)} $stage \
+        [total_negative_slack -corner slow -max] [total_negative_slack -corner fast -min]]
+}
+
+# Find the clock network from the ports
+# The walk passes buffers, inverters, delay cells and clock gates and ends at register and SRAM clock pins.
+proc sta_pin {iterm} {
+    get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc tree_cell {master} {
+    if {[$master isBlock]} { return 0 }
+    regexp {__(clkbuf|buf|bufbuf|clkinv|inv|bufinv|clkinvlp|clkdlybuf4s\d+|dlygate4sd\d+|dlymetal6s\d+s|sdlclkp|dlclkp|mux2i?|mux4)_} [$master getName]
+}
+proc clock_network {} {
+    set block [ord::get_db_block]
+    set tree_pins {}
+    set sink_pins {}
+    set nets {}
+    set queue [lmap port {clk_core clk_pkt} {[$block findBTerm $port] getNet}]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [sta_pin $iterm]
+            if {[[$inst getMaster] isBlock] || [get_property $pin is_register_clock] || ![tree_cell [$inst getMaster]]} {
+                lappend sink_pins [list $pin $net]
+                continue
+            }
+            lappend tree_pins [list $pin $net]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return [list $tree_pins $sink_pins $nets]
+}
+
+# Read the clock slews at the aged slow corner, worst first
+# The tree's own input pins are held to 0.30 ns and register and SRAM clock pins to 0.24 ns, below the
+# specification's 0.35 ns, so that sign-off's 150 ps at the typical corner holds.
+set tree_limit 0.30
+set sink_limit 0.24
+proc clock_slews {} {
+    global tree_limit sink_limit
+    lassign [clock_network] tree_pins sink_pins nets
+    set over {}
+    set worst_tree 0.0
+    set worst_sink 0.0
+    foreach {pins limit kind} [list $tree_pins $tree_limit tree $sink_pins $sink_limit sink] {
+        foreach entry $pins {
+            lassign $entry pin net
+            set slew [get_property $pin slew_max]
+            if {$kind eq "tree"} {
+                set worst_tree [expr {max($worst_tree, $slew)}]
+            } else {
+                set worst_sink [expr {max($worst_sink, $slew)}]
+            }
+            if {$slew > $limit} { lappend over [list $slew [get_full_name $pin] $kind $net $limit] }
+        }
+    }
+    return [list [lsort -real -decreasing -index 0 $over] $worst_tree $worst_sink [llength $tree_pins] [llength $sink_pins]]
+}
+proc report_clock_slews {stage} {
+    global tree_limit sink_limit
+    lassign [clock_slews] over worst_tree worst_sink tree_count sink_count
+    set tree_over [llength [lsearch -all -index 2 $over tree]]
+    set sink_over [llength [lsearch -all -index 2 $over sink]]
+    puts [format {[eco] %s: clock slew %.3f ns worst on %d tree pins (%d over %.2f), %.3f ns on %d clock pins (%d over %.2f), aged slow} \
+        $stage $worst_tree $tree_count $tree_over $tree_limit $worst_sink $sink_count $sink_over $sink_limit]
+    return $over
+}
+
+# Latest clock arrival at every register and SRAM clock pin, for the insertion bound
+proc sink_arrivals {} {
+    lassign [clock_network] tree_pins sink_pins nets
+    set arrivals [dict create]
+    foreach entry $sink_pins {
+        set pin [lindex $entry 0]
+        dict set arrivals [get_full_name $pin] [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+    }
+    return $arrivals
+}
+proc largest_shift {before after} {
+    set shift 0.0
+    dict for {pin edges} $after {
+        if {![dict exists $before $pin]} continue
+        foreach arrival $edges earlier [dict get $before $pin] {
+            set shift [expr {max($shift, abs($arrival - $earlier))}]
+        }
+    }
+    return $shift
+}
+
+# Count the data pins over the slew, capacitance and fanout limits at both corners
+# A row of the report that the parser cannot read stops the run, so that a missed format is never a clean count.
+proc data_limit_misses {} {
+    global out_dir
+    set clock_nets [dict create]
+    foreach net [lindex [clock_network] 2] { dict set clock_nets [$net getName] 1 }
+    set misses {}
+    foreach corner {slow fast} {
+        set report_file $out_dir/limits_$corner.rpt
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner > $report_file
+        set handle [open $report_file]
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
+            if {![string match "*VIOLATED*" $line]} continue
+            if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> name limit value slack]} {
+                close $handle
+                error "eco: unread line in $report_file: $line"
+            }
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            set net [expr {[llength $pin] ? [[sta::sta_to_db_pin $pin] getNet] : [[[ord::get_db_block] findBTerm $name] getNet]}]
+            if {[dict exists $clock_nets [$net getName]]} continue
+            lappend misses [list $kind $name $value $limit $corner [$net getName]]
+        }
+        close $handle
+    }
+    return $misses
+}
+
+# Measure the routed layout
+puts "\[eco\] extracting the routed layout"
+extract_corners routed
+report_slacks "routed"
+set clock_over [report_clock_slews "routed"]
+set data_misses [data_limit_misses]
+puts "\[eco\] routed: [llength $data_misses] data pins over their slew, capacitance or fanout limit"
+foreach miss [lrange $data_misses 0 9] {
+    lassign $miss kind name value limit corner
+    puts "\[eco\]   $kind $value at $name, limit $limit ($corner)"
+}
+set setup_before [worst_slack -max -corner slow]
+set hold_before [worst_slack -min -corner fast]
+
+# Pick the clock drivers that a larger cell of their own kind could help
+proc larger_cells {master} {
+    if {![regexp {^(.*_)(\d+)$} [$master getName] -> family size]} { return {} }
+    set sizes {}
+    foreach cell [get_lib_cells -quiet ${family}*] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $family](\\d+)\$" $name -> other] || $other <= $size} continue
+        if {[get_property $cell dont_use]} continue
+        lappend sizes [list $other $name]
+    }
+    return [lmap entry [lsort -integer -index 0 -unique $sizes] {lindex $entry 1}]
+}
+set clock_drivers [dict create]
+set clock_stuck 0
+foreach entry $clock_over {
+    lassign $entry slew name kind net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $clock_drivers [$net getName]]} continue
+    set candidates [larger_cells [[$driver getInst] getMaster]]
+    if {![llength $candidates]} {
+        incr clock_stuck
+        dict set clock_drivers [$net getName] {}
+        continue
+    }
+    dict set clock_drivers [$net getName] [list [$driver getInst] $candidates $slew $name]
+}
+set clock_nets_over [dict size $clock_drivers]
+set clock_candidates [dict filter $clock_drivers value ?*]
+puts "\[eco\] clock slew over the limits on $clock_nets_over nets, $clock_stuck of them driven by the largest cell of its kind"
+
+# Stop here if nothing can be mended
+set changes {}
+set work [expr {[dict size $clock_candidates] + [llength $data_misses] + ($setup_before < 0) + ($hold_before < 0)}]
+if {$work} {
+    # Free the rows and open an incremental global route
+    remove_fillers
+    global_route -start_incremental
+
+    # Record the cells and nets as routed
+    proc cell_masters {} {
+        set masters [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+        return $masters
+    }
+    proc net_sizes {} {
+        set sizes [dict create]
+        foreach net [[ord::get_db_block] getNets] {
+            dict set sizes [$net getName] [$net getITermCount]
+        }
+        return $sizes
+    }
+    set nets_routed [net_sizes]
+
+    # Resize clock drivers in place
+    # A larger driver speeds its own branch and loads the net above it, so every sink's arrival is compared before
+    # and after, and a resize that moves one by more than 50 ps is taken back.
+    # The tree's cells are dont_touch, which each resize lifts for its own cell alone.
+    set insertion_bound 0.050
+    proc meets_slew_limits {net} {
+        global tree_limit sink_limit
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [sta_pin $iterm]
+            set sink [expr {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin is_register_clock]}]
+            if {[get_property $pin slew_max] > ($sink ? $sink_limit : $tree_limit)} { return 0 }
+        }
+        return 1
+    }
+    set arrivals [sink_arrivals]
+    dict for {net_name entry} $clock_candidates {
+        lassign $entry inst candidates slew pin_name
+        set original [[$inst getMaster] getName]
+        set kept $original
+        set kept_arrivals $arrivals
+        set net [$block findNet $net_name]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        foreach candidate $candidates {
+            replace_cell [$inst getName] $candidate
+            set trial [sink_arrivals]
+            set shift [largest_shift $arrivals $trial]
+            if {$shift > $insertion_bound} {
+                puts [format {[eco] %s to %s moves a clock pin by %.0f ps, skipped} [$inst getName] $candidate [expr {$shift * 1000}]]
+                break
+            }
+            set kept $candidate
+            set kept_arrivals $trial
+            if {[meets_slew_limits $net]} break
+        }
+        replace_cell [$inst getName] $kept
+        $inst setDoNotTouch $held
+        if {$kept eq $original} continue
+        set shift [largest_shift $arrivals $kept_arrivals]
+        set arrivals $kept_arrivals
+        lappend changes [list [$inst getName] $original $kept $net_name \
+            [format {clock slew %.3f ns at %s, insertion moved %.0f ps at most} $slew $pin_name [expr {$shift * 1000}]]]
+    }
+    puts "\[eco\] [llength $changes] clock drivers resized"
+
+    # Keep the clock network out of the data repairs, which must add no clock buffer
+    set clock_nets [lmap net [lindex [clock_network] 2] {expr {[$net isDoNotTouch] ? [continue] : [get_nets [$net getName]]}}]
+    if {[llength $clock_nets]} { set_dont_touch $clock_nets }
+
+    # Repair data-net slew, capacitance and fanout
+    proc new_changes {before reason_of} {
+        set found {}
+        set after [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            dict set after $name $master
+            if {[dict exists $before $name] && [dict get $before $name] eq $master} continue
+            set old [expr {[dict exists $before $name] ? [dict get $before $name] : "inserted"}]
+            set output [lsearch -inline -all -not -exact [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : "NULL"}}] NULL]
+            set net [expr {[llength $output] ? [[lindex $output 0] getName] : "-"}]
+            lappend found [list $name $old $master $net [{*}$reason_of $inst]]
+        }
+        dict for {name master} $before {
+            if {![dict exists $after $name]} { lappend found [list $name $master removed - [{*}$reason_of ""]] }
+        }
+        return $found
+    }
+    proc reason_from {table default inst} {
+        if {$inst ne ""} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                if {[dict exists $table [$net getName]]} { return [dict get $table [$net getName]] }
+                foreach other [$net getITerms] {
+                    set name [[$other getInst] getName]
+                    if {[dict exists $table $name]} { return [dict get $table $name] }
+                }
+            }
+        }
+        return $default
+    }
+    if {[llength $data_misses]} {
+        set reasons [dict create]
+        foreach miss $data_misses {
+            lassign $miss kind name value limit corner net
+            if {![dict exists $reasons $net]} { dict set reasons $net "data $kind $value at $name over $limit ($corner)" }
+        }
+        set masters [cell_masters]
+        repair_design
+        set found [new_changes $masters [list reason_from $reasons "data limit repair"]]
+        lappend changes {*}$found
+        puts "\[eco\] repair_design: [llength $found] changes"
+    }
+
+    # Repair setup at the aged slow corner, on cells of failing paths only
+    proc failing_cells {path_delay corner} {
+        set table [dict create]
+        foreach path [find_timing_paths -path_delay $path_delay -corner $corner -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            set endpoint [get_full_name [get_property $path endpoint]]
+            foreach point [get_property $path points] {
+                set iterm [sta::sta_to_db_pin [get_property $point pin]]
+                if {$iterm eq "NULL"} continue
+                set inst [[$iterm getInst] getName]
+                if {![dict exists $table $inst] || [lindex [dict get $table $inst] 0] > $slack} {
+                    dict set table $inst [list $slack $endpoint]
+                }
+            }
+        }
+        dict map {inst entry} $table { format {%.3f ns to %s} {*}$entry }
+    }
+    if {$setup_before < 0} {
+        set reasons [dict map {inst text} [failing_cells max slow] {string cat "setup slack " $text}]
+        set masters [cell_masters]
+        repair_timing -setup -few_cells -skip_cell_moves -skip_pin_swap
+        set found [new_changes $masters [list reason_from $reasons [format {setup repair, worst slack %.3f ns} $setup_before]]]
+        lappend changes {*}$found
+        puts "\[eco\] repair_timing -setup: [llength $found] changes"
+    }
+
+    # Repair hold at the fast corner
+    # The margin covers the spread between this extraction and sign-off's at the fast corner.
+    if {[worst_slack -min -corner fast] < 0} {
+        set reasons [dict map {inst text} [failing_cells min fast] {string cat "hold slack " $text}]
+        set masters [cell_masters]
+        repair_timing -hold -hold_margin 0.03 -skip_cell_moves
+        set found [new_changes $masters [list reason_from $reasons [format {hold repair, worst slack %.3f ns} $hold_before]]]
+        lappend changes {*}$found
+        puts "\[eco\] repair_timing -hold: [llength $found] changes"
+    }
+    if {[llength $clock_nets]} { unset_dont_touch $clock_nets }
+
+    # Legalize the new and resized cells, with every other cell locked
+    set moving [dict create]
+    foreach change $changes {
+        set inst [$block findInst [lindex $change 0]]
+        if {$inst ne "NULL"} { dict set moving [$inst getName] [$inst getLocation] }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    puts "\[eco\] [dict size $moving] cells legalized, [llength $locked] held in place"
+
+    # Remove the wires of every net whose pins changed or moved
+    set touched [dict create]
+    dict for {name location} $moving {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+        }
+    }
+    set nets_now [net_sizes]
+    dict for {name count} $nets_now {
+        if {[dict exists $nets_routed $name] && [dict get $nets_routed $name] == $count} continue
+        set net [$block findNet $name]
+        if {[$net getSigType] in {SIGNAL CLOCK}} { dict set touched $name $net }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "\[eco\] [dict size $touched] nets to route again"
+
+    # Route the touched nets again, then fill the rows and join the new cells to the supplies
+    global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+    puts "\[eco\] detailed route"
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -output_drc $out_dir/eco_drc.rpt -verbose 1
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    global_connect
+}
+
+# Write the change list
+set handle [open $out_dir/eco_changes.txt w]
+puts $handle "# instance old_cell new_cell net reason"
+foreach change $changes {
+    puts $handle [join $change "\t"]
+}
+close $handle
+puts "\[eco\] [llength $changes] changes (eco_changes.txt)"
+
+# Check placement, antennas and the router's rules
+check_placement -verbose
+puts "\[eco\] check_placement: no fault"
+set antenna_result [check_antennas -report_file $out_dir/antenna.rpt]
+puts "\[eco\] check_antennas: $antenna_result (antenna.rpt)"
+drt::check_drc -output_file $out_dir/drc.rpt
+set report [open $out_dir/drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+puts "\[eco\] router markers after fill: $markers (drc.rpt)"
+
+# Measure the result
+if {[llength $changes]} {
+    puts "\[eco\] extracting the layout after the ECO"
+    extract_corners $design_top
+} else {
+    foreach corner {slow fast} { file rename -force $out_dir/routed_$corner.spef $out_dir/${design_top}_$corner.spef }
+}
+foreach corner {slow fast} { file delete -force $out_dir/routed_$corner.spef }
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 3 > $out_dir/hold_paths.txt
+report_slacks "after ECO"
+report_clock_slews "after ECO"
+puts "\[eco\] after ECO: [llength [data_limit_misses]] data pins over their slew, capacitance or fanout limit"
+
+# Save the database, DEF and netlist
+write_def $out_dir/$design_top.def
+write_verilog $out_dir/$design_top.v
+write_db $out_dir/eco.odb
+puts "\[eco\] wrote $out_dir/eco.odb"
+puts "\[eco\] done"
