@@ -48,7 +48,13 @@ tdata bits    Sample word (tuser[7] = 0)
 
 s_axis_tuser[6:0] must equal k mod 128. The block uses its own count, and a mismatch on a valid word sets the status bit align_error.
 
-Alignment. After rst_core_n the block is unaligned and ignores every word. The first valid word with s_axis_tlast high marks word 511, and the next cycle is word 0 of frame 0. From then on the count runs freely. A valid tlast at any other count sets align_error and realigns the count, so the next cycle is word 0. A realignment disturbs the slots around it: slots that would start in the first 34 cycles of the new frame are not issued, so the first channels of the schedule skip the frame that was cut short, and slots whose write-back was in flight at the cut lose it. A realignment also stops the output path as a core reset does, so decisions of frames released across it are dropped and release restarts with output frame F + 3 for a cut in frame F. A realignment that moves the slot grid while lanes still hold slots in flight can cut their context write-backs at any point, so the channels' state is then undefined until they are enabled again. A cut whose length is not a multiple of 16 words therefore needs every lane stopped: disable every channel at least three frames before it, and make no lane-state read in the frame before it. A cut whose length is a multiple of 16 words may be made with channels enabled, provided none of their slots started in the 100 cycles before it. Release restarts at the schedule frame, 32 cycles before word 0 of the restart frame, and a read answered in those cycles is sent.
+Alignment. After rst_core_n the block is unaligned and ignores every word. The first valid word with s_axis_tlast high marks word 511, and the next cycle is word 0 of frame 0. From then on the count runs freely. A valid tlast at any other count is a realignment. It sets align_error and realigns the count, so the next cycle is word 0 of a new frame. You may cut a frame at any word, with any channels enabled, and another realignment may follow in the next cycle.
+
+Realignment. Every channel that is enabled at the cut restarts from its configuration. Its first slot after the cut is an initializing slot, exactly as after the write that enables it (see Configuration words), and it keeps its rate, index, fec and sfd_search settings and its pair phase, including a pair phase that a lane wrote before the cut. Slots that would start in the first 34 words of the new frame are not issued, so the channels of those slots initialize in the frame after. A disabled channel stays disabled, and configuration words in those 34 words are taken as at any other time.
+
+Slots that started before the cut are dropped and write nothing after it. Let D be the number of cycles from the start of a slot to the cycle of the tlast. A slot with D of 79 or more has finished. A slot with D from 64 to 78 has written context words 0 to D - 64 and the survivor bytes of the same write cycles, and its decision and pair-phase update are dropped. A slot with a smaller D writes nothing. A channel that is disabled at the cut can therefore hold context words of two slots until it is enabled again.
+
+A realignment also stops the output path as a core reset does. Decisions of frames released across it are dropped, and release restarts with output frame F + 3 for a cut in frame F. Release restarts at the schedule frame, 32 cycles before word 0 of the restart frame, and a read answered in those cycles is sent. Each channel then runs as one enabled at its initializing slot, so no decision leaves before output frame F + 63. A lane-state read that is still pending at the cut is dropped (see Read-back words).
 
 Configuration words
 -------------------
@@ -80,7 +86,7 @@ Bit  Name         Meaning
 ===  ===========  ==============================================================
 
 Channels are configured while idle: write rate, index, fec, pair_phase and sfd_search with enable low, then set enable. A write takes effect in the register at once. The channel's slots take the configuration as it stood 5 cycles before they start. The slot that processes the samples of frame g starts 31 cycles before word 4 s(c) of frame g + 1, where s(c) = 4 (c div LANES) + c mod LANES is the channel's issue slot. A configuration word is therefore always seen by the slot that processes its own frame, and also by the channel's slot for the frame before when it arrives 5 or more cycles before that slot starts.
-When enable rises, the first slot that sees it writes start values into all 16 context words and produces no decision. Processing starts with the next frame's samples. When enable falls, the channel produces no decision from its next slot on, and every decision of it still in the pipeline is dropped.
+When enable rises, the first slot that sees it writes start values into all 16 context words and produces no decision. Processing starts with the next frame's samples. A realignment restarts every enabled channel in the same way. When enable falls, the channel produces no decision from its next slot on, and every decision of it still in the pipeline is dropped.
 A write or a read of a channel that the build does not serve (channel 32 x LANES or above) changes nothing. A read of one is answered with kind not_served.
 
 Global registers
@@ -140,7 +146,7 @@ Bits     Field       Meaning
 [15:0]   data        the value, zero when refused or not served
 =======  ==========  ================================================================
 
-A channel or global read is answered at once. A lane-state read is answered in the channel's first slot that starts at least one cycle after the request, with the half of the context word as it stands at the start of that slot. One lane-state read can be pending in the block. Another one that arrives while it is pending is answered at once with refused set and read_refused in status. Read-back beats leave in the order they are answered, which for lane-state reads need not be the order of the requests. They are sent only outside decision packets.
+A channel or global read is answered at once. A lane-state read is answered in the channel's first slot that starts at least one cycle after the request, with the half of the context word as it stands at the start of that slot. One lane-state read can be pending in the block. Another one that arrives while it is pending is answered at once with refused set and read_refused in status. A lane-state read stays pending until its answer is formed, 7 + w cycles after the start of the slot that answers it, where w is the context word. A realignment drops a read that is still pending in the cycle of its tlast. The dropped read gets no answer and sets no status bit, and the next lane-state read is accepted at once. The slots that a realignment leaves out answer no lane-state read, so a request for one of their channels waits for the channel's slot in the next frame. Read-back beats leave in the order they are answered, which for lane-state reads need not be the order of the requests. They are sent only outside decision packets.
 At most 64 read requests may arrive in any 512 consecutive cycles. The read-back queue holds 128 words. An answer that finds it full is dropped and sets readback_overflow.
 
 Resets
@@ -174,6 +180,8 @@ cycle
 Lane-state read and the channel's slot      A request before the slot's start cycle is answered in it,
 start                                       one in that cycle by the next slot.
 Channel enabled in mid-frame                The next slot of the channel initializes it, whether that slot is in this frame or the next.
+Realignment and a pending lane-state read   The read is dropped unless its answer was formed by the cycle of the tlast (see Read-back words).
+Realignment and a configuration word        The word is taken as at any other time, also in the 34 words in which no slot is issued.
 Context bank ports                          Never one address on both ports in a cycle: a channel's words are read and written once a frame, in slots of the same lane at least 16 cycles apart.
 Survivor bank ports                         Never one address on both ports in a cycle: reads and writes of a channel take different stages.
 Stager banks                                Frame f is written to bank f mod 2 while frame f - 1 is read from the other.

@@ -211,6 +211,31 @@ that was not issued (idle, or a disabled channel) leaves every write enable and 
 with issue_init writes the start values at its own write-back. The Viterbi unit of a lane runs on its own gated clock, enabled
 for slots whose channel has FEC on.
 
+Realignment
+-----------
+
+A valid tlast on any word but 511 ends the frame early, and the stager restarts its count at word 0 in the next cycle. One
+cycle later schedule_jump is high and the schedule restarts at cycle 32, its usual lead over the input. The slot grid then moves
+by the length of the cut frame modulo 16, so the slots in flight are dropped, and every enabled channel starts again as if it
+had just been enabled. NILTAVA-DEMOD interface, Alignment, gives what is seen at the ports.
+
+* The scheduler issues no slot at the edge at which the stager restarts its count, which it learns from the stager's
+  schedule_cut, nor in the first 34 words of the new frame. Those slots read no context and answer no lane-state read. On
+  schedule_jump it clears its issue and decision histories and the write-back flags already on their way to the crossbar,
+  because the crossbar's write phase jumps with the schedule.
+* Every lane that is clocked takes schedule_jump as a flush. It drops its slot records and write enables, and loads its slot
+  count with 33 - 4l (modulo 16), which the new grid gives lane l in the next cycle. A lane whose clock is stopped holds no
+  slot and stopped at slot cycle 0, where its next issue on the new grid finds it, so the flush needs no clock.
+* config_regs registers schedule_jump once and then sets the initialization flag of every enabled channel, so that the first
+  issued slot of each channel on the new grid writes start values. It also drops a pending lane-state read, whose answer would
+  fall in the output stop.
+* The output unit stops release as a core reset does.
+
+The last lane outputs that count are those of the cycle in which schedule_jump is high, so the banks take their last write of
+an old slot three cycles after the tlast. A lane keeps its clock for three frame boundaries after its last issue, as at any
+other time, and therefore drains and stops on the new grid. A second realignment, in the next cycle or in the skipped words,
+repeats the same steps, since the schedule always restarts at the same cycle.
+
 Latency
 -------
 

@@ -12,6 +12,7 @@ module config_regs
   input  logic [6:0]       config_channel,
   input  logic [31:0]      config_data,
   input  logic             align_error,
+  input  logic             schedule_jump,
   input  logic [15:0]      input_frame,
   input  logic             readback_overflow,
 
@@ -48,6 +49,7 @@ module config_regs
 
   logic [CHANNELS-1:0][CFG_BITS-1:0] channel_config;
   logic [CHANNELS-1:0]               needs_init;
+  logic                              restart_all;
 
   logic [3:0]  opcode;
   logic        request_served;
@@ -106,6 +108,15 @@ module config_regs
     end
   end
 
+  // Restart every enabled channel after a realignment, from one register near the channel bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_all <= 1'b0;
+    end else begin
+      restart_all <= schedule_jump;
+    end
+  end
+
   // per-channel registers, kept only for served channels
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     if (channel < SERVED) begin : g_served
@@ -121,6 +132,8 @@ module config_regs
           end
           if (write_channel && config_channel == 7'(channel)
               && config_data[CFG_ENABLE] && !channel_config[channel][CFG_ENABLE]) begin
+            needs_init[channel] <= 1'b1;
+          end else if (restart_all && channel_config[channel][CFG_ENABLE]) begin
             needs_init[channel] <= 1'b1;
           end else if (init_done && init_done_channel == 7'(channel)) begin
             needs_init[channel] <= 1'b0;
@@ -279,6 +292,15 @@ module config_regs
         lane_answer_valid <= 1'b0;
         pending_valid <= 1'b0;
         pending_bound <= 1'b0;
+      end
+
+      // Drop a read still pending at a realignment. Its answer would fall in the output stop
+      // that the realignment starts, and the next read is then accepted at once.
+      if (schedule_jump) begin
+        pending_valid <= 1'b0;
+        pending_bound <= 1'b0;
+        capture_count <= 5'd0;
+        lane_answer_valid <= 1'b0;
       end
     end
   end

@@ -7,6 +7,7 @@ module detector_lane
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                flush,
   input  logic                issue_valid,
   input  logic [6:0]          issue_channel,
   input  logic [CFG_BITS-1:0] issue_config,
@@ -29,6 +30,10 @@ module detector_lane
   input  logic                scan_en
 );
 
+  // The schedule restarts at cycle SCHEDULE_LEAD in the cycle of a flush, and this lane's slots start at
+  // schedule cycles 4 LANE modulo 16.
+  localparam logic [3:0] FLUSH_PHASE = 4'(SCHEDULE_LEAD + 1 - SLOT_CYCLES * LANE);
+
   // Time the slots
   logic [3:0]          slot_cycle;
   logic [3:0]          slot_index;
@@ -49,9 +54,10 @@ module detector_lane
   logic                write_index;
   logic                write_frame_odd;
 
-  lane_control u_control (
+  lane_control #(.FLUSH_PHASE(FLUSH_PHASE)) u_control (
     .clk                (clk),
     .rst_n              (rst_n),
+    .flush              (flush),
     .issue_valid        (issue_valid),
     .issue_config       (issue_config),
     .issue_init         (issue_init),
@@ -88,9 +94,10 @@ module detector_lane
   logic              carrier_error_valid;
   logic [15:0]       carrier_error;
 
-  lane_frontend u_frontend (
+  lane_frontend #(.FLUSH_PHASE(FLUSH_PHASE)) u_frontend (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .flush               (flush),
     .issue_valid         (issue_valid),
     .issue_channel       (issue_channel),
     .issue_config        (issue_config),
@@ -213,6 +220,7 @@ module detector_lane
   lane_decision u_decision (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .flush               (flush),
     .slot_cycle          (slot_cycle),
     .slot_index          (slot_index),
     .early_frame         (trellis_frame),
@@ -273,7 +281,7 @@ module detector_lane
       back_wdata <= 32'd0;
     end else begin
       back_select <= slot_index[3];
-      back_we <= slot_index[3] && write_valid;
+      back_we <= slot_index[3] && write_valid && !flush;
       if (write_init) begin
         back_wdata <= slot_index[2] ? 32'd0 : start_metric;
       end else begin

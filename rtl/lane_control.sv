@@ -2,9 +2,13 @@
 
 module lane_control
   import niltava_pkg::*;
-(
+#(
+  // slot cycle after a flush, by default that of lane 0
+  parameter logic [3:0] FLUSH_PHASE = 4'd1
+) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        flush,
   input  logic                        issue_valid,
   input  logic [CFG_BITS-1:0]         issue_config,
   input  logic                        issue_init,
@@ -40,10 +44,12 @@ module lane_control
   logic [3:1]                 stage_first_half;
 
   // Count cycles of the lane slot
-  // The count is 0 in the issue cycle and realigns on every issue.
+  // The count is 0 in the issue cycle and realigns on every issue and flush.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_cycle <= 4'd0;
+    end else if (flush) begin
+      slot_cycle <= FLUSH_PHASE;
     end else if (issue_valid) begin
       slot_cycle <= 4'd1;
     end else begin
@@ -65,7 +71,7 @@ module lane_control
     end
   end
 
-  // Shift the slot records every 16 cycles
+  // Shift the slot records every 16 cycles, and drop them all on a flush
   // Stage s holds the slot issued 16 s + 1 to 16 s + 16 cycles ago.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,6 +80,9 @@ module lane_control
       stage_config <= '0;
       stage_frame <= '0;
       stage_first_half <= '0;
+    end else if (flush) begin
+      stage_valid <= '0;
+      stage_init <= '0;
     end else if (slot_start) begin
       stage_valid <= {stage_valid[3:0], issue_valid};
       stage_init <= {stage_init[3:0], issue_valid && issue_init};

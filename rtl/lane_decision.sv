@@ -8,6 +8,7 @@ module lane_decision
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     flush,
   input  logic [3:0]               slot_cycle,
   input  logic [3:0]               slot_index,
   input  logic [5:0]               early_frame,
@@ -314,14 +315,14 @@ module lane_decision
       phase_update <= 1'b0;
       phase_value <= 1'b0;
     end else begin
-      survivor_we <= write_live && entry_we;
+      survivor_we <= write_live && entry_we && !flush;
       survivor_waddr <= entry_first ? {write_frame_odd, slot_index[1:0]} : entry_position;
       survivor_wdata <= entry_data;
       decision_valid <= 1'b0;
       decision_half <= 16'd0;
       phase_update <= 1'b0;
       phase_value <= 1'b0;
-      if (slot_index == 4'd15 && write_live) begin
+      if (slot_index == 4'd15 && write_live && !flush) begin
         decision_valid <= decision_pending;
         decision_half <= decision_pending_half;
         phase_update <= phase_pending;

@@ -2,9 +2,13 @@
 
 module lane_frontend
   import niltava_pkg::*;
-(
+#(
+  // slot cycle after a flush, by default that of lane 0
+  parameter logic [3:0] FLUSH_PHASE = 4'd1
+) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              flush,
   input  logic              issue_valid,
   input  logic [6:0]        issue_channel,
   input  logic [5:0]        issue_config,
@@ -80,10 +84,13 @@ module lane_frontend
     carrier_error_in <= carrier_error;
   end
 
-  // count the cycles of the lane slot, phase 0 at t0
+  // Count the cycles of the lane slot, phase 0 at t0. A flush moves the count onto the slot grid
+  // that a realignment starts, so the next issue finds it at 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
+    end else if (flush) begin
+      phase <= FLUSH_PHASE;
     end else if (issue_valid) begin
       phase <= 4'd1;
     end else begin
@@ -103,6 +110,8 @@ module lane_frontend
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      slot <= '0;
+    end else if (flush) begin
       slot <= '0;
     end else if (slot_start) begin
       slot[0].valid <= issue_valid;
@@ -239,6 +248,8 @@ module lane_frontend
     if (!rst_n) begin
       correlation_valid <= 1'b0;
       second_half <= 1'b0;
+    end else if (flush) begin
+      correlation_valid <= 1'b0;
     end else begin
       correlation_valid <= phase == 4'((CORRELATION_CYCLE - 1) % LANE_SLOT_CYCLES) && slot[2].valid && !slot[2].init;
       second_half <= slot[2].second_half;
@@ -362,7 +373,7 @@ module lane_frontend
       frontend_we <= 1'b0;
       frontend_wdata <= '0;
     end else begin
-      frontend_we <= (write_step <= 4'd7) && slot[4].valid;
+      frontend_we <= (write_step <= 4'd7) && slot[4].valid && !flush;
       if (slot[4].init) begin
         frontend_wdata <= word == 3'd7 ? 32'd128 : 32'd0;
       end else begin

@@ -11,6 +11,7 @@ module lane_scheduler
   input  logic            timebase_valid,
   input  logic [8:0]      schedule_cycle,
   input  logic [7:0]      schedule_frame,
+  input  logic            schedule_cut,
   input  logic            schedule_jump,
 
   output logic [6:0]      lookup_channel,
@@ -83,6 +84,7 @@ module lane_scheduler
   logic            decide_served;
   logic [5:0]      decide_config;
   logic            decide_init;
+  logic            decide_skip;
   logic            decide_issue;
   logic [1:0]      decide_lane;
 
@@ -135,9 +137,9 @@ module lane_scheduler
     end
   end
 
-  // A realignment moves the slot grid. Slots issued before it lose their write-backs, and no
-  // slot is issued for two lane slots, so that the lanes finish their old writes before new
-  // ones start.
+  // A realignment moves the slot grid and flushes the slots in flight from the lanes. No slot
+  // starts in the first 34 words of the new input frame, and the crossbar's write check rests
+  // until the slots issued before the cut would have finished their write-backs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       realign_count <= '0;
@@ -151,7 +153,8 @@ module lane_scheduler
   end
 
   assign realign_guard = (realign_count != 7'd0);
-  assign decide_issue = decide_served & decide_config[CFG_ENABLE] & ~schedule_jump & (realign_count <= 7'd64);
+  assign decide_skip = schedule_cut | schedule_jump | (realign_count > 7'd64);
+  assign decide_issue = decide_served & decide_config[CFG_ENABLE] & ~decide_skip;
   assign decide_lane = decide_slot[1:0];
 
   // issue to the lane
@@ -173,7 +176,10 @@ module lane_scheduler
     end else begin
       issue_valid <= '0;
       init_done <= 1'b0;
+      // A skipped slot, and a slot issued in the cycle before a realignment, reads no context and
+      // answers no lane-state read.
       if (schedule_jump) begin
+        current_served <= 1'b0;
         issued_history <= '0;
         decided_history <= '0;
       end else if (schedule_cycle[1:0] == 2'd3) begin
@@ -187,7 +193,7 @@ module lane_scheduler
         current_slot <= decide_slot;
         current_frame <= decide_frame;
         current_channel <= decide_channel;
-        current_served <= decide_served;
+        current_served <= decide_served & ~decide_skip;
         issued_history <= {issued_history[HISTORY-2:0], decide_issue};
         decided_history <= {decided_history[HISTORY-2:0], decide_issue & ~decide_init};
       end
@@ -229,12 +235,15 @@ module lane_scheduler
   // stop at slot cycle 0 as before.
   assign lane_clock_enable = lane_clock_run | {4{~rst_n}};
 
-  // rotate the slots through the banks
+  // Rotate the slots through the banks. A realignment also clears the write-backs already on
+  // their way to the banks, because the crossbar's write phase jumps with the schedule.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_read_channel <= '0;
       bank_read_served <= '0;
       bank_write_channel <= '0;
+      bank_write_issued <= '0;
+    end else if (schedule_jump) begin
       bank_write_issued <= '0;
     end else if (schedule_cycle[1:0] == 2'd1) begin
       bank_read_channel[0] <= current_channel;
@@ -292,6 +301,10 @@ module lane_scheduler
       decision_frame <= current_frame + {7'd0, (current_slot >= DECISION_DISTANCE)};
     end
   end
+
+  // Check that a realignment restarts the schedule where the lanes restart their slot count
+  assert property (@(posedge clk) disable iff (!rst_n) schedule_jump |-> schedule_cycle == 9'(SCHEDULE_LEAD))
+    else $error("lane_scheduler: realignment off the lanes' restart cycle");
 
   // check issue cycles against the lane offsets
   for (genvar lane = 0; lane < 4; lane++) begin : g_issue_check

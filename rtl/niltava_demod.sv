@@ -41,6 +41,7 @@ module niltava_demod
   logic [15:0] input_frame;
   logic [8:0]  schedule_cycle;
   logic [7:0]  schedule_frame;
+  logic        schedule_cut;
   logic        schedule_jump;
   logic        align_error;
   logic        config_valid;
@@ -158,6 +159,7 @@ module niltava_demod
     .input_frame    (input_frame),
     .schedule_cycle (schedule_cycle),
     .schedule_frame (schedule_frame),
+    .schedule_cut   (schedule_cut),
     .schedule_jump  (schedule_jump),
     .align_error    (align_error),
     .config_valid   (config_valid),
@@ -173,6 +175,7 @@ module niltava_demod
     .config_channel     (config_channel),
     .config_data        (config_data),
     .align_error        (align_error),
+    .schedule_jump      (schedule_jump),
     .input_frame        (input_frame),
     .readback_overflow  (readback_overflow),
     .lookup_channel     (lookup_channel),
@@ -206,6 +209,7 @@ module niltava_demod
     .timebase_valid     (timebase_valid),
     .schedule_cycle     (schedule_cycle),
     .schedule_frame     (schedule_frame),
+    .schedule_cut       (schedule_cut),
     .schedule_jump      (schedule_jump),
     .lookup_channel     (lookup_channel),
     .lookup_config      (lookup_config),
@@ -376,9 +380,12 @@ module niltava_demod
         .gated_clk (lane_clk)
       );
 
+      // A realignment flushes the slots in flight from every lane that is clocked. A stopped lane
+      // holds none and restarts on the new slot grid at its next issue.
       detector_lane #(.LANE(lane)) u_lane (
         .clk            (lane_clk),
         .rst_n          (core_rst_n),
+        .flush          (schedule_jump),
         .issue_valid    (issue_valid[lane]),
         .issue_channel  (issue_channel[lane]),
         .issue_config   (issue_config[lane]),

@@ -21,6 +21,11 @@ package niltava_pkg;
   // The decision half and the pair-phase update leave the lane at t0 + DECISION_LEAD.
   localparam int DECISION_LEAD = WRITE_LEAD + 15;
 
+  // The schedule frame starts this many cycles before the input frame, so that the decisions of
+  // the last slots reach the reorder buffer before their release at every lane count. A
+  // realignment restarts the schedule at this cycle.
+  localparam int SCHEDULE_LEAD = 32;
+
   // A slot issued in frame f writes, at its write-back, the decision for output frame f + 1,
   // which belongs to the symbol whose first sample arrived in frame f + 1 - LATENCY_FRAMES.
   localparam int DECISION_FRAMES = 61;

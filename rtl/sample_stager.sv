@@ -18,6 +18,7 @@ module sample_stager
   output logic [15:0] input_frame,
   output logic [8:0]  schedule_cycle,
   output logic [7:0]  schedule_frame,
+  output logic        schedule_cut,
   output logic        schedule_jump,
   output logic        align_error,
 
@@ -27,10 +28,6 @@ module sample_stager
 
   output logic [31:0] sample_data
 );
-
-  // The schedule frame starts this many cycles before the input frame, so that the decisions of
-  // the last slots reach the reorder buffer before their release at every lane count.
-  localparam int SCHEDULE_LEAD = 32;
 
   logic [31:0] input_data;
   logic [7:0]  input_user;
@@ -112,6 +109,9 @@ module sample_stager
   end
 
   assign timebase_valid = aligned;
+
+  // The edge that takes a misplaced tlast restarts the schedule, so the scheduler issues nothing at it.
+  assign schedule_cut = misaligned_last;
 
   // status and configuration words
   always_ff @(posedge clk or negedge rst_n) begin

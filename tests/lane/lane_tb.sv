@@ -35,6 +35,7 @@ module lane_tb;
   detector_lane #(.LANE(0)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .flush          (1'b0),
     .issue_valid    (issue_valid),
     .issue_channel  (issue_channel),
     .issue_config   (issue_config),

@@ -11,6 +11,7 @@ module lane_frontend_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic flush = 1'b0;
   logic issue_valid = 1'b0;
   logic [6:0] issue_channel = '0;
   logic [5:0] issue_config = '0;
