@@ -76,6 +76,8 @@
       "+test=workload",
       "+test=config_readback",
       "+test=resets",
+      "+test=realign",
+      "+test=readback_errors +read_limit=0",
       "+test=resets +pkt_phase_ns=5.3",
       "+test=resets +pkt_phase_ns=10.6 +reset_delay_ns=2.5",
       "+test=phases",

@@ -29,6 +29,8 @@ Plusarg                    Default                 Effect
                                                    half a clk_core period less 0.5 ns
 +watchdog_us=R             case length + 4 frames  Simulated time after which the run fails
 +trace                     off                     Print every beat of m_axis
++read_limit=0              1                       Let the stimulus break the limit of 64 read requests in 512 cycles.
+                                                   A request above the limit may then go unanswered.
 =========================  ======================  ====================================================================
 
 The two phase plusargs move the resets against clk_pkt without changing the clk_core cycle in which the model sees them, so one
@@ -45,14 +47,23 @@ File           Content
 stimulus.hex   One line a clk_core cycle, 11 hex digits: {rst_pkt_active, rst_core_active, s_axis_tlast, s_axis_tvalid,
                s_axis_tuser[7:0], s_axis_tdata[31:0]}. A reset is held low in every line whose bit is 1. The file ends with
                FFFFFFFFFFF.
-decisions.hex  Every decision beat, in order, 11 hex digits: {index[7:0], 0, tlast, tuser[1:0], tdata[31:0]}, where index is
-               the beat's word index (0 to 63) in its output frame. The file ends with FFFFFFFFFFF.
-readback.hex   Every read-back beat, in order, 9 hex digits: {0, tlast, tuser[1:0], tdata[31:0]}, ending with FFFFFFFFF.
+decisions.hex  Every decision beat, in order, 11 hex digits: {index[7:0], optional, tlast, tuser[1:0], tdata[31:0]}, where
+               index is the beat's word index (0 to 63) in its output frame. The file ends with FFFFFFFFFFF.
+readback.hex   Every read-back beat, in order, 9 hex digits: {optional, tlast, tuser[1:0], tdata[31:0]}, ending with FFFFFFFFF.
 =============  ===========================================================================================================
 
 The word index is not sent on m_axis. The model states it so that the testbench knows which channels a beat carries.
-A decisions.hex line with an index above 63 or a set spare bit fails the run before it starts, and so does a file in the
-older 9-digit format.
+A decisions.hex line with an index above 63 or of another type, a readback.hex line that is not a read-back beat with tlast,
+and a file in an older format fail the run before it starts.
+
+A line marked optional is a beat that the model cannot place on either side of an output stop or of a full read-back queue,
+because the interface bounds the crossing's delay but does not fix it. The model takes a pair word as released at cycle
+2 i + 1 of its frame and an answer as given in the cycle of its request, and either leaves m_axis from 2 clk_pkt cycles after
+that to one clk_core cycle plus 10 clk_pkt cycles after it, one beat a clk_pkt cycle, and never while a decision packet holds the
+reader. A beat that surely left before a stop is kept, one that cannot have left is taken out, and the rest are marked. A
+stop lets beats leave up to 0 clk_pkt cycles after a packet-side reset, 4 after a core reset and 5 after a realignment. A
+queue word is counted from its answer until 3 clk_pkt cycles before to 4 clk_core cycles after its beat. An answer is
+dropped when 128 words surely wait and marked when 128 may wait.
 
 The testbench drives line k at the falling edge of clk_core, so the rising edge that follows samples it. After the last line it
 holds s_axis idle and the resets as they were for 256 more cycles, then judges. A case must follow these rules, which the testbench
@@ -62,29 +73,22 @@ checks where it can:
 * At most 64 read requests fall in any 512 consecutive lines.
 * A case ends at the end of a frame. The expected streams hold the packets of every output frame that starts up to that point,
   including the one that starts with the idle cycles, whose last word leaves about 140 cycles into them.
-* A read-back answer is never in flight when a reset is asserted. Keep read requests two frames away from each reset, and
-  keep resets away from the first 160 cycles of a frame, in which decisions leave.
-* For a decision packet cut by a reset of the output path, decisions.hex holds every beat released before the cycle in which the
-  reset is asserted. Up to four trailing beats of that packet can still be in the crossing and are lost, and the testbench
-  accepts their absence.
+* Resets and realignments may fall anywhere, also inside a decision packet or with answers queued. The model marks the
+  beats that the stop may cut (see above).
 * In a run whose name starts with reset, every core reset is followed by a valid word in the first cycle that s_axis accepts
   (the third line after the last reset line).
-* A realignment (a valid tlast on a word other than 511) is placed where no slot of an enabled channel started in the 100
-  cycles before it and no lane-state read is pending, because the write-backs in flight are cut at a point that depends on
-  the cycle. A cut whose length is not a multiple of 16 words moves the slot count of every lane that still runs, so it is
-  placed only where every lane has stopped: every channel disabled, no slot of an enabled channel in the last 1,600 cycles
-  (three frames and a margin) and no lane-state answer in the last 64 cycles. The model stops with an error otherwise. A read
-  request in the two frames after the cut is dropped, because release restarts three frames after it.
+* A realignment is placed where no lane-state read is pending, and no lane-state read is answered in the first slot of its
+  channel after a cut, because the interface does not say what such a read returns. The model also stops with an error on a
+  pair-phase update within 8 cycles of a cut, since it may fall on either side of it.
 * Release restarts with the block's schedule frame, 32 cycles ahead of the input frame that the model counts, so an answer
   in the last 32 cycles before a restart can leave. The model stops with an error on any read-back answer in the last 64
-  cycles before a restart.
-* A case with a realignment ends before any decision of a symbol from before the cut is released, because the latency window
-  below does not allow for the shortened frame.
+  cycles before a restart, and on a status read while readback_overflow is not certain.
 
 Runs
 ----
 
-The design.json bench list holds these ten runs. Together they take about 5 seconds of Verilator time at LANES = 4.
+The design.json bench list holds these twelve runs. Together they take about 12 seconds of Verilator time at LANES = 4, or
+2 seconds with eight runs side by side.
 
 ====================================================  ===============  =================================================
 Run (plusargs)                                        Case             What it covers
@@ -100,12 +104,30 @@ Run (plusargs)                                        Case             What it c
                                                                        of every context word on every lane, 56 frames.
                                                                        The read-back stream.
 +test=resets                                          resets           rst_pkt_n alone, rst_core_n alone and both
-                                                                       together, each at its minimum length in mid-
-                                                                       traffic, with an access in the first accepted
-                                                                       cycle and reads after each. A realignment off
-                                                                       the lane grid (word 485) with every lane
-                                                                       stopped, two enables right after it, a dropped
-                                                                       read and lane-state reads.
+                                                                       together at their minimum length, each swept
+                                                                       over 8 successive cycles of a release pointer
+                                                                       step (inside a decision packet) and of a read-
+                                                                       back queue step (a read 0 to 7 cycles before),
+                                                                       and 16 resets 0 to 7 cycles after a realignment,
+                                                                       while its output stop crosses the clocks. An
+                                                                       access in the first cycle after each reset and
+                                                                       reads after each. Each reset alone in mid-
+                                                                       traffic, a realignment off the lane grid (word
+                                                                       485), and every channel enabled again at the
+                                                                       end, 316 frames.
++test=realign                                         realign          All 128 channels in every mode, cut short at
+                                                                       words 20, 505, 262, 17, 0, 510, 143 and 401 of
+                                                                       frames 66 to 91, one cut inside a decision
+                                                                       packet and one in the skip window of the cut
+                                                                       before. Status after each cut, settings, lane
+                                                                       state, and every decision from 62 frames after
+                                                                       the last cut, 160 frames.
++test=readback_errors +read_limit=0                   readback_errors  Reads above the request limit that fill the
+                                                                       read-back queue behind a decision packet,
+                                                                       readback_overflow, answers queued behind a
+                                                                       packet and lost in a packet-side reset and in a
+                                                                       core reset, and 100 reads in consecutive
+                                                                       cycles, 80 frames.
 +test=resets +pkt_phase_ns=5.3                        resets           The same at another phase of clk_pkt.
 +test=resets +pkt_phase_ns=10.6 +reset_delay_ns=2.5   resets           The same at other phases of clk_pkt and of the
                                                                        reset edges.
@@ -131,11 +153,18 @@ streams, since read-back beats fall into gaps. A missing, extra or different bea
 testbench checks the following from the interface alone.
 
 Output stream
-    m_axis_tuser is 0 or 1. m_axis changes only at rising edges of clk_pkt, except when rst_pkt_n asserts. An invalid decision
+    m_axis_tuser is 0 or 1. m_axis changes only at rising edges of clk_pkt. The one exception is the moment rst_pkt_n asserts,
+    when m_axis_tvalid may fall and the other bits may be cleared with it. An invalid decision
     half is all zero, and the reserved bit of a valid one is low. All valid halves of a decision packet name the same frame, and
     each packet names a later frame than the one before, so a repeated or stale packet fails. A packet ends with tlast, and a
     word with two invalid halves is sent only as the last one. Read-back beats have tlast high and never fall inside a decision
     packet. m_axis_tvalid is never unknown after reset.
+
+Optional lines
+    A line marked optional may be missing. The testbench passes over an optional decision line that the beat does not
+    match, but once a beat of a cut packet is lost, no later beat of that packet may leave. A read-back beat is looked up
+    to 256 lines ahead. Optional lines passed over were dropped, other lines passed over are missing, and a beat found
+    nowhere ahead fails as one that the model does not expect.
 
 Word indices
     Every decision beat that equals the model's takes the word index of its line in decisions.hex. Within a packet the
@@ -167,7 +196,10 @@ Latency
 Read requests
     Every accepted read request (opcodes 2, 3 and 5) must get exactly one answer within two frames that names its kind,
     channel and address. A refused answer is of kind lane state, and a refused or not-served answer carries zero data. The id
-    register reads 0x4E44 and the build register LANES = 4 with 128 channels. An answer that matches no request fails.
+    register reads 0x4E44 and the build register LANES = 4 with 128 channels. An answer that matches no request fails. A
+    request above the limit of 64 in 512 cycles, or one whose answer the model marks optional, may go unanswered. The testbench
+    follows align_error from the stimulus alone (a realignment or a misnumbered valid word sets it, a core reset or a write of
+    1 to status bit 0 clears it), and every status answer must show it.
 
 Resets and realignment
     A reset of either domain opens a quiet period. After rst_pkt_n asserts no beat may leave from the next clk_pkt edge on.
@@ -176,7 +208,8 @@ Resets and realignment
     first realign. An answer to a request made before a reset must not leave after its quiet period began. Requests made during
     the quiet period may go unanswered, since answers are dropped until release restarts. A realignment stops the output path
     as a core reset does. Its beats may leave at the first five clk_pkt edges after the clk_core edge that takes the tlast, and
-    the quiet period lasts until the third frame boundary after the cut, where release restarts.
+    the quiet period lasts until the third frame boundary after the cut, where release restarts. The first beat after the
+    stop has taken effect must be the first word of its decision packet or answer a request made after the stop.
 
 Figures
 -------
@@ -213,6 +246,27 @@ each time.
 
 Results
 -------
+
+With the realignment, reset sweep and read-back error cases, the sign-off command's bench check (``signoff run
+signoff/niltava_demod.toml --only lock,design,bench -j 8``) passed 11 of the 12 runs on the RTL of the realignment contract
+(uncommitted tree), in 13 seconds. The same runs in an own Verilator build with ``--assert``, so that the design's assertions
+are active, gave the same result, with no assertion fired. On the RTL of commit a864ed2, the realignment case stops at the
+lane control's assertion that a slot was issued off the grid (at the cut in frame 66), and config_readback fails, because
+the channels now start again with start values after its cut.
+
+test=readback_errors fails, with 16 failures of two kinds:
+
+* Eight answers leave that the model drops because 128 answers wait (the first at 328,088 ns, tdata 69070000, the refused
+  lane-state read of channel 82 made at word 466 of frame 64). The block keeps answers in a buffer of its own while the
+  queue is full.
+* In 100 reads in consecutive cycles, with the queue far from full, six answers are dropped (the first, tdata 4a250000, due
+  at 379,704 ns) and the next status read shows readback_overflow (8004000a against 80040008). The interface sets no rate
+  above which answers are dropped when the queue has room.
+
+The resets case loses 22 to 24 optional decision beats and drops 15 optional answers in its stops, depending on the clk_pkt
+phase, which shows that the sweep moves across the boundary of what a stop cuts.
+
+The table below gives the outcome of the earlier runs.
 
 The table gives the outcome at commit 4c7deb4, whose RTL is that of commit 1d1bd80 (which fixed the survivor byte read before its write and the lane
 resets). The Verilator column is the sign-off command's bench check (``signoff run signoff/niltava_demod.toml --only
@@ -269,6 +323,9 @@ caught 25 of the 30 mutants drawn over all modules (83%, 85% needed) and 18 of t
 the whole sign-off run of route7. A run with the cases of this page (output in build/mutants2/signoff) caught 24 of 30 and 18 of 20.
 The difference is mutant 25, whose set-aside proof took 26 seconds in the whole run and ran out of its time limit in the
 other. The lane-state reads and the realignment of config_readback catch mutants 26, 31 and 102.
+
+The realignment case cuts the even frame 70 to 506 words (4 n + 2) with every channel running, which is the cut that mutant
+10 needs. The mutant check has not been run with the new cases.
 
 The survivors are listed below. None of them changes an output under any input that NILTAVA-DEMOD interface allows, so no
 test on this design can catch them, and the check stays one mutant short of its bar.
@@ -330,19 +387,20 @@ What is not covered
   The window is about 15.7 cycles wide and the beats leave near its middle, so a beat with the right data that leaves up to
   about 6 cycles early or late still passes. Likewise an index error in the model is caught only where it breaks the order,
   the channel settings or the window, and a shift by one or two words between channels of the same settings is not.
-* Read-back answers lost in a reset, and overflow of the read-back queue, are not tested, because the read rate limit keeps the
-  queue from filling.
+* Which read-back answers a full queue drops is judged with the model's timing bounds, so an answer near the moment the queue
+  fills or a word frees may go either way. The realignment case has no lane-state read pending at a cut and reads no lane
+  state in the first slot after one, because the interface does not state the outcome.
 * Verilator's random start gives every element of one memory the same random value, so it does not test memories whose words
   differ. The gate-level simulations of the sign-off command start from three random states and from all ones.
 * Scan shift and capture are not run here.
-* Two realignments are run: one on the 16-cycle lane grid with channels running and clear of every enabled slot
-  (config_readback), and one off the grid with every lane stopped (resets). The write-backs cut in flight are not modelled.
-  A cut off the grid while a lane still runs is not run, because that lane then stops, or takes its next slot, off its slot
-  count, and the lane front end's issue_on_count assertion fires at its next slot in an odd frame. A lane runs for three
-  frame starts after its last slot, so this also happens when every channel was disabled shortly before the cut.
+* The cut slots' survivor bytes and context words are not modelled cycle by cycle. The model drops every write of a slot
+  issued before a cut, which matches the block wherever the channel starts again with start values, and it refuses a cut
+  within 8 cycles of a pair-phase update.
 * Lane-state reads in the first 64 frames after the start values skip the FEC traceback fields (the high halves of context
   words 12 to 14), which depend on survivor bytes written before the start values.
-* The phase coverage of the reset runs comes from two settings of the clk_pkt phase per case, not from a sweep of every cycle
-  of a transfer.
+* After a core reset every channel is disabled, so the core and both-reset sweeps over a release pointer step step over
+  empty pair words. A damaged pointer shows there only in the packets after the channels are enabled again at the end of the
+  case. One core reset alone falls with decisions flowing. The resets last 8 cycles (78.1 ns), the specification's 3 clk_pkt
+  plus 3 clk_core cycles, below the interface's rounded 80 ns.
 * The two-lane test with its own stimulus checks the structure of the output only, not decision values, and its latency check
   has a loose upper bound of L plus 20 clk_pkt cycles. Its replay of the model's case has no latency or protocol checks.

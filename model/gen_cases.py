@@ -148,7 +148,8 @@ class Stimulus:
         self.events.setdefault((frame, position), []).append((channel, data))
 
     def reset(self, frame, word, core, pkt, length=8):
-        self.resets[(frame, word)] = (core, pkt, length)
+        core_before, pkt_before, _ = self.resets.get((frame, word), (0, 0, 0))
+        self.resets[(frame, word)] = (core or core_before, pkt or pkt_before, length)
 
     def cut(self, frame, word):
         """End a frame early with a valid tlast on a sample word, which realigns the block."""
@@ -157,14 +158,16 @@ class Stimulus:
     def lines(self, frames):
         """Cycles: power-up reset, idle, the aligning tlast, then the frames."""
         entries = [(1, 1, 0, 0, 0, 0)] * 8 + [(0, 0, 0, 0, 0, 0)] * 6 + [(0, 0, 1, 1, 127, 0)]
-        held = 0
-        reset_bits = (0, 0)
+        core_held = 0
+        pkt_held = 0
         for frame in range(frames):
             for k in range(self.cuts.get(frame, 511) + 1):
                 if (frame, k) in self.resets:
                     core, pkt, length = self.resets[(frame, k)]
-                    held = length
-                    reset_bits = (pkt, core)
+                    if core:
+                        core_held = length
+                    if pkt:
+                        pkt_held = length
                 channel = k % 128
                 valid = 0 if (frame, k) in self.gaps else 1
                 user = channel
@@ -177,11 +180,9 @@ class Stimulus:
                     data = self.signals[channel][4 * frame + k // 128]
                 user = self.misnumbered.get((frame, k), user)
                 last = 1 if k == self.cuts.get(frame, 511) else 0
-                if held:
-                    entries.append((reset_bits[0], reset_bits[1], last, valid, user, data))
-                    held -= 1
-                else:
-                    entries.append((0, 0, last, valid, user, data))
+                entries.append((1 if pkt_held else 0, 1 if core_held else 0, last, valid, user, data))
+                core_held = max(core_held - 1, 0)
+                pkt_held = max(pkt_held - 1, 0)
         return entries
 
 
@@ -334,6 +335,65 @@ def config_readback_case():
                "frame 12 and lane-state reads of every context word on every lane")
 
 
+def mixed_channels(stimulus, frames, seed):
+    """All 128 channels with rate, index, FEC and pair phase taken from the channel number."""
+    for channel in range(128):
+        rate = 1 if channel % 4 == 3 else 0
+        index = (channel >> 2) & 1
+        fec = (channel >> 3) & 1
+        pair_phase = (channel >> 4) & 1
+        stimulus.signal(channel, mixed_signal(channel, seed, rate, index, fec, frames))
+        stimulus.config(0, channel, (1 << 28) | config_word(1, rate, index, fec, pair_phase, fec))
+
+
+# Cuts of the realignment case: (frame, last word). Each restarts release three frames later.
+REALIGN_CUTS = [
+    (66, 20),
+    (70, 505),
+    (74, 262),
+    (75, 17),
+    (79, 0),
+    (83, 510),
+    (87, 143),
+    (91, 401),
+]
+
+
+def realign_case():
+    frames = 160
+    stimulus = Stimulus()
+    mixed_channels(stimulus, frames, 8)
+
+    # Read status and a few settings before the first cut
+    stimulus.config(64, 20, (5 << 28) | (2 << 16), word=276)
+    for channel in (8, 27, 56, 107):
+        stimulus.config(64, channel, 2 << 28)
+
+    # Cut at every listed word. The cut in frame 66 falls into a decision packet, the one in frame 70
+    # leaves an even frame of 4 n + 2 words, and the one in frame 75 lies in the skip window of the
+    # cut before it.
+    for frame, word in REALIGN_CUTS:
+        stimulus.cut(frame, word)
+
+    # Read and clear align_error once release has restarted after each cut
+    restarts = sorted(set(frame + 3 for frame, _ in REALIGN_CUTS))
+    for frame in restarts:
+        if any(cut_frame <= frame < cut_frame + 3 for cut_frame, _ in REALIGN_CUTS):
+            continue
+        stimulus.config(frame, 44, (5 << 28) | (2 << 16), word=300)
+        stimulus.config(frame, 54, (4 << 28) | (2 << 16) | 0x000F, word=310)
+        stimulus.config(frame, 64, (5 << 28) | (2 << 16), word=320)
+
+    # Read settings, pair phases included, and lane state after the last cut
+    for channel in (8, 27, 56, 107, 9, 25):
+        stimulus.config(95, channel, 2 << 28)
+    for frame, channel, word, half in ((96, 40, 2, 0), (97, 99, 8, 1), (98, 6, 0, 1), (99, 121, 5, 0)):
+        stimulus.config(frame, channel, (3 << 28) | (word << 1) | half)
+    write_case("realign", stimulus, frames, "All 128 channels with mixed rate, index and FEC, cut short by a tlast "
+               "at words %s of frames %s, with status reads after each cut"
+               % (", ".join(str(word) for _, word in REALIGN_CUTS), ", ".join(str(frame) for frame, _ in REALIGN_CUTS)))
+
+
 def few_channels(stimulus, channels, frames, seed, phase=None, enable_frame=0):
     for n, (channel, rate, index, fec) in enumerate(channels):
         stimulus.signal(channel, mixed_signal(channel, seed, rate, index, fec, frames, phase=phase(n) if phase else None))
@@ -341,49 +401,183 @@ def few_channels(stimulus, channels, frames, seed, phase=None, enable_frame=0):
         stimulus.config(start, channel, (1 << 28) | config_word(1, rate, index, fec, n & 1, fec))
 
 
+def read_at(stimulus, frame, word, data):
+    """A configuration word at a given word of the frame, numbered as that word's channel."""
+    stimulus.config(frame, word % 128, data, word=word)
+
+
+READ_FRAME = (5 << 28) | (4 << 16)
+READ_SFD = (5 << 28) | (3 << 16)
+READ_ID = 5 << 28
+SWEEP_STEPS = 8
+
+
+def pointer_sweep(stimulus, first_frame, core, pkt):
+    """Resets at successive cycles of a release pointer step and of a read-back queue step.
+
+    Event j asserts the reset at word 14 + j of a frame, where pair words leave every two cycles, and
+    two frames later at word 300 + j, j cycles after a read whose answer crosses into clk_pkt. A core
+    reset is followed by the aligning tlast in the first cycle that s_axis accepts, and a packet reset by a
+    read in the first cycle after it. Each frame with an event also holds a read at word 200.
+    """
+    frame = first_frame
+    for step in range(SWEEP_STEPS):
+        for word in (14 + step, 300 + step):
+            if word >= 300:
+                read_at(stimulus, frame, 300, READ_SFD)
+            read_at(stimulus, frame, 200, READ_FRAME)
+            stimulus.reset(frame, word, core=core, pkt=pkt)
+            if core:
+                stimulus.cut(frame, word + 10)
+            else:
+                read_at(stimulus, frame, word + 8, READ_ID)
+            frame += 2
+    return frame
+
+
+def stop_sweep(stimulus, first_frame):
+    """Resets at successive cycles after a realignment, while its output stop crosses the clocks."""
+    frame = first_frame
+    events = [(0, 1, delay) for delay in range(SWEEP_STEPS)] + [(1, 0, delay) for delay in (0, 2, 4, 6)] + \
+             [(1, 1, delay) for delay in (1, 3, 5, 7)]
+    for core, pkt, delay in events:
+        read_at(stimulus, frame, 200, READ_FRAME)
+        stimulus.cut(frame, 300)
+        reset_frame, reset_word = (frame, 300) if delay == 0 else (frame + 1, delay - 1)
+        stimulus.reset(reset_frame, reset_word, core=core, pkt=pkt)
+        first_accepted = 300 + delay + 10 - 301
+        if core:
+            stimulus.cut(frame + 1, first_accepted)
+        elif delay:
+            read_at(stimulus, frame + 1, first_accepted - 2, READ_ID)
+        read_at(stimulus, frame + 3, 200, READ_FRAME)
+        frame += 4
+    return frame
+
+
 def resets_case():
-    frames = 86
     stimulus = Stimulus()
     channels = [(2 * n + (n & 1), (n >> 1) & 1, (n >> 2) & 1, n & 1) for n in range(16)]
     channels = [(channel, 1 if channel % 4 == 3 else 0, index, fec) for channel, _, index, fec in channels]
-    few_channels(stimulus, channels, frames, 3)
+
+    # Packet-side resets over the pointer steps while decisions flow
+    frame = pointer_sweep(stimulus, 64, core=0, pkt=1)
 
     # Packet-side reset alone with decisions flowing
-    stimulus.config(64, 6, (4 << 28) | (3 << 16) | 0x1234)
-    stimulus.reset(66, 300, core=0, pkt=1)
-    stimulus.config(69, 7, (5 << 28) | (3 << 16))
+    base = frame + 2
+    stimulus.config(base, 6, (4 << 28) | (3 << 16) | 0x1234)
+    stimulus.reset(base + 2, 300, core=0, pkt=1)
+    stimulus.config(base + 5, 7, (5 << 28) | (3 << 16))
 
     # Core reset alone, then realignment and reads of the cleared state
-    stimulus.reset(70, 260, core=1, pkt=0)
-    stimulus.config(75, 2, 2 << 28)
-    stimulus.config(75, 9, (5 << 28) | (3 << 16))
-    stimulus.config(75, 12, (5 << 28) | (2 << 16))
-    stimulus.config(76, 2, (1 << 28) | config_word(1, 0, 0, 0, 0, 0))
+    stimulus.reset(base + 6, 260, core=1, pkt=0)
+    stimulus.config(base + 11, 2, 2 << 28)
+    stimulus.config(base + 11, 9, (5 << 28) | (3 << 16))
+    stimulus.config(base + 11, 12, (5 << 28) | (2 << 16))
+    stimulus.config(base + 12, 2, (1 << 28) | config_word(1, 0, 0, 0, 0, 0))
 
-    # Cut the first frame after the core reset at word 485, off the lane grid, while every lane is
-    # stopped. The cut frame lands in sample bank 0 with a length of 486, and its last two words
-    # (sample 3 of channels 100 and 101) lie past the length with bit 1 cleared. Enabling both
-    # channels right after the cut gives them the cut frame in their initializing slots.
-    for channel in (100, 101):
-        stimulus.signal(channel, mixed_signal(channel, 3, 0, channel & 1, 0, frames))
-    stimulus.cut(71, 485)
-    stimulus.config(72, 100, (1 << 28) | config_word(1, 0, 0, 0, 0, 0))
-    stimulus.config(72, 101, (1 << 28) | config_word(1, 0, 1, 0, 0, 0))
+    # Cut the first frame after the core reset at word 485, off the lane grid. The cut frame lands in
+    # sample bank 0 with a length of 486, and its last two words (sample 3 of channels 100 and 101) lie
+    # past the length with bit 1 cleared. Enabling both channels right after the cut gives them the
+    # cut frame in their initializing slots.
+    stimulus.cut(base + 7, 485)
+    stimulus.config(base + 8, 100, (1 << 28) | config_word(1, 0, 0, 0, 0, 0))
+    stimulus.config(base + 8, 101, (1 << 28) | config_word(1, 0, 1, 0, 0, 0))
 
     # A read two frames after the cut is dropped, since release restarts three frames after it
-    stimulus.config(73, 30, (5 << 28) | (4 << 16), word=30)
+    stimulus.config(base + 9, 30, (5 << 28) | (4 << 16), word=30)
 
     # Read the lane state of both channels once they run
-    stimulus.config(75, 100, (3 << 28) | (8 << 1), word=100)
-    stimulus.config(75, 101, (3 << 28) | (9 << 1), word=485)
+    stimulus.config(base + 11, 100, (3 << 28) | (8 << 1), word=100)
+    stimulus.config(base + 11, 101, (3 << 28) | (9 << 1), word=485)
 
     # Both resets together
-    stimulus.reset(78, 300, core=1, pkt=1)
-    stimulus.config(83, 2, 2 << 28)
-    stimulus.config(83, 20, (5 << 28) | (0 << 16))
-    write_case("resets", stimulus, frames, "Sixteen channels with a packet-side reset alone in frame 66, a core reset alone in "
-               "frame 70 and both resets in frame 78 (stream frames), each 8 cycles long and away from frame edges, "
-               "with reads after each, and a realignment off the lane grid in frame 71 with every lane stopped")
+    stimulus.reset(base + 14, 300, core=1, pkt=0)
+    stimulus.reset(base + 14, 300, core=0, pkt=1)
+    stimulus.config(base + 19, 2, 2 << 28)
+    stimulus.config(base + 19, 20, (5 << 28) | (0 << 16))
+
+    # Core resets and both resets over the pointer steps, then resets while a realignment stops the output
+    frame = pointer_sweep(stimulus, base + 22, core=1, pkt=0)
+    frame = pointer_sweep(stimulus, frame, core=1, pkt=1)
+    frame = stop_sweep(stimulus, frame)
+
+    # Run every channel again, so that the last packets show the state that the resets left
+    frames = frame + 68
+    for channel in (100, 101):
+        stimulus.signal(channel, mixed_signal(channel, 3, 0, channel & 1, 0, frames))
+    few_channels(stimulus, channels, frames, 3)
+    few_channels(stimulus, channels, frames, 3, enable_frame=frame)
+    stimulus.config(frame + 66, 2, 2 << 28)
+    write_case("resets", stimulus, frames, "Sixteen channels with packet-side, core and both resets at successive cycles of a "
+               "release pointer step, a read-back queue step and the output stop after a realignment, each reset alone "
+               "in mid-traffic with reads after it, a realignment off the lane grid, and the channels enabled again "
+               "at the end")
+
+
+def refused_burst(stimulus, frame, first_word, words, every_cycle=False, channel_reads=False):
+    """Reads in three of every four words, or in every word, each answered at once.
+
+    Lane-state reads are refused, since another one is pending. Channel reads name the word's channel.
+    """
+    for n in range(words):
+        position = first_word + n
+        burst_frame = frame + position // 512
+        word = position % 512
+        if word % 4 == 3 and not every_cycle:
+            continue
+        address = (4 * burst_frame + word // 128) % 32
+        read_at(stimulus, burst_frame, word, (2 << 28) if channel_reads else (3 << 28) | address)
+
+
+def readback_errors_case():
+    frames = 80
+    stimulus = Stimulus()
+
+    # Every channel at 200 kbaud without FEC, so that every decision packet holds all 64 words
+    for channel in range(128):
+        index = (channel >> 2) & 1
+        stimulus.signal(channel, mixed_signal(channel, 9, 0, index, 0, frames))
+        stimulus.config(0, channel, (1 << 28) | config_word(1, 0, index, 0, 0, 0))
+
+    # Fill the read-back queue with reads in three of every four cycles, faster than clk_pkt drains it.
+    # A lane-state read of channel 10 stays pending until its slot in frame 65, so the lane-state reads
+    # of frame 64 are refused and answered at once, and channel reads follow. The queue fills while
+    # the decision packet of frame 65 holds the reader.
+    read_at(stimulus, 63, 200, READ_FRAME)
+    read_at(stimulus, 64, 10, (3 << 28) | (2 << 1))
+    refused_burst(stimulus, 64, 20, 492)
+    refused_burst(stimulus, 65, 0, 128, channel_reads=True)
+    read_at(stimulus, 66, 300, (5 << 28) | (2 << 16))
+    read_at(stimulus, 66, 310, (4 << 28) | (2 << 16) | 0x000F)
+    read_at(stimulus, 66, 320, (5 << 28) | (2 << 16))
+
+    # Queue answers behind a decision packet, then reset the packet side while they wait
+    read_at(stimulus, 67, 200, READ_FRAME)
+    read_at(stimulus, 67, 346, (3 << 28) | (3 << 1))
+    refused_burst(stimulus, 68, 20, 90)
+    stimulus.reset(68, 112, core=0, pkt=1)
+    read_at(stimulus, 68, 120, READ_ID)
+    read_at(stimulus, 70, 200, READ_FRAME)
+    read_at(stimulus, 70, 210, (5 << 28) | (2 << 16))
+
+    # The same with a core reset
+    read_at(stimulus, 71, 200, READ_FRAME)
+    read_at(stimulus, 71, 346, (3 << 28) | (4 << 1))
+    refused_burst(stimulus, 72, 20, 90)
+    stimulus.reset(72, 112, core=1, pkt=0)
+    stimulus.cut(72, 122)
+    read_at(stimulus, 74, 200, READ_FRAME)
+    read_at(stimulus, 74, 210, (5 << 28) | (2 << 16))
+    read_at(stimulus, 75, 90, 2 << 28)
+
+    # Read in 100 consecutive cycles with the queue far from full, and read status after it
+    read_at(stimulus, 76, 168, (3 << 28) | (5 << 1))
+    refused_burst(stimulus, 76, 200, 100, every_cycle=True)
+    read_at(stimulus, 77, 300, (5 << 28) | (2 << 16))
+    write_case("readback_errors", stimulus, frames, "All 128 channels at 200 kbaud without FEC, lane-state reads in "
+               "three of four cycles that fill the read-back queue behind a decision packet, answers queued behind a "
+               "packet and lost in a packet-side reset and in a core reset, and 100 reads in consecutive cycles")
 
 
 def phases_case():
@@ -427,7 +621,8 @@ def unserved_case():
 
 
 def main(argv):
-    names = argv[1:] or ["lane", "config_readback", "resets", "phases", "rates", "enable_one", "unserved", "workload"]
+    names = argv[1:] or ["lane", "config_readback", "resets", "phases", "rates", "enable_one", "unserved", "workload",
+                         "realign", "readback_errors"]
     for name in names:
         if name == "lane":
             lane_cases()
@@ -445,6 +640,10 @@ def main(argv):
             enable_one_case()
         elif name == "unserved":
             unserved_case()
+        elif name == "realign":
+            realign_case()
+        elif name == "readback_errors":
+            readback_errors_case()
         else:
             print("gen_cases: unknown case group %s" % name)
             return 1

@@ -8,7 +8,7 @@ module niltava_demod_tb;
   import niltava_pkg::*;
 
   // case files
-  localparam int STIMULUS_DEPTH = 1 << 17;
+  localparam int STIMULUS_DEPTH = 1 << 18;
   localparam int BEAT_DEPTH = 1 << 15;
   localparam logic [43:0] STIMULUS_END = 44'hFFF_FFFF_FFFF;
   localparam logic [43:0] DECISION_END = 44'hFFF_FFFF_FFFF;
@@ -35,7 +35,6 @@ module niltava_demod_tb;
 
   // run rules of the bench
   localparam int DRAIN_CYCLES = 256;
-  localparam int RESET_SKIP_BEATS = 4;
   localparam int PROGRESS_FRAMES = 8;
   localparam int STEADY_FRAMES = 4;
 
@@ -50,6 +49,7 @@ module niltava_demod_tb;
   localparam int REQUEST_STALE = 2;
   localparam int REQUEST_ANSWERED = 3;
   localparam int REQUEST_EXPIRED = 4;
+  localparam int REQUEST_DROPPED = 5;
 
   // ports
   logic clk_core = 1'b0;
@@ -157,6 +157,7 @@ module niltava_demod_tb;
   int request_address [REQUEST_DEPTH];
   int request_state [REQUEST_DEPTH];
   int request_stale_edge [REQUEST_DEPTH];
+  bit request_align [REQUEST_DEPTH];
   int read_window [$];
 
   // output side state
@@ -170,13 +171,20 @@ module niltava_demod_tb;
   bit quiet_open = 1'b0;
   int quiet_hold_frames = 0;
   int quiet_from_edge = 0;
-  bit skip_armed = 1'b0;
   bit cut_armed = 1'b0;
-  int skip_budget = 0;
   int skip_field = 0;
+  bit lost_run = 1'b0;
+  int lost_decisions = 0;
+  int dropped_answers = 0;
   int decision_beats = 0;
   int readback_beats = 0;
   bit beat_after_reset = 1'b0;
+  real last_stop_time = 0.0;
+
+  // status bits that the bench expects from the stimulus alone
+  bit align_expected = 1'b0;
+  bit read_limit = 1'b1;
+  int read_times [$];
 
   // open decision packet
   bit in_packet = 1'b0;
@@ -270,8 +278,8 @@ module niltava_demod_tb;
         fail($sformatf("%s: beat %0d is unreadable or the end marker is missing", decisions_path, beat));
         break;
       end
-      if (expected_decisions[beat][43:36] >= PAIRS || expected_decisions[beat][35]) begin
-        fail($sformatf("%s: beat %0d (%011h) has a word index above %0d or a set spare bit", decisions_path, beat,
+      if (expected_decisions[beat][43:36] >= PAIRS || expected_decisions[beat][33:32] != TYPE_DECISION) begin
+        fail($sformatf("%s: beat %0d (%011h) has a word index above %0d or is not a decision", decisions_path, beat,
                        expected_decisions[beat], PAIRS - 1));
         break;
       end
@@ -285,6 +293,11 @@ module niltava_demod_tb;
       end
       if ($isunknown(expected_readback[beat])) begin
         fail($sformatf("%s: beat %0d is unreadable or the end marker is missing", readback_path, beat));
+        break;
+      end
+      if (expected_readback[beat][34:32] != {1'b1, TYPE_READBACK}) begin
+        fail($sformatf("%s: beat %0d (%09h) is not a read-back beat with tlast", readback_path, beat,
+                       expected_readback[beat]));
         break;
       end
     end
@@ -352,8 +365,12 @@ module niltava_demod_tb;
         read_window.push_back(line);
         reads_in_window = read_window.size();
         if (reads_in_window > READ_WINDOW_LIMIT) begin
-          fail($sformatf("stimulus line %0d: more than %0d read requests in %0d cycles",
-                         line, READ_WINDOW_LIMIT, READ_WINDOW_CYCLES));
+          if (read_limit) begin
+            fail($sformatf("stimulus line %0d: more than %0d read requests in %0d cycles",
+                           line, READ_WINDOW_LIMIT, READ_WINDOW_CYCLES));
+          end else begin
+            $display("stimulus: line %0d breaks the read request limit, as +read_limit=0 allows", line);
+          end
           break;
         end
       end
@@ -521,14 +538,16 @@ module niltava_demod_tb;
     return 1'b1;
   endfunction
 
-  task automatic skip_cut_beats(input logic [35:0] got, input bit at_end);
-    while (skip_armed && skip_budget > 0 && decision_position < decision_count &&
-           (at_end || expected_decisions[decision_position][35:0] !== got) &&
-           beat_of_field(expected_decisions[decision_position][35:0], skip_field)) begin
-      $display("[%0.3f ns] expected decision beat %0d (%s) was lost in the reset",
+  // Lines marked optional may be missing: the model cannot tell whether they left before an output stop.
+  task automatic skip_cut_beats(input logic [35:0] got, input bit at_end, input int field = -1);
+    while (decision_position < decision_count && expected_decisions[decision_position][35] &&
+           (at_end || expected_decisions[decision_position][34:0] !== got[34:0]) &&
+           (field < 0 || beat_of_field(expected_decisions[decision_position][35:0], field))) begin
+      $display("[%0.3f ns] expected decision beat %0d (%s) was lost in an output stop",
                $realtime, decision_position, expected_text(decision_position));
       decision_position++;
-      skip_budget--;
+      lost_decisions++;
+      lost_run = 1'b1;
     end
   endtask
 
@@ -537,8 +556,19 @@ module niltava_demod_tb;
     return cut_armed && packet_frame >= 0 && (frame_number[packet_frame] & 255) == skip_field;
   endfunction
 
+  // frame field of an expected decision line
+  function automatic int line_field(input int position);
+    logic [31:0] data;
+    data = expected_decisions[position][31:0];
+    if (data[15])
+      return data[7:0];
+    if (data[31])
+      return data[23:16];
+    return -1;
+  endfunction
+
   // decision beat
-  task automatic decision_beat(input real beat_time);
+  task automatic decision_beat(input real beat_time, input bit first_after_stop);
     logic [35:0] got;
     logic [15:0] low_half;
     logic [15:0] high_half;
@@ -550,20 +580,26 @@ module niltava_demod_tb;
     decision_beats++;
 
     // compare with the model, which also gives the word index
-    if (skip_armed)
-      skip_cut_beats(got, 1'b0);
+    skip_cut_beats(got, 1'b0);
     index = -1;
-    if (decision_position >= decision_count)
+    if (decision_position >= decision_count) begin
       fail($sformatf("decision beat beyond the %0d expected: %s", decision_count, beat_text(got)));
-    else if (expected_decisions[decision_position][35:0] !== got)
+    end else if (expected_decisions[decision_position][34:0] !== got[34:0]) begin
       fail($sformatf("decision beat %0d: got %s, expected %s", decision_position, beat_text(got),
                      expected_text(decision_position)));
-    else
+    end else begin
       index = expected_decisions[decision_position][43:36];
+      if (first_after_stop && decision_position > 0 && !expected_decisions[decision_position - 1][34] &&
+          beat_of_field(expected_decisions[decision_position - 1][35:0], line_field(decision_position)))
+        fail($sformatf("first decision beat after an output stop is word %0d, inside its packet", index));
+      if (expected_decisions[decision_position][35] && lost_run)
+        fail($sformatf("decision beat %0d (%s) leaves after an earlier beat of its packet was lost",
+                       decision_position, expected_text(decision_position)));
+      if (!expected_decisions[decision_position][35])
+        lost_run = 1'b0;
+    end
     if (decision_position < decision_count)
       decision_position++;
-    if (skip_armed && !beat_of_field(got, skip_field))
-      skip_armed = 1'b0;
 
     // half format
     low_half = m_axis_tdata[15:0];
@@ -619,7 +655,7 @@ module niltava_demod_tb;
   endtask
 
   // read-back beat
-  task automatic readback_beat(input real beat_time);
+  task automatic readback_beat(input real beat_time, input bit first_after_stop);
     logic [35:0] got;
     logic [1:0] kind;
     int channel;
@@ -642,13 +678,28 @@ module niltava_demod_tb;
       fail($sformatf("read-back beat %08h inside a decision packet", m_axis_tdata));
 
     // compare with the model
-    if (readback_position >= readback_count)
-      fail($sformatf("read-back beat beyond the %0d expected: %s", readback_count, beat_text(got)));
-    else if (expected_readback[readback_position] !== got)
-      fail($sformatf("read-back beat %0d: got %s, expected %s", readback_position, beat_text(got),
-                     beat_text(expected_readback[readback_position])));
-    if (readback_position < readback_count)
-      readback_position++;
+    // The bench looks ahead for the beat. Optional lines passed over were dropped, other lines passed
+    // over are missing, and a beat found nowhere ahead is one that the model does not expect.
+    match = -1;
+    for (int line = readback_position; line < readback_count && line <= readback_position + 256; line++) begin
+      if (expected_readback[line][34:0] === got[34:0]) begin
+        match = line;
+        break;
+      end
+    end
+    if (match < 0) begin
+      fail($sformatf("read-back beat %0d: got %s, which the model does not expect here (next expected %s)",
+                     readback_position, beat_text(got),
+                     readback_position < readback_count ? beat_text(expected_readback[readback_position]) : "none"));
+    end else begin
+      for (int line = readback_position; line < match; line++) begin
+        if (expected_readback[line][35])
+          drop_answer(line);
+        else
+          fail($sformatf("read-back beat %0d (%s) is missing", line, beat_text(expected_readback[line])));
+      end
+      readback_position = match + 1;
+    end
 
     // answer format
     if (refused && kind != RB_LANE)
@@ -663,29 +714,21 @@ module niltava_demod_tb;
       fail($sformatf("build register reads %04h", data));
 
     // find the request
-    // An answer still allowed in the crossing is matched first, then an open one, and a request
-    // made before the last reset only when nothing newer fits, since its answer may have been dropped.
+    // An answer still allowed in the crossing is matched first, then an open one, then one that may
+    // have been dropped, and a request made before the last reset only when nothing newer fits.
     match = -1;
-    for (int pass = 0; pass < 3 && match < 0; pass++) begin
+    for (int pass = 0; pass < 4 && match < 0; pass++) begin
       for (int index = 0; index < request_count; index++) begin
         bit fits;
         case (pass)
           0: fits = request_state[index] == REQUEST_STALE && pkt_edges < request_stale_edge[index];
-          1: fits = request_state[index] == REQUEST_OPEN || request_state[index] == REQUEST_OPTIONAL;
+          1: fits = request_state[index] == REQUEST_OPEN;
+          2: fits = request_state[index] == REQUEST_OPTIONAL;
           default: fits = request_state[index] == REQUEST_STALE;
         endcase
         if (!fits)
           continue;
-        case (kind)
-          RB_CHANNEL: fits = request_opcode[index] == OP_READ_CHANNEL && request_channel[index] == channel &&
-                             channel < SERVED_CHANNELS;
-          RB_LANE: fits = request_opcode[index] == OP_READ_LANE && request_channel[index] == channel &&
-                          request_address[index] == address && channel < SERVED_CHANNELS;
-          RB_GLOBAL: fits = request_opcode[index] == OP_READ_GLOBAL && request_address[index] == address;
-          default: fits = (request_opcode[index] == OP_READ_CHANNEL || request_opcode[index] == OP_READ_LANE) &&
-                          request_channel[index] == channel && channel >= SERVED_CHANNELS;
-        endcase
-        if (fits) begin
+        if (request_fits(index, m_axis_tdata)) begin
           match = index;
           break;
         end
@@ -700,15 +743,70 @@ module niltava_demod_tb;
       if (beat_time - request_time[match] > READBACK_FRAMES * FRAME_CYCLES * tc + 0.001)
         fail($sformatf("read-back %08h left %0.1f cycles after its request, over two frames", m_axis_tdata,
                        (beat_time - request_time[match]) / tc));
+      if (first_after_stop && request_time[match] < last_stop_time)
+        fail($sformatf("first beat after an output stop answers a request from before it: %08h", m_axis_tdata));
+      if (kind == RB_GLOBAL && address == 2 && data[0] != request_align[match])
+        fail($sformatf("status reads align_error %0d, expected %0d from the stimulus", data[0],
+                       request_align[match]));
       request_state[match] = REQUEST_ANSWERED;
     end
   endtask
+
+  // a request that an answer of the given kind, channel and address fits
+  function automatic bit request_fits(input int index, input logic [31:0] data);
+    logic [1:0] kind;
+    int channel;
+    int address;
+    kind = data[31:30];
+    channel = data[29:23];
+    address = data[22:17];
+    case (kind)
+      RB_CHANNEL: return request_opcode[index] == OP_READ_CHANNEL && request_channel[index] == channel &&
+                         channel < SERVED_CHANNELS;
+      RB_LANE: return request_opcode[index] == OP_READ_LANE && request_channel[index] == channel &&
+                      request_address[index] == address && channel < SERVED_CHANNELS;
+      RB_GLOBAL: return request_opcode[index] == OP_READ_GLOBAL && request_address[index] == address;
+      default: return (request_opcode[index] == OP_READ_CHANNEL || request_opcode[index] == OP_READ_LANE) &&
+                      request_channel[index] == channel && channel >= SERVED_CHANNELS;
+    endcase
+  endfunction
+
+  // Answers marked optional may be missing: dropped by a full queue or lost in an output stop.
+  task automatic drop_answer(input int line);
+    $display("[%0.3f ns] expected read-back beat %0d (%s) was dropped", $realtime, line,
+             beat_text(expected_readback[line]));
+    for (int index = 0; index < request_count; index++) begin
+      if ((request_state[index] == REQUEST_OPEN || request_state[index] == REQUEST_OPTIONAL ||
+           request_state[index] == REQUEST_STALE) && request_fits(index, expected_readback[line][31:0])) begin
+        request_state[index] = REQUEST_DROPPED;
+        break;
+      end
+    end
+    dropped_answers++;
+  endtask
+
+  task automatic skip_dropped_answers(input logic [35:0] got, input bit at_end);
+    while (readback_position < readback_count && expected_readback[readback_position][35] &&
+           (at_end || expected_readback[readback_position][34:0] !== got[34:0])) begin
+      drop_answer(readback_position);
+      readback_position++;
+    end
+  endtask
+
+  // an open request whose answer the model marks as one that may be dropped
+  function automatic bit answer_may_drop(input int index);
+    for (int line = readback_position; line < readback_count; line++) begin
+      if (expected_readback[line][35] && request_fits(index, expected_readback[line][31:0]))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   // requests that are overdue
   task automatic expire_requests(input real now);
     for (int index = 0; index < request_count; index++) begin
       if (request_state[index] == REQUEST_OPEN &&
-          now - request_time[index] > READBACK_FRAMES * FRAME_CYCLES * tc + tp) begin
+          now - request_time[index] > READBACK_FRAMES * FRAME_CYCLES * tc + tp && !answer_may_drop(index)) begin
         fail($sformatf("read request of opcode %0d for channel %0d address %0d at %0.3f ns got no answer within two frames",
                        request_opcode[index], request_channel[index], request_address[index], request_time[index]));
         request_state[index] = REQUEST_EXPIRED;
@@ -741,13 +839,12 @@ module niltava_demod_tb;
       quiet_from_edge = edge_limit;
     quiet_open = 1'b1;
 
-    // beats still in the crossing may be lost
+    // the packet being sent may be cut
     if (aligned && epoch_frame >= 0) begin
-      skip_armed = 1'b1;
       cut_armed = 1'b1;
-      skip_budget = RESET_SKIP_BEATS;
       skip_field = (frame_number[epoch_frame] - LATENCY_FRAMES) & 255;
     end
+    last_stop_time = $realtime;
 
     for (int index = 0; index < request_count; index++) begin
       if (request_state[index] == REQUEST_OPEN || request_state[index] == REQUEST_OPTIONAL) begin
@@ -757,9 +854,11 @@ module niltava_demod_tb;
     end
   endtask
 
+  always @(negedge rst_pkt_n)
+    pkt_reset_fall = $realtime;
+
   always @(negedge rst_pkt_n) begin
     if (armed) begin
-      pkt_reset_fall = $realtime;
       output_reset(STOP_PACKET_RESET);
     end
   end
@@ -790,7 +889,7 @@ module niltava_demod_tb;
       return;
     end
     frame_start[frames_total] = now;
-    frame_number[frames_total] = epoch_frame + 1;
+    frame_number[frames_total] = (epoch_frame < 0) ? 0 : frame_number[epoch_frame] + 1;
     epoch_frame = frames_total;
     frames_total++;
 
@@ -828,6 +927,7 @@ module niltava_demod_tb;
     if (word[42]) begin
       accept_from_line = line + 3;
       aligned = 1'b0;
+      align_expected = 1'b0;
       return;
     end
     if (line < accept_from_line)
@@ -839,6 +939,8 @@ module niltava_demod_tb;
       word_index = (word_index + 1) % FRAME_CYCLES;
       if (word_index == 0)
         frame_begins(now);
+      if (tvalid && tuser[6:0] != word_index % CHANNELS)
+        align_expected = 1'b1;
     end
     if (tvalid && tlast) begin
       if (!aligned) begin
@@ -847,6 +949,7 @@ module niltava_demod_tb;
         $display("[%0.3f ns] stimulus line %0d aligns the frame count", now, line);
       end else if (word_index != FRAME_CYCLES - 1) begin
         $display("[%0.3f ns] stimulus line %0d realigns the frame count at word %0d", now, line, word_index);
+        align_expected = 1'b1;
         output_reset(STOP_REALIGNMENT);
       end
       word_index = FRAME_CYCLES - 1;
@@ -868,6 +971,9 @@ module niltava_demod_tb;
       end
     end
 
+    if (opcode == OP_WRITE_GLOBAL && tdata[21:16] == 6'd2 && tdata[0])
+      align_expected = 1'b0;
+
     if (opcode == OP_READ_CHANNEL || opcode == OP_READ_LANE || opcode == OP_READ_GLOBAL) begin
       if (request_count >= REQUEST_DEPTH) begin
         fail("more read requests than the bench can follow");
@@ -880,14 +986,30 @@ module niltava_demod_tb;
       // answers are dropped until release restarts, and the aligning word may be ignored
       request_state[request_count] = (quiet_open || aligning) ? REQUEST_OPTIONAL : REQUEST_OPEN;
       request_stale_edge[request_count] = 0;
+      request_align[request_count] = align_expected;
+
+      // Above the request limit the interface promises no answer, and the model states which are dropped.
+      while (read_times.size() > 0 && read_times[0] <= line - READ_WINDOW_CYCLES)
+        void'(read_times.pop_front());
+      read_times.push_back(line);
+      if (read_times.size() > READ_WINDOW_LIMIT)
+        request_state[request_count] = REQUEST_OPTIONAL;
       request_count++;
     end
   endtask
 
   // output monitor
   always @(posedge clk_pkt) begin
+    bit first_after_stop;
     pkt_edges++;
     last_pkt_edge = $realtime;
+
+    // close a packet that an output stop has cut
+    if (armed && !finished && in_packet && packet_cut_by_reset() && quiet_open && pkt_edges >= quiet_from_edge) begin
+      skip_cut_beats('0, 1'b1, skip_field);
+      close_packet(1'b1);
+    end
+
     if (armed && !finished) begin
       if ($isunknown(m_axis_tvalid))
         fail("m_axis_tvalid is unknown after reset");
@@ -900,18 +1022,20 @@ module niltava_demod_tb;
         if ($isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast}))
           fail($sformatf("beat with unknown bits: tuser %b tlast %b tdata %h", m_axis_tuser, m_axis_tlast, m_axis_tdata));
         if (!$isunknown({m_axis_tuser, m_axis_tlast})) begin
-          if (beat_after_reset) begin
-            $display("[%0.3f ns] first beat after the last reset: tuser %0d tdata %08h", $realtime, m_axis_tuser,
+          first_after_stop = 1'b0;
+          if (beat_after_reset && pkt_edges >= quiet_from_edge) begin
+            $display("[%0.3f ns] first beat after the last output stop: tuser %0d tdata %08h", $realtime, m_axis_tuser,
                      m_axis_tdata);
             beat_after_reset = 1'b0;
+            first_after_stop = 1'b1;
           end
           if (trace)
             $display("[%0.3f ns] beat tlast %0d tuser %0d tdata %08h", $realtime, m_axis_tlast, m_axis_tuser,
                      m_axis_tdata);
           if (m_axis_tuser == TYPE_DECISION)
-            decision_beat($realtime);
+            decision_beat($realtime, first_after_stop);
           else if (m_axis_tuser == TYPE_READBACK)
-            readback_beat($realtime);
+            readback_beat($realtime, first_after_stop);
           else
             fail($sformatf("m_axis_tuser is %0d", m_axis_tuser));
         end
@@ -919,10 +1043,19 @@ module niltava_demod_tb;
     end
   end
 
-  // m_axis moves only at clk_pkt edges
-  always @(m_axis_tdata, m_axis_tuser, m_axis_tvalid, m_axis_tlast) begin
-    if (armed && !finished && $realtime != last_pkt_edge && rst_pkt_n === 1'b1 && $realtime != pkt_reset_fall)
-      fail("m_axis changed between clk_pkt edges");
+  // m_axis moves only at clk_pkt edges, except that tvalid falls at once when rst_pkt_n asserts
+  // The interface clears the whole clk_pkt side at once, so the other bits may be cleared with tvalid.
+  always @(m_axis_tdata, m_axis_tuser, m_axis_tlast) begin
+    if (armed && !finished && $realtime != last_pkt_edge &&
+        !(rst_pkt_n === 1'b0 && $realtime == pkt_reset_fall && m_axis_tvalid !== 1'b1))
+      fail($sformatf("m_axis changed between clk_pkt edges to tuser %b tlast %b tdata %h (rst_pkt_n %b)",
+                     m_axis_tuser, m_axis_tlast, m_axis_tdata, rst_pkt_n));
+  end
+
+  always @(m_axis_tvalid) begin
+    if (armed && !finished && $realtime != last_pkt_edge &&
+        !(m_axis_tvalid === 1'b0 && rst_pkt_n === 1'b0 && $realtime == pkt_reset_fall))
+      fail($sformatf("m_axis_tvalid changed to %b between clk_pkt edges (rst_pkt_n %b)", m_axis_tvalid, rst_pkt_n));
   end
 
   // stimulus driver
@@ -962,8 +1095,8 @@ module niltava_demod_tb;
         fail("decision packet still open at the end of the run");
       close_packet(1'b1);
     end
-    if (skip_armed)
-      skip_cut_beats('0, 1'b1);
+    skip_cut_beats('0, 1'b1);
+    skip_dropped_answers('0, 1'b1);
     if (decision_position < decision_count)
       fail($sformatf("%0d of %0d expected decision beats never left, first missing: %s",
                      decision_count - decision_position, decision_count,
@@ -1038,6 +1171,8 @@ module niltava_demod_tb;
 
     $display("summary: test %s, case %s, %0d decision beats, %0d read-back beats, %0d resets, %0d realignments, %0d failures",
              test_name, case_name, decision_beats, readback_beats, reset_events, realign_events, errors);
+    $display("summary: %0d optional decision beats lost in output stops, %0d optional answers dropped", lost_decisions,
+             dropped_answers);
     if (window_misses > 0)
       $display("summary: %0d decision packets left outside the latency window", window_misses);
     if (errors == 0) begin
@@ -1087,6 +1222,8 @@ module niltava_demod_tb;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_us = 0.0;
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("read_limit=%d", read_limit))
+      read_limit = 1'b1;
 
     workload_run = test_name.len() >= 8 && test_name.substr(0, 7) == "workload";
     reset_run = test_name.len() >= 5 && test_name.substr(0, 4) == "reset";
