@@ -54,7 +54,7 @@ Realignment. Every channel that is enabled at the cut restarts from its configur
 
 Slots that started before the cut are dropped and write nothing after it. Let D be the number of cycles from the start of a slot to the cycle of the tlast. A slot with D of 79 or more has finished. A slot with D from 64 to 78 has written context words 0 to D - 64 and the survivor bytes of the same write cycles, and its decision and pair-phase update are dropped. A slot with a smaller D writes nothing. A channel that is disabled at the cut can therefore hold context words of two slots until it is enabled again.
 
-A realignment also stops the output path as a core reset does. Decisions of frames released across it are dropped, and release restarts with output frame F + 3 for a cut in frame F. Release restarts at the schedule frame, 32 cycles before word 0 of the restart frame, and a read answered in those cycles is sent. Each channel then runs as one enabled at its initializing slot, so no decision leaves before output frame F + 63. A lane-state read that is still pending at the cut is dropped (see Read-back words).
+A realignment also stops the output path as a core reset does. Decisions of frames released across it are dropped, and release restarts with output frame F + 3 for a cut in frame F. Release restarts at the schedule frame, about 30 cycles before word 0 of the restart frame, and answers from then on are sent (see Resets). Each channel then runs as one enabled at its initializing slot, so no decision leaves before output frame F + 63. A lane-state read that is still pending at the cut is dropped (see Read-back words).
 
 Configuration words
 -------------------
@@ -134,7 +134,7 @@ A half is invalid (all zero) when its channel is disabled or not served, or has 
 
 Latency. Every decision leaves exactly L = 31,744 clk_core cycles (62 frames) after the first sample of its symbol, plus at most one clk_core cycle for the pair, plus the crossing into clk_pkt and the output pipeline (five to nine clk_pkt cycles, which is at most 15 clk_core cycles) and at most one clk_pkt beat behind a read-back word. Every decision therefore leaves between L and L + 18 clk_core cycles after its symbol's first sample. The bench measures the largest such time, which must stay below 32,768 cycles. For a decoded bit, the symbol is the first coded symbol of its pair.
 
-Read-back words. Every read request gives exactly one read-back beat, within two frames:
+Read-back words. Every read request gives exactly one read-back beat within two frames, unless an output stop or a request rate above the limit drops it:
 
 =======  ==========  ================================================================
 Bits     Field       Meaning
@@ -146,8 +146,21 @@ Bits     Field       Meaning
 [15:0]   data        the value, zero when refused or not served
 =======  ==========  ================================================================
 
-A channel or global read is answered at once. A lane-state read is answered in the channel's first slot that starts at least one cycle after the request, with the half of the context word as it stands at the start of that slot. One lane-state read can be pending in the block. Another one that arrives while it is pending is answered at once with refused set and read_refused in status. A lane-state read stays pending until its answer is formed, 7 + w cycles after the start of the slot that answers it, where w is the context word. A realignment drops a read that is still pending in the cycle of its tlast. The dropped read gets no answer and sets no status bit, and the next lane-state read is accepted at once. The slots that a realignment leaves out answer no lane-state read, so a request for one of their channels waits for the channel's slot in the next frame. Read-back beats leave in the order they are answered, which for lane-state reads need not be the order of the requests. They are sent only outside decision packets.
-At most 64 read requests may arrive in any 512 consecutive cycles. The read-back queue holds 128 words. An answer that finds it full is dropped and sets readback_overflow.
+A channel or global read is answered at once, and so is a lane-state read that is refused or that names a channel the build does not serve. Any other lane-state read waits for the first slot of its channel that starts in the cycle of the request or later, and is answered with the half of context word w as it stands at the start of that slot. The slots that a realignment leaves out answer no lane-state read, so a request for one of their channels waits for the channel's slot in the next frame.
+
+Every answer has an answer cycle A, which sets its place in the read-back path. For an answer given at once, A is the cycle in which s_axis carries the request. For a lane-state read answered by a slot that starts in cycle t0, A is the first cycle from t0 + 4 + w on in which s_axis carries no read request (opcode 2, 3 or 5). Read-back beats leave in the order of their answer cycles, which for lane-state reads need not be the order of the requests.
+
+One lane-state read can be pending in the block. It is pending from the cycle of its request through cycle A + 1. Another lane-state read of a served channel that arrives in this span is answered at once with refused set, and sets read_refused in status. The first one that arrives in cycle A + 2 or later is accepted. A tlast that realigns the input in a cycle of the span drops the pending read, which then gets no answer and sets no status bit. This includes a lane-state read that arrives in the cycle of the tlast itself, and a lane-state read that arrives in the next cycle is accepted.
+
+Read-back path. Every answer enters an answer buffer of 20 entries in clk_core cycle A + 4. In every cycle in which the buffer holds an answer that entered in an earlier cycle, it hands its oldest one to the read-back queue, except in the cycles in which s_axis carries a word whose index is 3 modulo 4, because those cycles write decisions into the reorder buffer. Let P be the cycle in which an answer is handed on. The queue holds 128 words. The clk_pkt side can take the answer from the third clk_pkt edge after the end of cycle P + 2. On each clk_pkt edge at which no decision packet is open and no released decision word waits or is being read, it takes the oldest queued answer. The beat's m_axis_tvalid rises on the third clk_pkt edge after the one that takes it, and the queue word is free again from the third clk_core cycle that begins after the edge on which tvalid rises. Where edges of the two clocks nearly coincide, a crossing can take one edge more.
+
+Pair i of an output frame is released in the cycle in which s_axis carries word 2i of the input frame, and each of the 64 words is read on clk_pkt even when it is not sent. In every frame in which release runs, answers therefore wait from the third clk_pkt edge after the end of the cycle of word 0 until the seventh clk_pkt edge after the end of the cycle of word 126.
+
+An answer is dropped, and readback_overflow in status is set, when it enters the answer buffer while all 20 entries are taken (even if the buffer hands one on in the same cycle), or when it is handed on in a cycle in which all 128 queue words are taken. A drop in cycle D (A + 4 or P) is reported by a status read that arrives in cycle D or later. A status write that clears readback_overflow and arrives before cycle D leaves the bit set.
+
+At most 64 read requests may arrive in any 512 consecutive cycles. Within this limit the buffer holds at most 18 answers and the queue never fills, so no answer is dropped. Read requests in every cycle add one answer to the buffer every four cycles, so after about 80 cycles it drops one answer in four. The queue fills when answers are handed on faster than the clk_pkt side takes them.
+
+An output stop empties the answer buffer and the read-back queue. Their answers are dropped without setting readback_overflow, and so is every answer that enters the buffer while the output path is stopped. After a tlast that realigns the input in cycle X, the buffer hands no answer on after cycle X + 2 and is emptied at the end of cycle X + 3. The clk_pkt side stops on the third clk_pkt edge after the end of cycle X + 2, m_axis_tvalid is low from that edge, and queued answers whose beat has not left by then are dropped. What each reset does is given in the next section.
 
 Resets
 ------
@@ -157,12 +170,12 @@ Both clocks must run while either reset is low. Each reset must stay low for at 
 ============  ==========================================================================================
 Reset         Effect
 ============  ==========================================================================================
-rst_core_n    Clears the input count and alignment, the stager, the channel configuration, the global registers, the scheduler and the lanes. Every channel is then disabled. The clk_pkt side sees the reset through a synchroniser: m_axis_tvalid falls on a clk_pkt edge within four clk_pkt cycles and no beat leaves until release restarts. m_axis never changes between clk_pkt edges.
-rst_pkt_n     Clears the clk_pkt side at once (m_axis_tvalid low) and the release of decisions on the clk_core side. s_axis, the lanes and the registers run on, and no sample is lost.
+rst_core_n    Clears the input count and alignment, the stager, the channel configuration, the global registers, the scheduler and the lanes. Every channel is then disabled. The answer buffer is emptied at once. The clk_pkt side sees the reset through a synchroniser and stops on the third clk_pkt edge after rst_core_n falls (the fourth when it falls very close to an edge). m_axis_tvalid and m_axis_tlast fall there, m_axis_tdata and m_axis_tuser keep their values, and queued answers whose beat has not left are dropped. No beat leaves until release restarts. m_axis never changes between clk_pkt edges.
+rst_pkt_n     Clears the clk_pkt side at once and asynchronously, so m_axis_tvalid, m_axis_tlast, m_axis_tuser and m_axis_tdata are 0 from the moment it falls. It also empties the answer buffer and the read-back queue at once, dropping their answers, and stops the release of decisions on the clk_core side. s_axis, the lanes and the registers run on, status keeps its bits, and no sample is lost.
 both          Both of the above.
 ============  ==========================================================================================
 
-While the output path is in reset, or until release restarts, decisions that fall due are dropped and read-back answers are dropped. Release restarts with the first output frame whose words were all written after both sides left reset: output frame 1 after the alignment that follows a core reset, frame F + 2 after a packet reset that ends in frame F, and frame F + 3 after a realignment in frame F. The first beat after a reset is therefore a decision word of a whole output frame or a read-back answer to a request made after the reset.
+While the output path is in reset, or until release restarts, decisions that fall due are dropped and read-back answers are dropped. Release restarts with the first output frame whose words were all written after both sides left reset: output frame 1 after the alignment that follows a core reset, frame F + 2 after a packet reset that ends in frame F, and frame F + 3 after a realignment in frame F. The first beat after a reset is therefore a decision word of a whole output frame or a read-back answer to a request made after the reset. Release restarts at the schedule frame, so answers that enter the answer buffer from word 482 of the frame before the restart frame on are kept, which are those with an answer cycle from word 478 on.
 s_axis accepts words from the first clk_core cycle after rst_core_n has been released internally (two clk_core cycles after the rising edge): a word in that cycle is counted, and a tlast in it aligns the block.
 
 Where requests meet
@@ -177,14 +190,18 @@ Two configuration words for one channel     Each takes its own slot, in arrival 
 Pair-phase update from a lane and a         The configuration write wins, and the update is lost.
 configuration write of the channel in one
 cycle
-Lane-state read and the channel's slot      A request before the slot's start cycle is answered in it,
-start                                       one in that cycle by the next slot.
+Lane-state read and the channel's slot      A request in the slot's start cycle or before is answered in it,
+start                                       a later one by the channel's next slot.
+Lane-state read while another is pending    Answered at once with refused set through cycle A + 1 of the pending read, accepted from cycle A + 2 on (see Read-back words).
+Lane-state answer and read requests         The answer cycle A moves past every cycle that carries a read request, and the read stays pending meanwhile.
 Channel enabled in mid-frame                The next slot of the channel initializes it, whether that slot is in this frame or the next.
-Realignment and a pending lane-state read   The read is dropped unless its answer was formed by the cycle of the tlast (see Read-back words).
+Realignment and a pending lane-state read   A tlast from the read's request cycle through cycle A + 1 drops it with no answer and no status bit. After that its answer is in the read-back path and leaves or is lost like any other beat at the stop.
 Realignment and a configuration word        The word is taken as at any other time, also in the 34 words in which no slot is issued.
 Context bank ports                          Never one address on both ports in a cycle: a channel's words are read and written once a frame, in slots of the same lane at least 16 cycles apart.
 Survivor bank ports                         Never one address on both ports in a cycle: reads and writes of a channel take different stages.
 Stager banks                                Frame f is written to bank f mod 2 while frame f - 1 is read from the other.
 Reorder buffer across clocks                Decisions of output frame R are written during frame R - 1 into area R mod 2 and read during frame R, so a word is never written while it can be read.
-Read-back queue across clocks               Written on clk_core behind its Gray write pointer, read on clk_pkt behind its Gray read pointer. A full queue drops the answer.
+Answer buffer                               Takes one answer a cycle and hands one on in three cycles of four. An answer that finds it full is dropped and sets readback_overflow.
+Read-back queue across clocks               Written on clk_core behind its Gray write pointer, read on clk_pkt behind its Gray read pointer. A word is written again only after its beat has left and the read pointer has crossed back. An answer handed on to a full queue is dropped and sets readback_overflow.
+Answer drop and a status access             A status read from the drop's cycle on reports it. A clear of readback_overflow that arrives earlier leaves the bit set.
 ==========================================  ===================================================================

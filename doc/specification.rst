@@ -180,9 +180,16 @@ Reorder buffer and read-back queue
     the last read.
 
     The read-back queue has its own Gray write pointer, which crosses into clk_pkt, and its own Gray read pointer, which crosses
-    back. At most 64 read requests arrive in any 512 cycles and every answer leaves within two frames, so no more than 128
-    answers wait at once and the queue holds 128 words. An answer that finds the queue full is dropped as NILTAVA-DEMOD
-    interface, Output stream says.
+    back. A queue word is written again only after its beat has left and the read pointer has crossed back. At most 64 read
+    requests arrive in any 512 cycles and every answer leaves within two frames, so no more than 128 answers wait at once and
+    the queue holds 128 words.
+
+    Answers reach the queue through an answer buffer of 20 entries, because the write port takes an answer only in the three
+    cycles of four that decision writes leave free. A burst of 64 requests in consecutive cycles leaves at most 17 answers in
+    it, and a lane-state answer behind the burst adds one. Above the request limit the buffer and the queue drop answers, and
+    every drop sets readback_overflow. The flag's register is cleared only by rst_core_n, like the status bit that it sets, so
+    a packet reset in the cycle after a drop cannot lose it. NILTAVA-DEMOD interface, Output stream, gives the cycle of each
+    step and the drop rules.
 
 Lane pipeline
 -------------
@@ -332,7 +339,7 @@ Crossings
 Resets
     Both resets assert asynchronously and are released synchronously through reset_sync wrappers in their own domains.
     rst_core_n clears the clk_core logic and rst_pkt_n the clk_pkt logic. Only rst_pkt_n clears clk_pkt flops asynchronously, so
-    a core reset changes m_axis only on clk_pkt edges. What each reset does at the ports is in NILTAVA-DEMOD interface, Resets.
+    a core reset changes m_axis only on clk_pkt edges, while a packet reset sets all of m_axis to 0 at once. What each reset does at the ports is in NILTAVA-DEMOD interface, Resets.
 
     The output path resets through a handshake, so that no pointer is cleared while the other side still acts on it:
 
@@ -344,7 +351,8 @@ Resets
        receives.
     3. The output path stays in reset until the handshake has completed and both resets are released. Release restarts at the
        next frame boundary, with the first output frame whose words were all written after the reset. Decisions that fall due
-       before then, and read-back answers, are dropped.
+       before then, and read-back answers, are dropped. Either reset empties the answer buffer at once, and the queue is
+       emptied when the pointers are cleared.
 
     A reset must stay low for at least 3 clk_pkt cycles plus 3 clk_core cycles. The request needs up to 3 cycles of the
     receiving clock to be captured (one cycle to the first sampling edge and two synchroniser stages), and the acknowledgement

@@ -263,12 +263,10 @@ module output_reorder
       answer_head <= '0;
       answer_tail <= '0;
       answer_count <= '0;
-      readback_overflow <= 1'b0;
     end else if (!ready) begin
       answer_head <= '0;
       answer_tail <= '0;
       answer_count <= '0;
-      readback_overflow <= 1'b0;
     end else begin
       if (answer_push) begin
         answer_tail <= (answer_tail == 5'(ANSWER_DEPTH - 1)) ? 5'd0 : answer_tail + 5'd1;
@@ -277,7 +275,16 @@ module output_reorder
         answer_head <= (answer_head == 5'(ANSWER_DEPTH - 1)) ? 5'd0 : answer_head + 5'd1;
       end
       answer_count <= answer_count + {4'd0, answer_push} - {4'd0, answer_pop};
-      readback_overflow <= (answer_pop & queue_full) | (answer_valid & running & ~answer_push);
+    end
+  end
+
+  // The flag of a dropped answer takes the core reset only, like the status bit that it sets, so
+  // that a packet reset in the next cycle cannot clear it on its way.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      readback_overflow <= 1'b0;
+    end else begin
+      readback_overflow <= (answer_pop & queue_full) | (ready & answer_valid & running & ~answer_push);
     end
   end
 
