@@ -183,7 +183,8 @@ bench: lib
 
 # Testbench with the design's assertions
 # The sign-off command builds the testbench without --assert, so the design's own assertions fire
-# only in this build. A run fails on an assertion, a crash or a missing BENCH PASS line.
+# only in this build. A run fails on an assertion, a crash or a missing BENCH PASS line. A failing run
+# that signoff/pending lists as bench_assert/NAME is printed but does not fail the target.
 BENCH_ASSERT_DIR = $(BUILD)/bench_assert
 BENCH_ASSERT_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_ASSERT_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -204,23 +205,35 @@ bench-assert:
 	  -Mdir $(BENCH_ASSERT_DIR)/obj -o $(abspath $(BENCH_ASSERT_DIR))/bench -f $(BENCH_ASSERT_DIR)/sources.f \
 	  $(sort $(wildcard sim/*.v)) $(BENCH_ASSERT_KIT)/primitives.v $(BENCH_ASSERT_KIT)/sky130_fd_sc_hd.v \
 	  > $(BENCH_ASSERT_DIR)/build.log 2>&1 || { tail -20 $(BENCH_ASSERT_DIR)/build.log; exit 1; }
-	@failed=0; count=0; total=$$(wc -l < $(BENCH_ASSERT_DIR)/runs.txt); \
+	@failed=0; count=0; passed=0; listed_failures=0; total=$$(wc -l < $(BENCH_ASSERT_DIR)/runs.txt); \
 	while IFS= read -r plusargs; do \
 	  count=$$((count + 1)); \
 	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9_.,=+-]/_/g'); \
 	  log=$(BENCH_ASSERT_DIR)/logs/$$name.log; \
 	  timeout 300 $(BENCH_ASSERT_DIR)/bench $$plusargs +period_ns=$(BENCH_ASSERT_PERIOD) < /dev/null > $$log 2>&1; \
 	  status=$$?; \
+	  listed=0; \
+	  if awk -v key="bench_assert/$$name" '$$1 == key { found = 1 } END { exit !found }' signoff/pending; then \
+	    listed=1; \
+	  fi; \
 	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -n 1)" = "BENCH PASS" ] && \
 	     ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then \
-	    echo "[bench-assert] run $$count of $$total passed: $$plusargs"; \
+	    echo "[bench-assert] run $$count of $$total passed: $$plusargs"; passed=$$((passed + 1)); \
+	    if [ $$listed -eq 1 ]; then \
+	      echo "[bench-assert] remove the row bench_assert/$$name from signoff/pending"; failed=1; \
+	    fi; \
 	  else \
 	    grep -m 6 -E 'BENCH FAIL|%Error|Assertion failed' $$log; \
-	    echo "[bench-assert] run $$count of $$total FAILED (exit $$status): $$plusargs, log $$log"; failed=1; \
+	    if [ $$listed -eq 1 ]; then \
+	      echo "[bench-assert] run $$count of $$total FAILED as signoff/pending lists: $$plusargs, log $$log"; \
+	      listed_failures=$$((listed_failures + 1)); \
+	    else \
+	      echo "[bench-assert] run $$count of $$total FAILED (exit $$status): $$plusargs, log $$log"; failed=1; \
+	    fi; \
 	  fi; \
 	done < $(BENCH_ASSERT_DIR)/runs.txt; \
-	if [ $$failed -ne 0 ]; then echo "[bench-assert] FAILED"; exit 1; fi; \
-	echo "[bench-assert] all $$total runs passed with assertions on"
+	if [ $$failed -ne 0 ]; then echo "[bench-assert] FAILED, $$passed of $$total runs passed"; exit 1; fi; \
+	echo "[bench-assert] $$passed of $$total runs passed with assertions on, $$listed_failures failed as signoff/pending lists"
 
 # Sign-off's early check of constraints and taps on the placed design
 early: $(PLACE_DIR)/place.odb

@@ -84,7 +84,7 @@
       "+test=rates",
       "+test=enable_one",
       "+test=random_start +case=enable_one +verilator+rand+reset+2 +verilator+seed+17",
-      "+test=random_start_resets +case=resets +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=resets_running +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,6 +15,15 @@ plusargs entry of the bench list in design.json, with +period_ns appended. A bui
 project's root, with the RTL, the SRAM models in sim/ and the kit's cell models for the clock gates. The four-state simulator
 runs it too, with the commands in tools/. Add +trace to print every beat.
 
+The sign-off command builds the testbench without --assert, so the design's own assertions (issue_on_count in the lane front
+end, the bank port checks of the crossbar and others) never fire there. ``make bench-assert`` builds the same sources with
+Verilator's --assert, with the options above, in $(BUILD)/bench_assert, and runs every entry of the bench list one after another
+from the project's root. A run fails when an assertion fires, when the testbench crashes or times out after 300 seconds, or when
+its last BENCH line is not BENCH PASS. A failing run that signoff/pending lists under the key bench_assert/NAME (NAME as the
+sign-off command names the run, for example ``bench_assert/test=resets,pkt_phase_ns=5.3``) is printed but does not fail the
+target, and a listed run that passes fails it until the row is removed. CI runs it right after the sign-off command's bench
+check. A clean build takes about 11 seconds at -j 8 and the runs about 10 seconds.
+
 =========================  ======================  ====================================================================
 Plusarg                    Default                 Effect
 =========================  ======================  ====================================================================
@@ -77,9 +86,10 @@ checks where it can:
   beats that the stop may cut (see above).
 * In a run whose name starts with reset, every core reset is followed by a valid word in the first cycle that s_axis accepts
   (the third line after the last reset line).
-* A realignment is placed where no lane-state read is pending, and no lane-state read is answered in the first slot of its
-  channel after a cut, because the interface does not say what such a read returns. The model also stops with an error on a
-  pair-phase update within 8 cycles of a cut, since it may fall on either side of it.
+* A realignment is placed where no lane-state read is pending, because the model does not yet drop such a read as the
+  interface states. No lane-state read is answered in the first slot of its channel after a cut, because that slot reads
+  context words that the cut slots may have written in part. The model also stops with an error on a pair-phase update within
+  8 cycles of a cut, since it may fall on either side of it.
 * Release restarts with the block's schedule frame, 32 cycles ahead of the input frame that the model counts, so an answer
   in the last 32 cycles before a restart can leave. The model stops with an error on any read-back answer in the last 64
   cycles before a restart, and on a status read while readback_overflow is not certain.
@@ -87,8 +97,8 @@ checks where it can:
 Runs
 ----
 
-The design.json bench list holds these twelve runs. Together they take about 12 seconds of Verilator time at LANES = 4, or
-2 seconds with eight runs side by side.
+The design.json bench list holds these twelve runs. Together they take 7.3 seconds of simulation at LANES = 4 in the sign-off
+command's bench check (figure rtl_simulation_s).
 
 ====================================================  ===============  =================================================
 Run (plusargs)                                        Case             What it covers
@@ -139,8 +149,14 @@ Run (plusargs)                                        Case             What it c
 +test=random_start +case=enable_one                   enable_one       The same from a random start: Verilator fills
 +verilator+rand+reset+2 +verilator+seed+17                             every register and memory of the design with
                                                                        random values before the resets act.
-+test=random_start_resets +case=resets                resets           The resets case from another random start.
-+verilator+rand+reset+2 +verilator+seed+5
++test=resets_running                                  resets_running   From a random start, core resets and both resets
++verilator+rand+reset+2 +verilator+seed+5                              at 8 successive cycles of a release pointer step
+                                                                       while decisions of 16 running channels leave
+                                                                       (core alone at cycles 0, 3, 4 and 7, both at 1,
+                                                                       2, 5 and 6). Each reset cuts a decision packet
+                                                                       and is followed by an aligning tlast in the first
+                                                                       accepted cycle, a frame read and the channels
+                                                                       enabled again, 594 frames.
 ====================================================  ===============  =================================================
 
 The case unserved is for the two-lane build and runs in tests/lanes2 (see below).
@@ -247,12 +263,22 @@ each time.
 Results
 -------
 
-With the realignment, reset sweep and read-back error cases, the sign-off command's bench check (``signoff run
-signoff/niltava_demod.toml --only lock,design,bench -j 8``) passed 11 of the 12 runs on the RTL of the realignment contract
-(uncommitted tree), in 13 seconds. The same runs in an own Verilator build with ``--assert``, so that the design's assertions
-are active, gave the same result, with no assertion fired. On the RTL of commit a864ed2, the realignment case stops at the
-lane control's assertion that a slot was issued off the grid (at the cut in frame 66), and config_readback fails, because
-the channels now start again with start values after its cut.
+The RTL of commit f2d9c55 (realignment with channels running) was run with the cases of this page, resets_running included.
+The sign-off bench check is ``signoff run signoff/niltava_demod.toml --only lock,design,bench -j 8``, and the extra
+resets_running runs used an own build with --assert and ``+cases`` pointing at the generated case.
+
+=============================  ==============================================================================
+Run                            Outcome
+=============================  ==============================================================================
+Sign-off bench check           OPEN, 11 of 12 runs pass in 7.3 s of simulation. test=readback_errors fails as
+                               signoff/pending lists. bench_symbols_per_frame 128, bench_latency_cycles 31756.
+``make bench-assert``          The same 11 of 12 pass, and no assertion fires in any run.
+resets_running, extra runs     Pass at clk_pkt phases 0, 5.3, 10.6 (resets 2.5 ns late) and 13.9 ns and from a
+                               random start, with 167 or 168 decision beats and 25 or 26 optional beats lost in
+                               the 8 stops.
+=============================  ==============================================================================
+
+The four-state simulator was not run on this RTL.
 
 test=readback_errors fails, with 16 failures of two kinds:
 
@@ -266,9 +292,38 @@ test=readback_errors fails, with 16 failures of two kinds:
 The resets case loses 22 to 24 optional decision beats and drops 15 optional answers in its stops, depending on the clk_pkt
 phase, which shows that the sweep moves across the boundary of what a stop cuts.
 
-The table below gives the outcome of the earlier runs.
+Two faults planted in a copy of the output path were caught by every run of both reset cases, with and without
+resets_running: release pointers that a stop does not clear (a decision packet late by 31 cycles and a word 63 out of
+place), and a stop request dropped two cycles early (a read left unanswered and words out of order).
 
-The table gives the outcome at commit 4c7deb4, whose RTL is that of commit 1d1bd80 (which fixed the survivor byte read before its write and the lane
+Checks seen to fail
+-------------------
+
+Each of these was made in a copy of the tree outside the repository and is not kept.
+
+=====================================  ================================================  ==========================================
+Check                                  Bad input                                         Failure
+=====================================  ================================================  ==========================================
+``make bench-assert``                  The RTL of commit a864ed2, which predates the     Run test=realign stops at the lane
+                                       realignment with channels running                 control's assertion "a slot was issued
+                                                                                         off the grid" at 330,730 ns, with no
+                                                                                         BENCH FAIL before it, and the target
+                                                                                         fails. config_readback fails as well.
+align_error                            config_readback with its status read at line      "status reads align_error 0, expected 1
+                                       4163 sent as a misnumbered word (tuser 0xBC)      from the stimulus", the only failure
+align_error                            config_readback with its status clear at line     "status reads align_error 1, expected 0
+                                       3650 sent as a misnumbered word (tuser 0xB4)      from the stimulus"
+align_error                            A misnumbered sample word that no longer sets     "status reads align_error 0, expected 1
+                                       align_error in the RTL (sample stager)            from the stimulus" in config_readback
+First beat after a stop                resets with an optional word 0 of frame 4         "first decision beat after an output stop
+                                       before the first beat after the packet reset at   is word 1, inside its packet", and the
+                                       320,296 ns, which becomes word 1                  channel check of word 1
+=====================================  ================================================  ==========================================
+
+The two misnumbered status words show a rule that the interface does not state (see What is not covered). They are not
+cases of the bench list.
+
+The table below gives the outcome at commit 4c7deb4, whose RTL is that of commit 1d1bd80 (which fixed the survivor byte read before its write and the lane
 resets). The Verilator column is the sign-off command's bench check (``signoff run signoff/niltava_demod.toml --only
 lock,design,bench``). The four-state simulator column is ``make simulate_bench``, which runs the same plusargs on the RTL files in
 design.json order, the SRAM models in sim/ and the kit's cell models, with its own two-state random mode on niltava_demod for the
@@ -324,11 +379,13 @@ the whole sign-off run of route7. A run with the cases of this page (output in b
 The difference is mutant 25, whose set-aside proof took 26 seconds in the whole run and ran out of its time limit in the
 other. The lane-state reads and the realignment of config_readback catch mutants 26, 31 and 102.
 
-The realignment case cuts the even frame 70 to 506 words (4 n + 2) with every channel running, which is the cut that mutant
-10 needs. The mutant check has not been run with the new cases.
+On the RTL of commit f2d9c55, the coverage and mutant checks do not run while test=readback_errors fails, since both need
+every run to pass with no mutant on, so ``make bench`` fails there. In a copy of the tree with that run taken out of the list,
+coverage reached 99.9% of lines and 99.7% of branches, and the mutant check caught 24 of 30 and 18 of 20. That was the same
+with the last random-start run on the resets case or on resets_running, with the same survivors.
 
-The survivors are listed below. None of them changes an output under any input that NILTAVA-DEMOD interface allows, so no
-test on this design can catch them, and the check stays one mutant short of its bar.
+The survivors are listed below. Apart from mutant 21, whose reason was not worked out on this RTL, none of them changes an
+output under any input that NILTAVA-DEMOD interface allows, so no test on this design can catch them.
 
 =======  ============================================  ===============================================================
 Mutant   Change                                        Why no run fails
@@ -339,24 +396,16 @@ Mutant   Change                                        Why no run fails
                                                        an initializing slot. A realignment clears the scheduler's
                                                        record only, but every slot from before the cut leaves the
                                                        lane before a slot issued after it reaches its decision.
-10       bit 1 of the length of a cut frame in         Only a cut of an even frame to a length of 4n + 2 or 4n + 3
-         sample bank 0 stuck at 0                      sets that bit, and such a cut is off the 16-cycle lane grid.
-                                                       The two words it clears are read only by the slots of the
-                                                       next frame. The interface allows the cut only with every
-                                                       channel disabled, so each of those slots is either not
-                                                       issued or the initializing slot of a channel enabled after
-                                                       the cut, which writes start values and drops its samples.
-                                                       The resets case runs this (cut at word 485, channels 100 and
-                                                       101 enabled right after) and the mutant survives it. A cut
-                                                       with a channel running catches it, but then issue_on_count
-                                                       fires on the unchanged design.
-21       index bit of lane 3's oldest slot record      The inverted output also feeds the register's own hold path,
-         inverted                                      so the register toggles in every cycle between slot starts.
-                                                       Its only reader, the start metric of context words 9 and 11
-                                                       in an initializing write-back, samples it 10 and 12 cycles
-                                                       after the slot start, where the two inversions cancel. The
-                                                       start value of channel 3, word 9, read in config_readback
-                                                       is right under the mutant.
+10       bit 1 of the length of a cut frame in         Only a cut of an odd frame to a length of 4n + 2 or 4n + 3
+         sample bank 1 stuck at 0                      sets that bit, and the two words it clears belong to the cut
+                                                       frame. A realignment restarts every enabled channel, so the
+                                                       slots that read the cut frame are initializing slots, which
+                                                       drop their samples, and no slot processes a cut frame. The
+                                                       length of a cut frame therefore reaches no output.
+21       the flush of a realignment leaves stage 3     Not worked out on this RTL. Stage 3 holds a slot issued 49 to
+         of lane 2's slot record valid                 64 cycles before the cut, which the interface says writes
+                                                       nothing. A test would read the setting and lane state of a
+                                                       channel of lane 2 that is disabled right after a cut.
 23       output stop synchroniser output not reset     The flop loads the reset value of the first stage at the
                                                        first clk_pkt edge of a reset, while the reader it drives is
                                                        held in reset by the same signal. Every reset lasts at least
@@ -388,8 +437,9 @@ What is not covered
   about 6 cycles early or late still passes. Likewise an index error in the model is caught only where it breaks the order,
   the channel settings or the window, and a shift by one or two words between channels of the same settings is not.
 * Which read-back answers a full queue drops is judged with the model's timing bounds, so an answer near the moment the queue
-  fills or a word frees may go either way. The realignment case has no lane-state read pending at a cut and reads no lane
-  state in the first slot after one, because the interface does not state the outcome.
+  fills or a word frees may go either way. The realignment case has no lane-state read pending at a cut, so the rule that
+  the interface gives for it (the read is dropped and the next one is accepted at once) is not tested, and it reads no lane
+  state in the first slot after a cut.
 * Verilator's random start gives every element of one memory the same random value, so it does not test memories whose words
   differ. The gate-level simulations of the sign-off command start from three random states and from all ones.
 * Scan shift and capture are not run here.
@@ -398,9 +448,16 @@ What is not covered
   within 8 cycles of a pair-phase update.
 * Lane-state reads in the first 64 frames after the start values skip the FEC traceback fields (the high halves of context
   words 12 to 14), which depend on survivor bytes written before the start values.
-* After a core reset every channel is disabled, so the core and both-reset sweeps over a release pointer step step over
-  empty pair words. A damaged pointer shows there only in the packets after the channels are enabled again at the end of the
-  case. One core reset alone falls with decisions flowing. The resets last 8 cycles (78.1 ns), the specification's 3 clk_pkt
-  plus 3 clk_core cycles, below the interface's rounded 80 ns.
+* After a core reset every channel is disabled, so the core and both-reset sweeps of the resets case step over empty pair
+  words. resets_running sweeps a release pointer step that carries decisions, but each of its 8 cycles once, with a core
+  reset alone at 4 of them and both resets at the other 4, at one clk_pkt phase, because each reset needs 65 frames of
+  running channels before it. The read-back queue step is swept with decisions flowing only for the packet-side reset, and
+  the resets after a realignment fall with every channel off. The resets last 8 cycles (78.1 ns), the specification's 3 clk_pkt plus 3 clk_core cycles, below the
+  interface's rounded 80 ns.
+* The interface does not state whether a status read or write carried by a misnumbered configuration word sees the
+  align_error that the same word sets. The testbench and the model take the bit as set first. The block answers such a read
+  without the bit and keeps the bit after such a clear (see Checks seen to fail). No case of the bench list holds such a word.
+* The read-back queue's behaviour above the request limit is not stated by the interface, so test=readback_errors fails and
+  stays in the bench list as a listed miss.
 * The two-lane test with its own stimulus checks the structure of the output only, not decision values, and its latency check
   has a loose upper bound of L plus 20 clk_pkt cycles. Its replay of the model's case has no latency or protocol checks.

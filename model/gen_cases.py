@@ -321,8 +321,7 @@ def config_readback_case():
     # Read the start values of channel 3 between its initializing slot and its first symbol
     stimulus.config(2, 3, (3 << 28) | (9 << 1))
 
-    # Cut frame 12 on the 16-cycle lane grid, clear of every enabled slot. A cut off the grid restarts
-    # the running lanes off their slot count, which the lane front end's issue_on_count assertion rejects.
+    # Cut frame 12 on the 16-cycle lane grid, clear of every enabled slot
     stimulus.cut(12, 479)
 
     # Read status and the frame count after the cut
@@ -515,6 +514,43 @@ def resets_case():
                "at the end")
 
 
+# Resets of the sweep with decisions in flight, one at each cycle of a release pointer step: (core, pkt)
+RUNNING_RESETS = [(1, 0), (1, 1), (1, 1), (1, 0), (1, 0), (1, 1), (1, 1), (1, 0)]
+RUNNING_FRAMES = 65
+
+
+def resets_running_case():
+    """Core resets and both resets at successive cycles of a release pointer step that carries decisions.
+
+    A core reset disables every channel, so each reset follows RUNNING_FRAMES frames after the channels
+    were enabled, when their decisions leave. Reset j falls at word 14 + j, where pair words 6 to 10 of
+    channels 12 to 21 leave every two cycles, and the aligning tlast comes in the first accepted cycle.
+    """
+    stimulus = Stimulus()
+    channels = [(channel, 1 if channel in (9, 22) else 0, channel & 1, 1 if channel in (8, 11, 22, 23) else 0)
+                for channel in range(8, 24)]
+    enable_frames = []
+    frame = 0
+    for step, (core, pkt) in enumerate(RUNNING_RESETS):
+        enable_frames.append(frame)
+        reset_frame = frame + RUNNING_FRAMES
+        stimulus.reset(reset_frame, 14 + step, core=core, pkt=pkt)
+        stimulus.cut(reset_frame, 24 + step)
+        read_at(stimulus, reset_frame + 3, 200, READ_FRAME)
+        frame = reset_frame + 1
+    enable_frames.append(frame)
+    frames = frame + RUNNING_FRAMES + 1
+
+    # Enable the same channels after every reset
+    for n, (channel, rate, index, fec) in enumerate(channels):
+        stimulus.signal(channel, mixed_signal(channel, 10, rate, index, fec, frames))
+        for enable_frame in enable_frames:
+            stimulus.config(enable_frame, channel, (1 << 28) | config_word(1, rate, index, fec, n & 1, fec))
+    write_case("resets_running", stimulus, frames, "Sixteen channels with core resets and both resets at successive "
+               "cycles of a release pointer step while decisions leave, each followed by an aligning tlast in the "
+               "first accepted cycle and by enabling the channels again")
+
+
 def refused_burst(stimulus, frame, first_word, words, every_cycle=False, channel_reads=False):
     """Reads in three of every four words, or in every word, each answered at once.
 
@@ -622,7 +658,7 @@ def unserved_case():
 
 def main(argv):
     names = argv[1:] or ["lane", "config_readback", "resets", "phases", "rates", "enable_one", "unserved", "workload",
-                         "realign", "readback_errors"]
+                         "realign", "readback_errors", "resets_running"]
     for name in names:
         if name == "lane":
             lane_cases()
@@ -644,6 +680,8 @@ def main(argv):
             realign_case()
         elif name == "readback_errors":
             readback_errors_case()
+        elif name == "resets_running":
+            resets_running_case()
         else:
             print("gen_cases: unknown case group %s" % name)
             return 1

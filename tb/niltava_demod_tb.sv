@@ -8,7 +8,7 @@ module niltava_demod_tb;
   import niltava_pkg::*;
 
   // case files
-  localparam int STIMULUS_DEPTH = 1 << 18;
+  localparam int STIMULUS_DEPTH = 1 << 19;
   localparam int BEAT_DEPTH = 1 << 15;
   localparam logic [43:0] STIMULUS_END = 44'hFFF_FFFF_FFFF;
   localparam logic [43:0] DECISION_END = 44'hFFF_FFFF_FFFF;
