@@ -204,4 +204,5 @@ Reorder buffer across clocks                Decisions of output frame R are writ
 Answer buffer                               Takes one answer a cycle and hands one on in three cycles of four. An answer that finds it full is dropped and sets readback_overflow.
 Read-back queue across clocks               Written on clk_core behind its Gray write pointer, read on clk_pkt behind its Gray read pointer. A word is written again only after its beat has left and the read pointer has crossed back. An answer handed on to a full queue is dropped and sets readback_overflow.
 Answer drop and a status access             A status read from the drop's cycle on reports it. A clear of readback_overflow that arrives earlier leaves the bit set.
+Misnumbered word and a status access        A configuration word whose tuser[6:0] differs from the count sets align_error. A status read in that word reads the bit as it was before it, and a later read sees it set. A clear of align_error in that word may leave the bit set or clear it (the order is free).
 ==========================================  ===================================================================
