@@ -1,7 +1,9 @@
 # NILTAVA-DEMOD sign-off configuration
 include = "signoff/niltava_demod.limits.toml"
 design = "design.json"
-patience = 4
+# Every tool time-out is eight times the default, because one set-aside proof of the mutant check ran out of time
+# at four times on this 100,000-cell block while other jobs shared the machine.
+patience = 8
 
 [files]
 synth = "build/synth/niltava_demod.v"
