@@ -2,6 +2,10 @@
 
 # Run by tclsh, the script starts an openroad session of its own for each corner and mode, and sums them up.
 set limit 0.35
+# Register and SRAM clock pins are held to 0.24 ns at the aged slow corner, because sign-off holds them to 150 ps at
+# the typical corner, which reads about 1.65 times faster.
+set sink_limit 0.24
+set sink_corner ss_100C_1v60_aged
 set corners {ss_100C_1v60_aged tt_025C_1v80 ff_n40C_1v95}
 set modes {func shift capture}
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
@@ -67,105 +71,19 @@ foreach name {CHECK_DB CHECK_CORNER CHECK_MODE} {
 }
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
-if {$corner ni $corners} { fail "unknown corner $corner" }
 if {$mode ni $modes} { fail "unknown mode $mode" }
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? [string map [list \{corner\} $corner] $::env(CHECK_SPEF)] : ""}]
 puts "clock_slew: corner $corner, mode $mode"
-# Read the layout, DEF with the views or an OpenROAD database
-set db_file $::env(CHECK_DB)
-set lib_dir [expr {[info exists ::env(LIB_DIR)] ? $::env(LIB_DIR) : "build/lib"}]
-set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
-if {![file exists $db_file]} { fail "no database at $db_file" }
-if {[file extension $db_file] eq ".def"} {
-    read_lef $kit/techlef/sky130_fd_sc_hd__nom.tlef
-    read_lef $kit/lef/sky130_fd_sc_hd.lef
-    foreach lef [lsort [glob -nocomplain $lib_dir/sky130_sram_*.lef]] { read_lef $lef }
-    read_def $db_file
-} else {
-    read_db $db_file
-}
 
-# Read the corner's libraries, the SRAMs' typical view at every corner
-set cell_libs [dict create \
-    ss_100C_1v60_aged $lib_dir/sky130_fd_sc_hd__ss_100C_1v60_aged.lib \
-    tt_025C_1v80 $kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
-    ff_n40C_1v95 $kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
-set libs [concat [dict get $cell_libs $corner] [lsort [glob -nocomplain $lib_dir/sky130_sram_*_TT_1p8V_25C.lib]]]
-if {[llength $libs] != 4} { fail "expected the cell library and three SRAM views, found: $libs" }
-foreach lib $libs {
-    if {![file exists $lib]} { fail "no library $lib" }
-    read_liberty $lib
-}
-
-# Read the mode's constraints with the clocks propagated
-# clock_tree_built stays unset, so the port budgets are read against the ideal clock, which no figure here uses.
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-
-# Read or estimate the parasitics
-if {$spef ne ""} {
-    if {![file exists $spef]} { fail "no parasitics at $spef" }
-    read_spef $spef
-} else {
-    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-    estimate_parasitics -placement
-}
-
-# Walk the clock network from the ports, stopping at register and SRAM clock pins
-proc cell_kind {master} {
-    set name [$master getName]
-    if {[$master isBlock]} { return sram }
-    if {[regexp {__(sdlclkp|dlclkp)_} $name]} { return gate }
-    if {[regexp {__(mux2i?|mux4)_} $name]} { return mux }
-    if {[regexp {__(clkinv|inv|bufinv|clkinvlp)_} $name]} { return inverter }
-    if {[regexp {__(clkbuf|buf|bufbuf|clkdlybuf4s\d+|dlygate4sd\d+|dlymetal6s\d+s)_} $name]} { return buffer }
-    return other
-}
-proc clock_network_pins {} {
-    set block [ord::get_db_block]
-    set found [dict create]
-    set queue {}
-    set visited [dict create]
-    foreach port {clk_core clk_pkt} {
-        set bterm [$block findBTerm $port]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "no clock port $port" }
-        dict set found $port port
-        lappend queue [$bterm getNet]
-    }
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        if {[dict exists $visited [$net getName]]} continue
-        dict set visited [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set name "[$inst getName]/[[$iterm getMTerm] getName]"
-            set kind [cell_kind [$inst getMaster]]
-            if {$kind eq "sram"} {
-                dict set found $name sram
-                continue
-            }
-            if {[get_property [get_pins $name] is_register_clock]} {
-                dict set found $name register
-                continue
-            }
-            if {$kind eq "other"} { fail "clock reaches $name, which is neither a clock-tree cell nor a clock pin" }
-            dict set found $name $kind
-            foreach output [$inst getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                dict set found "[$inst getName]/[[$output getMTerm] getName]" $kind
-                lappend queue [$output getNet]
-            }
-        }
-    }
-    return $found
-}
+# Read the layout, libraries, constraints and parasitics, and find the clock network
+source [file join [file dirname [info script]] clock_network.tcl]
 
 # Collect the clock network and read its slews
-set network [clock_network_pins]
+set network [clock_network_pins {clk_core clk_pkt}]
 set worst 0.0
 set worst_pin ""
 set worst_kind ""
+set worst_sink 0.0
 set over {}
 set unclocked {}
 set counts [dict create]
@@ -184,8 +102,11 @@ dict for {name kind} $network {
         set worst_pin $name
         set worst_kind $kind
     }
-    if {$slew > $limit} { lappend over [list $slew $name $kind] }
+    set pin_limit [expr {$kind in {register sram} && $corner eq $sink_corner ? $sink_limit : $limit}]
+    if {$slew > $pin_limit} { lappend over [list $slew $name $kind] }
+    if {$kind in {register sram} && $slew > $worst_sink} { set worst_sink $slew }
 }
+puts [format {clock_slew: worst register or SRAM clock pin %.3f ns} $worst_sink]
 dict for {kind count} $counts {
     puts "clock_slew: $count $kind pins"
 }
@@ -193,7 +114,7 @@ dict for {kind count} $counts {
 # Report the pins over the limit, worst first
 set report $check_dir/clock_slew_${corner}_$mode.rpt
 set handle [open $report w]
-puts $handle "Clock pins over $limit ns, corner $corner, mode $mode, [dict size $network] pins"
+puts $handle "Clock pins over $limit ns (clock pins of registers and SRAMs at $sink_corner over $sink_limit ns), corner $corner, mode $mode, [dict size $network] pins"
 foreach entry [lsort -real -decreasing -index 0 $over] {
     lassign $entry slew name kind
     puts $handle [format {%8.3f  %-10s %s} $slew $kind $name]

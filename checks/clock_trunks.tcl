@@ -3,7 +3,6 @@
 # Runs inside openroad. A trunk net is a clock net that drives another clock-tree cell, so the trunk
 # runs from the clock ports down to the last buffers that branch, and the leaf nets below them are left out.
 set trunk_layers {met4 met5}
-set access_length 5.0
 set clock_ports [expr {[info exists ::env(CHECK_CLOCKS)] ? $::env(CHECK_CLOCKS) : {clk_core clk_pkt}}]
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
 set preroute [expr {[info exists ::env(CHECK_PREROUTE)] && $::env(CHECK_PREROUTE) eq "1"}]
@@ -147,19 +146,48 @@ foreach name $trunk_layers {
 set lower [lmap name $allowed {expr {$name in $trunk_layers ? [continue] : $name}}]
 puts "clock_trunks: router layers for clock nets ($source): [join $allowed {, }]"
 
-# Measure the routed wires of each trunk net, layer by layer
+# Measure every routed piece of each trunk net against the rule
+# A piece on met4 or met5 must be at least twice the least width. A piece below met4 is pin access when it lies
+# within access_reach um of a pin of its net, where the router has to leave the trunk layers to reach the pin's
+# own layer; any other piece below met4 is a fault.
+set access_reach 10.0
 proc add_length {table_name layer length} {
     upvar $table_name table
     if {![dict exists $table $layer]} { dict set table $layer 0.0 }
     dict set table $layer [expr {[dict get $table $layer] + $length}]
 }
+proc pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+proc near_pin {box boxes reach} {
+    foreach pin $boxes {
+        lassign $pin x0 y0 x1 y1
+        set dx [expr {max(0, max($x0 - [$box xMax], [$box xMin] - $x1))}]
+        set dy [expr {max(0, max($y0 - [$box yMax], [$box yMin] - $y1))}]
+        if {$dx <= $reach && $dy <= $reach} { return 1 }
+    }
+    return 0
+}
 set routed 0
 set wire_faults 0
+set pieces 0
+set access_pieces 0
 set lengths [dict create]
 set report $check_dir/clock_trunks.rpt
 file mkdir $check_dir
 set handle [open $report w]
-puts $handle [format {%-8s %-10s %-12s %s} clock layer "length um" net]
+puts $handle "# Every piece of every trunk net: met4 and met5 at twice the least width, below met4 only within"
+puts $handle "# $access_reach um of a pin of the net (pin access)"
+puts $handle [format {%-8s %-6s %9s %10s  %-7s %s} clock layer "width um" "length um" verdict net]
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 foreach entry $trunks {
@@ -167,33 +195,34 @@ foreach entry $trunks {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr routed
-    set net_lengths [dict create]
+    set boxes [pin_boxes $net]
     set paths [odb::dbWirePathItr]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $shape]} {
             set box [$shape cget -shape]
             if {[$box isVia]} continue
-            set layer [[$shape cget -layer] getName]
+            set layer [[$box getTechLayer] getName]
             set dx [expr {[$box xMax] - [$box xMin]}]
             set dy [expr {[$box yMax] - [$box yMin]}]
             set width [expr {min($dx, $dy) / $dbu}]
             set length [expr {max($dx, $dy) / $dbu}]
-            add_length net_lengths $layer $length
+            add_length lengths $layer $length
+            incr pieces
             if {$layer in $trunk_layers} {
-                if {$width * $dbu < 2 * [dict get $least_width $layer]} {
-                    if {$wire_faults < 10} { puts [format {clock_trunks: %s: %.3f um wide on %s} [$net getName] $width $layer] }
-                    incr wire_faults
-                }
-            } elseif {$length > $access_length} {
-                if {$wire_faults < 10} { puts [format {clock_trunks: %s: %.1f um on %s} [$net getName] $length $layer] }
+                set verdict [expr {$width * $dbu < 2 * [dict get $least_width $layer] ? "FAULT" : "rule"}]
+            } elseif {[near_pin $box $boxes [expr {$access_reach * $dbu}]]} {
+                set verdict access
+                incr access_pieces
+            } else {
+                set verdict FAULT
+            }
+            if {$verdict eq "FAULT"} {
+                if {$wire_faults < 10} { puts [format {clock_trunks: %s: %.3f um wide, %.1f um long on %s} [$net getName] $width $length $layer] }
                 incr wire_faults
             }
+            puts $handle [format {%-8s %-6s %9.3f %10.2f  %-7s %s} $port $layer $width $length $verdict [$net getName]]
         }
-    }
-    dict for {layer length} $net_lengths {
-        add_length lengths $layer $length
-        puts $handle [format {%-8s %-10s %-12.1f %s} $port $layer $length [$net getName]]
     }
 }
 close $handle
@@ -203,7 +232,7 @@ if {$routed} {
     dict for {layer length} $lengths {
         puts [format {clock_trunks: %.0f um of trunk wire on %s} $length $layer]
     }
-    puts "clock_trunks: $routed of [llength $trunks] trunk nets routed, $wire_faults wire faults (list in $report)"
+    puts "clock_trunks: $routed of [llength $trunks] trunk nets routed, $pieces pieces, $access_pieces of them pin access below met4, $wire_faults faults (every piece in $report)"
 }
 set faults [expr {$rule_faults + $layer_faults + $wire_faults}]
 if {$faults} {
