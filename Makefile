@@ -107,7 +107,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.stamp
 
 route: $(ROUTE_DIR)/route.odb
 	@echo "[route] $(ROUTE_DIR)/route.odb is up to date"
-$(ROUTE_DIR)/inputs.stamp: $(CTS_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(ROUTE_DIR)/inputs.stamp: $(CTS_DIR)/cts.odb flow/route.tcl flow/trunk_rule.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call refresh_stamp,,route)
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.stamp
 	@echo "[route] log in $(ROUTE_DIR)/route.log"

@@ -14,21 +14,9 @@ set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 # Read the late rising arrival at a pin
 proc late_arrival {pin} {
-    set late [get_property [get_pins $pin] arrival_max_rise]
+    set late [get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise]
     if {![string is double -strict $late]} { error "clock balance: no arrival at $pin" }
     return $late
-}
-
-# Find each head's mids and each mid's leaves
-set head_mids [dict create]
-set mid_leaves [dict create]
-foreach inst [$block getInsts] {
-    if {![regexp {^(clk_core_head\d+)_leaf\d+$} [$inst getName] -> head]} continue
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set mid [[$iterm getInst] getName] }
-    }
-    if {![dict exists $mid_leaves $mid]} { dict lappend head_mids $head $mid }
-    dict lappend mid_leaves $mid "[$inst getName]/X"
 }
 
 # Put a chain in front of an input pin, led by a clkbuf_16 where the pin hangs on a long trunk net
@@ -68,52 +56,62 @@ proc add_chain {input missing name} {
     }
 }
 
-# Balance in three rounds, since each round moves the slews and wires a little
-# Each head whose leaves are early gets a chain at its input, up to the latest head, and each mid that is early
-# within its head one at its own input. The first round goes by the placement estimate. The next two route the
-# design in a trial, which is taken back, and read its extracted wires, because global routes missed the routed
-# delays of some heads by 0.5 ns.
-for {set round 1} {$round <= 3} {incr round} {
-    if {$round > 1} {
-        begin_trial
-        global_route -keep_to_tracks
-        detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
-        extract_parasitics -for_timing -ext_model_file $rules
-        set source "trial route"
-    } else {
-        estimate_parasitics -placement
-        set source "estimate"
-    }
-    set mid_arrival [dict create]
-    dict for {mid leaves} $mid_leaves {
-        dict set mid_arrival $mid [tcl::mathfunc::max {*}[lmap pin $leaves {late_arrival $pin}]]
-    }
-    if {$round > 1} { end_trial -undo }
+# Balance in two rounds, since each round moves the slews and wires a little
+# Both rounds route the design in a trial, which is taken back, and read its extracted wires, because the placement
+# estimate missed the routed delays of some heads by 0.5 ns. Chains came out about a quarter slower than the delays
+# above, and a head that a chain made too late then set the insertion delay of the whole tree. The first round
+# therefore fills only part of each head's gap, and the second measures what the chains gave and fills the rest.
+set first_fill 0.7
+set asked [dict create]
+set chain_scale 1.0
+for {set round 1} {$round <= 2} {incr round} {
+    begin_trial
+    global_route -keep_to_tracks
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
+    extract_parasitics -for_timing -ext_model_file $rules
     set head_arrival [dict create]
-    dict for {head mids} $head_mids {
-        dict set head_arrival $head [tcl::mathfunc::max {*}[lmap mid $mids {dict get $mid_arrival $mid}]]
+    dict for {head pins} $head_leaf_pins {
+        if {![string match clk_core_* $head]} continue
+        dict set head_arrival $head [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
     }
+    end_trial -undo
     set before $chain_cells
 
-    # Bring the early mids of each head to its latest, after the placement estimate
+    # Measure what the first round's chains gave, against the drift of the heads without a chain
     if {$round > 1} {
-        dict for {head mids} $head_mids {
-            foreach mid $mids {
-                set missing [expr {[dict get $head_arrival $head] - [dict get $mid_arrival $mid]}]
-                if {$missing > $balance_step} { add_chain [[$block findInst $mid] findITerm A] $missing $mid }
-            }
+        set drift [lmap {head arrival} $head_arrival {
+            expr {[dict exists $asked $head] ? [continue] : $arrival - [dict get $first_arrival $head]}
+        }]
+        set drift [lindex [lsort -real $drift] [expr {[llength $drift] / 2}]]
+        set ratios [lmap {head amount} $asked {
+            expr {([dict get $head_arrival $head] - [dict get $first_arrival $head] - $drift) / $amount}
+        }]
+        if {[llength $ratios]} {
+            set chain_scale [lindex [lsort -real $ratios] [expr {[llength $ratios] / 2}]]
+            set chain_scale [expr {min(1.6, max(0.8, $chain_scale))}]
         }
+        puts [format {[cts] balance round %d: heads drifted %.3f ns, chains gave %.2f times their listed delay} \
+            $round $drift $chain_scale]
     }
+    set first_arrival $head_arrival
 
-    # Bring every head to the latest
+    # Name the latest heads and the delay that they were given before
+    set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $head_arrival] 0 5]
+    puts "\[cts\] balance round $round: latest heads [join [lmap {head arrival} $latest {format {%s %.3f (chain %.2f)} $head $arrival [expr {[dict exists $asked $head] ? [dict get $asked $head] : 0}]}] {, }]"
+
+    # Bring every head towards the latest
     set target [tcl::mathfunc::max {*}[dict values $head_arrival]]
+    set fill [expr {$round == 1 ? $first_fill : 1.0}]
     foreach entry $head_inputs {
         lassign $entry name input
-        set missing [expr {$target - [dict get $head_arrival $name]}]
-        if {$missing > $balance_step} { add_chain $input $missing $name }
+        set missing [expr {$fill * ($target - [dict get $head_arrival $name]) / $chain_scale}]
+        if {$missing > $balance_step} {
+            add_chain $input $missing $name
+            dict set asked $name [expr {[dict exists $asked $name] ? [dict get $asked $name] + $missing : $missing}]
+        }
     }
-    puts [format {[cts] balance round %d: mids reach their leaves %.3f to %.3f ns (%s), %d delay cells added} \
-        $round [tcl::mathfunc::min {*}[dict values $mid_arrival]] $target $source [expr {$chain_cells - $before}]]
+    puts [format {[cts] balance round %d: heads reach their leaves %.3f to %.3f ns (trial route), %d delay cells added} \
+        $round [tcl::mathfunc::min {*}[dict values $head_arrival]] $target [expr {$chain_cells - $before}]]
     if {$chain_cells == $before} break
     global_connect
     detailed_placement

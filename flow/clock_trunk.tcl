@@ -39,10 +39,12 @@ proc column_edge {boxes index function} {
     tcl::mathfunc::$function {*}[lmap box $boxes {lindex $box $index}]
 }
 
-# Place the spine in the middle of the lane column
+# Place the spine in the lane column, halfway between the outermost tap columns
 set lane_west [column_edge $context_boxes 2 max]
 set lane_east [column_edge $survivor_boxes 0 min]
-set spine_x [expr {($lane_west + $lane_east) / 2}]
+set west_taps [expr {([column_edge $context_boxes 0 min] + 2 * [column_edge $context_boxes 2 max]) / 3}]
+set east_taps [expr {([column_edge $survivor_boxes 2 max] + [column_edge $output_boxes 0 min]) / 2}]
+set spine_x [expr {($west_taps + $east_taps) / 2}]
 
 # Put the ribs on the strips and on the channels between the context banks
 set rib_heights [list [expr {([lindex $core_box 1] + [lindex $context_boxes 0 1]) / 2}]]
@@ -53,17 +55,19 @@ lappend rib_heights [expr {([lindex $context_boxes end 3] + [lindex $core_box 3]
 
 
 # Offer taps in the vertical channels and over the columns, and keep those clear of the SRAMs
-# The input column's few registers hang on taps two thirds across the context column, which keeps every rib
-# within about 900 um of the spine and the west ribs within about 650 um. The lane column gets three taps a rib,
-# none in the channel beside the context banks, whose mouths the crossbar and broadcast wires fill.
+# The lane column gets three taps a rib, none in the channel beside the context banks, whose mouths the crossbar and
+# broadcast wires fill. The input column's registers hang on taps in the channel between the stager and the
+# context banks, which lie beyond the reach of one rib driver (far sites, below).
 set lane_width [expr {$lane_east - $lane_west}]
+set input_taps [expr {([column_edge $stager_boxes 2 max] + [column_edge $context_boxes 0 min]) / 2}]
 set tap_columns [list \
-    [expr {([column_edge $context_boxes 0 min] + 2 * [column_edge $context_boxes 2 max]) / 3}] \
+    $input_taps \
+    $west_taps \
     [expr {$lane_west + $lane_width / 6}] \
     $spine_x \
     [expr {$lane_east - $lane_width / 6}] \
     [expr {([column_edge $survivor_boxes 0 min] + [column_edge $survivor_boxes 2 max]) / 2}] \
-    [expr {([column_edge $survivor_boxes 2 max] + [column_edge $output_boxes 0 min]) / 2}]]
+    $east_taps]
 set tap_clearance 12.0
 proc clear_of_macros {x y} {
     global macro_boxes tap_clearance
@@ -83,6 +87,18 @@ foreach y $rib_heights {
 }
 puts "\[cts\] trunk: spine at x [format %.1f $spine_x], ribs at y [join [lmap y $rib_heights {format %.1f $y}] {, }],\
  [llength $taps] tap sites"
+
+# Mark the far tap sites, beyond the reach of a rib driver at the spine
+# A far site's rib driver drives a repeater far_step um short of the site, which drives its taps, and the free heads
+# there get one buffer instead of two, so that every register stays the same number of cells from the port.
+set rib_reach 1000.0
+set far_step 500.0
+set far_taps {}
+set index 0
+foreach site $taps {
+    if {abs([lindex $site 0] - $spine_x) > $rib_reach} { lappend far_taps $index }
+    incr index
+}
 
 # Add a clock buffer, placed with its centre at x y in um, and its output net
 proc add_buffer {name x y master} {
@@ -176,22 +192,19 @@ proc sink_points {iterms} {
     lmap iterm $iterms {concat [pin_location $iterm] [list $iterm]}
 }
 
-# Hang leaf buffers of at most leaf_size pins each on a head's net, through mid buffers of at most mid_size leaves
-# A mid sits at the middle of its leaves, or beside the head where the head is a clock gate that drives it. A
-# leaf's pins span at most leaf_span um (half the perimeter of their box), because the sparse registers of the
-# input column would otherwise share a leaf across hundreds of microns.
-set leaf_size 18
+# Hang leaf buffers of at most leaf_size pins each straight on a head's net
+# A leaf's pins span at most leaf_span um (half the perimeter of their box), because the sparse registers of the
+# input column would otherwise share a leaf across hundreds of microns. Each SRAM clock pin gets a leaf of its own.
+set leaf_size 24
 set leaf_span 150.0
-set mid_size 4
 set leaf_count 0
-set mid_count 0
-proc add_leaves {name net iterms {mid_site {}}} {
-    global leaf_size leaf_span mid_size trunk_master leaf_count mid_count
+set head_leaf_pins [dict create]
+proc add_leaves {name net iterms} {
+    global leaf_size leaf_span trunk_master leaf_count head_leaf_pins
     set points {}
     set groups {}
     foreach point [sink_points $iterms] {
         if {[[[[lindex $point 2] getInst] getMaster] isBlock]} {
-            # Give each SRAM clock pin a leaf of its own beside the pin
             lappend groups [list $point]
         } else {
             lappend points $point
@@ -204,23 +217,50 @@ proc add_leaves {name net iterms {mid_site {}}} {
     set index 0
     foreach group $groups {
         set leaf [add_buffer "${name}_leaf$index" {*}[centre_of $group] $trunk_master]
+        drive $leaf $net
         foreach point $group {
             set iterm [lindex $point 2]
             $iterm disconnect
             $iterm connect [output_net $leaf]
         }
+        dict lappend head_leaf_pins $name "[$leaf getName]/X"
         lappend leaves [concat [centre_of $group] [list $leaf]]
         incr index
         incr leaf_count
     }
+    return $leaves
+}
+
+# Hang copies of a second-level clock gate on a head's net, each beside at most gate_leaf_size of its pins
+# A clock gate drives no more than a few pins within gate_leaf_span um at the slew that the clock pins need.
+set gate_leaf_size 6
+set gate_leaf_span 100.0
+set gate_leaf_count 0
+proc add_gate_leaves {name net iterms gate} {
+    global gate_leaf_size gate_leaf_span gate_master gate_leaf_count head_leaf_pins
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set index 0
-    foreach group [split_points $leaves [expr {([llength $leaves] + $mid_size - 1) / $mid_size}]] {
-        set site [expr {[llength $mid_site] ? $mid_site : [centre_of $group]}]
-        set mid [add_buffer "${name}_mid$index" {*}$site $trunk_master]
-        drive $mid $net
-        foreach leaf $group { drive [lindex $leaf 2] [output_net $mid] }
+    foreach group [split_groups [sink_points $iterms] $gate_leaf_size $gate_leaf_span] {
+        lassign [centre_of $group] x y
+        regexp {(\d+)$} $name -> head_number
+        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy${head_number}_$index"]
+        $copy setLocation [expr {round($x * $dbu - [$gate_master getWidth] / 2.0)}] [expr {round($y * $dbu - [$gate_master getHeight] / 2.0)}]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
+        [$copy findITerm SCE] connect [[$gate findITerm SCE] getNet]
+        [$copy findITerm CLK] connect $net
+        set gated [odb::dbNet_create $block "[$copy getName]_net"]
+        $gated setSigType CLOCK
+        [$copy findITerm GCLK] connect $gated
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $gated
+        }
+        dict lappend head_leaf_pins $name "[$copy getName]/GCLK"
         incr index
-        incr mid_count
+        incr gate_leaf_count
     }
 }
 
@@ -240,13 +280,16 @@ foreach iterm [$port_net getITerms] {
 }
 
 # Split a sink list into heads of at most head_size pins each, whose pins span at most head_span um (half the
-# perimeter of their box), so that a head drives a few mids on short wires
-set head_size 360
-set head_span 500.0
-proc add_heads {kind tap iterms gate} {
-    global heads head_size head_span
-    foreach group [split_groups [sink_points $iterms] $head_size $head_span] {
-        lappend heads [list $kind $tap [lmap point $group {lindex $point 2}] $gate {}]
+# perimeter of their box), so that a head drives its leaves on short wires
+set head_size [expr {8 * $leaf_size}]
+set head_span 350.0
+proc add_heads {kind tap iterms gate {size 0}} {
+    global heads head_size head_span taps
+    if {$size == 0} { set size $head_size }
+    foreach group [split_groups [sink_points $iterms] $size $head_span] {
+        set members [lmap point $group {lindex $point 2}]
+        if {$kind eq "viterbi"} { set tap [nearest $taps {*}[centre_of $group]] }
+        lappend heads [list $kind $tap $members $gate]
     }
 }
 set index 0
@@ -255,7 +298,8 @@ foreach sinks $free_sinks {
     incr index
 }
 
-# Sort each lane gate's registers to the tap sites, and keep its Viterbi gate whole
+# Sort each lane gate's registers to the tap sites, and give its Viterbi gate's registers heads of their own
+set viterbi_gates {}
 foreach gate $lane_gates {
     set groups [lrepeat [llength $taps] {}]
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -265,8 +309,8 @@ foreach gate $lane_gates {
             set viterbi_sinks [lmap sink [[[$inst findITerm GCLK] getNet] getITerms] {
                 expr {[$sink isOutputSignal] ? [continue] : $sink}
             }]
-            set tap [nearest $taps {*}[centre_of [sink_points $viterbi_sinks]]]
-            lappend heads [list viterbi $tap $viterbi_sinks $gate $inst]
+            add_heads viterbi 0 $viterbi_sinks [list $gate $inst] [expr {8 * $gate_leaf_size}]
+            lappend viterbi_gates $inst
             continue
         }
         set index [nearest $taps {*}[pin_location $iterm]]
@@ -279,9 +323,10 @@ foreach gate $lane_gates {
     }
 }
 
-# Build the trunk from the port: pin buffer, centre buffer, a spine driver for each side of each rib, a rib
-# driver for the inner taps of each side and one for each outer tap site, then the taps
-# Each driver sees about 1 mm of trunk wire at most, which keeps its output slew near 0.3 ns at the aged slow
+# Build the trunk from the port: pin buffer, centre buffer, a spine driver for each side of each rib, rib drivers
+# of at most rib_taps taps each, for the inner tap sites of a side together and for each outer site alone, then
+# the taps
+# Each driver sees about 0.9 mm of trunk wire at most, which keeps its output slew near 0.3 ns at the aged slow
 # corner.
 set used_taps [lsort -integer -unique [lmap head $heads {lindex $head 1}]]
 foreach iterm [$port_net getITerms] { $iterm disconnect }
@@ -296,56 +341,97 @@ drive $centre_buffer [output_net $pin_buffer]
 set inner_reach 500.0
 set tap_buffers [dict create]
 set tap_heads 3
+set tap_reach 800.0
+set rib_taps 3
 set tap_count 0
 set rib_count 0
 set spine_count 0
+
+# Split the heads of a tap site into groups of tap_heads at most, each for its own tap buffer, and start a new
+# group where the wires to the heads would pass tap_reach um
+proc site_groups {index} {
+    global heads taps tap_heads tap_reach
+    lassign [lindex $taps $index] x y
+    set site_heads {}
+    set head_number 0
+    foreach head $heads {
+        if {[lindex $head 1] == $index} {
+            lassign [centre_of [sink_points [lindex $head 2]]] head_x head_y
+            set angle [expr {atan2($head_y - $y, $head_x - $x)}]
+            set reach [expr {abs($head_x - $x) + abs($head_y - $y)}]
+            lappend site_heads [list $angle $reach $head_number]
+        }
+        incr head_number
+    }
+    set groups {}
+    set group {}
+    set group_reach 0.0
+    foreach entry [lsort -real -index 0 $site_heads] {
+        lassign $entry angle reach head_number
+        if {[llength $group] && ([llength $group] >= $tap_heads || $group_reach + $reach > $tap_reach)} {
+            lappend groups [list $index $group]
+            set group {}
+            set group_reach 0.0
+        }
+        lappend group $head_number
+        set group_reach [expr {$group_reach + $reach}]
+    }
+    if {[llength $group]} { lappend groups [list $index $group] }
+    return $groups
+}
+
 set rib_index 0
 foreach y $rib_heights {
     foreach side {west east} side_offset {-1 1} {
         set inner {}
         set outer {}
-        foreach index $used_taps {
+        foreach index [lsort -command {apply {{a b} {
+            global taps spine_x
+            expr {abs([lindex $taps $a 0] - $spine_x) < abs([lindex $taps $b 0] - $spine_x) ? -1 : 1}
+        }}} $used_taps] {
             lassign [lindex $taps $index] x tap_y
             if {$tap_y != $y || ($side eq "west") != ($x < $spine_x)} continue
+            set groups [site_groups $index]
+            puts [format {[cts] tap site %.0f %.0f: %d heads on %d taps} $x $y [llength [concat {*}[lmap g $groups {lindex $g 1}]]] [llength $groups]]
             if {abs($x - $spine_x) <= $inner_reach} {
-                lappend inner $index
+                lappend inner {*}$groups
             } else {
-                lappend outer [list $index]
+                lappend outer $groups
             }
         }
-        set groups [concat [expr {[llength $inner] ? [list $inner] : {}}] $outer]
-        if {![llength $groups]} continue
+        set units {}
+        foreach groups [concat [expr {[llength $inner] ? [list $inner] : {}}] $outer] {
+            for {set first 0} {$first < [llength $groups]} {incr first $rib_taps} {
+                lappend units [lrange $groups $first [expr {$first + $rib_taps - 1}]]
+            }
+        }
+        if {![llength $units]} continue
         set spine [add_buffer "clk_core_spine${rib_index}_$side" [expr {$spine_x + 6.0 * $side_offset * ($rib_index + 1)}] \
             $middle $trunk_master]
         drive $spine [output_net $centre_buffer]
         incr spine_count
-        set group_index 0
-        foreach members $groups {
-            set rib [add_buffer "clk_core_rib${rib_index}_${side}_$group_index" \
-                [expr {$spine_x + $side_offset * (4.0 + 6.0 * $group_index)}] $y $trunk_master]
+        set unit_index 0
+        foreach unit $units {
+            set rib [add_buffer "clk_core_rib${rib_index}_${side}_$unit_index" \
+                [expr {$spine_x + $side_offset * (4.0 + 6.0 * $unit_index)}] $y $trunk_master]
             drive $rib [output_net $spine]
             incr rib_count
-            incr group_index
-            foreach index $members {
+            set far_index [lindex $unit 0 0]
+            if {$far_index in $far_taps} {
+                set far_x [expr {[lindex $taps $far_index 0] - $side_offset * ($far_step - 6.0 * $unit_index)}]
+                set repeater [add_buffer "clk_core_rib${rib_index}_${side}_${unit_index}_far" $far_x $y $trunk_master]
+                drive $repeater [output_net $rib]
+                set rib $repeater
+            }
+            incr unit_index
+            foreach entry $unit {
+                lassign $entry index group
                 lassign [lindex $taps $index] x
-                # Split a site's heads into groups of three at most, each on its own tap buffer
-                set site_heads {}
-                set head_number 0
-                foreach head $heads {
-                    if {[lindex $head 1] == $index} {
-                        lappend site_heads [concat [centre_of [sink_points [lindex $head 2]]] [list $head_number]]
-                    }
-                    incr head_number
-                }
-                set part 0
-                foreach group [split_points $site_heads [expr {([llength $site_heads] + $tap_heads - 1) / $tap_heads}]] {
-                    set tap [add_buffer [format {clk_core_tap_%.0f_%.0f_%d} $x $y $part] [expr {$x + 6.0 * $part}] \
-                        [expr {$y + $row_height}] $trunk_master]
-                    drive $tap [output_net $rib]
-                    foreach entry $group { dict set tap_buffers [lindex $entry 2] $tap }
-                    incr part
-                    incr tap_count
-                }
+                set tap [add_buffer [format {clk_core_tap_%.0f_%.0f_%d} $x $y $tap_count] [expr {$x + 6.0 * ($tap_count % 8)}] \
+                    [expr {$y + $row_height}] $trunk_master]
+                drive $tap [output_net $rib]
+                foreach head_number $group { dict set tap_buffers $head_number $tap }
+                incr tap_count
             }
         }
     }
@@ -353,63 +439,67 @@ foreach y $rib_heights {
 }
 
 # Hang the heads on the taps
+set far_gated [llength [lmap head $heads {expr {[lindex $head 0] ne "free" && [lindex $head 1] in $far_taps ? 1 : [continue]}}]]
+if {$far_gated} { puts "\[cts\] warning: $far_gated gated heads at far tap sites are one cell deeper than the rest" }
+
 # Both cells of a head sit at the middle of its sinks, so that the tap's clkbuf_16 and not a clock gate drives the
-# way there. A Viterbi head sits at its gate, and its mid buffers beside it, because the gate drives them straight.
+# way there. A Viterbi head's buffer drives copies of the Viterbi gate, each beside a few of its registers.
 set head_index 0
 set gate_copies 0
 set head_inputs {}
 foreach head $heads {
-    lassign $head kind tap iterms gate viterbi
+    lassign $head kind tap iterms gate
     set tap_net [output_net [dict get $tap_buffers $head_index]]
     lassign [centre_of [sink_points $iterms]] x y
     set name "clk_core_head$head_index"
-    if {$kind eq "viterbi"} {
-        set box [$viterbi getBBox]
-        set x [expr {[$box xMin] / double($dbu)}]
-        set y [expr {[$box yMin] / double($dbu)}]
-    }
     if {$kind eq "free"} {
         set first [add_buffer "${name}_first" $x $y $trunk_master]
         drive $first $tap_net
-        set second [add_buffer "${name}_second" $x $y $trunk_master]
-        drive $second [output_net $first]
-        add_leaves $name [output_net $second] $iterms
+        if {$tap in $far_taps} {
+            add_leaves $name [output_net $first] $iterms
+        } else {
+            set second [add_buffer "${name}_second" $x $y $trunk_master]
+            drive $second [output_net $first]
+            add_leaves $name [output_net $second] $iterms
+        }
         lappend head_inputs [list $name [$first findITerm A]]
         incr head_index
         continue
     }
-    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$head_index"]
+    set lane_gate [lindex $gate 0]
+    set copy [odb::dbInst_create $block $gate_master "[$lane_gate getName]_copy$head_index"]
     $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $copy setPlacementStatus PLACED
-    [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
-    [$copy findITerm SCE] connect [[$gate findITerm SCE] getNet]
+    [$copy findITerm GATE] connect [[$lane_gate findITerm GATE] getNet]
+    [$copy findITerm SCE] connect [[$lane_gate findITerm SCE] getNet]
     [$copy findITerm CLK] connect $tap_net
     set gated [odb::dbNet_create $block "${name}_gated"]
     $gated setSigType CLOCK
     [$copy findITerm GCLK] connect $gated
     lappend head_inputs [list $name [$copy findITerm CLK]]
     incr gate_copies
+    set buffer [add_buffer "${name}_gate_buffer" $x $y $trunk_master]
+    drive $buffer $gated
     if {$kind eq "lane"} {
-        set buffer [add_buffer "${name}_gate_buffer" $x $y $trunk_master]
-        drive $buffer $gated
         add_leaves $name [output_net $buffer] $iterms
     } else {
-        [$viterbi findITerm CLK] disconnect
-        [$viterbi findITerm CLK] connect $gated
-        add_leaves $name [[$viterbi findITerm GCLK] getNet] $iterms [list $x $y]
+        add_gate_leaves $name [output_net $buffer] $iterms [lindex $gate 1]
     }
     incr head_index
 }
-foreach gate $lane_gates {
+
+# Remove the gates that the copies replace
+foreach gate [concat $viterbi_gates $lane_gates] {
     set gated [[$gate findITerm GCLK] getNet]
     [$gate findITerm CLK] disconnect
     odb::dbInst_destroy $gate
     if {![llength [$gated getITerms]]} { odb::dbNet_destroy $gated }
 }
 puts "\[cts\] clk_core: $tap_count taps on $rib_count rib drivers and $spine_count spine drivers, $head_index heads\
- ([llength $lane_gates] lane gates copied $gate_copies times), $mid_count mid and $leaf_count leaf buffers"
+ ([llength $lane_gates] lane gates copied $gate_copies times, [llength $viterbi_gates] Viterbi gates $gate_leaf_count times),\
+ $leaf_count leaf buffers"
 
-# Give clk_pkt a pin buffer and one tap at the middle of its sinks, with mid and leaf buffers below
+# Give clk_pkt a pin buffer and one tap at the middle of its sinks, with leaf buffers below
 set pkt_net [[$block findBTerm clk_pkt] getNet]
 set pkt_sinks [$pkt_net getITerms]
 foreach iterm $pkt_sinks { $iterm disconnect }
@@ -419,7 +509,26 @@ set pkt_pin_buffer [add_buffer clk_pkt_pin_buffer $pin_x [expr {[lindex $core_bo
 drive $pkt_pin_buffer $pkt_net
 set pkt_tap [add_buffer clk_pkt_tap {*}[centre_of [sink_points $pkt_sinks]] $trunk_master]
 drive $pkt_tap [output_net $pkt_pin_buffer]
-add_leaves clk_pkt [output_net $pkt_tap] $pkt_sinks
+set pkt_leaves [add_leaves clk_pkt [output_net $pkt_tap] $pkt_sinks]
+
+# Drive clk_pkt's leaves through levels of buffers, each driving four at most, so that no net spans the output column
+set level 0
+while {[llength $pkt_leaves] > 4} {
+    set nodes {}
+    set index 0
+    foreach group [split_points $pkt_leaves [expr {([llength $pkt_leaves] + 3) / 4}]] {
+        set buffer [add_buffer "clk_pkt_level${level}_$index" {*}[centre_of $group] $trunk_master]
+        drive $buffer [output_net $pkt_tap]
+        foreach node $group {
+            [[lindex $node 2] findITerm A] disconnect
+            drive [lindex $node 2] [output_net $buffer]
+        }
+        lappend nodes [concat [centre_of $group] [list $buffer]]
+        incr index
+    }
+    set pkt_leaves $nodes
+    incr level
+}
 
 # Connect the supplies of the new cells
 global_connect

@@ -22,6 +22,18 @@ foreach inst [$block getInsts] {
 # drawn taps (-clk_nets) it left the gated branches unbalanced.
 source flow/clock_trunk.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Keep two free sites on each side of every clock cell
+# The trunk nets' wires at twice the width and spacing reach the pins of neighbouring clock cells, which the
+# router would otherwise taper to the default width.
+proc clock_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clk_(core|pkt)_} [$inst getName]] || [string match *_copy* [$inst getName]]} { lappend cells $inst }
+    }
+    return $cells
+}
+set_placement_padding -instances [lmap inst [clock_cells] {get_cells [$inst getName]}] -left 2 -right 2
 detailed_placement
 set_propagated_clock [all_clocks]
 
@@ -71,12 +83,9 @@ source flow/clock_balance.tcl
 rule_trunks
 
 # Hold the clock cells in place and out of repair
-set clock_cells {}
-foreach inst [$block getInsts] {
-    if {[regexp {^clk_(core|pkt)_} [$inst getName]] || [string match *_copy* [$inst getName]]} {
-        $inst setPlacementStatus FIRM
-        lappend clock_cells $inst
-    }
+set clock_cells [clock_cells]
+foreach inst $clock_cells {
+    $inst setPlacementStatus FIRM
 }
 set_dont_touch [lmap inst $clock_cells {get_cells [$inst getName]}]
 

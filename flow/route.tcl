@@ -120,10 +120,15 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 unset_dont_touch $clock_nets
 check_placement -verbose
 
-# Route in detail, signals on met1 to met4 and the clock trunks on met4 and met5
+# Route in detail, signals on met1 to met4 and the clock trunks on met4 and met5, the trunks first
 # Antennas left after the repair above are cured by metal bridges alone.
 puts "\[route\] detailed route"
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -output_drc $out_dir/route_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -output_drc $out_dir/route_drc.rpt -verbose 1 \
+    -first_nets [lmap net $trunks {get_full_name $net}]
+
+# Draw the trunks' tapered met4 and met5 paths at the rule's width
+source flow/trunk_rule.tcl
+close_trunk_rule $out_dir
 
 # Fill the rows and join the new cells to the supplies
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

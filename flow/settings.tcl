@@ -32,7 +32,9 @@ set rail_width 0.48
 set met4_width 1.2
 set met4_pitch 60.0
 set met5_width 3.2
-set met5_pitch 84.0
+# A met5 strap every 84 um leaves 80 um corridors, where the clock ribs and their tap nets run at twice the width
+# and spacing (6.4 um a wire); at 42 um the corridors at the rib heights could not hold them without tapering.
+set met5_pitch 168.0
 
 # Routing layers
 set signal_layers met1-met4
