@@ -163,3 +163,94 @@ not yet run exists but has not run on the complete design.
      - Two decision areas of 64 words, and words 128 to 255 as a read-back queue with its own Gray write and read pointers. At
        most 64 read requests arrive in any 512 cycles, and a full queue drops the answer and sets readback_overflow.
      - Bench run config_readback, with bursts of read requests while decisions stream.
+
+Review of the frozen design
+---------------------------
+
+The design frozen at route9 was read in the same way, and so was the plan for its closure. Rows FR-1 to FR-7 come from the
+frozen design and rows CR-1 to CR-4 from the closure plan. Each change that followed is named in the fix column, with the
+test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - FR-1
+     - All 128 channels run and a valid s_axis_tlast arrives at word 200 of a frame. The interface forbade it, the lane front
+       end's issue_on_count assertion fired, and every channel's state stayed undefined until the host disabled and enabled
+       it again. A slipped word count at the channelizer will happen over a twenty-year life.
+     - Serious
+     - The scheduler skips the slots of the cut and flushes the lanes' slot records and counts, so the next slot lands on
+       count 0. Every write enable of a flushed slot is held low. config_regs marks every enabled channel to initialize at its
+       first slot on the new grid and drops a pending lane-state read. NILTAVA-DEMOD interface, Alignment, states the rules.
+     - Bench run realign (eight cuts on and off the grid, words 0 to 510, every mode, one cut inside the previous skip window),
+       with make bench-assert for the design's assertions. About 3,500 cut positions and double cuts at LANES 2 and 4 fired no
+       assertion.
+   * - FR-2
+     - The requirements ask for resets in each cycle of a transfer between the clocks; the bench set two clk_pkt phases a
+       case.
+     - Serious
+     - None in the design. The bench sweeps each reset alone and both together over the cycles of a release-pointer step,
+       a read-back queue step and the stop handshake, and checks m_axis between clk_pkt edges.
+     - Bench runs resets (three phases) and resets_running (random start), NILTAVA-DEMOD verification, Runs.
+   * - FR-3
+     - Overflow of the read-back queue and answers lost in a reset were specified but not tested. Testing showed a drop in the
+       cycle before a packet reset lost its readback_overflow flag.
+     - Serious
+     - The flag is cleared by rst_core_n alone. The interface states the 20-answer buffer in front of the queue, which
+       answer is dropped and when a queue word is free again.
+     - Bench run readback_errors (more than 64 requests in 512 cycles, then each domain's reset with answers queued).
+   * - FR-4
+     - The floorplan check accepted 47% to 67% utilization for a 55% target, so the routed design at 62.9% passed.
+     - Serious
+     - One definition (SRAMs and placed cells with taps, without fill or decap, over the die), a die of 3,392 x 2,261 um,
+       and a check of the routed design at 55% within one point, seen to fail on route9 (61.8%).
+     - make check in CI and in make signoff.
+   * - FR-5
+     - Nine cells from the port to every sink at about 0.4 ns each gave 4.707 ns of insertion against 4.5 at the aged slow
+       corner. Balancing cannot lower the latest path.
+     - Serious
+     - The mid level is gone (heads drive leaves of up to 24 pins), the Viterbi gate is copied beside its registers, far tap
+       sites hang on a repeater with single-buffer heads, and balancing measures its chains before it fills the last gap.
+     - checks/clock_skew.tcl and checks/clock_slew.tcl on the final layout with sign-off's parasitics.
+   * - FR-6
+     - 852 pieces of trunk nets on met4 and met5 were drawn at the default width. The router tapers a net with a non-default
+       rule near its pins, and further where it cannot keep the rule.
+     - Serious
+     - After detailed routing the tapered met4 and met5 paths of every trunk net are widened to the rule, the signal nets that
+       this crowds are routed again, and a path that still meets other metal is tapered again. Met5 straps every 84 um leave
+       corridors for the ribs.
+     - checks/clock_trunks.tcl, which measures every piece of every trunk net.
+   * - FR-7
+     - The constraints source a helper from the sign-off command's installation, which chip integration does not have.
+     - Minor
+     - make handoff writes one self-contained SDC for each mode, with the port delays resolved.
+     - The hand-off SDC check, which reads each SDC alone on the routed netlist.
+   * - CR-1
+     - Route9's 62.9% counted taps over the core, while the plan's outline counted cells without taps over the die, so the
+       two could not agree on 55%.
+     - Minor
+     - The definition of FR-4, written into NILTAVA-DEMOD specification.
+     - make check.
+   * - CR-2
+     - An aim of 0.30 ns at every clock pin at the aged slow corner reads about 0.18 ns at typical, above sign-off's 150 ps.
+     - Serious
+     - 0.30 ns aim on the tree's own pins, 0.24 ns on register and SRAM clock pins at the aged slow corner, which the slew
+       check holds.
+     - checks/clock_slew.tcl, and sign-off's clocks check.
+   * - CR-3
+     - rst_pkt_n clears m_axis_tvalid at once by design, so a check that m_axis changes only at clk_pkt edges fails on correct
+       behaviour.
+     - Minor
+     - The bench excepts the clearing of m_axis at the fall of rst_pkt_n, which the interface states.
+     - Bench runs resets and readback_errors.
+   * - CR-4
+     - An ECO run as part of make gds left unclear where it sits and whether equivalence covers it.
+     - Minor
+     - A stage between detailed routing and the GDS with its own target and database, routing only the nets it touches.
+     - make equivalence proves the ECO's netlist equal to the placed one.
