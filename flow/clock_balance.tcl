@@ -60,7 +60,8 @@ proc add_chain {input missing name} {
 # Both rounds route the design in a trial, which is taken back, and read its extracted wires, because the placement
 # estimate missed the routed delays of some heads by 0.5 ns. Chains came out about a quarter slower than the delays
 # above, and a head that a chain made too late then set the insertion delay of the whole tree. The first round
-# therefore fills only part of each head's gap, and the second measures what the chains gave and fills the rest.
+# therefore fills only part of each head's gap, and the second measures what the chains gave and fills the rest,
+# never asking more than the listed delays, so that a head ends a little early rather than late.
 set first_fill 0.7
 set asked [dict create]
 set chain_scale 1.0
@@ -88,7 +89,7 @@ for {set round 1} {$round <= 2} {incr round} {
         }]
         if {[llength $ratios]} {
             set chain_scale [lindex [lsort -real $ratios] [expr {[llength $ratios] / 2}]]
-            set chain_scale [expr {min(1.6, max(0.8, $chain_scale))}]
+            set chain_scale [expr {min(1.6, max(1.0, $chain_scale))}]
         }
         puts [format {[cts] balance round %d: heads drifted %.3f ns, chains gave %.2f times their listed delay} \
             $round $drift $chain_scale]

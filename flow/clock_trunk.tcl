@@ -39,12 +39,13 @@ proc column_edge {boxes index function} {
     tcl::mathfunc::$function {*}[lmap box $boxes {lindex $box $index}]
 }
 
-# Place the spine in the lane column, halfway between the outermost tap columns
+# Place the spine above the clk_core pin, so that the pin buffer's long net runs straight north
 set lane_west [column_edge $context_boxes 2 max]
 set lane_east [column_edge $survivor_boxes 0 min]
 set west_taps [expr {([column_edge $context_boxes 0 min] + 2 * [column_edge $context_boxes 2 max]) / 3}]
 set east_taps [expr {([column_edge $survivor_boxes 2 max] + [column_edge $output_boxes 0 min]) / 2}]
-set spine_x [expr {($west_taps + $east_taps) / 2}]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set spine_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 
 # Put the ribs on the strips and on the channels between the context banks
 set rib_heights [list [expr {([lindex $core_box 1] + [lindex $context_boxes 0 1]) / 2}]]
@@ -89,10 +90,10 @@ puts "\[cts\] trunk: spine at x [format %.1f $spine_x], ribs at y [join [lmap y 
  [llength $taps] tap sites"
 
 # Mark the far tap sites, beyond the reach of a rib driver at the spine
-# A far site's rib driver drives a repeater far_step um short of the site, which drives its taps, and the free heads
-# there get one buffer instead of two, so that every register stays the same number of cells from the port.
-set rib_reach 1000.0
-set far_step 500.0
+# A far site's rib driver drives a repeater halfway to the site, which drives its taps, and the free heads there get
+# one buffer instead of two, so that every register stays the same number of cells from the port. A rib driver's
+# net stays within about 700 um, which keeps its slew under 0.35 ns at the aged slow corner.
+set rib_reach 700.0
 set far_taps {}
 set index 0
 foreach site $taps {
@@ -122,14 +123,14 @@ proc output_net {inst} {
 }
 
 # Find the nearest tap of a pin, by the sum of both distances
-proc nearest {sites x y} {
+proc nearest {sites x y {skip {}}} {
     set best 0
     set best_distance inf
     set index 0
     foreach site $sites {
         lassign $site site_x site_y
         set distance [expr {abs($site_x - $x) + abs($site_y - $y)}]
-        if {$distance < $best_distance} {
+        if {$distance < $best_distance && $index ni $skip} {
             set best $index
             set best_distance $distance
         }
@@ -282,13 +283,13 @@ foreach iterm [$port_net getITerms] {
 # Split a sink list into heads of at most head_size pins each, whose pins span at most head_span um (half the
 # perimeter of their box), so that a head drives its leaves on short wires
 set head_size [expr {8 * $leaf_size}]
-set head_span 350.0
+set head_span 320.0
 proc add_heads {kind tap iterms gate {size 0}} {
-    global heads head_size head_span taps
+    global heads head_size head_span taps far_taps
     if {$size == 0} { set size $head_size }
     foreach group [split_groups [sink_points $iterms] $size $head_span] {
         set members [lmap point $group {lindex $point 2}]
-        if {$kind eq "viterbi"} { set tap [nearest $taps {*}[centre_of $group]] }
+        if {$kind eq "viterbi"} { set tap [nearest $taps {*}[centre_of $group] $far_taps] }
         lappend heads [list $kind $tap $members $gate]
     }
 }
@@ -299,6 +300,7 @@ foreach sinks $free_sinks {
 }
 
 # Sort each lane gate's registers to the tap sites, and give its Viterbi gate's registers heads of their own
+# Gated registers keep off the far sites, since a gated head cannot give up a cell as a free head there does.
 set viterbi_gates {}
 foreach gate $lane_gates {
     set groups [lrepeat [llength $taps] {}]
@@ -313,7 +315,7 @@ foreach gate $lane_gates {
             lappend viterbi_gates $inst
             continue
         }
-        set index [nearest $taps {*}[pin_location $iterm]]
+        set index [nearest $taps {*}[pin_location $iterm] $far_taps]
         lset groups $index [concat [lindex $groups $index] [list $iterm]]
     }
     set index 0
@@ -339,6 +341,9 @@ set middle [lindex $rib_heights [expr {[llength $rib_heights] / 2}]]
 set centre_buffer [add_buffer clk_core_centre $spine_x [expr {$middle - 2 * $row_height}] $trunk_master]
 drive $centre_buffer [output_net $pin_buffer]
 set inner_reach 500.0
+# The spine drivers of the strips' ribs sit outer_spine_step um towards them, which shares their 1 mm of spine
+# between the centre buffer's net and their own.
+set outer_spine_step 200.0
 set tap_buffers [dict create]
 set tap_heads 3
 set tap_reach 800.0
@@ -406,8 +411,9 @@ foreach y $rib_heights {
             }
         }
         if {![llength $units]} continue
+        set spine_y [expr {$middle + ($rib_index == 0 ? -$outer_spine_step : 0) + ($rib_index == [llength $rib_heights] - 1 ? $outer_spine_step : 0)}]
         set spine [add_buffer "clk_core_spine${rib_index}_$side" [expr {$spine_x + 6.0 * $side_offset * ($rib_index + 1)}] \
-            $middle $trunk_master]
+            $spine_y $trunk_master]
         drive $spine [output_net $centre_buffer]
         incr spine_count
         set unit_index 0
@@ -418,7 +424,7 @@ foreach y $rib_heights {
             incr rib_count
             set far_index [lindex $unit 0 0]
             if {$far_index in $far_taps} {
-                set far_x [expr {[lindex $taps $far_index 0] - $side_offset * ($far_step - 6.0 * $unit_index)}]
+                set far_x [expr {([lindex $taps $far_index 0] + $spine_x) / 2 + 6.0 * $side_offset * $unit_index}]
                 set repeater [add_buffer "clk_core_rib${rib_index}_${side}_${unit_index}_far" $far_x $y $trunk_master]
                 drive $repeater [output_net $rib]
                 set rib $repeater
