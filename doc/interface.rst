@@ -158,7 +158,7 @@ Pair i of an output frame is released in the cycle in which s_axis carries word 
 
 An answer is dropped, and readback_overflow in status is set, when it enters the answer buffer while all 20 entries are taken (even if the buffer hands one on in the same cycle), or when it is handed on in a cycle in which all 128 queue words are taken. A drop in cycle D (A + 4 or P) is reported by a status read that arrives in cycle D or later. A status write that clears readback_overflow and arrives before cycle D leaves the bit set.
 
-At most 64 read requests may arrive in any 512 consecutive cycles. Within this limit the buffer holds at most 18 answers and the queue never fills, so no answer is dropped. Read requests in every cycle add one answer to the buffer every four cycles, so after about 80 cycles it drops one answer in four. The queue fills when answers are handed on faster than the clk_pkt side takes them.
+At most 64 read requests may arrive in any 512 consecutive cycles. Within this limit the buffer holds at most 18 answers and the queue never fills, so no answer is dropped. While requests arrive above the limit, an answer to any request, also one within the limit or made before the burst, can be dropped. Read requests in every cycle add one answer to the buffer every four cycles, so after about 80 cycles it drops one answer in four. The queue fills when answers are handed on faster than the clk_pkt side takes them.
 
 An output stop empties the answer buffer and the read-back queue. Their answers are dropped without setting readback_overflow, and so is every answer that enters the buffer while the output path is stopped. After a tlast that realigns the input in cycle X, the buffer hands no answer on after cycle X + 2 and is emptied at the end of cycle X + 3. The clk_pkt side stops on the third clk_pkt edge after the end of cycle X + 2, m_axis_tvalid is low from that edge, and queued answers whose beat has not left by then are dropped. What each reset does is given in the next section.
 

@@ -145,7 +145,9 @@ class Stimulus:
 
     def config(self, frame, channel, data, word=None):
         position = self.place(channel) if word is None else word
-        self.events.setdefault((frame, position), []).append((channel, data))
+        if (frame, position) in self.events:
+            raise ValueError("two configuration words at word %d of frame %d" % (position, frame))
+        self.events[(frame, position)] = [(channel, data)]
 
     def reset(self, frame, word, core, pkt, length=8):
         core_before, pkt_before, _ = self.resets.get((frame, word), (0, 0, 0))
@@ -197,6 +199,7 @@ def write_case(name, stimulus, frames, note, lanes=4):
         lines.append("%X%02X%08X" % ((pkt << 3) | (core << 2) | (last << 1) | valid, user, data))
         if n and n % 16384 == 0:
             print("gen_cases: %s: cycle %d of %d" % (name, n, len(entries)), flush=True)
+    model.finish(len(entries))
     lines.append("FFFFFFFFFFF")
     write_lines(os.path.join(folder, "stimulus.hex"), lines, GENERATED)
     write_lines(os.path.join(folder, "decisions.hex"), ["%011X" % beat for beat in model.decisions] + ["FFFFFFFFFFF"],
@@ -321,6 +324,20 @@ def config_readback_case():
     # Read the start values of channel 3 between its initializing slot and its first symbol
     stimulus.config(2, 3, (3 << 28) | (9 << 1))
 
+    # Read lane state of channel 53 in the start cycle of its slot (word 181), which answers it. Reads
+    # in the cycles t0 + 10 and t0 + 11 move its answer cycle A to word 193, so a lane-state read at
+    # A + 1 is refused and one at A + 2 is accepted.
+    stimulus.signal(53, mixed_signal(53, 2, 0, 0, 0, frames))
+    stimulus.config(1, 53, (1 << 28) | config_word(1, 0, 0, 0, 0, 0))
+    stimulus.config(9, 53, (3 << 28) | (6 << 1), word=181)
+    read_at(stimulus, 9, 191, 2 << 28)
+    read_at(stimulus, 9, 192, READ_ID)
+    read_at(stimulus, 9, 194, (3 << 28) | (1 << 1))
+    read_at(stimulus, 9, 195, (3 << 28) | 1)
+    read_at(stimulus, 11, 300, (5 << 28) | (2 << 16))
+    read_at(stimulus, 11, 310, (4 << 28) | (2 << 16) | 0x0008)
+    read_at(stimulus, 11, 320, (5 << 28) | (2 << 16))
+
     # Cut frame 12 on the 16-cycle lane grid, clear of every enabled slot
     stimulus.cut(12, 479)
 
@@ -358,6 +375,13 @@ REALIGN_CUTS = [
 ]
 
 
+# Channels disabled right after the cut in frame 91, and the lane state read from them: (channel,
+# context word, half). Each pair of words lies on either side of the last word that the cut slot wrote.
+CUT_DISABLED = (88, 90, 91, 92, 94)
+CUT_READS = [(94, 0, 1), (94, 7, 1), (94, 8, 0), (90, 8, 0), (90, 9, 0), (92, 0, 1), (92, 1, 1), (91, 4, 0), (91, 5, 0),
+             (88, 15, 0), (88, 14, 0)]
+
+
 def realign_case():
     frames = 160
     stimulus = Stimulus()
@@ -383,11 +407,35 @@ def realign_case():
         stimulus.config(frame, 54, (4 << 28) | (2 << 16) | 0x000F, word=310)
         stimulus.config(frame, 64, (5 << 28) | (2 << 16), word=320)
 
+    # Leave a lane-state read of channel 116 pending at the cut in frame 79, whose tlast word carries
+    # a lane-state read that is refused. Leave one of channel 12 pending at the cut in frame 87 and
+    # read again in the cycle after it, and read lane state in the tlast word of the cut in frame 83.
+    # The status reads after the cuts show read_refused only for frame 79.
+    read_at(stimulus, 78, 500, (3 << 28) | (3 << 1))
+    read_at(stimulus, 79, 0, (3 << 28) | (1 << 1))
+    read_at(stimulus, 83, 510, (3 << 28) | (2 << 1))
+    read_at(stimulus, 84, 0, (3 << 28) | (2 << 1))
+    read_at(stimulus, 87, 140, (3 << 28) | (4 << 1))
+    read_at(stimulus, 88, 0, (3 << 28) | (4 << 1))
+
+    # Disable the channels of the slots that started 80, 72, 68, 64 and 56 cycles before the cut in
+    # frame 91, and read what each kept: all context words, words 0 to 8, 0 to 4, word 0, none.
+    for channel in CUT_DISABLED:
+        rate = 1 if channel % 4 == 3 else 0
+        index = (channel >> 2) & 1
+        fec = (channel >> 3) & 1
+        pair_phase = (channel >> 4) & 1
+        read_at(stimulus, 92, channel, (1 << 28) | config_word(0, rate, index, fec, pair_phase, fec))
+
     # Read settings, pair phases included, and lane state after the last cut
     for channel in (8, 27, 56, 107, 9, 25):
         stimulus.config(95, channel, 2 << 28)
     for frame, channel, word, half in ((96, 40, 2, 0), (97, 99, 8, 1), (98, 6, 0, 1), (99, 121, 5, 0)):
         stimulus.config(frame, channel, (3 << 28) | (word << 1) | half)
+    for frame, (channel, word, half) in enumerate(CUT_READS, 100):
+        read_at(stimulus, frame, channel, (3 << 28) | (word << 1) | half)
+    for channel in CUT_DISABLED:
+        stimulus.config(100 + len(CUT_READS), channel, 2 << 28)
     write_case("realign", stimulus, frames, "All 128 channels with mixed rate, index and FEC, cut short by a tlast "
                "at words %s of frames %s, with status reads after each cut"
                % (", ".join(str(word) for _, word in REALIGN_CUTS), ", ".join(str(frame) for frame, _ in REALIGN_CUTS)))

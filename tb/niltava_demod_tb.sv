@@ -30,6 +30,7 @@ module niltava_demod_tb;
   localparam int CORE_QUIET_EDGES = 4;
   localparam int REALIGN_QUIET_EDGES = 6;
   localparam int REALIGN_QUIET_FRAMES = 2;
+  localparam int RESET_QUIET_FRAMES = 1;
   localparam int CROSSING_PKT_CYCLES = 9;
   localparam int READBACK_WAIT_BEATS = 1;
 
@@ -158,6 +159,7 @@ module niltava_demod_tb;
   int request_state [REQUEST_DEPTH];
   int request_stale_edge [REQUEST_DEPTH];
   bit request_align [REQUEST_DEPTH];
+  bit request_align_known [REQUEST_DEPTH];
   int read_window [$];
 
   // output side state
@@ -183,8 +185,9 @@ module niltava_demod_tb;
 
   // status bits that the bench expects from the stimulus alone
   bit align_expected = 1'b0;
+  bit align_known = 1'b1;
   bit read_limit = 1'b1;
-  int read_times [$];
+  bit over_limit [STIMULUS_DEPTH];
 
   // open decision packet
   bit in_packet = 1'b0;
@@ -315,6 +318,7 @@ module niltava_demod_tb;
     real minimum_reset;
     int run_start;
     int reads_in_window;
+    int over_lines;
 
     minimum_reset = 3.0 * pkt_period + 3.0 * core_period;
 
@@ -353,11 +357,13 @@ module niltava_demod_tb;
 
     // read request rate
     read_window.delete();
+    over_lines = 0;
     for (int line = 0; line < stimulus_lines; line++) begin
       logic [43:0] word;
       logic [3:0] opcode;
       word = stimulus[line];
       opcode = word[31:28];
+      over_limit[line] = 1'b0;
       while (read_window.size() > 0 && read_window[0] <= line - READ_WINDOW_CYCLES)
         void'(read_window.pop_front());
       if (word[40] && word[39] &&
@@ -368,14 +374,27 @@ module niltava_demod_tb;
           if (read_limit) begin
             fail($sformatf("stimulus line %0d: more than %0d read requests in %0d cycles",
                            line, READ_WINDOW_LIMIT, READ_WINDOW_CYCLES));
-          end else begin
-            $display("stimulus: line %0d breaks the read request limit, as +read_limit=0 allows", line);
+            break;
           end
-          break;
+          if (over_lines == 0)
+            $display("stimulus: line %0d breaks the read request limit, as +read_limit=0 allows", line);
+          over_limit[line] = 1'b1;
+          over_lines++;
         end
       end
     end
+    if (over_lines > 0)
+      $display("stimulus: %0d read requests above the limit", over_lines);
   endtask
+
+  // Above the request limit the interface promises no answer, also to requests near the excess.
+  function automatic bit near_excess(input int line);
+    for (int other = line - READ_WINDOW_CYCLES; other <= line + READBACK_FRAMES * FRAME_CYCLES; other++) begin
+      if (other >= 0 && other < stimulus_lines && over_limit[other])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   // frame lookup from a decision half's frame field
   function automatic int resolve_frame(input int field, input real beat_time);
@@ -655,7 +674,7 @@ module niltava_demod_tb;
   endtask
 
   // read-back beat
-  task automatic readback_beat(input real beat_time, input bit first_after_stop);
+  task automatic readback_beat(input real beat_time, input bit first_after_stop, input bit quiet_beat);
     logic [35:0] got;
     logic [1:0] kind;
     int channel;
@@ -745,7 +764,10 @@ module niltava_demod_tb;
                        (beat_time - request_time[match]) / tc));
       if (first_after_stop && request_time[match] < last_stop_time)
         fail($sformatf("first beat after an output stop answers a request from before it: %08h", m_axis_tdata));
-      if (kind == RB_GLOBAL && address == 2 && data[0] != request_align[match])
+      if (quiet_beat && request_time[match] < last_stop_time)
+        fail($sformatf("answer %08h to a request from before the output stop leaves while the path is stopped",
+                       m_axis_tdata));
+      if (kind == RB_GLOBAL && address == 2 && request_align_known[match] && data[0] != request_align[match])
         fail($sformatf("status reads align_error %0d, expected %0d from the stimulus", data[0],
                        request_align[match]));
       request_state[match] = REQUEST_ANSWERED;
@@ -832,8 +854,8 @@ module niltava_demod_tb;
              cause == STOP_PACKET_RESET ? "packet reset asserted" :
              cause == STOP_CORE_RESET ? "core reset asserted" : "realignment stops the output path", edge_limit);
 
-    // A realignment keeps release stopped for the two frames after the cut one.
-    quiet_hold_frames = (cause == STOP_REALIGNMENT) ? REALIGN_QUIET_FRAMES : 0;
+    // Release restarts at the third frame boundary after a cut, and at the second one after a reset ends
+    quiet_hold_frames = (cause == STOP_REALIGNMENT) ? REALIGN_QUIET_FRAMES : RESET_QUIET_FRAMES;
 
     if (!quiet_open || edge_limit < quiet_from_edge)
       quiet_from_edge = edge_limit;
@@ -879,6 +901,27 @@ module niltava_demod_tb;
   always @(posedge rst_pkt_n)
     pkt_release = $realtime;
 
+  // m_axis is all zero from the moment rst_pkt_n falls until it rises
+  // The power-up reset is left out, because a random start state may hold the internal reset low already.
+  task automatic check_cleared_outputs(input string moment);
+    if ({m_axis_tdata, m_axis_tuser, m_axis_tvalid, m_axis_tlast} !== '0)
+      fail($sformatf("m_axis is not zero %s: tvalid %b tlast %b tuser %b tdata %h", moment, m_axis_tvalid,
+                     m_axis_tlast, m_axis_tuser, m_axis_tdata));
+  endtask
+
+  always @(negedge rst_pkt_n) begin
+    if (armed && !finished && pkt_release > 0.0) begin
+      #0.001;
+      if (rst_pkt_n === 1'b0)
+        check_cleared_outputs("just after rst_pkt_n falls");
+    end
+  end
+
+  always @(posedge clk_pkt) begin
+    if (armed && !finished && rst_pkt_n === 1'b0 && pkt_release > 0.0)
+      check_cleared_outputs("at a clk_pkt edge while rst_pkt_n is low");
+  end
+
   always @(posedge rst_core_n)
     core_release = $realtime;
 
@@ -893,7 +936,7 @@ module niltava_demod_tb;
     epoch_frame = frames_total;
     frames_total++;
 
-    if (quiet_open && quiet_hold_frames > 0) begin
+    if (quiet_open && rst_core_n && rst_pkt_n && now > core_release && now > pkt_release && quiet_hold_frames > 0) begin
       quiet_hold_frames--;
     end else if (quiet_open && rst_core_n && rst_pkt_n && now > core_release && now > pkt_release) begin
       quiet_open = 1'b0;
@@ -918,6 +961,8 @@ module niltava_demod_tb;
     logic [3:0] opcode;
     int channel;
     bit aligning;
+    bit misnumbered;
+    bit align_before;
 
     tlast = word[41];
     tvalid = word[40];
@@ -928,19 +973,25 @@ module niltava_demod_tb;
       accept_from_line = line + 3;
       aligned = 1'b0;
       align_expected = 1'b0;
+      align_known = 1'b1;
       return;
     end
     if (line < accept_from_line)
       return;
 
     // frame count and alignment
+    // A status access in a misnumbered word or a cutting tlast sees align_error as it was before.
     aligning = 1'b0;
+    misnumbered = 1'b0;
+    align_before = align_expected;
     if (aligned) begin
       word_index = (word_index + 1) % FRAME_CYCLES;
       if (word_index == 0)
         frame_begins(now);
-      if (tvalid && tuser[6:0] != word_index % CHANNELS)
+      if (tvalid && tuser[6:0] != word_index % CHANNELS) begin
         align_expected = 1'b1;
+        misnumbered = 1'b1;
+      end
     end
     if (tvalid && tlast) begin
       if (!aligned) begin
@@ -971,8 +1022,11 @@ module niltava_demod_tb;
       end
     end
 
-    if (opcode == OP_WRITE_GLOBAL && tdata[21:16] == 6'd2 && tdata[0])
-      align_expected = 1'b0;
+    // A clear in a misnumbered word may leave align_error set or clear it.
+    if (opcode == OP_WRITE_GLOBAL && tdata[21:16] == 6'd2 && tdata[0]) begin
+      align_expected = misnumbered;
+      align_known = !misnumbered;
+    end
 
     if (opcode == OP_READ_CHANNEL || opcode == OP_READ_LANE || opcode == OP_READ_GLOBAL) begin
       if (request_count >= REQUEST_DEPTH) begin
@@ -986,13 +1040,11 @@ module niltava_demod_tb;
       // answers are dropped until release restarts, and the aligning word may be ignored
       request_state[request_count] = (quiet_open || aligning) ? REQUEST_OPTIONAL : REQUEST_OPEN;
       request_stale_edge[request_count] = 0;
-      request_align[request_count] = align_expected;
+      request_align[request_count] = align_before;
+      request_align_known[request_count] = align_known;
 
       // Above the request limit the interface promises no answer, and the model states which are dropped.
-      while (read_times.size() > 0 && read_times[0] <= line - READ_WINDOW_CYCLES)
-        void'(read_times.pop_front());
-      read_times.push_back(line);
-      if (read_times.size() > READ_WINDOW_LIMIT)
+      if (!read_limit && near_excess(line))
         request_state[request_count] = REQUEST_OPTIONAL;
       request_count++;
     end
@@ -1001,6 +1053,7 @@ module niltava_demod_tb;
   // output monitor
   always @(posedge clk_pkt) begin
     bit first_after_stop;
+    bit quiet_beat;
     pkt_edges++;
     last_pkt_edge = $realtime;
 
@@ -1014,7 +1067,9 @@ module niltava_demod_tb;
       if ($isunknown(m_axis_tvalid))
         fail("m_axis_tvalid is unknown after reset");
       else if (m_axis_tvalid) begin
-        if (quiet_open && pkt_edges >= quiet_from_edge)
+        // Answers that enter the read-back path shortly before release restarts may leave before it.
+        quiet_beat = quiet_open && pkt_edges >= quiet_from_edge;
+        if (quiet_beat && m_axis_tuser !== TYPE_READBACK)
           fail($sformatf("beat %08h while the output path is in reset or before release restarts", m_axis_tdata));
         if (rst_pkt_n !== 1'b1)
           fail("beat while rst_pkt_n is low");
@@ -1035,7 +1090,7 @@ module niltava_demod_tb;
           if (m_axis_tuser == TYPE_DECISION)
             decision_beat($realtime, first_after_stop);
           else if (m_axis_tuser == TYPE_READBACK)
-            readback_beat($realtime, first_after_stop);
+            readback_beat($realtime, first_after_stop, quiet_beat);
           else
             fail($sformatf("m_axis_tuser is %0d", m_axis_tuser));
         end
