@@ -181,24 +181,28 @@ set shape [odb::dbWirePathShape]
 set routed 0
 set on_met5 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr routed
     set paths [odb::dbWirePathItr]
     $paths begin $wire
-    while {[$paths getNextPath $path]} {
+    set found 0
+    while {!$found && [$paths getNextPath $path]} {
         while {[$paths getNextShape $shape]} {
             set box [$shape cget -shape]
             if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
-            if {$on_met5 < 10} { fail "signal [$net getName] on met5" }
-            incr on_met5
+            set found 1
             break
         }
     }
+    if {$found} {
+        if {$on_met5 < 10} { fail "[$net getName] on met5, which only supplies and clock trunks may use" }
+        incr on_met5
+    }
 }
 if {$routed == 0} { fail "no routed signal net" }
-if {$on_met5} { fail "$on_met5 signal nets on met5" }
+if {$on_met5} { fail "$on_met5 nets other than clock trunks on met5" }
 pass "routing layers: signals $signal_layers, clocks $clock_layers, supply pins on met5 at both edges"
 
 # Scan chains

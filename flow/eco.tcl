@@ -12,6 +12,12 @@ set block [ord::get_db_block]
 set_thread_count 8
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Keep the nets that are routed again on the layers that routing gives them
+set trunks [lmap net [$block getNets] {expr {[$net getNonDefaultRule] eq "NULL" ? [continue] : [get_nets [$net getName]]}}]
+set_net_routing -layers met4-met5 $trunks
+set others [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] ? [continue] : [get_nets [$net getName]]}}]
+set_net_routing -layers met1-met4 $others
+
 # Keep and2_0 out of repair, as routing does, for its npc.2 spacing
 set_dont_use sky130_fd_sc_hd__and2_0
 
@@ -38,8 +44,10 @@ proc report_slacks {stage} {
     foreach clock {clk_core clk_pkt} {
         set setup [find_timing_paths -path_delay max -corner slow -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
         set hold [find_timing_paths -path_delay min -corner fast -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
-        puts [format {[eco] %s, %s: worst setup slack %.3f ns (aged slow), worst hold slack %.3f ns (fast)} $stage $clock \
-            [worst_slack_of $setup] [worst_slack_of $hold]]
+        # Before the ECO the slacks are worded apart, since the flow gate judges only those after it
+        set form [expr {$stage eq "routed" ? {[eco] %s, %s: setup slack %.3f ns (aged slow), hold slack %.3f ns (fast), before repair} \
+            : {[eco] %s, %s: worst setup slack %.3f ns (aged slow), worst hold slack %.3f ns (fast)}}]
+        puts [format $form $stage $clock [worst_slack_of $setup] [worst_slack_of $hold]]
     }
     puts [format {[eco] %s: setup TNS %.3f ns (aged slow), hold TNS %.3f ns (fast)} $stage \
         [total_negative_slack -corner slow -max] [total_negative_slack -corner fast -min]]
@@ -441,6 +449,78 @@ if {[llength $changes]} {
     foreach corner {slow fast} { file rename -force $out_dir/routed_$corner.spef $out_dir/${design_top}_$corner.spef }
 }
 foreach corner {slow fast} { file delete -force $out_dir/routed_$corner.spef }
+
+# Mend the data limits that the first round left, in up to three more rounds
+# A buffer that repair places on a long net can end up with a long route of its own, which only the extraction
+# after routing shows.
+for {set round 2} {$round <= 4} {incr round} {
+    set data_misses [data_limit_misses]
+    if {![llength $data_misses]} break
+    puts "\[eco\] round $round: [llength $data_misses] data pins over their slew, capacitance or fanout limit"
+    set reasons [dict create]
+    foreach miss $data_misses {
+        lassign $miss kind name value limit corner net
+        puts "\[eco\]   $kind $value at $name, limit $limit ($corner)"
+        if {![dict exists $reasons $net]} { dict set reasons $net "data $kind $value at $name over $limit ($corner), round $round" }
+    }
+    remove_fillers
+    global_route -start_incremental
+    set nets_routed [net_sizes]
+    set clock_nets [lmap net [lindex [clock_network] 2] {expr {[$net isDoNotTouch] ? [continue] : [get_nets [$net getName]]}}]
+    if {[llength $clock_nets]} { set_dont_touch $clock_nets }
+    set masters [cell_masters]
+    repair_design
+    set found [new_changes $masters [list reason_from $reasons "data limit repair, round $round"]]
+    if {[llength $clock_nets]} { unset_dont_touch $clock_nets }
+    lappend changes {*}$found
+    puts "\[eco\] round $round: repair_design made [llength $found] changes"
+    set locked {}
+    set moving [dict create]
+    foreach change $found {
+        set inst [$block findInst [lindex $change 0]]
+        if {$inst ne "NULL"} { dict set moving [$inst getName] 1 }
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set touched [dict create]
+    foreach name [dict keys $moving] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name count} [net_sizes] {
+        if {[dict exists $nets_routed $name] && [dict get $nets_routed $name] == $count} continue
+        set net [$block findNet $name]
+        if {[$net getSigType] in {SIGNAL CLOCK}} { dict set touched $name $net }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_$round.rpt
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -output_drc $out_dir/eco_drc_$round.rpt -verbose 1
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    global_connect
+    extract_corners $design_top
+}
+if {[llength $changes]} {
+    set handle [open $out_dir/eco_changes.txt w]
+    puts $handle "# instance old_cell new_cell net reason"
+    foreach change $changes { puts $handle [join $change "\t"] }
+    close $handle
+    check_placement -verbose
+    drt::check_drc -output_file $out_dir/drc.rpt
+    set report [open $out_dir/drc.rpt]
+    set markers [regexp -all {violation type} [read $report]]
+    close $report
+    puts "\[eco\] last round: router markers after fill: $markers (drc.rpt)"
+}
+
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 3 > $out_dir/hold_paths.txt
 report_slacks "after ECO"

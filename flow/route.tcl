@@ -59,6 +59,12 @@ set trunks [lmap net [$block getNets] {expr {[$net getNonDefaultRule] eq "NULL" 
 set_net_routing -layers met4-met5 $trunks
 puts "\[route\] [llength $trunks] clock trunk nets kept on met4 and met5"
 
+# Keep every other net, clock leaves too, on met1 to met4
+# The detailed router may use met5 for any net up to its top layer, which is met5 for the trunks' sake.
+set others [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] ? [continue] : [get_nets [$net getName]]}}]
+set_net_routing -layers met1-met4 $others
+puts "\[route\] [llength $others] other nets kept on met1 to met4"
+
 # Route globally on met1 to met4, met5 being kept for the clock trunks
 # Overflow stops the run, because the global router accepts it where the tracks are still free.
 proc overflow_in {report_file} {

@@ -190,7 +190,8 @@ proc trunk_markers {report} {
 # Three rounds widen and route the crowded signal nets again. A path stays tapered where widening it met another
 # trunk wire, an SRAM or a supply wire in an earlier round. The router moves some trunk wires to make way and tapers
 # them again, so a last widening follows, and then each trunk path on met4 or met5 that still meets other metal is
-# drawn at the default width, which gives back clean geometry there.
+# drawn at the default width, which gives back clean geometry there. A marker that no such path meets is left to
+# the router.
 proc close_trunk_rule {out_dir} {
     set kept {}
     for {set round 1} {$round <= 3} {incr round} {
@@ -220,7 +221,10 @@ proc close_trunk_rule {out_dir} {
         foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
             lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
         }
-        widen_trunk_paths $boxes narrow
+        if {![widen_trunk_paths $boxes narrow]} {
+            puts "\[route\] trunk rule: no trunk path on met4 or met5 meets the markers, the router mends them"
+            detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -verbose 0
+        }
     }
-    error "trunk rule: router markers left after the widened paths near them were tapered again"
+    error "trunk rule: router markers left after the paths near them were tapered again and routed again"
 }
