@@ -275,5 +275,90 @@ signoff: gds
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "[signoff] the sign-off command failed"; exit 1; }
 	@echo "[signoff] done"
 
+# Hand-off views, built from the final routed layout into $(BUILD)/handoff
+HANDOFF_DB_DIR ?= $(BUILD)/eco
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_DEF = $(HANDOFF_DB_DIR)/$(DESIGN_TOP).def
+HANDOFF_CORNERS = ss_100C_1v60_aged ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES = func shift capture
+HANDOFF_SPEFS = $(foreach rc,max nom min,$(HANDOFF_DIR)/spef/$(DESIGN_TOP).$(rc).spef)
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(DESIGN_TOP).$(mode).sdc)
+HANDOFF_LEF = $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef
+HANDOFF_NETLISTS = $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).pg.v
+HANDOFF_GDS = $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds
+HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_LIBERTY) $(HANDOFF_SDCS)
+HANDOFF_INPUTS = $(HANDOFF_DEF) flow/handoff_read.tcl flow/settings.tcl
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_DEF)
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+
+.PHONY: handoff handoff_input handoff_views handoff_checks
+
+handoff: handoff_input handoff_checks
+	@echo "[handoff] done: views in $(HANDOFF_DIR)"
+
+# The routed layout and its merged GDS come from the flow, which this target does not run
+handoff_input:
+	@test -f $(HANDOFF_DEF) || { echo "[handoff] no routed layout at $(HANDOFF_DEF): run the flow or set HANDOFF_DB_DIR"; exit 1; }
+	@test -f $(HANDOFF_DB_DIR)/$(DESIGN_TOP).gds || { echo "[handoff] no merged GDS in $(HANDOFF_DB_DIR): run make gds"; exit 1; }
+	@echo "[handoff] views of $(HANDOFF_DEF) into $(HANDOFF_DIR)"
+
+handoff_views: $(HANDOFF_VIEWS)
+
+# GDS, as make gds merged it
+$(HANDOFF_GDS): $(HANDOFF_DEF)
+	@mkdir -p $(dir $@)
+	cp $(HANDOFF_DB_DIR)/$(DESIGN_TOP).gds $@
+
+# Abstract and netlists
+$(HANDOFF_LEF) $(HANDOFF_NETLISTS) &: $(HANDOFF_INPUTS) flow/handoff_views.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "[handoff] abstract and netlists, log in $(HANDOFF_LOGS)/views.log"
+	$(HANDOFF_ENV) $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_LOGS)/views.log 2>&1 || { tail $(HANDOFF_LOGS)/views.log; exit 1; }
+	@grep "^\[handoff\]" $(HANDOFF_LOGS)/views.log
+
+# Parasitics at each RC corner, extracted as sign-off extracts them
+$(HANDOFF_DIR)/spef/$(DESIGN_TOP).%.spef: $(HANDOFF_INPUTS) flow/handoff_spef.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "[handoff] $* RC parasitics, log in $(HANDOFF_LOGS)/spef_$*.log"
+	$(HANDOFF_ENV) HANDOFF_RC=$* $(STA_RUN) flow/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$*.log 2>&1 || { tail $(HANDOFF_LOGS)/spef_$*.log; exit 1; }
+
+# Timing models, one corner a session
+$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib: $(HANDOFF_INPUTS) flow/handoff_liberty.tcl $(HANDOFF_SPEFS) $(SDC_FILES) $(LIB_FILES)
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "[handoff] $* timing model, log in $(HANDOFF_LOGS)/liberty_$*.log"
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(PNR_RUN) flow/handoff_liberty.tcl > $(HANDOFF_LOGS)/liberty_$*.log 2>&1 || { tail $(HANDOFF_LOGS)/liberty_$*.log; exit 1; }
+
+# Constraints by mode, with nothing sourced
+$(HANDOFF_DIR)/sdc/$(DESIGN_TOP).%.sdc: $(HANDOFF_INPUTS) flow/handoff_sdc.tcl $(HANDOFF_SPEFS) $(SDC_FILES) $(LIB_FILES)
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "[handoff] $* constraints, log in $(HANDOFF_LOGS)/sdc_$*.log"
+	$(HANDOFF_ENV) HANDOFF_MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { tail $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
+	@grep "^\[handoff\]" $(HANDOFF_LOGS)/sdc_$*.log
+
+# Run one check, keep its log and add its result to the table
+define handoff_check
+	@echo "[handoff] check $(1), log in $(HANDOFF_DIR)/checks/$(1).log"
+	@start=$$(date +%s); checks/own_check.sh $(1) $(2) > $(HANDOFF_DIR)/checks/$(1).log 2>&1; \
+	    grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/checks/$(1).log | tail -1; \
+	    printf '%-16s %6s s  %s\n' $(1) $$(($$(date +%s) - start)) "$$(tail -1 $(HANDOFF_DIR)/checks/$(1).log | sed 's/^\[own_check\] [^ ]* //')" \
+	    >> $(HANDOFF_DIR)/checks/results.txt
+endef
+
+# Checks of the views, and the clock trunk report, whose result is shown as it is
+handoff_checks: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)/checks $(HANDOFF_DIR)/reports
+	@rm -f $(HANDOFF_DIR)/checks/results.txt $(HANDOFF_DIR)/checks/trunks/clock_trunks.rpt $(HANDOFF_DIR)/reports/clock_trunks.rpt
+	$(call handoff_check,handoff_lef,env $(HANDOFF_ENV) $(STA_RUN) checks/handoff_lef.tcl)
+	$(call handoff_check,handoff_netlist,env $(HANDOFF_ENV) STA_RUN="$(STA_RUN)" $(TCL_RUN) checks/handoff_netlist.tcl)
+	$(call handoff_check,handoff_sdc,env $(HANDOFF_ENV) STA_RUN="$(STA_RUN)" $(TCL_RUN) checks/handoff_sdc.tcl)
+	$(call handoff_check,handoff_liberty,env $(HANDOFF_ENV) STA_RUN="$(STA_RUN)" $(TCL_RUN) checks/handoff_liberty.tcl)
+	$(call handoff_check,clock_trunks,$(MAKE) --no-print-directory check_clock_trunks CLOCK_DB=$(HANDOFF_DEF) CHECK_DIR=$(HANDOFF_DIR)/checks/trunks)
+	@cp $(HANDOFF_DIR)/checks/trunks/clock_trunks.rpt $(HANDOFF_DIR)/reports/clock_trunks.rpt 2>/dev/null || \
+	    printf '%-16s %6s    %s\n' trunk_report - "FAIL: the trunk check wrote no report" >> $(HANDOFF_DIR)/checks/results.txt
+	@echo "[handoff] check results (OPEN is a miss that signoff/pending lists):"
+	@cat $(HANDOFF_DIR)/checks/results.txt
+	@! grep -q "FAIL" $(HANDOFF_DIR)/checks/results.txt || { echo "[handoff] FAIL: a check of the views failed"; exit 1; }
+
 # Checks, equivalence and simulation, which use the stage folders above
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))

@@ -1,129 +1,156 @@
 NILTAVA-DEMOD integration notes
 ===============================
 
-NILTAVA-DEMOD is a hard block that demodulates 128 MR-FSK channels. You place it between the channelizer, which feeds its west
-edge on clk_core, and the packet engine, which takes its decisions at the east edge on clk_pkt. It is one flat level,
-niltava_demod, with eleven SRAM macros inside. The first cut of its outline is 3,180 by 2,120 um, and the outline is fixed when
-the RTL is frozen. These notes list what you receive and what the chip must provide. The ports and registers are specified in
-NILTAVA-DEMOD interface, and the block's budgets are derived in NILTAVA-DEMOD specification.
+NILTAVA-DEMOD is a hard block that demodulates 128 MR-FSK channels. It sits between the channelizer, which feeds its west edge on
+clk_core, and the packet engine, which takes its decisions at the east edge on clk_pkt. The block is one flat level,
+niltava_demod, built from sky130_fd_sc_hd cells and eleven sky130_sram_macros, with LANES = 4. The ports and registers are
+specified in NILTAVA-DEMOD interface, and the budgets are derived in NILTAVA-DEMOD specification.
 
-The build parameter LANES sets the number of detector lanes and the channels served (0 to 32 x LANES - 1). The handed-over block
-is built with LANES = 4 and serves all 128 channels. The global register build reports LANES and the number of channels served.
+The figures on this page come from route9, the layout of the whole sign-off in the run record Whole sign-off of route9, and each
+table names its run. They will be refreshed from the final layout. route9 is 3,198 by 2,132 um.
 
 Views
 -----
 
-====================  =======================================================================================
-View                  Content
-====================  =======================================================================================
-GDS                   Layout of the block, with the SRAM macros merged in
-LEF                   Outline, pins, supply pins and obstructions
-Liberty, aged slow    ss, 1.60 V, 100 C, delays and output transitions scaled by 1.06 for end of life (setup)
-Liberty, unaged fast  ff, 1.95 V, -40 C (hold)
-Netlist               Routed gate-level Verilog with the scan chains stitched
-SPEF                  Parasitics of the routed block, one file for each RC corner
-SDC                   One file for each mode: func, shift and capture
-====================  =======================================================================================
+``make handoff`` builds every view from the final routed layout into build/handoff. The layout is taken from the folder in
+HANDOFF_DB_DIR (build/eco by default), which must hold niltava_demod.def and the merged niltava_demod.gds, so you run the flow
+and ``make gds`` first. On a copy of route9 the views took about 4.5 minutes, most of it in extraction, and their checks 11
+minutes, most of it in the timing model check.
 
-The timing views are written from the routed database, one corner in each session. At this revision no view has been built yet.
-The README lists the runs and what each produced.
+==============  ======================================  ================================================================
+View            File in build/handoff                   Content
+==============  ======================================  ================================================================
+GDS             gds/niltava_demod.gds                   The merged layout with SRAMs and fill, as make gds wrote it
+LEF             lef/niltava_demod.lef                   Outline, every pin with its layer and shapes, obstructions
+Liberty         lib/niltava_demod_CORNER.lib            Timing model at ss_100C_1v60_aged, ss_100C_1v60, tt_025C_1v80
+                                                        and ff_n40C_1v95
+Netlist         netlist/niltava_demod.v                 Routed netlist without supplies, fill or taps
+                netlist/niltava_demod.pg.v              Routed netlist with supply pins, fill and taps
+SPEF            spef/niltava_demod.RC.spef              Parasitics at max, nom and min RC
+SDC             sdc/niltava_demod.MODE.sdc              Constraints of func, shift and capture, which source nothing
+Trunk report    reports/clock_trunks.rpt                Layer and width of every clock trunk net
+==============  ======================================  ================================================================
+
+The parasitics are extracted with the kit's OpenRCX rules (rules.openrcx.sky130A.max, nom and min), the extraction that
+sign-off uses. Each timing model is written in a session of its own, with one corner loaded, because a second corner would
+lend its delays to the first. It uses its corner's parasitics: max RC at both slow corners, nom at typical and min at fast.
+
+The LEF closes met1 to met4 over the whole outline and gives met5 shape by shape, because met5 carries only the block's power
+straps and clock trunks. You can route the chip on met5 between them.
 
 Pins
 ----
 
-=========================================  =====  =============================  =====
-Pins                                       Count  Edge                           Layer
-=========================================  =====  =============================  =====
-s_axis_tdata, tuser, tvalid, tlast         42     west                           met3
-m_axis_tdata, tuser, tvalid, tlast         36     east                           met3
-clk_core                                   1      south, centre                  met4
-clk_pkt                                    1      south, below the east quarter  met4
-rst_core_n, rst_pkt_n, test_mode, scan_en  4      south                          met2
-scan_in[7:0], scan_out[7:0]                16     south                          met2
-=========================================  =====  =============================  =====
+======================================  =====  ======================================  =====
+Pins                                    Count  Edge and position (um)                  Layer
+======================================  =====  ======================================  =====
+s_axis_tdata, tuser, tvalid, tlast      42     west, y 861 to 1,271                    met3
+m_axis_tdata, tuser, tvalid, tlast      36     east, y 1,114 to 1,464                  met3
+clk_core                                1      south, x 1,599.4                        met4
+clk_pkt                                 1      south, x 2,912.3                        met4
+rst_core_n, test_mode, scan_en          3      south, x 1,559.2, 1,639.2 and 1,679.2   met2
+rst_pkt_n                               1      south, x 2,872.5                        met2
+scan_in[6:0], scan_out[6:0]             14     south, x 300 to 2,360, in pairs         met2
+scan_in[7], scan_out[7]                 2      south, x 2,972.7 and 2,992.5            met2
+VPWR, VGND                              27 +   met5 straps at the west and east edges  met5
+                                        27
+======================================  =====  ======================================  =====
 
-The block routes its signals on met1 to met4 and uses met5 for its power straps and clock trunks. It obstructs met1 to met4 over
-its whole area and met5 along its straps and trunks, so plan the chip's wires around the block rather than across it.
+Positions are from route9's DEF. Signals route on met1 to met4 inside the block.
 
 Supply
 ------
 
-The supply pins are the block's met5 straps where they reach the west and east edges. Connect the chip's grid to both edges. The
-block was sized with its supply fed at these two edges only.
+The supply pins are the block's horizontal met5 straps (one VPWR and one VGND every 84 um, most of them 3.2 um wide) where
+they meet the west and east edges. Connect the chip's grid to every strap at both edges, because the block's drop was judged with the supply
+fed there only.
 
-The specification allows a static IR drop of 2% on each rail. That figure is the block's own share, counted from the block's
-supply pins inward. Because the drops of the levels add, the chip's grid must hold its own drop up to the block's edges within
-the chip's total allowance less the block's 2%. The block's drop was estimated with each SRAM at 8 mW and about 150 mW in all.
+===============================================  ================  =============================
+Figure (Whole sign-off of route9)                Value             Limit
+===============================================  ================  =============================
+Power on the workload, typical corner            422.7 mW          
+Current (power over 1.8 V)                       235 mA            
+Static IR drop, VPWR                             0.125%            2% a rail (specification)
+Static IR drop, VGND                             0.131%            2% a rail (specification)
+===============================================  ================  =============================
 
-Clocks and resets
------------------
+The drop counts from the block's supply pins inward and takes each SRAM at 8 mW, the specification's estimate. Because the drops
+of the levels add, the chip's grid up to the block's edges must stay within the chip's allowance less the block's share.
 
-========  =========  ===========  ====================================================
-Clock     Frequency  Period       Notes
-========  =========  ===========  ====================================================
-clk_core  102.4 MHz  9.765625 ns  The channelizer's clock. s_axis is timed to it.
-clk_pkt   62.5 MHz   16.0 ns      The packet engine's clock, asynchronous to clk_core.
-========  =========  ===========  ====================================================
+Clocks
+------
 
-The block's clock trees were planned at 3.8 ns of insertion delay, and at most 4.5 ns, at the aged slow corner. On route9 with
-sign-off's parasitics clk_core measures 4.71 ns, over the limit, and clk_pkt 1.70 ns. The timing views include it.
+========  =========  ===========  ===================================
+Clock     Frequency  Period       Source
+========  =========  ===========  ===================================
+clk_core  102.4 MHz  9.765625 ns  The channelizer's clock
+clk_pkt   62.5 MHz   16.0 ns      The packet engine's, asynchronous
+========  =========  ===========  ===================================
 
-The block is one level, so its flat timing is the sign-off command's own timing: every figure of the runs is for the whole block
-with its SRAMs, and no budget is shared out between levels inside it.
+Balance the chip's clocks against the block's insertion delays below, measured at the registers' clock pins from the clock pin of
+the block. The mean is the midpoint of early and late arrival averaged over the registers, which is where the port budgets
+count from. The figures were measured on route9 with the parasitics that make handoff extracted, with the constraints' 5%
+derates. The shift and capture modes give the same delays as func, because the clock paths do not change with the mode.
 
-Both resets are active low. They may assert and deassert at any time, because the block synchronises their release in each clock
-domain. Each reset must stay low for at least 80 ns (3 clk_pkt cycles plus 3 clk_core cycles), and both clocks must run while
-either reset is low. You can reset either domain alone. rst_pkt_n loses no samples, and rst_core_n ends the output stream on a
-clk_pkt edge. The effects of each reset at the ports are listed in NILTAVA-DEMOD interface, Resets. The block accepts its first
-s_axis word two clk_core cycles after rst_core_n rises.
+=================  ========  =================  ===========  ==========
+Corner (route9)    Clock     Earliest register  Mean         Latest
+=================  ========  =================  ===========  ==========
+ss_100C_1v60_aged  clk_core  3.777 ns           4.211 ns     4.707 ns
+ss_100C_1v60       clk_core  3.527 ns           3.928 ns     4.389 ns
+tt_025C_1v80       clk_core  1.958 ns           2.180 ns     2.435 ns
+ff_n40C_1v95       clk_core  1.315 ns           1.465 ns     1.637 ns
+ss_100C_1v60_aged  clk_pkt   1.469 ns           1.595 ns     1.698 ns
+ss_100C_1v60       clk_pkt   1.371 ns           1.489 ns     1.585 ns
+tt_025C_1v80       clk_pkt   0.775 ns           0.843 ns     0.898 ns
+ff_n40C_1v95       clk_pkt   0.528 ns           0.575 ns     0.613 ns
+=================  ========  =================  ===========  ==========
+
+Note that clk_core's latest arrival at the aged slow corner, 4.707 ns, is over the specification's 4.5 ns (see What is not
+signed off).
 
 Port timing
 -----------
 
-===============  ========  ====================  ===================  =============================================
-Ports            Clock     Input delay (ns)      Output delay (ns)    Mode
-===============  ========  ====================  ===================  =============================================
-s_axis_*         clk_core  0.0 min, 3.9 max                           func
-m_axis_*         clk_pkt                         0.0 min, 7.2 max     func
-scan_in[6:0]     clk_core  0.0 min, 8.0 max                           shift and capture (20% of the 40 ns period)
-scan_out[6:0]    clk_core                        0.0 min, 8.0 max     shift and capture
-scan_in[7]       clk_pkt   0.0 min, 8.0 max                           shift and capture
-scan_out[7]      clk_pkt                         0.0 min, 8.0 max     shift and capture
-===============  ========  ====================  ===================  =============================================
+===============  ========  ================  =================  ===================================
+Ports            Clock     Input delay (ns)  Output delay (ns)  Modes
+===============  ========  ================  =================  ===================================
+s_axis_*         clk_core  0.0 min, 3.9 max                     every mode
+m_axis_*         clk_pkt                     0.0 min, 7.2 max   every mode
+scan_in[6:0]     clk_core  0.0 min, 20%                         20% of the period in each mode
+scan_out[6:0]    clk_core                    0.0 min, 20%       
+scan_in[7]       clk_pkt   0.0 min, 20%                         
+scan_out[7]      clk_pkt                     0.0 min, 20%       
+===============  ========  ================  =================  ===================================
 
-The delays count from the mean arrival of the clock at the block's port registers, not from the clock pin. In other words, the
-channelizer's data may arrive at the block's pins up to 3.9 ns after the clk_core edge reaches the input registers, and must not
-change before that edge. The packet engine sees m_axis settle no later than 16.0 - 7.2 = 8.8 ns after the clk_pkt edge reaches
-the output registers. The budgets assume a sky130_fd_sc_hd__buf_4 driving each input and 10 fF on each output. The input
-registers sit at the west edge and the output registers at the east edge.
+The delays count from the mean clock arrival at the block's registers, not from the clock pin. The channelizer's data may
+therefore reach the pins up to 3.9 ns after the clk_core edge reaches the registers on average, and the packet engine sees
+m_axis settle no later than 16.0 - 7.2 = 8.8 ns after the clk_pkt edge does. In the hand-off SDC each port delay is written
+against the clock pin of the register nearest that mean (-reference_pin). The budgets assume a sky130_fd_sc_hd__buf_4 driving
+each input and 10 fF on each output.
 
-Streams
--------
+The timing models hold setup and hold of every input against each clock that it reaches, clock to output of every output,
+the clock pins and the pin capacitances. Use them as follows:
 
-Neither stream has tready.
+- They carry no clock uncertainty. Apply the chip's own.
+- Setup and hold already hold the block's derates (5% on cells and nets, 10% on the SRAM arcs). Clock to output does not, so
+  derate the model's cell arcs with the chip's own cell derate and leave its checks alone.
+- They are written from the functional constraints with test_mode and scan_en free, so they hold the scan arcs too.
+- rst_core_n and rst_pkt_n carry the recovery time of the registers that they reach straight in test mode, and no hold. In
+  operation the resets are asynchronous, and the chip bounds their wires as the block does.
+- The SRAMs have a typical view only, which every corner uses, so arcs through an SRAM (scan_en to the chip selects) are
+  estimates.
 
-The channelizer must send one word in every clk_core cycle, in the frame order of NILTAVA-DEMOD interface, Input stream, with
-s_axis_tlast on word 511 of each frame. A cycle without s_axis_tvalid still takes its slot. Configuration and read requests
-travel in band as configuration words. No more than 64 read requests may arrive in any 512 cycles.
+Resets
+------
 
-The packet engine must accept a beat in every clk_pkt cycle in which m_axis_tvalid is high. m_axis_tuser gives the type of the
-beat:
+Both resets are active low, may assert at any time and are released synchronously inside the block in each clock domain. Each
+must stay low for at least 80 ns (3 clk_pkt plus 3 clk_core cycles), and both clocks must run while either is low. Assert both
+at power-up, because rst_core_n does not clear the clk_pkt side. You can then reset either domain alone: rst_pkt_n loses no
+samples, and rst_core_n ends the output stream on a clk_pkt edge. The block takes its first s_axis word two clk_core cycles
+after rst_core_n rises. NILTAVA-DEMOD interface, Resets, lists what each reset does at the ports.
 
-=====  =========  ==================================================================================
-tuser  Type       Packet
-=====  =========  ==================================================================================
-0      decision   Up to 64 beats an output frame, one pair of channels a beat, tlast on pair word 63
-1      read-back  One beat, tlast high, sent only between decision packets
-=====  =========  ==================================================================================
-
-Decision words with two invalid halves are skipped, except word 63, so a decision packet can have gaps and fewer than 64 beats.
-Each decision leaves a fixed 62 frames (31,744 clk_core cycles) after its symbol's first sample, within the tolerance given in
-NILTAVA-DEMOD interface, Output stream, so the packet engine can time-stamp a decision from its frame field and its channel.
-Decisions leave at most one word every two clk_core cycles on average, but after the crossing two beats can come in consecutive
-clk_pkt cycles, and read-back answers fill the gaps between packets.
-
-Scan
-----
+Scan and test
+-------------
 
 =======  =========  =======  ===========  =======
 Mode     test_mode  scan_en  clk_core     clk_pkt
@@ -133,7 +160,61 @@ shift    1          1        40 ns        40 ns
 capture  1          0        40 ns        40 ns
 =======  =========  =======  ===========  =======
 
-The block has eight scan chains, from scan_in[i] to scan_out[i]. Chains 0 to 6 hold the clk_core flops and chain 7 the clk_pkt
-flops, so each chain shifts on one clock. Every flop of the block is on a chain. In test_mode the reset synchronisers are
-bypassed, so rst_core_n and rst_pkt_n act straight from their pins. While scan_en is high every SRAM is deselected and keeps its
-contents. The chain lengths come from the layout flow and are recorded with the runs.
+Every flop is on one of eight chains, from scan_in[i] to scan_out[i]. No chain mixes clocks or needs a lockup latch. In
+test_mode the reset synchronisers are bypassed, so the resets act straight from their pins, and while scan_en is high every SRAM
+is deselected and keeps its contents.
+
+=======  ========  ========================  =====================
+Chain    Clock     Flops (route9)            Shift latency
+=======  ========  ========================  =====================
+0 to 5   clk_core  3,479 to 3,481 each       its length, in cycles
+6        clk_core  3,491                     its length
+7        clk_pkt   171                       its length
+=======  ========  ========================  =====================
+
+The lengths were traced and shifted on route9's netlist by the project's scan shift check (NILTAVA-DEMOD project checks).
+
+Aged library
+------------
+
+The block is closed at the end of its life. ``make lib`` runs scripts/make_aged_lib.tcl, which scales every delay and output
+transition table of the kit's sky130_fd_sc_hd__ss_100C_1v60 by 1.06 and writes sky130_fd_sc_hd__ss_100C_1v60_aged.lib into
+build/lib. The same step writes run-time copies of the SRAM views, with the SRAMs' 0.04 ns pin transition limit removed and a
+gate area on every SRAM input so that antenna repair sees those nets. Setup is closed at the aged corner and hold at the unaged
+fast one.
+
+Checks of the views
+-------------------
+
+make handoff ends with these checks, and fails when one fails. Each was seen to fail once on a view that was spoiled on purpose.
+
+==========  ==================================================================  ==============  ================================
+Check       Compares                                                            Result, route9  Spoiled view
+==========  ==================================================================  ==============  ================================
+LEF         Outline and every pin (name, direction, layer, shapes) with the     pass            one pin moved 1 um and met5's
+            routed DEF, met1 to met4 closed, met5 obstructed in part                            obstructions taken out
+Netlist     Ports, instance names and masters of both netlists with the routed  pass            one flop left out and one
+            layout, every supply pin connected                                                  buffer resized
+SDC         Each mode read alone on the netlist: no name unmatched, no          pass            one pin name misspelled and one
+            unconstrained endpoint                                                              output's delays left out
+Liberty     Setup, hold and clock to output of every port, rise and fall, at    pass, largest   one setup table 0.2 ns looser
+            each corner: the model hung in an empty top against the block with  0.036 ns
+            its parasitics, within 0.03 ns (0.05 ns at 50 fF, where the model
+            interpolates between its load points)
+Trunks      The project's clock trunk check on the same layout                  open            
+==========  ==================================================================  ==============  ================================
+
+The trunk check fails on route9 (pieces of trunk nets at the default width), which signoff/pending lists, so make handoff shows
+it as open and still copies the report.
+
+What is not signed off
+----------------------
+
+route9 is not signed off. signoff/pending lists each miss with its figure:
+
+- clk_core's insertion delay is 4.707 ns against the specification's 4.5 ns at the aged slow corner.
+- Clock slew reaches 0.480 ns on 55 clock pins at the aged slow corner against 0.35 ns.
+- Pieces of the clock trunk nets are drawn at the default width.
+- The mutant check catches 24 to 25 of 30 mutants against the 85% needed.
+
+The SRAM timing rests on their typical view at every corner, and their power on the specification's estimate.

@@ -19,7 +19,7 @@ at global route. The whole sign-off of route7 (38 minutes on 8 cores, recorded i
     FAIL  antenna      0 of 1 items passed        55 nets, worst a lane clock-gate enable on met4, ratio 4296.65 against 3346.28
     OPEN  mutants      1 of 2 items passed        25 of 30 caught over all modules (83%)
 
-The antenna faults sit on long nets that laypnr's own antenna check had passed, mostly the lane clock-gate enables and nets
+The antenna faults sit on long nets that the router's own antenna check had passed, mostly the lane clock-gate enables and nets
 into SRAM inputs. Route8 changes the antenna repair so that it fixes these nets with repeaters where diodes alone do not
 suffice, and keeps the clock nets out of it. The flow's figures for route8 are:
 
