@@ -432,13 +432,15 @@ Outline
     Six 32x512 macros, 683.1 x 416.54 um       1.707 mm2
     Four 8x1024 macros, 455.3 x 446.46 um      0.813 mm2
     One 32x256 macro, 479.78 x 397.5 um        0.191 mm2
-    Standard cells (estimate until synthesis)  1.0 mm2
-    Total at 55% utilization                   6.747 mm2
+    Standard cells with taps, routed           1.52 mm2
+    Total at 55% utilization                   7.69 mm2
     =========================================  =========
 
-    At 1.5:1 along the data flow this gives 3,181 by 2,121 um. The first cut is 3,180 by 2,120 um. Utilization here counts
-    macros and standard cells against the whole outline. When the RTL is frozen, you compute the outline again in the same way
-    from the measured cell area.
+    Utilization counts the SRAMs and the placed standard cells with taps, without fill or decap, over the whole outline. The
+    first cut took 1.0 mm2 of cells (an estimate before synthesis) and gave 3,180 by 2,120 um. At RTL freeze the outline was
+    computed again from the routed block: route9 held 1.438 mm2 of cells without taps and about 0.07 mm2 of taps, so the die
+    is 3,392 by 2,261 um (7.669 mm2) at 1.5:1 along the data flow. The floorplan check holds the routed design to 55% within one
+    point. The columns keep the widths below, and the lane column takes the added width.
 
 Columns
     Every macro has pins on all four edges, with port 0 data and a few address bits of both ports on the south, port 0 control
@@ -454,24 +456,24 @@ Columns
          - x (um)
          - Contents
        * - Input
-         - 0 to 576.5
+         - 0 to 587
          - An 80 um strip at the west pins for the input registers and the configuration decode. The two stager banks turned
-           R270 (416.54 wide, 683.1 high) at x 80 to 496.5, stacked with three 80 um channels (1,606 um). An 80 um channel to
+           R270 (416.54 wide, 683.1 high) at x 90.1 to 506.7, stacked with three 80 um channels (1,606 um). An 80 um channel to
            the east.
        * - Context
-         - 576.5 to 1,339.6
-         - Four context banks in R0 at x 576.5 to 1,259.6, stacked with five 80 um channels (2,066 um). An 80 um channel to the
+         - 587 to 1,350.1
+         - Four context banks in R0 at x 587.0 to 1,270.1, stacked with five 80 um channels (2,066 um). An 80 um channel to the
            east. The stager broadcast crosses in these channels.
        * - Lanes
-         - 1,339.6 to 2,044.9
-         - Four lanes stacked (705 um wide), with the crossbar multiplexers along both sides.
+         - 1,350.1 to 2,166.7
+         - Four lanes stacked (817 um wide), with the crossbar multiplexers along both sides.
        * - Survivor
-         - 2,044.9 to 2,620.2
-         - Survivor banks 0 to 2 in R0 at x 2,044.9 to 2,500.2, stacked with four 80 um channels (1,659 um). A 120 um channel to
+         - 2,166.7 to 2,821.7
+         - Survivor banks 0 to 2 in R0 at x 2,246.7 to 2,702.0, stacked with four 80 um channels (1,659 um). A 120 um channel to
            the east, because the pin edges of both columns face it.
        * - Output
-         - 2,620.2 to 3,180
-         - Survivor bank 3 and the reorder buffer above it, in R0 at x 2,620.2, stacked about the middle of the column with 80 um
+         - 2,821.7 to 3,392
+         - Survivor bank 3 and the reorder buffer above it, in R0 at x 2,821.7, stacked about the middle of the column with 80 um
            channels (1,084 um). Then an 80 um strip at the east pins for the clk_pkt logic and the output registers, which is
            also the channel of the macros' east edges.
 
@@ -492,7 +494,7 @@ Pins
     =========================================  =====  ==============================  =====
     s_axis_tdata, tuser, tvalid, tlast         42     west, beside the input strip    met3
     m_axis_tdata, tuser, tvalid, tlast         36     east, beside the output strip   met3
-    clk_core                                   1      south, centre (x about 1,590)   met4
+    clk_core                                   1      south, centre (x about 1,696)   met4
     clk_pkt                                    1      south, below the output column  met4
     rst_core_n, rst_pkt_n, test_mode, scan_en  4      south                           met2
     scan_in, scan_out                          16     south                           met2
@@ -537,85 +539,74 @@ about 42 mA a rail, which is far within the straps' current limit.
 Clock structure
 ---------------
 
-clk_core enters at the south centre, in the lane column. Its trunk is drawn on the floorplan, not as a regular H-tree, because a
-regular tree would put branches and taps on the context and survivor banks. The clock tree stage places every cell of the tree
-by script, from the SRAM positions that it reads from the layout:
+clk_core enters at the south centre, in the lane column, and its trunk is drawn on the floorplan, not as a regular H-tree,
+because a regular tree would put branches and taps on the context and survivor banks. The clock tree stage places every cell of
+the tree by script, from the SRAM positions that it reads from the layout. Every cell of the tree is a clkbuf_16 unless the table
+says otherwise:
 
 =============  =====  ===========================================================================================
 Level          Count  Placement and load
 =============  =====  ===========================================================================================
-Pin buffer     1      Beside the clk_core pin. Drives about 1,050 um of met4 up the spine to the centre buffer
-Centre buffer  1      In the lane column at the height of the middle rib. Drives the ten spine drivers beside it
-Spine driver   10     One a side and rib, at the centre. Drives a met4 vertical of up to 1,000 um to its rib
-Rib driver     22     At the spine, one for the inner taps of a side and one for each outer tap site. Drives the met5 rib
-                      out to its taps, at most about 900 um
-Tap            66     clkbuf_16 in the rows along the ribs, at most three heads each
-Head           172    Two cells at the middle of their sinks (see below)
-Mid            483    clkbuf_16 at the middle of up to four leaves
-Leaf           1,631  clkbuf_16 at the middle of up to 18 clock pins within 150 um, or beside a single SRAM clock pin
+Pin buffer     1      Beside the clk_core pin. Drives the met4 spine straight north to the centre buffer
+Centre buffer  1      On the spine at the height of the middle rib. Drives the ten spine drivers
+Spine driver   10     One a side and rib, at the centre (the strips' 200 um towards them). Drives the spine to the rib
+Rib driver     52     At the spine, three taps at most each. Drives the met5 rib out to its taps, at most about 700 um
+Far repeater   11     Halfway to a tap site more than 700 um from the spine, in place of the rest of the rib
+Tap            130    In the rows along the ribs, three heads at most, within 800 um of wire
+Head           318    At the middle of its sinks: two clkbuf_16 (free registers), one at a far site, or a copy of
+                      the lane gate (sdlclkp_4) with a clkbuf_16 behind it (gated registers)
+Leaf           1,302  At the middle of up to 24 clock pins within 150 um, or beside a single SRAM clock pin; under
+                      a Viterbi head, a copy of the Viterbi gate beside up to six registers (169 copies)
 =============  =====  ===========================================================================================
 
-The ribs lie on the two strips and on the channels between the context banks (five heights). Taps are offered at six columns
-(two thirds across the context column, three places across the lane column, the survivor column's middle, and the channel
-between the survivor and output columns) and dropped where they would fall on an SRAM. The input column's few registers hang
-on the context column's taps, which keeps every rib within about 900 um of the spine. No tap sits in the channel beside the context
-banks, whose mouths the crossbar and broadcast wires fill.
+The ribs lie on the two strips and on the three channels between the context banks. Taps are offered at seven columns (the
+channel between the stager and the context banks, two thirds across the context column, three places across the lane column,
+the survivor column's middle, and the channel between the survivor and output columns) and dropped where they would fall on an
+SRAM. The spine stands above the clk_core pin. A rib driver's net stays within about 700 um, which keeps its slew near
+0.35 ns at the aged slow corner, so the sites farther out (the input channel and the survivor and output columns) hang on a
+repeater halfway. Their free heads use one clkbuf_16 instead of two, and gated registers are sorted to the nearest site that is
+not far, so every register and SRAM clock pin lies eight cells from the port.
 
-Every register and SRAM clock pin is sorted to its nearest tap. The lane clock gate is copied to each tap that its registers
-reach, so that the trunk carries the free clock and every gate sits among its registers. A head is then one of three kinds,
-each two cells deep: a pair of clkbuf_16 for free registers, a copy of the lane gate with a clkbuf_16 behind it for gated
-registers, or a copy of the lane gate with the lane's Viterbi gate behind it for the Viterbi registers, whose mids sit beside
-the gate. Heads of more than 360 clock pins, or whose pins span more than 500 um, are split. Every register and SRAM clock pin therefore lies nine cells from the
-port, and every SRAM clock pin hangs on a leaf of its own at the same depth as the registers.
+Every register and SRAM clock pin is sorted to its nearest tap site. The lane clock gate is copied to every head of its
+registers, so that the trunk carries the free clock and every gate sits among its registers, and the Viterbi gate is copied
+beside its registers in the same way. A head holds eight leaves at most and its pins span at most 320 um. Each SRAM clock pin
+hangs on a leaf of its own, at the same depth as the registers that it exchanges data with.
 
-Heads near the spine are reached sooner than those at the ends of the ribs, and a gate copy is slower than a clkbuf_16. The
-stage therefore balances the heads: each head whose leaves are early gets a chain of delay cells at its input (a clkbuf_16 at the
-trunk end, because the small input gate of a delay cell at the end of a long wire breaks the antenna rule, then
-clkdlybuf4s cells), and each mid that is early within its head gets one too. The first round goes by the placement estimate,
-the next two by a trial route of the whole design, which is taken back. The tree builder is not used,
-because at this size it built 12 to 13 levels, 5.47 ns of insertion delay after routing, and its -clk_nets mode below the taps
-left the gated branches unbalanced.
+Heads near the spine are reached sooner than those at the ends of the ribs, and a gate copy is slower than a clkbuf_16. The stage
+therefore balances the heads: each head whose leaves are early gets a chain of delay cells at its input (a clkbuf_16 at the trunk
+end, because the small input gate of a delay cell at the end of a long wire breaks the antenna rule, then clkdlybuf4s cells).
+Both rounds go by a trial route of the whole design, which is taken back. The first fills 70% of each head's gap, and the second
+measures what the chains gave and fills the rest, never asking more than the chain cells' listed delays, so that a head ends a
+little early rather than late and the latest head stays the latest. The tree builder is not used, because at this size it built
+12 to 13 levels and 5.47 ns of insertion delay after routing.
 
 Every clock net that drives a clock buffer, inverter or clock gate is a trunk net, and only the leaf nets, which drive registers
 and macro clock pins alone, are not. Trunk nets run on met4 or met5 at twice the minimum width and spacing (met4 0.6 um wide and
-0.6 um apart, met5 3.2 um wide and 3.2 um apart). The clock trunk report measures the layer and width of every trunk net against
-this rule.
+0.6 um apart, met5 3.2 um wide and 3.2 um apart). The router draws such a net at the default width near its pins and wherever it
+cannot keep the rule, so after detailed routing the routing stage widens every such met4 and met5 path of a trunk net to the
+rule, routes again the signal nets that this crowds, and tapers again a path that still meets other metal. The met5 straps
+stand 84 um apart, which leaves the ribs and tap nets corridors of 80 um. The clock trunk report measures the layer and width of
+every piece of every trunk net against the rule. Below met4 a piece counts as pin access when it lies within 10 um of a pin of
+its net, where the router must leave the trunk layers to reach the pin's own layer.
 
-clk_pkt enters at the south edge below the output column and has a short trunk under the same rule. Its sinks are the clk_pkt
-reader, the output registers, the synchronisers into clk_pkt and the reorder buffer's port 1.
+clk_pkt enters at the south edge below the output column. Its pin buffer drives one tap at the middle of its 172 sinks, which
+drives the leaves through buffers of four loads each, under the same trunk rule.
 
-==================================  =========  =============================  ====================================================
-Figure                              Target     Limit                          Reason for the margin
-==================================  =========  =============================  ====================================================
-Clock slew, aged slow corner        0.24 ns    0.35 ns on clock nets          Sign-off holds clock pins to 150 ps at the typical
-                                                                              corner, which binds first
-Skew                                0.4 ns     0.6 ns                         Gated and free branches are balanced only coarsely
-Insertion delay                     3.8 ns     4.5 ns                         Derived below
-==================================  =========  =============================  ====================================================
+==================================  ==========================  =============  ===================================================
+Figure                              Target                      Limit          Reason for the target
+==================================  ==========================  =============  ===================================================
+Slew at register and SRAM clock     0.24 ns                     0.35 ns        Sign-off holds clock pins to 150 ps at the typical
+pins, aged slow corner                                                         corner, which reads about 1.65 times faster
+Slew at the tree's own pins, aged   0.30 ns                     0.35 ns        Margin for the spread between extractions
+slow corner
+Skew                                within 0.6 ns with margin   0.6 ns         Chains come in steps of about 0.1 ns
+Insertion delay                     4.3 ns                      4.5 ns         Margin for the spread between extractions
+==================================  ==========================  =============  ===================================================
 
-A clkbuf_16 driving 60 fF has an output slew of 0.133 ns at the aged slow corner and 0.081 ns at the typical corner, a ratio of
-about 1.6. A tree built to 0.24 ns at the aged slow corner therefore reads about 0.15 ns at the typical corner. Heavier cell
-loads give ratios up to 2.5, but slew that comes from wire resistance changes only with the RC corner, so a leaf with long wires
-can fall below 1.6. The clock-pin slew script therefore reads every clock pin at every corner and mode.
-
-=================================================================  ======
-Insertion delay at the aged slow corner, routed (nominal extraction)  Delay
-=================================================================  ======
-Port, pin buffer and centre buffer                                 0.94 ns
-Spine driver and rib driver                                        0.7 to 1.1 ns
-Tap                                                                0.4 to 0.65 ns
-Head (two cells)                                                   0.7 to 1.0 ns
-Mid and leaf                                                       0.7 to 0.9 ns
-Latest register                                                    4.6 ns
-=================================================================  ======
-
-The plan's 3.8 ns assumed five trunk stages of 80 fF. The routed trunk wires read about 0.2 fF/um, so the pin, spine and rib
-drivers see 0.15 to 0.25 pF, and the gate copies, which the lane gates need, add a stage. The insertion delay limit of 4.5 ns is
-missed by about 0.1 ns on the router's extraction and by 0.2 ns on sign-off's (4.707 ns on route9), while the skew, 0.40 and
-0.53 ns, is within its limit (see the run records of the clock trunk and of route9).
+The plan's 3.8 ns of insertion delay assumed five trunk stages of 80 fF. The routed trunk wires read about 0.2 fF/um, so a
+clkbuf_16 that drives 700 um of trunk sees about 0.15 pF and takes about 0.45 ns, and eight cells with balancing come to about
+4.2 ns. The clock closure runs (runs/closure.rst) give the figures of each step.
 
 An SRAM clock pin on a tap would sit two levels and a gate ahead of its registers, 0.5 to 0.8 ns of skew, so it hangs on a leaf
 like them. The port registers at the west and east edges hang on leaves of equal depth too, because sign-off holds the
 registers on each port's paths to within 2% of the period or 300 ps of their mean arrival.
-
-clk_pkt has a pin buffer below the output column, one tap at the middle of its 172 sinks, and mids and leaves below it.
