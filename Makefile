@@ -23,7 +23,7 @@ FLOW_COMMON = flow/settings.tcl flow/read_design.tcl flow/read_constraints.tcl
 
 export DESIGN_TOP RTL_FILES LIB_DIR SYNTH_DIR FLOORPLAN_DIR GRID_DIR SCAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR
 
-.PHONY: all lib synth floorplan power_grid scan place cts route gds check picture clean versions FORCE \
+.PHONY: all lib synth floorplan power_grid scan place cts route gds check check_met5 picture clean versions FORCE \
         model-cases cases-check lane-test lanes2-test bench early flow-gate ci signoff
 all: place
 
@@ -143,6 +143,13 @@ check: $(ECO_DIR)/eco.odb
 	@echo "[check] floorplan and scan targets on $(CHECK_DEF)"
 	CHECK_DEF=$(CHECK_DEF) $(VIEW_RUN) checks/floorplan_scan.tcl
 
+# Met5 holds the supply straps and the clock trunks alone
+check_met5: $(ECO_DIR)/eco.odb
+	@echo "[check] wires on met5 in $(CHECK_DEF)"
+	@mkdir -p $(BUILD)/checks
+	@CHECK_DEF=$(CHECK_DEF) $(VIEW_RUN) checks/met5_use.tcl > $(BUILD)/checks/met5_use.log 2>&1; status=$$?; \
+	    grep -E "^(check|FAIL|met5 use)" $(BUILD)/checks/met5_use.log; exit $$status
+
 # Pictures of the placed design
 picture: $(PLACE_DIR)/place.odb
 	@echo "[picture] drawing $(PLACE_DIR)/$(DESIGN_TOP).def"
@@ -254,6 +261,7 @@ ci: lib
 	$(MAKE) lane-test lanes2-test
 	$(MAKE) eco gds
 	$(MAKE) flow-gate check
+	checks/own_check.sh met5_use $(MAKE) check_met5
 	$(MAKE) check_scan_shift SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 	$(MAKE) early
 	$(MAKE) equivalence reset-xcheck
@@ -265,6 +273,7 @@ signoff: gds
 	@echo "[signoff] whole sign-off run, report in $(SIGNOFF_DIR)"
 	signoff run signoff/$(DESIGN_TOP).toml -j 8 --out $(SIGNOFF_DIR); echo $$? > $(BUILD)/signoff.status
 	checks/own_check.sh floorplan $(MAKE) check
+	checks/own_check.sh met5_use $(MAKE) check_met5
 	checks/own_check.sh scan_shift $(MAKE) check_scan_shift SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 	checks/own_check.sh reset_xcheck $(MAKE) reset-xcheck
 	checks/own_check.sh clock_slew $(MAKE) check_clock_slew CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def \

@@ -176,34 +176,7 @@ foreach supply {VPWR VGND} {
     if {!$west || !$east} { fail "$supply pins do not reach both the west and the east edge" }
     if {$inside} { fail "$supply has $inside pins inside the die" }
 }
-set path [odb::dbWirePath]
-set shape [odb::dbWirePathShape]
-set routed 0
-set on_met5 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    incr routed
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    set found 0
-    while {!$found && [$paths getNextPath $path]} {
-        while {[$paths getNextShape $shape]} {
-            set box [$shape cget -shape]
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
-            set found 1
-            break
-        }
-    }
-    if {$found} {
-        if {$on_met5 < 10} { fail "[$net getName] on met5, which only supplies and clock trunks may use" }
-        incr on_met5
-    }
-}
-if {$routed == 0} { fail "no routed signal net" }
-if {$on_met5} { fail "$on_met5 nets other than clock trunks on met5" }
-pass "routing layers: signals $signal_layers, clocks $clock_layers, supply pins on met5 at both edges"
+pass "routing layers: signals $signal_layers, clocks $clock_layers, supply pins on met5 at both edges (wires on met5: checks/met5_use.tcl)"
 
 # Scan chains
 proc clock_root {iterm} {
