@@ -21,6 +21,11 @@ set_net_routing -layers met1-met4 $others
 # Keep and2_0 out of repair, as routing does, for its npc.2 spacing
 set_dont_use sky130_fd_sc_hd__and2_0
 
+# Keep the weakest buffers out of the data repair
+# Repair eased the slew at a buffer's input by shrinking that buffer to clkbuf_1, which then could not drive its own
+# net, and each further round repeated this one stage down.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2}
+
 # Extract the routed wires with the kit's rules, max RC for the aged slow corner and min RC for the fast one
 proc extract_corners {name} {
     global out_dir
@@ -173,6 +178,53 @@ proc data_limit_misses {} {
         close $handle
     }
     return $misses
+}
+
+# Legalize the named cells with every other cell locked but those within legal_reach um of them
+# Locking every other cell pushed a new buffer in a full row tens of microns away, onto long new wires. The result maps
+# every cell that moved, the named ones included, to its old location.
+set legal_reach 30.0
+proc legalize_near {names} {
+    global legal_reach
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($legal_reach * $dbu)}]
+    set centres {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set free [dict create]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set near 0
+        foreach centre $centres {
+            if {abs($x - [lindex $centre 0]) <= $reach && abs($y - [lindex $centre 1]) <= $reach} {
+                set near 1
+                break
+            }
+        }
+        if {$near || [$inst getName] in $names} {
+            dict set free [$inst getName] [$inst getLocation]
+        } else {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set moved [dict create]
+    dict for {name location} $free {
+        set inst [$block findInst $name]
+        if {[$inst getLocation] ne $location || $name in $names} { dict set moved $name $location }
+    }
+    return $moved
 }
 
 # Measure the routed layout
@@ -378,21 +430,9 @@ if {$work} {
     }
     if {[llength $clock_nets]} { unset_dont_touch $clock_nets }
 
-    # Legalize the new and resized cells, with every other cell locked
-    set moving [dict create]
-    foreach change $changes {
-        set inst [$block findInst [lindex $change 0]]
-        if {$inst ne "NULL"} { dict set moving [$inst getName] [$inst getLocation] }
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $moving [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    puts "\[eco\] [dict size $moving] cells legalized, [llength $locked] held in place"
+    # Legalize the new and resized cells, with the cells near them free to make room
+    set moving [legalize_near [lmap change $changes {lindex $change 0}]]
+    puts "\[eco\] [dict size $moving] cells legalized or moved aside"
 
     # Remove the wires of every net whose pins changed or moved
     set touched [dict create]
@@ -474,19 +514,7 @@ for {set round 2} {$round <= 4} {incr round} {
     if {[llength $clock_nets]} { unset_dont_touch $clock_nets }
     lappend changes {*}$found
     puts "\[eco\] round $round: repair_design made [llength $found] changes"
-    set locked {}
-    set moving [dict create]
-    foreach change $found {
-        set inst [$block findInst [lindex $change 0]]
-        if {$inst ne "NULL"} { dict set moving [$inst getName] 1 }
-    }
-    foreach inst [$block getInsts] {
-        if {[dict exists $moving [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set moving [legalize_near [lmap change $found {lindex $change 0}]]
     set touched [dict create]
     foreach name [dict keys $moving] {
         foreach iterm [[$block findInst $name] getITerms] {

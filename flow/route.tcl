@@ -26,7 +26,8 @@ puts "\[route\] $swapped and2_0 cells swapped for and2_1"
 
 # Drive every SRAM input from a buffer beside its pin
 # Sign-off's antenna check reads the SRAMs' small gate area and fails long wires into their inputs, which
-# the router's own check passes, so an input whose driver is more than 50 um away gets a buffer at the pin.
+# the router's own check passes, so an input gets a buffer at the pin unless it is the only load of a driver
+# within 50 um.
 set dbu [$block getDbUnitsPerMicron]
 set sram_inputs 0
 foreach inst [$block getInsts] {
@@ -39,7 +40,8 @@ foreach inst [$block getInsts] {
         if {[llength $drivers] != 1} continue
         lassign [$iterm getAvgXY] found pin_x pin_y
         lassign [[lindex $drivers 0] getAvgXY] found driver_x driver_y
-        if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= 50 * $dbu} continue
+        set loads [expr {[$net getITermCount] - 1}]
+        if {$loads == 1 && abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= 50 * $dbu} continue
         set gaps [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
         set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
         set x [expr {[lindex [list [$box xMin] [$box xMax] $pin_x $pin_x] $side] / double($dbu)}]
@@ -53,6 +55,20 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 puts "\[route\] $sram_inputs SRAM inputs driven from a buffer at the pin"
+
+# Keep repair off the nets into SRAM inputs
+# Repair once moved an address pin onto a net with a load 230 um away, which broke the antenna rule at the pin.
+set sram_nets 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        $net setDoNotTouch 1
+        incr sram_nets
+    }
+}
+puts "\[route\] $sram_nets nets into SRAM inputs kept out of repair"
 
 # Keep the clock trunks, the nets with the trunk rule, on met4 and met5
 set trunks [lmap net [$block getNets] {expr {[$net getNonDefaultRule] eq "NULL" ? [continue] : [get_nets [$net getName]]}}]
@@ -135,6 +151,7 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antenn
 # Draw the trunks' tapered met4 and met5 paths at the rule's width
 source flow/trunk_rule.tcl
 close_trunk_rule $out_dir
+mend_trunk_antennas $out_dir
 
 # Fill the rows and join the new cells to the supplies
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -5,7 +5,7 @@
 # pin (a tapered path). On the trunk nets those pieces lie on met4 and met5, where the clock trunk rule holds
 # to the pin, so each such path is written again with the rule of its layer. Paths below met4 are left
 # tapered, since they only reach the pins.
-proc widen_trunk_paths {{kept {}} {mode widen}} {
+proc widen_trunk_paths {{kept {}} {mode widen} {only {}}} {
     set block [ord::get_db_block]
     set trunk_layers {met4 met5}
     set nets 0
@@ -13,6 +13,7 @@ proc widen_trunk_paths {{kept {}} {mode widen}} {
     foreach net [$block getNets] {
         set rule [$net getNonDefaultRule]
         if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+        if {[llength $only] && [$net getName] ni $only} continue
         set layer_rules [dict create]
         foreach name $trunk_layers {
             set layer [[ord::get_db_tech] findLayer $name]
@@ -227,4 +228,45 @@ proc close_trunk_rule {out_dir} {
         }
     }
     error "trunk rule: router markers left after the paths near them were tapered again and routed again"
+}
+
+# Give back the rule's width near the pins of trunk nets that break an antenna rule, and let the router mend the rest
+# A widened piece has twice the metal of the tapered one that the router had checked, so the ratio at a clock gate's
+# small input can pass the limit. The trunk paths on met4 and met5 within 150 um of such a pin are drawn tapered
+# again, and a detailed route then cures what is left with metal bridges.
+proc mend_trunk_antennas {out_dir} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round(150 * $dbu)}]
+    for {set round 1} {$round <= 2} {incr round} {
+        set report $out_dir/trunk_antenna_$round.rpt
+        set count [check_antennas -report_file $report]
+        puts "\[route\] trunk rule, antenna check $round: $count nets over a ratio"
+        if {$count == 0} { return }
+        set handle [open $report]
+        set text [read $handle]
+        close $handle
+        set boxes {}
+        set nets {}
+        set net "NULL"
+        foreach line [split $text \n] {
+            if {[regexp {^Net: (\S+)} $line -> net_name]} {
+                set net [$block findNet [string map {\\ {}} $net_name]]
+                continue
+            }
+            if {![regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+            if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+            set split [string last / $pin_name]
+            set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 $split-1]]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range $pin_name $split+1 end]]
+            lassign [$iterm getAvgXY] found x y
+            lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+            lappend nets [$net getName]
+        }
+        if {[llength $boxes]} { widen_trunk_paths $boxes narrow $nets }
+        detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -verbose 0
+    }
+    set count [check_antennas -report_file $out_dir/trunk_antenna_last.rpt]
+    puts "\[route\] trunk rule, antenna check after the last mend: $count nets over a ratio"
 }
