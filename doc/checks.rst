@@ -1,8 +1,8 @@
 NILTAVA-DEMOD project checks
 ============================
 
-The sign-off command does not trace scan chains, and it holds clock pins only to its own typical-corner limit. Four short
-scripts of the project cover the rest of the specification's scan and clock targets. Each prints its progress, ends with a line
+The sign-off command does not trace scan chains, and it holds clock pins only to its own typical-corner limit. Short scripts of
+the project cover the rest of the specification's scan, clock, layer and outline targets. Each prints its progress, ends with a line
 that starts with PASS or FAIL, and exits non-zero on a failure. A check that cannot run (a missing file, tool, library or report
 line) fails too.
 
@@ -15,9 +15,14 @@ Clock-pin slew         Slew at every pin of the clock network, at     0.35 ns   
                        every corner and mode
 Clock skew and         Latest clock arrival at the registers and      4.5 ns insertion,     Specification, Clock structure
 insertion              SRAM clock pins of each clock, and its spread  0.6 ns skew
-Clock trunks           Layer, width and rule of every trunk net       met4 or met5 at       Specification, Clock structure
-                                                                      twice the least
+Clock trunks           Layer, width and rule of every piece of        met4 or met5 at       Specification, Clock structure
+                       every trunk net                                twice the least
                                                                       width and spacing
+Floorplan and scan     Outline, utilization, SRAM orientations,       55% within one        Specification, Floorplan
+                       keep-outs, pin sides and layers, layer         point, and the
+                       settings, supply pins, scan chains             rules listed
+Met5 use               Wire on met5 of every net but the supplies     None                  Specification, Floorplan (Layers)
+                       and the clock trunks
 =====================  =============================================  ====================  =================================
 
 Running the checks
@@ -34,6 +39,8 @@ check_clock_slew          Clock-tree layout (CLOCK_DB), parasitics           abo
 check_clock_skew          CLOCK_DB, CLOCK_SPEF                               25 s
 check_clock_trunks        CLOCK_DB                                           10 s
 check_clocks              The three clock checks
+check                     Routed DEF (CHECK_DEF, default the ECO's)          about 2 minutes
+check_met5                CHECK_DEF                                          about 2 minutes
 ========================  =================================================  ==============================================
 
 CLOCK_DB can be a DEF, which is read with the kit's LEFs and the SRAM LEFs in build/lib, or a database that OpenROAD wrote.
@@ -78,7 +85,8 @@ tt_025C_1v80        sky130_fd_sc_hd__tt_025C_1v80 of the kit           nom
 ff_n40C_1v95        sky130_fd_sc_hd__ff_n40C_1v95 of the kit           min
 ==================  =================================================  =======
 
-The wire RC column applies to extracted parasitics. Estimated parasitics use one set of wire values at every corner. The summary
+At the aged slow corner the register and SRAM clock pins are held to 0.24 ns, because sign-off holds them to 150 ps at the
+typical corner, which reads about 1.65 times faster. The wire RC column applies to extracted parasitics. Estimated parasitics use one set of wire values at every corner. The summary
 table gives the worst pin of each corner and mode, and build/checks/clock_slew_CORNER_MODE.rpt lists every pin over the limit.
 Note that OpenSTA's own slew check applied the 0.75 ns data limit, not the 0.35 ns clock limit, to the clock pins of a session
 that read func.sdc, so its report does not replace this check.
@@ -102,12 +110,24 @@ is a trunk net, as the specification defines it. For each trunk net it checks th
   met5 3.2 um).
 - The router may use met4 and met5 for clock nets. A database holds this range, and for a DEF the check takes it from the flow's
   settings (clock_layers).
-- Once routed, every wire on met4 and met5 is at least twice the least width, and no wire on met1 to met3 is longer than 5 um,
-  which allows for the access to the cells' pins.
+- Once routed, every piece of wire on met4 and met5 is at least twice the least width. A piece on met1 to met3 counts as pin
+  access when it lies within 10 um of a pin of its net, because the router has to leave the trunk layers there to reach the
+  pin's own layer, and any other piece below met4 is a fault.
 
 On a layout that is not yet routed the check fails, because the wires cannot be measured. With CHECK_PREROUTE=1 it checks only
 the rules and the router's layers and says so in its PASS line. The spacing is checked through the rule, which the router must
-honour, and not measured on the wires. build/checks/clock_trunks.rpt lists the length of each routed trunk net on each layer.
+honour, and not measured on the wires. build/checks/clock_trunks.rpt lists every piece of every routed trunk net with its
+layer, width, length and verdict (rule, access or FAULT). make handoff copies it as the hand-off's trunk report.
+
+Floorplan, scan and met5 use
+----------------------------
+
+checks/floorplan_scan.tcl reads the routed DEF. Utilization counts the SRAMs and the placed cells with taps, without fill and
+decap, over the whole die, and must lie within one point of 55%; on route9's 3,198 x 2,132 um die it read 61.8% and failed.
+The check also holds the outline to 1.5:1, the stager banks to R270 and the other SRAMs to R0, the channels and soft
+blockages, the pins' sides and layers, the flow's layer settings, the supply pins, and every scan flop to one chain of its own
+clock. checks/met5_use.tcl lists every net other than the supplies and the clock trunks with wire on met5 and fails if there is
+one.
 
 ECO stage
 ---------

@@ -19,7 +19,12 @@ route8       GDS, layout     +0.344      0      +0.083       0                  
 trunk1-16    GDS             see record  0      see record   0 (runs 3, 5, 9: 1  0      n/a              clock_trunk.rst
                                                              or 2)
 route9       GDS, sign-off   +0.502      0      +0.078       0                   0      1.438 mm2 cells  signoff_route9.rst
+eco1         ECO, GDS        +0.415 (2)  0      +0.086 (2)   0                   0      route9's         eco.rst
+route1-6     GDS             see record  0      see record   0                   0      7.669 mm2 die    closure.rst
+full1        GDS, sign-off   +0.206      0      +0.072       0                   0      1.415 mm2 cells  closure.rst
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
+
+(2) The ECO stage's own extraction.
 
 (1) These runs took the first path that the report returned, often a reset recovery path, so their slack figures are not
 comparable with real11. Route2, route7 and route9 figures are the whole sign-off's and route8's those of sign-off's layout
