@@ -11,8 +11,10 @@ listed() {
     [ -f "$pending" ] && grep -qE "^niltava_demod:$1" "$pending"
 }
 
-# Slack of both clocks, setup and hold
-lines=$(grep -E '^\[[a-z_]+\] .*worst setup slack .* worst hold slack' "$log" || true)
+# Slack of both clocks, setup and hold, as the stage ends
+# A stage may report an estimate first (routing does at global route); the last line of each clock is its result.
+all=$(grep -E '^\[[a-z_]+\] .*worst setup slack .* worst hold slack' "$log" || true)
+lines=$(for clock in clk_core clk_pkt; do echo "$all" | grep -E " $clock: " | tail -1; done | grep . || true)
 count=$(echo -n "$lines" | grep -c . || true)
 if [ "$count" -lt 2 ]; then
     echo "[flow_gate] FAIL: $count per-clock slack lines in $log, expected both clocks"
