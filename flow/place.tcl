@@ -26,9 +26,24 @@ unset_dont_touch [get_nets scan_en]
 source flow/scan_enable_tree.tcl
 
 # Buffer the ports and repair slew, capacitance and fan-out, scan_en included
+# The ports get buf_4 rather than the smallest buffer: a buf_1 at an output read 0.07 ns away from the hand-off
+# timing model at 50 fF, which interpolates its delay between table loads of 33.5 and 96 fF, and buf_4 keeps the
+# delay close to linear over the loads that the chip may hang on a pin.
 puts "\[place\] repair_design"
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+# Keep the output ports' buffers out of repair, which had shrunk them to clkbuf_1
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "\[place\] $port_buffers output port buffers kept out of repair"
 repair_design
 detailed_placement
 set_dont_touch [get_nets scan_en*]

@@ -54,8 +54,22 @@ foreach {tile_um master_name} $levels {
     incr level
 }
 
-# Drive the top buffers from the port
+# Drive the top buffers from a buffer at the port
+# With the top buffers on the port's net, repair put a buffer 612 um from the pin, and the port carried 113 fF of
+# wire, which the hand-off timing model can only hold as a pin capacitance. Repair may not shrink this buffer.
+set port_box [[lindex [[$tree_block findBTerm scan_en] getBPins] 0] getBBox]
+set core [$tree_block getCoreArea]
+set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $tree_dbu)}]
+set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $tree_dbu)}]
+set port_buffer [odb::dbInst_create $tree_block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] scan_en_tree_port]
+$port_buffer setLocation $port_x $port_y
+$port_buffer setPlacementStatus PLACED
+$port_buffer setDoNotTouch 1
+set port_net [odb::dbNet_create $tree_block scan_en_tree_port_net]
+[$port_buffer findITerm X] connect $port_net
 foreach node $nodes {
-    [lindex $node 0] connect $scan_root
+    [lindex $node 0] connect $port_net
 }
+[$port_buffer findITerm A] connect $scan_root
+lappend counts 1
 puts "\[place\] scan_en tree: $sinks pins, buffers by level from the leaves: [join $counts {, }]"
