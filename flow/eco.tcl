@@ -154,13 +154,29 @@ proc largest_shift {before after} {
 
 # Count the data pins over the slew, capacitance and fanout limits at both corners
 # A row of the report that the parser cannot read stops the run, so that a missed format is never a clean count.
-proc data_limit_misses {} {
-    global out_dir
+# With near set, the slew limit of the data pins is taken slew_margin percent lower, and nets that repair may not
+# touch are left out, since it could not mend them.
+# Repair works to that lower limit: sign-off's extraction read data pins up to 6% slower than this stage's, and its
+# electrical check failed five pins at 0.76 to 0.79 ns that this stage read under 0.75 ns.
+set slew_margin 15
+proc design_slew_limit {} {
+    set handle [open constraints/common.sdc]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^set_max_transition\s+(\S+)\s+\[current_design\]} $text -> limit]} {
+        error "eco: no design slew limit in constraints/common.sdc"
+    }
+    return $limit
+}
+proc data_limit_misses {{near 0}} {
+    global out_dir slew_margin
     set clock_nets [dict create]
     foreach net [lindex [clock_network] 2] { dict set clock_nets [$net getName] 1 }
+    set design_limit [design_slew_limit]
+    if {$near} { set_max_transition [expr {$design_limit * (100 - $slew_margin) / 100.0}] [current_design] }
     set misses {}
     foreach corner {slow fast} {
-        set report_file $out_dir/limits_$corner.rpt
+        set report_file $out_dir/limits_$corner[expr {$near ? "_near" : ""}].rpt
         report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner > $report_file
         set handle [open $report_file]
         foreach line [split [read $handle] \n] {
@@ -168,15 +184,18 @@ proc data_limit_misses {} {
             if {![string match "*VIOLATED*" $line]} continue
             if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> name limit value slack]} {
                 close $handle
+                if {$near} { set_max_transition $design_limit [current_design] }
                 error "eco: unread line in $report_file: $line"
             }
             set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
             set net [expr {[llength $pin] ? [[sta::sta_to_db_pin $pin] getNet] : [[[ord::get_db_block] findBTerm $name] getNet]}]
             if {[dict exists $clock_nets [$net getName]]} continue
+            if {$near && [$net isDoNotTouch]} continue
             lappend misses [list $kind $name $value $limit $corner [$net getName]]
         }
         close $handle
     }
+    if {$near} { set_max_transition $design_limit [current_design] }
     return $misses
 }
 
@@ -238,6 +257,9 @@ foreach miss [lrange $data_misses 0 9] {
     lassign $miss kind name value limit corner
     puts "\[eco\]   $kind $value at $name, limit $limit ($corner)"
 }
+set near_misses [data_limit_misses 1]
+puts "\[eco\] routed: [llength $near_misses] data pins that repair may touch over their slew limit less $slew_margin% or another limit"
+set data_misses [concat $data_misses $near_misses]
 set setup_before [worst_slack -max -corner slow]
 set hold_before [worst_slack -min -corner fast]
 
@@ -386,7 +408,7 @@ if {$work} {
             if {![dict exists $reasons $net]} { dict set reasons $net "data $kind $value at $name over $limit ($corner)" }
         }
         set masters [cell_masters]
-        repair_design
+        repair_design -slew_margin $slew_margin
         set found [new_changes $masters [list reason_from $reasons "data limit repair"]]
         lappend changes {*}$found
         puts "\[eco\] repair_design: [llength $found] changes"
@@ -494,9 +516,9 @@ foreach corner {slow fast} { file delete -force $out_dir/routed_$corner.spef }
 # A buffer that repair places on a long net can end up with a long route of its own, which only the extraction
 # after routing shows.
 for {set round 2} {$round <= 4} {incr round} {
-    set data_misses [data_limit_misses]
+    set data_misses [data_limit_misses 1]
     if {![llength $data_misses]} break
-    puts "\[eco\] round $round: [llength $data_misses] data pins over their slew, capacitance or fanout limit"
+    puts "\[eco\] round $round: [llength $data_misses] data pins over their slew limit less $slew_margin% or another limit"
     set reasons [dict create]
     foreach miss $data_misses {
         lassign $miss kind name value limit corner net
@@ -509,7 +531,7 @@ for {set round 2} {$round <= 4} {incr round} {
     set clock_nets [lmap net [lindex [clock_network] 2] {expr {[$net isDoNotTouch] ? [continue] : [get_nets [$net getName]]}}]
     if {[llength $clock_nets]} { set_dont_touch $clock_nets }
     set masters [cell_masters]
-    repair_design
+    repair_design -slew_margin $slew_margin
     set found [new_changes $masters [list reason_from $reasons "data limit repair, round $round"]]
     if {[llength $clock_nets]} { unset_dont_touch $clock_nets }
     lappend changes {*}$found
@@ -554,6 +576,7 @@ report_checks -path_delay min -corner fast -group_path_count 3 > $out_dir/hold_p
 report_slacks "after ECO"
 report_clock_slews "after ECO"
 puts "\[eco\] after ECO: [llength [data_limit_misses]] data pins over their slew, capacitance or fanout limit"
+puts "\[eco\] after ECO: [llength [data_limit_misses 1]] data pins that repair may touch over their slew limit less $slew_margin% or another limit"
 
 # Save the database, DEF and netlist
 write_def $out_dir/$design_top.def
