@@ -230,10 +230,28 @@ proc close_trunk_rule {out_dir} {
     error "trunk rule: router markers left after the paths near them were tapered again and routed again"
 }
 
+# Trunk nets named in an antenna report
+proc antenna_report_nets {report} {
+    set block [ord::get_db_block]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {match net_name} [regexp -all -line -inline {^Net: (\S+)} $text] {
+        set net [$block findNet [string map {\\ {}} $net_name]]
+        if {$net eq "NULL"} { error "trunk rule: net $net_name of $report is not in the design" }
+        if {[$net getNonDefaultRule] ne "NULL" && $net ni $nets} { lappend nets $net }
+    }
+    return $nets
+}
+
 # Give back the rule's width near the pins of trunk nets that break an antenna rule, and let the router mend the rest
 # A widened piece has twice the metal of the tapered one that the router had checked, so the ratio at a clock gate's
 # small input can pass the limit. The trunk paths on met4 and met5 within 150 um of such a pin are drawn tapered
 # again, and a detailed route then cures what is left with metal bridges.
+# The router leaves alone the wires that this step drew, so a net still over a ratio after two rounds is routed again
+# from its guides, where the router's bridges reach it: a release run kept two such nets at 424.8 against 400 (met4
+# side area) and 6.30 against 6 (via4).
 proc mend_trunk_antennas {out_dir} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -267,6 +285,41 @@ proc mend_trunk_antennas {out_dir} {
         if {[llength $boxes]} { widen_trunk_paths $boxes narrow $nets }
         detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -verbose 0
     }
+    set count [check_antennas -report_file $out_dir/trunk_antenna_3.rpt]
+    puts "\[route\] trunk rule, antenna check 3: $count nets over a ratio"
+    if {$count} {
+        set nets [antenna_report_nets $out_dir/trunk_antenna_3.rpt]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "\[route\] trunk rule: [llength $nets] trunk nets over a ratio routed again by the router"
+        detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -verbose 0
+    }
+    set count [check_antennas -report_file $out_dir/trunk_antenna_4.rpt]
+    puts "\[route\] trunk rule, antenna check 4: $count nets over a ratio"
+    if {$count} { diode_trunk_antennas $out_dir/trunk_antenna_4.rpt }
     set count [check_antennas -report_file $out_dir/trunk_antenna_last.rpt]
     puts "\[route\] trunk rule, antenna check after the last mend: $count nets over a ratio"
+}
+
+# Put a diode at the pins of trunk nets that the router's bridges leave over a ratio
+# A bridge cannot lower the via4 ratio at a clock gate fed through wide via arrays (6.30 against 6 on one release
+# run's layout). The nets are freed from dont_touch for this repair alone, so that it may add a diode to them; the
+# diode's capacitance joins the clock net, and the clock checks measure it.
+proc diode_trunk_antennas {report} {
+    set nets [antenna_report_nets $report]
+    if {![llength $nets]} { return }
+    set held {}
+    foreach net $nets {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    global_route -start_incremental
+    set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -diode_only]
+    global_route -end_incremental
+    puts "\[route\] trunk rule: [llength $diodes] diodes on [llength $nets] trunk nets over a ratio"
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -verbose 0
+    foreach net $held { $net setDoNotTouch 1 }
 }
