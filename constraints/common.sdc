@@ -51,7 +51,11 @@ if {!$sdc_test_pins_free} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The hand-off timing models are written with sdc_ideal_inputs set to 1 and no input drivers: a model counts the
+# driver of the clock port into every arc, and the chip brings drivers of its own.
+if {![info exists sdc_ideal_inputs] || !$sdc_ideal_inputs} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.01 [all_outputs]
 
 # Transition limits

@@ -12,7 +12,9 @@ foreach lib $sram_libs {
 read_spef $handoff_dir/spef/$design_top.$rc.spef
 
 # Read the functional constraints with test_mode and scan_en free, so that the model also holds the scan arcs
+# Inputs have no driver here, since the model would count the clock port's driver into every arc.
 set sdc_test_pins_free 1
+set sdc_ideal_inputs 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
