@@ -268,10 +268,12 @@ ci: lib
 	@echo "[ci] done"
 
 # The whole sign-off on the routed layout, then the project's own checks
+# SIGNOFF_ARGS passes options such as --release --record to the sign-off command.
 SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN_TOP)
+SIGNOFF_ARGS ?=
 signoff: gds
 	@echo "[signoff] whole sign-off run, report in $(SIGNOFF_DIR)"
-	signoff run signoff/$(DESIGN_TOP).toml -j 8 --out $(SIGNOFF_DIR); echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/$(DESIGN_TOP).toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR); echo $$? > $(BUILD)/signoff.status
 	checks/own_check.sh floorplan $(MAKE) check
 	checks/own_check.sh met5_use $(MAKE) check_met5
 	checks/own_check.sh scan_shift $(MAKE) check_scan_shift SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
