@@ -168,7 +168,8 @@ Review of the frozen design
 ---------------------------
 
 The design frozen at route9 was read in the same way, and so was the plan for its closure. Rows FR-1 to FR-7 come from the
-frozen design and rows CR-1 to CR-4 from the closure plan. Each change that followed is named in the fix column, with the
+frozen design and rows CR-1 to CR-4 from the closure plan. Rows RC-1 to RC-3 come from the first whole sign-off of the
+release candidate (commit f2c0be0) and its hand-off views. Each change that followed is named in the fix column, with the
 test or run that shows it.
 
 .. list-table::
@@ -254,3 +255,27 @@ test or run that shows it.
      - Minor
      - A stage between detailed routing and the GDS with its own target and database, routing only the nets it touches.
      - make equivalence proves the ECO's netlist equal to the placed one.
+   * - RC-1
+     - Sign-off's electrical check failed five data pins at 0.762 to 0.794 ns against 0.75 ns at the aged slow corner (two
+       crossbar inputs, a repair buffer and two sample registers), which the ECO stage's own extraction read below 0.75 ns.
+     - Serious
+     - The ECO stage repairs data slew to 15% below the limit on every net that repair may touch, and reports the pins over
+       that mark as well as those over the limit.
+     - Sign-off's electrical check in the release run.
+   * - RC-2
+     - The hand-off timing models differed from the block by up to 0.074 ns at 50 fF on scan_out[1] and scan_out[2] and by
+       0.040 ns on the hold of scan_en, at both slow corners. The output ports were driven by buf_1, whose delay is far from
+       linear between the model's load points; scan_en carried 612 um of wire (113 fF) to its first buffer; and the models
+       counted the driver of the clock ports into every arc.
+     - Serious
+     - Every port is buffered with buf_4, a buf_16 beside the scan_en pin drives the top of the scan enable tree, and the
+       models are written without input drivers.
+     - make handoff's timing model check at each corner.
+   * - RC-3
+     - A layout with the RC-2 changes kept two trunk nets over an antenna ratio after the trunk rule's mend (424.8 against 400
+       on met4 side area, 6.30 against 6 on via4), and sign-off's antenna check failed them. The router leaves alone the wires
+       that the trunk rule draws, so its metal bridges did not reach them.
+     - Serious
+     - A trunk net still over a ratio after the two narrowing rounds is routed again from its guides by the router, with
+       bridges.
+     - The routing stage's antenna count and sign-off's antenna check in the release run.
