@@ -64,12 +64,12 @@ set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin
 set port_buffer [odb::dbInst_create $tree_block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] scan_en_tree_port]
 $port_buffer setLocation $port_x $port_y
 $port_buffer setPlacementStatus PLACED
-$port_buffer setDoNotTouch 1
 set port_net [odb::dbNet_create $tree_block scan_en_tree_port_net]
 [$port_buffer findITerm X] connect $port_net
 foreach node $nodes {
     [lindex $node 0] connect $port_net
 }
 [$port_buffer findITerm A] connect $scan_root
+$port_buffer setDoNotTouch 1
 lappend counts 1
 puts "\[place\] scan_en tree: $sinks pins, buffers by level from the leaves: [join $counts {, }]"
