@@ -21,6 +21,7 @@ if {[info commands read_db] eq ""} {
     file mkdir $check_dir
     set results {}
     set failed 0
+    set unmeasured 0
     foreach corner $corners {
         foreach mode $modes {
             set log $check_dir/clock_slew_${corner}_$mode.log
@@ -34,7 +35,7 @@ if {[info commands read_db] eq ""} {
             if {![regexp -line {^clock_slew: worst ([0-9.]+) ns at (\S+) \((\S+)\), (\d+) pins, (\d+) over} $text -> worst pin kind pins over]} {
                 puts "clock_slew: $corner, $mode: no result in $log"
                 lappend results [list $corner $mode - - - - "no result"]
-                incr failed
+                incr unmeasured
                 continue
             }
             set verdict [expr {$status == 0 && [regexp -line {^PASS: } $text] ? "pass" : "fail"}]
@@ -51,8 +52,12 @@ if {[info commands read_db] eq ""} {
         lassign $row corner mode worst pin pins over verdict
         puts [format {%-20s %-8s %8s %7s %6s %-6s %s} $corner $mode $worst $pins $over $verdict $pin]
     }
+    if {$unmeasured} {
+        puts "FAIL: clock-pin slew not measured in $unmeasured of [llength $results] corner and mode runs"
+        exit 1
+    }
     if {$failed} {
-        puts "FAIL: clock-pin slew, $failed of [llength $results] corner and mode runs over $limit ns or not measured"
+        puts "FAIL: clock-pin slew, $failed of [llength $results] corner and mode runs over $limit ns"
         exit 1
     }
     puts "PASS: clock-pin slew at most $limit ns at every corner and mode"

@@ -19,7 +19,7 @@ set group_start 0
 
 # Read the layout
 if {![file exists $def_file]} {
-    puts "FAIL: no routed design at $def_file"
+    puts "FAIL: not measured, no routed design at $def_file"
     exit 1
 }
 read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
