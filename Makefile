@@ -271,19 +271,26 @@ ci: lib
 # SIGNOFF_ARGS passes options such as --release --record to the sign-off command.
 SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN_TOP)
 SIGNOFF_ARGS ?=
+# Every own check runs, and make signoff fails at the end unless the verdict is SIGNOFF PASS and every own check
+# passed: a miss that signoff/pending lists shows as OPEN, which is not a pass.
+OWN_CHECK_RESULTS = $(BUILD)/own_checks.txt
+OWN_CHECK = OWN_CHECK_RESULTS=$(OWN_CHECK_RESULTS) checks/own_check.sh
 signoff: gds
 	@echo "[signoff] whole sign-off run, report in $(SIGNOFF_DIR)"
+	@rm -f $(OWN_CHECK_RESULTS)
 	signoff run signoff/$(DESIGN_TOP).toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR); echo $$? > $(BUILD)/signoff.status
-	checks/own_check.sh floorplan $(MAKE) check
-	checks/own_check.sh met5_use $(MAKE) check_met5
-	checks/own_check.sh scan_shift $(MAKE) check_scan_shift SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
-	checks/own_check.sh reset_xcheck $(MAKE) reset-xcheck
-	checks/own_check.sh clock_slew $(MAKE) check_clock_slew CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def \
+	$(OWN_CHECK) floorplan $(MAKE) check
+	$(OWN_CHECK) met5_use $(MAKE) check_met5
+	$(OWN_CHECK) scan_shift $(MAKE) check_scan_shift SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
+	$(OWN_CHECK) reset_xcheck $(MAKE) reset-xcheck
+	$(OWN_CHECK) clock_slew $(MAKE) check_clock_slew CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def \
 	    CLOCK_SPEF='$(SIGNOFF_DIR)/parasitics/{corner}.spef'
-	checks/own_check.sh clock_skew $(MAKE) check_clock_skew CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def \
+	$(OWN_CHECK) clock_skew $(MAKE) check_clock_skew CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def \
 	    CLOCK_SPEF='$(SIGNOFF_DIR)/parasitics/{corner}.spef'
-	checks/own_check.sh clock_trunks $(MAKE) check_clock_trunks CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def
+	$(OWN_CHECK) clock_trunks $(MAKE) check_clock_trunks CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def
+	@echo "[signoff] own checks:"; cat $(OWN_CHECK_RESULTS)
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "[signoff] the sign-off command failed"; exit 1; }
+	@python3 checks/signoff_verdict.py $(SIGNOFF_DIR)/report.json $(OWN_CHECK_RESULTS)
 	@echo "[signoff] done"
 
 # Hand-off views, built from the final routed layout into $(BUILD)/handoff
