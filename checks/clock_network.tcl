@@ -17,6 +17,7 @@ if {[file extension $db_file] eq ".def"} {
 # Read the corner's libraries, the SRAMs' typical view at every corner
 set cell_libs [dict create \
     ss_100C_1v60_aged $lib_dir/sky130_fd_sc_hd__ss_100C_1v60_aged.lib \
+    ss_100C_1v60 $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     tt_025C_1v80 $kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
     ff_n40C_1v95 $kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 if {![dict exists $cell_libs $corner]} { fail "unknown corner $corner" }

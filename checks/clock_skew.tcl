@@ -1,9 +1,10 @@
 # Clock skew and insertion delay check
 
-# Runs inside openroad at the aged slow corner, in the functional mode unless CHECK_MODE names another.
+# Runs inside openroad at the aged slow corner, in the functional mode unless CHECK_MODE names another. CHECK_CORNER
+# names another corner for the integration notes' arrivals; the limits apply at every corner, and bind at the aged one.
 set skew_limit 0.6
 set insertion_limit 4.5
-set corner ss_100C_1v60_aged
+set corner [expr {[info exists ::env(CHECK_CORNER)] && $::env(CHECK_CORNER) ne "" ? $::env(CHECK_CORNER) : "ss_100C_1v60_aged"}]
 set mode [expr {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne "" ? $::env(CHECK_MODE) : "func"}]
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? [string map [list \{corner\} $corner] $::env(CHECK_SPEF)] : ""}]
