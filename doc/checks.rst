@@ -28,6 +28,11 @@ Met5 use               Wire on met5 of every net but the supplies     None      
 Running the checks
 ------------------
 
+make signoff and make handoff run each check through checks/own_check.sh, which prints PASS, FAIL, or OPEN where the
+check failed on a figure and signoff/pending lists its key. A check whose FAIL line says ``not measured`` (no layout,
+no parasitics, no result from a session) fails whatever signoff/pending lists; this was seen with parasitics that do
+not exist and with a missing DEF.
+
 The make targets are in tools/checks.mk, which the Makefile includes. Results and logs go to build/checks/.
 
 ========================  =================================================  ==============================================
@@ -140,7 +145,8 @@ with the kit's extraction rules (max RC at the aged slow corner, min RC at the f
 ====================================  ==========================  ==========================================
 Miss                                  Limit                       Edit
 ====================================  ==========================  ==========================================
-Data-net slew, capacitance, fanout    0.75 ns, Liberty limits     repair_design
+Data-net slew, capacitance, fanout    0.75 ns less 15%, Liberty   repair_design with a 15% slew margin
+                                      limits
 Setup at the aged slow corner         0 ns                        repair_timing on failing paths, no moves
 Hold at the fast corner               0 ns (aims at 0.03 ns)      repair_timing
 Clock slew on the tree's input pins   0.30 ns, aged slow          Larger cell of the same kind, in place
@@ -154,6 +160,10 @@ nets whose pins changed or moved are routed again. The stage then checks placeme
 and it prints the slacks and clock slews before and after. build/eco/eco_changes.txt lists one edit a line (instance,
 old cell, new cell or ``inserted``, net, and the slew or slack that called for it). A run with nothing to mend still
 writes the database and prints ``0 changes``. ``make flow-gate`` reads the ECO's log like the other stages' logs.
+
+Data slew is repaired to 15% below the limit on the nets that repair may touch, because sign-off's extraction read
+five data pins of the release candidate at 0.762 to 0.794 ns that the stage read under 0.75 ns. The log gives the
+count over the limit and the count over the lower mark before and after.
 
 Note that the stage reads its own extraction, not sign-off's. On route9 it read setup 0.095 ns worse, hold 0.008 ns
 better and the worst clock-tree slew 0.044 ns higher than the same timer with sign-off's parasitics, so its figures
@@ -181,10 +191,11 @@ clock_trunk_lowered.tcl       Rule taken off the clk_pkt root net, its wire draw
 Status
 ------
 
-The scan shift check passes on the routed netlist of route9: every chain shifts in exactly its length (chains 0 to 5 hold
-3,479 to 3,481 flops, chain 6 holds 3,491 and chain 7 holds 171). The clock checks ran on the routed layout of route9 with the
-sign-off run's extracted parasitics. The slew check passes at typical (0.283 ns) and fast (0.211 ns) and fails at the aged
-slow corner (0.480 ns on 55 of 30,718 pins, all on trunk nets). The skew check passes clk_pkt (1.698 ns insertion, 0.075 ns
-skew) and fails clk_core on its insertion delay (4.707 ns), while its skew (0.532 ns) is within the limit. The trunk check
-finds no rule or layer fault on the 1,432 trunk nets but 852 pieces that the router drew at the default width. Each miss
-stands in signoff/pending under its key, and make signoff reports it as open.
+On the release layout, with the parasitics of its recording run (runs/signoff_release.rst), the scan shift check
+passes: every chain shifts in exactly its length (chains 0 to 5 hold 3,479 to 3,481 flops, chain 6 holds 3,491 and
+chain 7 holds 171). The slew check passes at typical (0.263 ns) and fast (0.191 ns) and fails at the aged slow corner
+(0.451 ns on 36 of 30,289 pins, on the inputs of the far east tap sites and on outer rib nets). The skew check passes
+both clocks: clk_core 4.402 ns insertion and 0.486 ns skew, clk_pkt 1.905 ns and 0.212 ns. The trunk check finds no
+rule or layer fault on the 1,384 trunk nets but 310 of their 21,057 pieces off the rule. The floorplan check passes at
+54.9%, and the met5 check finds 15 nets other than the trunks on met5. Each miss stands in signoff/pending under its
+key, make signoff reports it as open, and make signoff fails.

@@ -168,8 +168,8 @@ Review of the frozen design
 ---------------------------
 
 The design frozen at route9 was read in the same way, and so was the plan for its closure. Rows FR-1 to FR-7 come from the
-frozen design and rows CR-1 to CR-4 from the closure plan. Rows RC-1 to RC-3 come from the first whole sign-off of the
-release candidate (commit f2c0be0) and its hand-off views. Each change that followed is named in the fix column, with the
+frozen design and rows CR-1 to CR-4 from the closure plan. Rows RC-1 to RC-5 come from the whole sign-off runs of the
+release candidates (commits f2c0be0 and ac914bf) and their hand-off views. Each change that followed is named in the fix column, with the
 test or run that shows it.
 
 .. list-table::
@@ -279,3 +279,18 @@ test or run that shows it.
      - A trunk net still over a ratio after the two narrowing rounds is routed again from its guides by the router, with
        bridges.
      - The routing stage's antenna count and sign-off's antenna check in the release run.
+   * - RC-4
+     - make signoff ended at exit 0 on the release layout with the verdict SIGNOFF OPEN and the clock slew check open
+       (0.451 ns against 0.35 ns), because a miss that signoff/pending lists let the own check runner go on. The
+       requirements ask make signoff to fail on a clock-tree pin over its slew limit.
+     - Serious
+     - Every own check still runs and writes PASS, OPEN or FAIL to build/own_checks.txt; make signoff then fails on any
+       verdict but PASS and on any own check that is not PASS.
+     - checks/signoff_verdict.py, seen to fail on an OPEN verdict, an open own check, an unread line and a missing report.
+   * - RC-5
+     - A make signoff whose sign-off step had stopped showed the clock slew check as open, since a run that measured
+       nothing printed the same FAIL line as a run over the limit, and the row in signoff/pending excused it.
+     - Serious
+     - The slew check reports unmeasured runs apart, the floorplan and met5 checks say 'not measured' without a layout,
+       and the runner fails such a check whatever signoff/pending lists.
+     - checks/own_check.sh with parasitics that do not exist and with a missing DEF.
