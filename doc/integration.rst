@@ -6,16 +6,18 @@ clk_core, and the packet engine, which takes its decisions at the east edge on c
 niltava_demod, built from sky130_fd_sc_hd cells and eleven sky130_sram_macros, with LANES = 4. The ports and registers are
 specified in NILTAVA-DEMOD interface, and the budgets are derived in NILTAVA-DEMOD specification.
 
-The figures on this page come from route9, the layout of the whole sign-off in the run record Whole sign-off of route9, and each
-table names its run. They will be refreshed from the final layout. route9 is 3,198 by 2,132 um.
+The figures on this page come from the release layout (release 1.0, commit ac6cd0a, which rebuilds the layout of commit
+ac914bf unchanged): from the recording run of the whole sign-off in the run record Whole sign-off of the release layout,
+from the project's own checks with that run's parasitics, and from make handoff on that layout. Each table names its
+source. The block is 3,392 by 2,261 um.
 
 Views
 -----
 
 ``make handoff`` builds every view from the final routed layout into build/handoff. The layout is taken from the folder in
 HANDOFF_DB_DIR (build/eco by default), which must hold niltava_demod.def and the merged niltava_demod.gds, so you run the flow
-and ``make gds`` first. On a copy of route9 the views took about 4.5 minutes, most of it in extraction, and their checks 11
-minutes, most of it in the timing model check.
+and ``make gds`` first. On the release layout the views took about 6 minutes, most of it in extraction, and their
+checks about 10 minutes, most of it in the timing model check.
 
 ==============  ======================================  ================================================================
 View            File in build/handoff                   Content
@@ -34,6 +36,8 @@ Trunk report    reports/clock_trunks.rpt                Layer and width of every
 The parasitics are extracted with the kit's OpenRCX rules (rules.openrcx.sky130A.max, nom and min), the extraction that
 sign-off uses. Each timing model is written in a session of its own, with one corner loaded, because a second corner would
 lend its delays to the first. It uses its corner's parasitics: max RC at both slow corners, nom at typical and min at fast.
+The models are written without input drivers, because a model would count the clock port's driver into every arc, so
+your own drivers add to them as they are.
 
 The LEF closes met1 to met4 over the whole outline and gives met5 shape by shape, because met5 carries only the block's power
 straps and clock trunks. You can route the chip on met5 between them.
@@ -44,19 +48,24 @@ Pins
 ======================================  =====  ======================================  =====
 Pins                                    Count  Edge and position (um)                  Layer
 ======================================  =====  ======================================  =====
-s_axis_tdata, tuser, tvalid, tlast      42     west, y 861 to 1,271                    met3
-m_axis_tdata, tuser, tvalid, tlast      36     east, y 1,114 to 1,464                  met3
-clk_core                                1      south, x 1,599.4                        met4
-clk_pkt                                 1      south, x 2,912.3                        met4
-rst_core_n, test_mode, scan_en          3      south, x 1,559.2, 1,639.2 and 1,679.2   met2
-rst_pkt_n                               1      south, x 2,872.5                        met2
-scan_in[6:0], scan_out[6:0]             14     south, x 300 to 2,360, in pairs         met2
-scan_in[7], scan_out[7]                 2      south, x 2,972.7 and 2,992.5            met2
-VPWR, VGND                              27 +   met5 straps at the west and east edges  met5
-                                        27
+s_axis_tdata, tlast, tuser, tvalid      42     west, y 925.8 to 1,335.2                met3
+m_axis_tdata, tlast, tuser, tvalid      36     east, y 1,178.8 to 1,529.0              met3
+clk_core                                1      south, x 1,696.0                        met4
+clk_pkt                                 1      south, x 3,106.4                        met4
+rst_core_n, test_mode, scan_en          3      south, x 1,656.2, 1,735.8 and 1,775.8   met2
+rst_pkt_n                               1      south, x 3,066.6                        met2
+scan_in[6:0], scan_out[6:0]             14     south, x 300.1 to 2,360.0, in pairs     met2
+scan_in[7], scan_out[7]                 2      south, x 3,166.4 and 3,186.7            met2
+VPWR, VGND                              45 +   met5 straps at the west and east edges  met5
+                                        48
 ======================================  =====  ======================================  =====
 
-Positions are from route9's DEF. Signals route on met1 to met4 inside the block.
+Every signal port is buffered inside the block by a buf_4 next to its pin (scan_en by a buf_16 that drives its tree), and
+the timing models give every input pin at most 25 fF but s_axis_tuser[4], at 60 fF, whose first cell repair placed
+away from the pin.
+
+Positions are from the release layout's DEF. Signals route on met1 to met4 inside the block, with the exceptions that
+What is not signed off lists.
 
 Supply
 ------
@@ -66,12 +75,14 @@ they meet the west and east edges. Connect the chip's grid to every strap at bot
 fed there only.
 
 ===============================================  ================  =============================
-Figure (Whole sign-off of route9)                Value             Limit
+Figure (recording run of the release layout)     Value             Limit
 ===============================================  ================  =============================
-Power on the workload, typical corner            422.7 mW          
-Current (power over 1.8 V)                       235 mA            
-Static IR drop, VPWR                             0.125%            2% a rail (specification)
-Static IR drop, VGND                             0.131%            2% a rail (specification)
+Power on the workload, typical corner            410.0 mW          
+of which the clock network                       85.7 mW           
+of which the SRAMs                               140.7 mW          
+Current (power over 1.8 V)                       228 mA            
+Static IR drop, VPWR                             0.257% (4.62 mV)  2% a rail (specification)
+Static IR drop, VGND                             0.223% (4.02 mV)  2% a rail (specification)
 ===============================================  ================  =============================
 
 The drop counts from the block's supply pins inward and takes each SRAM at 8 mW, the specification's estimate. Because the drops
@@ -87,26 +98,29 @@ clk_core  102.4 MHz  9.765625 ns  The channelizer's clock
 clk_pkt   62.5 MHz   16.0 ns      The packet engine's, asynchronous
 ========  =========  ===========  ===================================
 
-Balance the chip's clocks against the block's insertion delays below, measured at the registers' clock pins from the clock pin of
-the block. The mean is the midpoint of early and late arrival averaged over the registers, which is where the port budgets
-count from. The figures were measured on route9 with the parasitics that make handoff extracted, with the constraints' 5%
-derates. The shift and capture modes give the same delays as func, because the clock paths do not change with the mode.
+Balance the chip's clocks against the block's insertion delays below: the late arrival of the rising edge at every
+register and SRAM clock pin, measured from the block's clock pin by checks/clock_skew.tcl (CHECK_CORNER names the
+corner) on the release layout, with the constraints' 5% derates and the parasitics of the recording run (max RC for
+the unaged slow corner, from make handoff). The port budgets count from sign-off's mean arrival at the port registers,
+in the last column. The shift and capture modes give the same delays as func, because the clock paths do not change
+with the mode; sign-off's figures are equal in all three modes.
 
-=================  ========  =================  ===========  ==========
-Corner (route9)    Clock     Earliest register  Mean         Latest
-=================  ========  =================  ===========  ==========
-ss_100C_1v60_aged  clk_core  3.777 ns           4.211 ns     4.707 ns
-ss_100C_1v60       clk_core  3.527 ns           3.928 ns     4.389 ns
-tt_025C_1v80       clk_core  1.958 ns           2.180 ns     2.435 ns
-ff_n40C_1v95       clk_core  1.315 ns           1.465 ns     1.637 ns
-ss_100C_1v60_aged  clk_pkt   1.469 ns           1.595 ns     1.698 ns
-ss_100C_1v60       clk_pkt   1.371 ns           1.489 ns     1.585 ns
-tt_025C_1v80       clk_pkt   0.775 ns           0.843 ns     0.898 ns
-ff_n40C_1v95       clk_pkt   0.528 ns           0.575 ns     0.613 ns
-=================  ========  =================  ===========  ==========
+=================  ========  =================  ===========  ==========  ========================
+Corner             Clock     Earliest register  Mean         Latest      Port registers (sign-off)
+=================  ========  =================  ===========  ==========  ========================
+ss_100C_1v60_aged  clk_core  3.916 ns           4.148 ns     4.402 ns    3.951 ns
+ss_100C_1v60       clk_core  3.652 ns           3.868 ns     4.107 ns    not run
+tt_025C_1v80       clk_core  2.027 ns           2.152 ns     2.290 ns    2.050 ns
+ff_n40C_1v95       clk_core  1.354 ns           1.445 ns     1.542 ns    1.376 ns
+ss_100C_1v60_aged  clk_pkt   1.693 ns           1.770 ns     1.905 ns    1.685 ns
+ss_100C_1v60       clk_pkt   1.579 ns           1.652 ns     1.776 ns    not run
+tt_025C_1v80       clk_pkt   0.887 ns           0.934 ns     1.001 ns    0.889 ns
+ff_n40C_1v95       clk_pkt   0.602 ns           0.637 ns     0.683 ns    0.607 ns
+=================  ========  =================  ===========  ==========  ========================
 
-Note that clk_core's latest arrival at the aged slow corner, 4.707 ns, is over the specification's 4.5 ns (see What is not
-signed off).
+clk_core's latest arrival, 4.402 ns at the aged slow corner, is within the specification's 4.5 ns, and its skew over
+every register and SRAM clock pin is 0.486 ns against 0.6 ns (0.212 ns for clk_pkt). Sign-off's port registers lie
+within 0.176 ns of their mean at the aged slow corner.
 
 Port timing
 -----------
@@ -165,14 +179,15 @@ test_mode the reset synchronisers are bypassed, so the resets act straight from 
 is deselected and keeps its contents.
 
 =======  ========  ========================  =====================
-Chain    Clock     Flops (route9)            Shift latency
+Chain    Clock     Flops (release layout)    Shift latency
 =======  ========  ========================  =====================
 0 to 5   clk_core  3,479 to 3,481 each       its length, in cycles
 6        clk_core  3,491                     its length
 7        clk_pkt   171                       its length
 =======  ========  ========================  =====================
 
-The lengths were traced and shifted on route9's netlist by the project's scan shift check (NILTAVA-DEMOD project checks).
+The lengths were traced and shifted on the release layout's routed netlist by the project's scan shift check
+(NILTAVA-DEMOD project checks).
 
 Aged library
 ------------
@@ -186,10 +201,12 @@ fast one.
 Checks of the views
 -------------------
 
-make handoff ends with these checks, and fails when one fails. Each was seen to fail once on a view that was spoiled on purpose.
+make handoff ends with these checks, and fails when one fails. Each was seen to fail once on a view that was spoiled on purpose,
+and the timing model check also on the release candidate's models (RC-2 of NILTAVA-DEMOD design review).
 
 ==========  ==================================================================  ==============  ================================
-Check       Compares                                                            Result, route9  Spoiled view
+Check       Compares                                                            Result,         Spoiled view
+                                                                                release layout
 ==========  ==================================================================  ==============  ================================
 LEF         Outline and every pin (name, direction, layer, shapes) with the     pass            one pin moved 1 um and met5's
             routed DEF, met1 to met4 closed, met5 obstructed in part                            obstructions taken out
@@ -198,23 +215,27 @@ Netlist     Ports, instance names and masters of both netlists with the routed  
 SDC         Each mode read alone on the netlist: no name unmatched, no          pass            one pin name misspelled and one
             unconstrained endpoint                                                              output's delays left out
 Liberty     Setup, hold and clock to output of every port, rise and fall, at    pass, largest   one setup table 0.2 ns looser
-            each corner: the model hung in an empty top against the block with  0.036 ns
-            its parasitics, within 0.03 ns (0.05 ns at 50 fF, where the model
+            each corner: the model hung in an empty top against the block with  0.032 ns at
+            its parasitics, within 0.03 ns (0.05 ns at 50 fF, where the model   50 fF
             interpolates between its load points)
 Trunks      The project's clock trunk check on the same layout                  open            
 ==========  ==================================================================  ==============  ================================
 
-The trunk check fails on route9 (pieces of trunk nets at the default width), which signoff/pending lists, so make handoff shows
-it as open and still copies the report.
+The trunk check fails on the release layout (310 pieces of trunk nets off the rule), which signoff/pending lists, so make
+handoff shows it as open and still copies the report.
 
 What is not signed off
 ----------------------
 
-route9 is not signed off. signoff/pending lists each miss with its figure:
+Release 1.0 is not signed off: the sign-off verdict is SIGNOFF OPEN. signoff/pending lists each miss with its figure:
 
-- clk_core's insertion delay is 4.707 ns against the specification's 4.5 ns at the aged slow corner.
-- Clock slew reaches 0.480 ns on 55 clock pins at the aged slow corner against 0.35 ns.
-- Pieces of the clock trunk nets are drawn at the default width.
-- The mutant check catches 24 to 25 of 30 mutants against the 85% needed.
+- The mutant check catches 24 of 30 mutants against the 85% needed; the survivors change no output under any input
+  that the cases reach (NILTAVA-DEMOD verification, Mutants).
+- Clock slew reaches 0.451 ns on 36 of 30,289 clock-tree and clock pins at the aged slow corner against 0.35 ns, at the
+  far east tap sites and on outer rib nets. Typical (0.263 ns) and fast (0.191 ns) pass, and so do register and SRAM
+  clock pins at every corner.
+- 310 pieces of the clock trunk nets are drawn at the default width on met4 or met5, or below met4 away from a pin.
+- 15 signal nets keep a hop of about 1.6 x 3.2 um on met5 where the router steps over met4 metal. Keep the chip's met5
+  routing off the block's met5 shapes, which the LEF obstructs one by one.
 
-The SRAM timing rests on their typical view at every corner, and their power on the specification's estimate.
+The SRAM timing rests on their typical view at every corner, and their power on Liberty and the specification's estimate.

@@ -324,6 +324,29 @@ Channel 90 (cut 72 cycles after its slot start) returns its new context word 8 a
 word 0 and old word 1, channel 91 (68) its new word 4 and old word 5, channel 94 (56) old words only, and channel 88 (80) new
 words only.
 
+Acceptance run
+--------------
+
+The block is accepted on the sustained workload at gate level. The sign-off command's gatesim check runs the bench list on
+the routed netlist that it writes from the ECO stage's DEF (layout/final.v of the sign-off run, the netlist that the GDS
+holds), from three random start states and from all ones. In the recording run of the release layout (commit ac914bf,
+runs/signoff_release.rst) test=workload passed from all four starts with the same figures:
+
+=====================================  =====================================================================
+Figure                                 Routed netlist, test=workload, recording run of commit ac914bf
+=====================================  =====================================================================
+Channels with decisions                128 of 128
+Latency, smallest channel              31,752.83 clk_core cycles (L + 8.83)
+Latency, largest channel               31,755.47 clk_core cycles (L + 11.47)
+latency_cycles (rounded up)            31,756, against the limit of 32,768 (64 frames)
+symbols_per_frame                      128, against at least 128
+Result                                 BENCH PASS from seed1, seed2, seed3 and ones
+=====================================  =====================================================================
+
+L is 62 frames, 31,744 clk_core cycles (NILTAVA-DEMOD specification, Latency). The spread of 2.6 cycles over the channels
+is the place of each channel's beat in the clk_pkt stream, and the RTL run gives the same figures, so the routed netlist
+adds no latency. The other eleven runs of the bench list also passed on the routed netlist from all four starts.
+
 Checks seen to fail
 -------------------
 
