@@ -22,14 +22,15 @@ route9       GDS, sign-off   +0.502      0      +0.078       0                  
 eco1         ECO, GDS        +0.415 (2)  0      +0.086 (2)   0                   0      route9's         eco.rst
 route1-6     GDS             see record  0      see record   0                   0      7.669 mm2 die    closure.rst
 full1        GDS, sign-off   +0.206      0      +0.072       0                   0      1.415 mm2 cells  closure.rst
+release      GDS, sign-off   +0.418      0      +0.072       0                   0      1.416 mm2 cells  signoff_release.rst
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
 
 (2) The ECO stage's own extraction.
 
 (1) These runs took the first path that the report returned, often a reset recovery path, so their slack figures are not
-comparable with real11. Route2, route7 and route9 figures are the whole sign-off's and route8's those of sign-off's layout
-checks, with extracted parasitics; their DRC column is the kit's deck. runs/signoff.csv holds route9's figures, written by
-the sign-off command's --record option.
+comparable with real11. Route2, route7, route9, full1 and release figures are the whole sign-off's and route8's those of
+sign-off's layout checks, with extracted parasitics; their DRC column is the kit's deck. runs/signoff.csv holds the
+release layout's figures (commit ac914bf), written by the sign-off command's --record option.
 
 The mutant check's results are in mutants.rst.
 

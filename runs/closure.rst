@@ -56,9 +56,14 @@ route3  failed in the trunk step (42 router markers left)
 route4  4.220            0.514      0.441           42          154           +0.652     +0.065
 route5  4.583            0.689      0.368           10          191           +0.671     +0.086
 route6  4.290            0.557      0.351           3           116           +0.700     +0.042
+full1   4.368            0.495      n/a             n/a         319           +0.206     +0.072
+release 4.402            0.486      0.451           36          310           +0.418     +0.072
 ======  ===============  =========  ==============  ==========  ============  =========  =========
 
-Route9's figures are sign-off's; the others are the routing stage's own extraction at the aged slow corner (setup) and
+Route9's, full1's and release's figures come from the whole sign-off runs with their parasitics (full1: commit 4f83efb;
+release: the recording run of commit ac914bf, runs/signoff_release.rst, on the RTL with the realignment change, the
+SRAM input buffers, buf_4 ports and the ECO's slew margin); the slew of full1 was not measured with those parasitics. The
+others are the routing stage's own extraction at the aged slow corner (setup) and
 the fast corner (hold). The trunk faults count both met4 and met5 pieces at the default width and pieces below met4
 farther than 10 um from a pin of their net.
 
@@ -77,3 +82,14 @@ paths on met4 and met5 and the rest were jogs on met1 to met3. Three ways were t
 
 Each widening run widens 964 to 1,900 tapered paths. What remains on route6 is 41 tapered pieces on met4 and met5 and
 about 75 short jogs on met3, mostly on the nets of the far repeaters and of the output column's taps.
+
+The release layout
+------------------
+
+The release layout has route6's tree on the final netlist. Its clock slew is worse than route6's (0.451 ns on 36 pins
+against 0.351 ns on 3, the latter read with the routing stage's own extraction, which read route9 0.04 ns higher than
+sign-off's parasitics): the worst pins are the inputs of the far east tap site at x 2,762 um, y 1,131 um and the outer
+rib nets that feed it, each driven by the largest cell of its kind. The ECO stage finds no larger cell for any of the 60
+nets over its aim of 0.30 ns. A repeater stage in front of those taps would cost about 0.3 ns of insertion delay, and
+the insertion delay is 4.402 ns against 4.5, so the slew target was left open rather than traded for the insertion
+limit.
