@@ -1,0 +1,90 @@
+NILTAVA-DEMOD release 1.0
+=========================
+
+Release 1.0 is commit ac6cd0a of this repository. It is the block as its owner hands it to chip integration: one flat
+level, niltava_demod, with LANES = 4, eleven SRAMs and 124,907 placed cells (no taps or fill) on a die of 3,392 x 2,261
+um, closed at the aged slow corner at 102.4 MHz.
+
+What it contains
+----------------
+
+* The RTL (rtl/), the reference model (model/), the testbench (tb/) and its case files (tests/cases/), with the
+  two-lane build test.
+* The constraints of the func, shift and capture modes (constraints/).
+* The layout flow from synthesis to the merged GDS, with the ECO stage (flow/, Makefile, tools/), and the project's own
+  checks (checks/).
+* ``make handoff``, which builds the hand-off views from the routed layout: GDS, LEF, timing models at four corners,
+  the netlist with and without supplies, parasitics at three RC corners, one SDC for each mode, and the clock trunk
+  report. NILTAVA-DEMOD integration notes describe them.
+* The sign-off configuration and its locked limits (signoff/), and the run records (runs/).
+
+Views, netlists, parasitics, databases and logs are built, not committed.
+
+The release run
+---------------
+
+From a clean checkout of ac6cd0a, with an empty build folder, ``make signoff SIGNOFF_ARGS=--release`` built the
+layout and ran the whole sign-off and the project's own checks, and ``make handoff`` built and checked the views.
+runs/signoff_release.rst keeps the excerpts, and the figures of runs/signoff.csv come from the recording run on the
+same layout (commit ac914bf, whose layout the release commit rebuilds unchanged).
+
+The release run took 66 minutes for make signoff (layout flow, the sign-off command and the own checks) and 14 minutes
+for make handoff on 15 cores. Its layout, figures and check results equal those of the recording run; its record check
+passed all 17 figures against runs/signoff.csv. The verdict of ``signoff run signoff/niltava_demod.toml --release``
+was::
+
+    SIGNOFF FAIL niltava_demod (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt,
+    levels, faults
+
+With --release nothing may stay open, so the mutant check, which signoff/pending lists and other runs report as open,
+fails there. make signoff then stopped on the failed sign-off command, after the own checks: floorplan, scan shift,
+reset simulation and clock skew passed, and met5 use, clock slew and clock trunks were open. make handoff built every
+view and passed its LEF, netlist, SDC and timing model checks, with the trunk check open.
+
+What is signed off
+------------------
+
+Nothing is signed off as a whole, since only SIGNOFF PASS signs the block off. These parts pass:
+
+* 27 checks of the sign-off command in the recording run of the release layout: design, size, bench, coverage,
+  structure, crossings, placement, equivalence of the synthesized and routed netlists with the RTL, antenna, grid,
+  gate-level simulation, macros, parasitics, electrical, slack (setup +0.418 ns at the aged slow corner, hold +0.072 ns at
+  the fast one), corners, power (410.0 mW on the workload), exceptions, clocks, constrained, sdc, IR drop (0.257%),
+  routing, rtl, LVS, DRC and goals (128 symbols a frame, 31,756 cycles of latency).
+* The project's own checks of the floorplan at 54.9% utilization, the scan shift of all eight chains, the four-state
+  reset simulation, and clock insertion and skew (4.402 ns and 0.486 ns for clk_core).
+* The acceptance run: the sustained workload on the routed netlist decides on all 128 channels at 31,752.8 to 31,755.5
+  clk_core cycles, L + 9 to L + 12 against the limit of 32,768 (NILTAVA-DEMOD verification, Acceptance run).
+* make handoff: the LEF, netlist, SDC and timing model checks of the views.
+
+What stays open, and why
+------------------------
+
+signoff/pending lists each item with its figure:
+
+* Mutants: 24 of 30 caught against 26. The six survivors change no output under any input that the cases reach, legal
+  or erroneous; the check's time-out on mutant 25's set-aside proof is one of them (NILTAVA-DEMOD verification,
+  Mutants). The design and the draw are not changed to remove a survivor.
+* Clock slew: 0.451 ns on 36 of 30,289 clock pins at the aged slow corner against 0.35 ns. The pins sit at the far east
+  tap sites and on outer rib nets, each driven by the largest cell of its kind, and a further repeater stage would cost
+  about 0.3 ns of insertion delay, of which less than 0.1 ns is left (runs/closure.rst).
+* The trunk rule: 310 of the 21,057 pieces of the 1,384 trunk nets are drawn at the default width or below met4 away
+  from a pin, where the router tapers a net with a non-default rule (runs/closure.rst). The trunk report of make handoff
+  lists them.
+* Met5 use: 15 signal nets keep a short hop on met5 where the detailed router steps over met4 metal.
+
+The own checks of the last three fail, so make signoff fails.
+
+How to rebuild it
+-----------------
+
+You need the tools of the README (the sign-off command, synthesis, layout and simulation tools of tools/README.rst,
+OpenROAD, Verilator, KLayout, Python 3 with NumPy) and the sky130A kit in ``$PDK_ROOT``. Then::
+
+    git checkout ac6cd0a
+    ln -s /some/large/folder build
+    make signoff SIGNOFF_ARGS=--release
+    make handoff
+
+The layout flow takes about 12 minutes on 15 cores, the whole sign-off about 47 minutes and 30 GB (66 minutes for make signoff in all), and the
+views with their checks about 20 minutes. The flow pins its thread count, so the layout repeats exactly.
