@@ -9,6 +9,10 @@ SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR_TOOL = laypnr
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads 8 -exit
 
+# Steps of the layout flow that have no OpenROAD command
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # Pictures and DEF reading
 VIEW_TOOL = openroad
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -threads 8 -exit
