@@ -66,16 +66,18 @@ set first_fill 0.7
 set asked [dict create]
 set chain_scale 1.0
 for {set round 1} {$round <= 2} {incr round} {
-    begin_trial
-    global_route -keep_to_tracks
+    open_trial
+    route_globally
     detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_parasitics -ext_model_file $rules
+    write_spef $out_dir/balance_trial.spef
+    read_spef $out_dir/balance_trial.spef
     set head_arrival [dict create]
     dict for {head pins} $head_leaf_pins {
         if {![string match clk_core_* $head]} continue
         dict set head_arrival $head [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
     }
-    end_trial -undo
+    undo_trial
     set before $chain_cells
 
     # Measure what the first round's chains gave, against the drift of the heads without a chain

@@ -6,6 +6,7 @@ file mkdir $out_dir
 read_db $::env(PLACE_DIR)/place.odb
 source flow/read_design.tcl
 source flow/read_constraints.tcl
+source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
 set_thread_count 8
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -70,7 +71,7 @@ proc rule_trunks {} {
     foreach net $trunks {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
-    set_net_routing -layers met4-met5 [lmap net $trunks {get_nets [$net getName]}]
+    hold_net_layers met4-met5 [lmap net $trunks {get_nets [$net getName]}]
     puts "\[cts\] [llength $trunks] trunk nets on the trunk rule, $leaves leaf nets"
 }
 rule_trunks
@@ -101,20 +102,20 @@ check_placement -verbose
 
 # Report the trees and timing
 estimate_parasitics -placement
-report_clock_skew -setup -corner slow > $out_dir/skew.txt
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 3 > $out_dir/hold_paths.txt
+report_clock_skew -setup -scenes slow > $out_dir/skew.txt
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 3 > $out_dir/hold_paths.txt
 proc worst_slack_of {paths} {
     tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
 }
 foreach clock {clk_core clk_pkt} {
-    set setup [find_timing_paths -path_delay max -corner slow -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
-    set hold [find_timing_paths -path_delay min -corner fast -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
+    set setup [find_timing_paths -path_delay max -scenes slow -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
+    set hold [find_timing_paths -path_delay min -scenes fast -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
     puts [format {[cts] %s: worst setup slack %.3f ns (aged slow), worst hold slack %.3f ns (fast)} $clock \
         [worst_slack_of $setup] [worst_slack_of $hold]]
 }
-puts [format {[cts] setup TNS %.3f ns (aged slow)} [total_negative_slack -corner slow -max]]
-puts [format {[cts] hold TNS %.3f ns (fast)} [total_negative_slack -corner fast -min]]
+puts [format {[cts] setup TNS %.3f ns (aged slow)} [total_negative_slack -scene slow -max]]
+puts [format {[cts] hold TNS %.3f ns (fast)} [total_negative_slack -scene fast -min]]
 report_design_area
 puts "\[cts\] cells: [llength [$block getInsts]]"
 

@@ -6,6 +6,7 @@ file mkdir $out_dir
 read_db $::env(ROUTE_DIR)/route.odb
 source flow/read_design.tcl
 source flow/read_constraints.tcl
+source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
@@ -14,9 +15,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Keep the nets that are routed again on the layers that routing gives them
 set trunks [lmap net [$block getNets] {expr {[$net getNonDefaultRule] eq "NULL" ? [continue] : [get_nets [$net getName]]}}]
-set_net_routing -layers met4-met5 $trunks
+hold_net_layers met4-met5 $trunks
 set others [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] ? [continue] : [get_nets [$net getName]]}}]
-set_net_routing -layers met1-met4 $others
+hold_net_layers met1-met4 $others
 
 # Keep and2_0 out of repair, as routing does, for its npc.2 spacing
 set_dont_use sky130_fd_sc_hd__and2_0
@@ -47,15 +48,15 @@ proc worst_slack_of {paths} {
 }
 proc report_slacks {stage} {
     foreach clock {clk_core clk_pkt} {
-        set setup [find_timing_paths -path_delay max -corner slow -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
-        set hold [find_timing_paths -path_delay min -corner fast -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
+        set setup [find_timing_paths -path_delay max -scenes slow -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
+        set hold [find_timing_paths -path_delay min -scenes fast -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
         # Before the ECO the slacks are worded apart, since the flow gate judges only those after it
         set form [expr {$stage eq "routed" ? {[eco] %s, %s: setup slack %.3f ns (aged slow), hold slack %.3f ns (fast), before repair} \
             : {[eco] %s, %s: worst setup slack %.3f ns (aged slow), worst hold slack %.3f ns (fast)}}]
         puts [format $form $stage $clock [worst_slack_of $setup] [worst_slack_of $hold]]
     }
     puts [format {[eco] %s: setup TNS %.3f ns (aged slow), hold TNS %.3f ns (fast)} $stage \
-        [total_negative_slack -corner slow -max] [total_negative_slack -corner fast -min]]
+        [total_negative_slack -scene slow -max] [total_negative_slack -scene fast -min]]
 }
 
 # Find the clock network from the ports
@@ -177,7 +178,7 @@ proc data_limit_misses {{near 0}} {
     set misses {}
     foreach corner {slow fast} {
         set report_file $out_dir/limits_$corner[expr {$near ? "_near" : ""}].rpt
-        report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner > $report_file
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner > $report_file
         set handle [open $report_file]
         foreach line [split [read $handle] \n] {
             if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
@@ -260,8 +261,8 @@ foreach miss [lrange $data_misses 0 9] {
 set near_misses [data_limit_misses 1]
 puts "\[eco\] routed: [llength $near_misses] data pins that repair may touch over their slew limit less $slew_margin% or another limit"
 set data_misses [concat $data_misses $near_misses]
-set setup_before [worst_slack -max -corner slow]
-set hold_before [worst_slack -min -corner fast]
+set setup_before [worst_slack -max -scene slow]
+set hold_before [worst_slack -min -scene fast]
 
 # Pick the clock drivers that a larger cell of their own kind could help
 proc larger_cells {master} {
@@ -417,7 +418,7 @@ if {$work} {
     # Repair setup at the aged slow corner, on cells of failing paths only
     proc failing_cells {path_delay corner} {
         set table [dict create]
-        foreach path [find_timing_paths -path_delay $path_delay -corner $corner -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+        foreach path [find_timing_paths -path_delay $path_delay -scenes $corner -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
             set slack [get_property $path slack]
             set endpoint [get_full_name [get_property $path endpoint]]
             foreach point [get_property $path points] {
@@ -434,7 +435,7 @@ if {$work} {
     if {$setup_before < 0} {
         set reasons [dict map {inst text} [failing_cells max slow] {string cat "setup slack " $text}]
         set masters [cell_masters]
-        repair_timing -setup -few_cells -skip_cell_moves -skip_pin_swap
+        repair_setup_in_place -skip_pin_swap
         set found [new_changes $masters [list reason_from $reasons [format {setup repair, worst slack %.3f ns} $setup_before]]]
         lappend changes {*}$found
         puts "\[eco\] repair_timing -setup: [llength $found] changes"
@@ -442,10 +443,10 @@ if {$work} {
 
     # Repair hold at the fast corner
     # The margin covers the spread between this extraction and sign-off's at the fast corner.
-    if {[worst_slack -min -corner fast] < 0} {
+    if {[worst_slack -min -scene fast] < 0} {
         set reasons [dict map {inst text} [failing_cells min fast] {string cat "hold slack " $text}]
         set masters [cell_masters]
-        repair_timing -hold -hold_margin 0.03 -skip_cell_moves
+        repair_hold_in_place -hold_margin 0.03
         set found [new_changes $masters [list reason_from $reasons [format {hold repair, worst slack %.3f ns} $hold_before]]]
         lappend changes {*}$found
         puts "\[eco\] repair_timing -hold: [llength $found] changes"
@@ -478,7 +479,7 @@ if {$work} {
     # Route the touched nets again, then fill the rows and join the new cells to the supplies
     global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
     puts "\[eco\] detailed route"
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -output_drc $out_dir/eco_drc.rpt -verbose 1
+    route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $out_dir/eco_drc.rpt -verbose 1
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
 }
@@ -553,7 +554,7 @@ for {set round 2} {$round <= 4} {incr round} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental -congestion_report_file $out_dir/congestion_$round.rpt
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -output_drc $out_dir/eco_drc_$round.rpt -verbose 1
+    route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $out_dir/eco_drc_$round.rpt -verbose 1
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
     extract_corners $design_top
@@ -571,8 +572,8 @@ if {[llength $changes]} {
     puts "\[eco\] last round: router markers after fill: $markers (drc.rpt)"
 }
 
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 3 > $out_dir/hold_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 3 > $out_dir/hold_paths.txt
 report_slacks "after ECO"
 report_clock_slews "after ECO"
 puts "\[eco\] after ECO: [llength [data_limit_misses]] data pins over their slew, capacitance or fanout limit"

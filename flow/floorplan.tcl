@@ -185,9 +185,10 @@ foreach box $channels {
 puts "\[floorplan\] [llength $mouths] soft blockages in channel mouths, [llength $channels] channels held to $channel_density% of cells"
 
 # Cut rows around the SRAMs and place taps
-# Row pieces under 14 um high beside an SRAM would get no tap, so they are dropped.
+# The SRAMs sit flush with the core edge or a channel apart, so no row piece beside one is under 14 um high,
+# which would get no tap.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_height $row_min_height
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Place the pins by port name
 # West: the channelizer stream, centred on the input column

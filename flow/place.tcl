@@ -58,22 +58,22 @@ check_placement -verbose
 
 # Report timing, utilization and the scan enable tree
 estimate_parasitics -placement
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 3 > $out_dir/hold_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 3 > $out_dir/hold_paths.txt
 proc worst_slack_of {paths} {
     tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
 }
 foreach clock {clk_core clk_pkt} {
-    set setup [find_timing_paths -path_delay max -corner slow -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
-    set hold [find_timing_paths -path_delay min -corner fast -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
+    set setup [find_timing_paths -path_delay max -scenes slow -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
+    set hold [find_timing_paths -path_delay min -scenes fast -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
     puts [format {[place] %s: worst setup slack %.3f ns (aged slow), worst hold slack %.3f ns (fast)} $clock \
         [worst_slack_of $setup] [worst_slack_of $hold]]
 }
-set bounded [find_timing_paths -path_delay max -corner slow -from [get_ports {rst_core_n rst_pkt_n}] -group_path_count 1]
+set bounded [find_timing_paths -path_delay max -scenes slow -from [get_ports {rst_core_n rst_pkt_n}] -group_path_count 1]
 puts [format {[place] reset pins: worst slack %.3f ns against their bound (aged slow)} [worst_slack_of $bounded]]
-set crossings [find_timing_paths -path_delay max -corner slow -to [get_pins -hierarchical *_sync_meta*/D] -group_path_count 1]
+set crossings [find_timing_paths -path_delay max -scenes slow -to [get_pins -hierarchical *_sync_meta*/D] -group_path_count 1]
 puts [format {[place] crossings: worst slack %.3f ns against their bound (aged slow)} [worst_slack_of $crossings]]
-puts [format {[place] setup TNS %.3f ns (aged slow)} [total_negative_slack -corner slow -max]]
+puts [format {[place] setup TNS %.3f ns (aged slow)} [total_negative_slack -scene slow -max]]
 report_design_area
 
 puts "\[place\] cells: [llength [$block getInsts]]"
@@ -85,7 +85,7 @@ puts "\[place\] wrote $out_dir/place.odb"
 
 # Measure the scan enable tree at the aged slow corner, with scan_en timed from clk_core for this report alone
 set_input_delay 0 -clock clk_core [get_ports scan_en]
-report_checks -from [get_ports scan_en] -to [get_pins -hierarchical */SCE] -path_delay max -corner slow > $out_dir/scan_en_path.txt
+report_checks -from [get_ports scan_en] -to [get_pins -hierarchical */SCE] -path_delay max -scenes slow > $out_dir/scan_en_path.txt
 set report [open $out_dir/scan_en_path.txt]
 regexp {([-0-9.]+)\s+data arrival time} [read $report] -> insertion
 close $report

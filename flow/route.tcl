@@ -6,6 +6,7 @@ file mkdir $out_dir
 read_db $::env(CTS_DIR)/cts.odb
 source flow/read_design.tcl
 source flow/read_constraints.tcl
+source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
@@ -72,13 +73,13 @@ puts "\[route\] $sram_nets nets into SRAM inputs kept out of repair"
 
 # Keep the clock trunks, the nets with the trunk rule, on met4 and met5
 set trunks [lmap net [$block getNets] {expr {[$net getNonDefaultRule] eq "NULL" ? [continue] : [get_nets [$net getName]]}}]
-set_net_routing -layers met4-met5 $trunks
+hold_net_layers met4-met5 $trunks
 puts "\[route\] [llength $trunks] clock trunk nets kept on met4 and met5"
 
 # Keep every other net, clock leaves too, on met1 to met4
 # The detailed router may use met5 for any net up to its top layer, which is met5 for the trunks' sake.
 set others [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] ? [continue] : [get_nets [$net getName]]}}]
-set_net_routing -layers met1-met4 $others
+hold_net_layers met1-met4 $others
 puts "\[route\] [llength $others] other nets kept on met1 to met4"
 
 # Route globally on met1 to met4, met5 being kept for the clock trunks
@@ -95,7 +96,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 puts "\[route\] global route"
 file delete -force $out_dir/congestion.rpt $out_dir/congestion_repaired.rpt
-global_route -keep_to_tracks -verbose -congestion_report_file $out_dir/congestion.rpt
+route_globally -verbose -congestion_report_file $out_dir/congestion.rpt
 set overflow [overflow_in $out_dir/congestion.rpt]
 puts "\[route\] global route overflow: $overflow gcell edges"
 if {$overflow} { error "route: global route overflows on $overflow gcell edges (congestion.rpt)" }
@@ -122,13 +123,13 @@ proc worst_slack_of {paths} {
 }
 proc report_slacks {stage} {
     foreach clock {clk_core clk_pkt} {
-        set setup [find_timing_paths -path_delay max -corner slow -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
-        set hold [find_timing_paths -path_delay min -corner fast -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
+        set setup [find_timing_paths -path_delay max -scenes slow -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
+        set hold [find_timing_paths -path_delay min -scenes fast -from [get_clocks $clock] -to [get_clocks $clock] -group_path_count 1]
         puts [format {[route] %s, %s: worst setup slack %.3f ns (aged slow), worst hold slack %.3f ns (fast)} $stage $clock \
             [worst_slack_of $setup] [worst_slack_of $hold]]
     }
     puts [format {[route] %s: setup TNS %.3f ns (aged slow), hold TNS %.3f ns (fast)} $stage \
-        [total_negative_slack -corner slow -max] [total_negative_slack -corner fast -min]]
+        [total_negative_slack -scene slow -max] [total_negative_slack -scene fast -min]]
 }
 report_slacks "global route"
 
@@ -145,8 +146,8 @@ check_placement -verbose
 # Route in detail, signals on met1 to met4 and the clock trunks on met4 and met5, the trunks first
 # Antennas left after the repair above are cured by metal bridges alone.
 puts "\[route\] detailed route"
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -output_drc $out_dir/route_drc.rpt -verbose 1 \
-    -first_nets [lmap net $trunks {get_full_name $net}]
+route_first_in_detail [lmap net $trunks {get_full_name $net}] \
+    -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $out_dir/route_drc.rpt -verbose 1
 
 # Draw the trunks' tapered met4 and met5 paths at the rule's width
 source flow/trunk_rule.tcl
@@ -174,10 +175,11 @@ write_verilog $out_dir/$design_top.v
 puts "\[route\] wrote $out_dir/route.odb"
 
 # Report timing on extracted parasitics
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 write_spef $out_dir/$design_top.spef
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 3 > $out_dir/hold_paths.txt
+read_spef $out_dir/$design_top.spef
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 3 > $out_dir/hold_paths.txt
 report_slacks "routed"
 report_design_area
 puts "\[route\] cells: [llength [$block getInsts]]"

@@ -24,7 +24,6 @@ set channel 80.0
 set edge_strip 80.0
 set mouth_depth 40.0
 set channel_density 10.0
-set row_min_height 14.0
 set macro_halo 2.0
 
 # Power grid

@@ -205,7 +205,7 @@ proc close_trunk_rule {out_dir} {
         foreach net $victims {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
-        detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -verbose 0
+        route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
     }
     widen_trunk_paths $kept
     for {set pass 1} {$pass <= 4} {incr pass} {
@@ -224,7 +224,7 @@ proc close_trunk_rule {out_dir} {
         }
         if {![widen_trunk_paths $boxes narrow]} {
             puts "\[route\] trunk rule: no trunk path on met4 or met5 meets the markers, the router mends them"
-            detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -verbose 0
+            route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
         }
     }
     error "trunk rule: router markers left after the paths near them were tapered again and routed again"
@@ -283,7 +283,7 @@ proc mend_trunk_antennas {out_dir} {
             lappend nets [$net getName]
         }
         if {[llength $boxes]} { widen_trunk_paths $boxes narrow $nets }
-        detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -verbose 0
+        route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
     }
     set count [check_antennas -report_file $out_dir/trunk_antenna_3.rpt]
     puts "\[route\] trunk rule, antenna check 3: $count nets over a ratio"
@@ -293,7 +293,7 @@ proc mend_trunk_antennas {out_dir} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         puts "\[route\] trunk rule: [llength $nets] trunk nets over a ratio routed again by the router"
-        detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -verbose 0
+        route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
     }
     set count [check_antennas -report_file $out_dir/trunk_antenna_4.rpt]
     puts "\[route\] trunk rule, antenna check 4: $count nets over a ratio"
@@ -320,6 +320,6 @@ proc diode_trunk_antennas {report} {
     set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -diode_only]
     global_route -end_incremental
     puts "\[route\] trunk rule: [llength $diodes] diodes on [llength $nets] trunk nets over a ratio"
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -bridge_antennas -verbose 0
+    route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
     foreach net $held { $net setDoNotTouch 1 }
 }
