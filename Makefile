@@ -98,7 +98,7 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.stamp
 GDS_RUN = klayout -zz -r
 cts: $(CTS_DIR)/cts.odb
 	@echo "[cts] $(CTS_DIR)/cts.odb is up to date"
-$(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/trunk_rule.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call refresh_stamp,,cts)
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.stamp
 	@echo "[cts] log in $(CTS_DIR)/cts.log"
@@ -120,7 +120,7 @@ export ECO_DIR
 .PHONY: eco
 eco: $(ECO_DIR)/eco.odb
 	@echo "[eco] $(ECO_DIR)/eco.odb is up to date"
-$(ECO_DIR)/inputs.stamp: $(ROUTE_DIR)/route.odb flow/eco.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(ECO_DIR)/inputs.stamp: $(ROUTE_DIR)/route.odb flow/eco.tcl flow/trunk_rule.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call refresh_stamp,,eco)
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.stamp
 	@echo "[eco] log in $(ECO_DIR)/eco.log"

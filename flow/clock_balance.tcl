@@ -62,16 +62,21 @@ proc add_chain {input missing name} {
 # above, and a head that a chain made too late then set the insertion delay of the whole tree. The first round
 # therefore fills only part of each head's gap, and the second measures what the chains gave and fills the rest,
 # never asking more than the listed delays, so that a head ends a little early rather than late.
+# Each trial routes as the routing stage does, with the trunk drawn alone at the rule's width before the other nets,
+# so that the balance is measured on the trunk's final form, since a trunk that the router draws with tapered pieces
+# has another RC and the margins are about 0.1 ns. The chain nets take the trunk rule only after the last round:
+# ruled in a trial, the chains of adjacent delay cells left the trunk-alone route some 400 markers it could not mend.
 set first_fill 0.7
 set asked [dict create]
 set chain_scale 1.0
 for {set round 1} {$round <= 2} {incr round} {
     open_trial
     route_globally
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
+    route_with_trunk $out_dir cts 0
     extract_parasitics -ext_model_file $rules
     write_spef $out_dir/balance_trial.spef
     read_spef $out_dir/balance_trial.spef
+    file delete $out_dir/balance_trial.spef
     set head_arrival [dict create]
     dict for {head pins} $head_leaf_pins {
         if {![string match clk_core_* $head]} continue

@@ -80,6 +80,7 @@ rule_trunks
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+source flow/trunk_rule.tcl
 source flow/clock_balance.tcl
 rule_trunks
 

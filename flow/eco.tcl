@@ -7,6 +7,7 @@ read_db $::env(ROUTE_DIR)/route.odb
 source flow/read_design.tcl
 source flow/read_constraints.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/trunk_rule.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
@@ -479,7 +480,7 @@ if {$work} {
     # Route the touched nets again, then fill the rows and join the new cells to the supplies
     global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
     puts "\[eco\] detailed route"
-    route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $out_dir/eco_drc.rpt -verbose 1
+    route_edited_nets $out_dir eco
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
 }
@@ -554,7 +555,7 @@ for {set round 2} {$round <= 4} {incr round} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental -congestion_report_file $out_dir/congestion_$round.rpt
-    route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $out_dir/eco_drc_$round.rpt -verbose 1
+    route_edited_nets $out_dir eco
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
     extract_corners $design_top

@@ -77,7 +77,6 @@ hold_net_layers met4-met5 $trunks
 puts "\[route\] [llength $trunks] clock trunk nets kept on met4 and met5"
 
 # Keep every other net, clock leaves too, on met1 to met4
-# The detailed router may use met5 for any net up to its top layer, which is met5 for the trunks' sake.
 set others [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] ? [continue] : [get_nets [$net getName]]}}]
 hold_net_layers met1-met4 $others
 puts "\[route\] [llength $others] other nets kept on met1 to met4"
@@ -143,16 +142,12 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 unset_dont_touch $clock_nets
 check_placement -verbose
 
-# Route in detail, signals on met1 to met4 and the clock trunks on met4 and met5, the trunks first
+# Route in detail: the trunk nets first, then the trunk drawn alone at the rule's width, then every other net
+# around it on met1 to met4
 # Antennas left after the repair above are cured by metal bridges alone.
 puts "\[route\] detailed route"
-route_first_in_detail [lmap net $trunks {get_full_name $net}] \
-    -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $out_dir/route_drc.rpt -verbose 1
-
-# Draw the trunks' tapered met4 and met5 paths at the rule's width
 source flow/trunk_rule.tcl
-close_trunk_rule $out_dir
-mend_trunk_antennas $out_dir
+route_with_trunk $out_dir route
 
 # Fill the rows and join the new cells to the supplies
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -26,9 +26,9 @@ proc widen_trunk_paths {{kept {}} {mode widen} {only {}}} {
         }
     }
     if {$mode eq "widen"} {
-        puts "\[route\] trunk rule: $paths tapered met4 and met5 paths on $nets trunk nets drawn at the rule's width"
+        puts "\[trunk\] $paths tapered met4 and met5 paths on $nets trunk nets drawn at the rule's width"
     } else {
-        puts "\[route\] trunk rule: $paths paths on $nets trunk nets drawn tapered again where they met other metal"
+        puts "\[trunk\] $paths paths on $nets trunk nets drawn tapered again where they met other metal"
     }
     return $paths
 }
@@ -161,73 +161,178 @@ proc rewrite_wire {net layer_rules boxes {mode widen}} {
     return $widened
 }
 
-# Read the router's markers: their count, the signal nets in them, and the boxes in database units of the markers
-# between trunk wires, SRAMs and supply wires alone
-proc trunk_markers {report} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
+# Sort the routed nets into trunk nets, which carry the trunk rule, and the other signal nets
+proc trunk_nets {} {
+    lmap net [[ord::get_db_block] getNets] {expr {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial] ? [continue] : $net}}
+}
+proc signal_nets {} {
+    lmap net [[ord::get_db_block] getNets] {expr {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] ? [continue] : $net}}
+}
+
+# Read the router's markers: their count and their boxes in database units
+proc router_markers {report} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     drt::check_drc -output_file $report
     set handle [open $report]
     set text [read $handle]
     close $handle
-    set victims {}
     set boxes {}
-    foreach {match sources x0 y0 x1 y1} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-        set signal 0
-        foreach {name_match name} [regexp -all -inline {net:(\S+)} $sources] {
-            set net [$block findNet [string map {\\ {}} $name]]
-            if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL" && ![$net isSpecial]} {
-                lappend victims $net
-                set signal 1
-            }
-        }
-        if {!$signal} { lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] }
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
     }
-    list [regexp -all {violation type} $text] [lsort -unique $victims] $boxes
+    list [regexp -all {violation type} $text] $boxes
 }
 
-# Widen the tapered trunk paths, route again the signal nets that this crowds, and taper again what still meets
-# other metal
-# Three rounds widen and route the crowded signal nets again. A path stays tapered where widening it met another
-# trunk wire, an SRAM or a supply wire in an earlier round. The router moves some trunk wires to make way and tapers
-# them again, so a last widening follows, and then each trunk path on met4 or met5 that still meets other metal is
-# drawn at the default width, which gives back clean geometry there. A marker that no such path meets is left to
-# the router.
-proc close_trunk_rule {out_dir} {
-    set kept {}
-    for {set round 1} {$round <= 3} {incr round} {
-        widen_trunk_paths $kept
-        lassign [trunk_markers $out_dir/trunk_rule_$round.rpt] count victims boxes
-        puts "\[route\] trunk rule, round $round: $count router markers, [llength $victims] signal nets to route again,\
- [llength $boxes] between trunk wires, SRAMs or supplies"
-        if {$count == 0} { return }
-        lappend kept {*}$boxes
-        foreach net $victims {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# Tell whether a trunk net has wire below met4 farther than access_reach um from its pins
+set access_reach 10.0
+proc low_trunk_wire {net} {
+    global access_reach
+    set reach [expr {$access_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set pins {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia] || [[$box getTechLayer] getName] in {met4 met5}} continue
+            set near 0
+            foreach pin $pins {
+                lassign $pin x0 y0 x1 y1
+                set dx [expr {max(0, max($x0 - [$box xMax], [$box xMin] - $x1))}]
+                set dy [expr {max(0, max($y0 - [$box yMax], [$box yMin] - $y1))}]
+                if {$dx <= $reach && $dy <= $reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} { return 1 }
         }
-        route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
+    }
+    return 0
+}
+
+# Route the trunk nets alone on met4 and met5, ways into pins aside
+# Every other signal net is held as a special net for the call, so the router neither routes it nor moves its wires.
+# The router stops a call early when the count falls slowly, so the call is made again, up to four times, while it
+# leaves markers and gains.
+proc route_trunk_alone {} {
+    set held [signal_nets]
+    foreach net $held { $net setSpecial }
+    set before inf
+    for {set call 1} {$call <= 4} {incr call} {
+        route_in_detail -bottom_routing_layer met4 -top_routing_layer met5 -verbose 0
+        set count [lindex [router_markers $::trunk_report] 0]
+        if {$count == 0 || $count >= $before} break
+        set before $count
+    }
+    foreach net $held { $net clearSpecial }
+    return $count
+}
+
+# Draw the trunk at the rule's width before the signal nets are routed around it
+# The trunk nets keep the wires of a first route, in which they went first, and every other signal net is held
+# out, unrouted in the routing stage and as routed in the ECO. Trunk nets without wire, and those that the first
+# route led below met4 away from their pins, are routed again on met4 and met5; only the named nets are looked at
+# for the latter, or all with none named. Each round then widens every tapered met4 and met5 path, and the router,
+# with the trunk alone, mends the markers that this leaves by moving trunk wires, tapering some again. A path stays
+# tapered where it met other metal in an earlier round, and the last widening is followed by tapering again each
+# path that still meets a marker. Returns the markers left.
+set trunk_rounds 6
+proc draw_trunk {out_dir stage {named {}}} {
+    global trunk_rounds
+    set ::trunk_report $out_dir/trunk_alone.rpt
+    set candidates [expr {[llength $named] ? [lmap name $named {[ord::get_db_block] findNet $name}] : [trunk_nets]}]
+    set low [lmap net $candidates {expr {[$net getWire] ne "NULL" && ![low_trunk_wire $net] ? [continue] : $net}}]
+    foreach net [trunk_nets] {
+        if {[$net getWire] eq "NULL" && $net ni $low} { lappend low $net }
+    }
+    foreach net $low {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    route_trunk_alone
+    puts "\[$stage\] trunk: [llength $low] trunk nets routed on met4 and met5 alone"
+    set kept {}
+    for {set round 1} {$round <= $trunk_rounds} {incr round} {
+        widen_trunk_paths $kept
+        lassign [router_markers $out_dir/trunk_round_$round.rpt] count boxes
+        puts "\[$stage\] trunk, round $round: $count router markers after widening"
+        if {$count == 0} { return 0 }
+        lappend kept {*}$boxes
+        route_trunk_alone
     }
     widen_trunk_paths $kept
     for {set pass 1} {$pass <= 4} {incr pass} {
-        set report $out_dir/trunk_rule_last_$pass.rpt
-        drt::check_drc -output_file $report
-        set handle [open $report]
-        set text [read $handle]
-        close $handle
-        set count [regexp -all {violation type} $text]
-        puts "\[route\] trunk rule, last widening, check $pass: $count router markers"
-        if {$count == 0} { return }
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        set boxes {}
-        foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
-        }
-        if {![widen_trunk_paths $boxes narrow]} {
-            puts "\[route\] trunk rule: no trunk path on met4 or met5 meets the markers, the router mends them"
-            route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
+        lassign [router_markers $out_dir/trunk_last_$pass.rpt] count boxes
+        puts "\[$stage\] trunk, last widening, check $pass: $count router markers"
+        if {$count == 0 || ![widen_trunk_paths $boxes narrow]} { return $count }
+    }
+    return $count
+}
+
+# Route the signal nets around the drawn trunk, on met1 to met4
+# The trunk nets are held as special nets, whose wires the router keeps and routes around at the least spacing,
+# so each widened met4 and met5 piece is also covered, for the call, by an obstruction that reaches one more
+# spacing out. That keeps the rule's double spacing to the signals. The router counts the obstructions over the
+# held trunk wires as violations of its own and says so; the markers that count are read after they are removed.
+# Guides of the trunk nets are cleared, since a guide on met5 stops a route whose top layer is met4.
+proc route_around_trunk {args} {
+    set block [ord::get_db_block]
+    set trunks [trunk_nets]
+    set obstructions {}
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    foreach net $trunks {
+        $net clearGuides
+        $net setSpecial
+        if {[$net getWire] eq "NULL"} continue
+        set paths [odb::dbWirePathItr]
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set box [$shape cget -shape]
+                if {[$box isVia]} continue
+                set layer [$box getTechLayer]
+                if {[$layer getName] ni {met4 met5}} continue
+                if {[$box getDX] < 2 * [$layer getWidth] || [$box getDY] < 2 * [$layer getWidth]} continue
+                set spacing [$layer getSpacing]
+                lappend obstructions [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $spacing}] \
+                    [expr {[$box yMin] - $spacing}] [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+            }
         }
     }
-    error "trunk rule: router markers left after the paths near them were tapered again and routed again"
+    route_in_detail -bottom_routing_layer met1 -top_routing_layer met4 {*}$args
+    foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+    foreach net $trunks { $net clearSpecial }
+    return [llength $obstructions]
+}
+
+# Route the whole design: a first route with the trunk nets first, then the trunk drawn alone and the signals
+# routed again around it
+# The trial routes of the clock tree stage leave out the antenna mends.
+proc route_with_trunk {out_dir stage {antennas 1}} {
+    route_first_in_detail [lmap net [trunk_nets] {$net getName}] -bottom_routing_layer met1 -top_routing_layer met5 \
+        -output_drc $out_dir/first_route_drc.rpt -verbose 0
+    puts "\[$stage\] first route, trunk first: [lindex [router_markers $out_dir/first_route.rpt] 0] router markers"
+    foreach net [signal_nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set left [draw_trunk $out_dir $stage]
+    if {$left} { puts "\[$stage\] trunk: $left router markers left on the trunk" }
+    if {$antennas} { mend_trunk_antennas $out_dir $stage }
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set covered [route_around_trunk -output_drc $out_dir/signal_route_drc.rpt -verbose 0]
+        lassign [router_markers $out_dir/signal_route_$pass.rpt] count boxes
+        puts "\[$stage\] signals routed on met1 to met4 around the trunk ($covered trunk pieces at double spacing),\
+ $count router markers"
+        if {$count == 0} break
+    }
+    return $count
 }
 
 # Trunk nets named in an antenna report
@@ -245,22 +350,21 @@ proc antenna_report_nets {report} {
     return $nets
 }
 
-# Give back the rule's width near the pins of trunk nets that break an antenna rule, and let the router mend the rest
+# Mend the trunk nets that break an antenna rule, with the trunk alone routed
 # A widened piece has twice the metal of the tapered one that the router had checked, so the ratio at a clock gate's
 # small input can pass the limit. The trunk paths on met4 and met5 within 150 um of such a pin are drawn tapered
-# again, and a detailed route then cures what is left with metal bridges.
-# The router leaves alone the wires that this step drew, so a net still over a ratio after two rounds is routed again
-# from its guides, where the router's bridges reach it: a release run kept two such nets at 424.8 against 400 (met4
-# side area) and 6.30 against 6 (via4).
-proc mend_trunk_antennas {out_dir} {
+# again and the router mends the rest with metal bridges; a net still over a ratio is routed again from its guides,
+# and one over it after that gets a diode at the pin. There is no layer above met5 for a bridge, and a release run
+# kept a via4 ratio of 6.30 against 6 at a clock gate fed through wide via arrays.
+proc mend_trunk_antennas {out_dir stage} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {round(150 * $dbu)}]
     for {set round 1} {$round <= 2} {incr round} {
         set report $out_dir/trunk_antenna_$round.rpt
         set count [check_antennas -report_file $report]
-        puts "\[route\] trunk rule, antenna check $round: $count nets over a ratio"
-        if {$count == 0} { return }
+        puts "\[$stage\] trunk, antenna check $round: $count nets over a ratio"
+        if {$count == 0} { return 0 }
         set handle [open $report]
         set text [read $handle]
         close $handle
@@ -283,30 +387,30 @@ proc mend_trunk_antennas {out_dir} {
             lappend nets [$net getName]
         }
         if {[llength $boxes]} { widen_trunk_paths $boxes narrow $nets }
-        route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
+        route_trunk_alone
     }
     set count [check_antennas -report_file $out_dir/trunk_antenna_3.rpt]
-    puts "\[route\] trunk rule, antenna check 3: $count nets over a ratio"
+    puts "\[$stage\] trunk, antenna check 3: $count nets over a ratio"
     if {$count} {
         set nets [antenna_report_nets $out_dir/trunk_antenna_3.rpt]
         foreach net $nets {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
-        puts "\[route\] trunk rule: [llength $nets] trunk nets over a ratio routed again by the router"
-        route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
+        puts "\[$stage\] trunk: [llength $nets] trunk nets over a ratio routed again"
+        route_trunk_alone
     }
     set count [check_antennas -report_file $out_dir/trunk_antenna_4.rpt]
-    puts "\[route\] trunk rule, antenna check 4: $count nets over a ratio"
-    if {$count} { diode_trunk_antennas $out_dir/trunk_antenna_4.rpt }
+    puts "\[$stage\] trunk, antenna check 4: $count nets over a ratio"
+    if {$count} { diode_trunk_antennas $out_dir/trunk_antenna_4.rpt $stage }
     set count [check_antennas -report_file $out_dir/trunk_antenna_last.rpt]
-    puts "\[route\] trunk rule, antenna check after the last mend: $count nets over a ratio"
+    puts "\[$stage\] trunk, antenna check after the last mend: $count nets over a ratio"
+    return $count
 }
 
 # Put a diode at the pins of trunk nets that the router's bridges leave over a ratio
-# A bridge cannot lower the via4 ratio at a clock gate fed through wide via arrays (6.30 against 6 on one release
-# run's layout). The nets are freed from dont_touch for this repair alone, so that it may add a diode to them; the
-# diode's capacitance joins the clock net, and the clock checks measure it.
-proc diode_trunk_antennas {report} {
+# The nets are freed from dont_touch for this repair alone, so that it may add a diode to them; the diode's
+# capacitance joins the clock net, and the clock checks count the diode's pin as a load.
+proc diode_trunk_antennas {report stage} {
     set nets [antenna_report_nets $report]
     if {![llength $nets]} { return }
     set held {}
@@ -319,7 +423,25 @@ proc diode_trunk_antennas {report} {
     global_route -start_incremental
     set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -diode_only]
     global_route -end_incremental
-    puts "\[route\] trunk rule: [llength $diodes] diodes on [llength $nets] trunk nets over a ratio"
-    route_in_detail -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
+    puts "\[$stage\] trunk: [llength $diodes] diodes on [llength $nets] trunk nets over a ratio"
+    route_trunk_alone
     foreach net $held { $net setDoNotTouch 1 }
+}
+
+# Route the nets whose wires an edit removed: trunk nets drawn again with the trunk alone, then the signal nets
+# around the whole trunk
+proc route_edited_nets {out_dir stage} {
+    set trunks [lmap net [trunk_nets] {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+    if {[llength $trunks]} {
+        set left [draw_trunk $out_dir $stage $trunks]
+        if {$left} { puts "\[$stage\] trunk: $left router markers left on the trunk" }
+        mend_trunk_antennas $out_dir $stage
+    }
+    puts "\[$stage\] [llength $trunks] trunk nets drawn again"
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        route_around_trunk -output_drc $out_dir/signal_route_drc.rpt -verbose 0
+        lassign [router_markers $out_dir/signal_route_$pass.rpt] count boxes
+        puts "\[$stage\] signals routed on met1 to met4 around the trunk, $count router markers"
+        if {$count == 0} break
+    }
 }
