@@ -46,6 +46,7 @@ if {$spef ne ""} {
 proc cell_kind {master} {
     set name [$master getName]
     if {[$master isBlock]} { return sram }
+    if {[regexp {__diode_\d+$} $name]} { return diode }
     if {[regexp {__(sdlclkp|dlclkp)_} $name]} { return gate }
     if {[regexp {__(mux2i?|mux4)_} $name]} { return mux }
     if {[regexp {__(clkinv|inv|bufinv|clkinvlp)_} $name]} { return inverter }
@@ -54,7 +55,8 @@ proc cell_kind {master} {
 }
 
 # Walk the clock network from the ports, stopping at register and SRAM clock pins
-# The result maps each pin to its kind: port, sram, register, or the kind of its clock-tree cell.
+# The result maps each pin to its kind: port, sram, register, diode, or the kind of its clock-tree cell. An antenna
+# diode's pin is a load of its net and ends the walk there.
 proc clock_network_pins {ports} {
     set block [ord::get_db_block]
     set found [dict create]
@@ -75,8 +77,8 @@ proc clock_network_pins {ports} {
             set inst [$iterm getInst]
             set name "[$inst getName]/[[$iterm getMTerm] getName]"
             set kind [cell_kind [$inst getMaster]]
-            if {$kind eq "sram"} {
-                dict set found $name sram
+            if {$kind in {sram diode}} {
+                dict set found $name $kind
                 continue
             }
             if {[get_property [get_pins $name] is_register_clock]} {

@@ -78,9 +78,10 @@ Clock-pin slew
 checks/clock_slew.tcl, run by tclsh, starts one OpenROAD session for each corner and mode, because several corners in one
 session mix their delays. Each session reads the layout, the corner's cell library with the SRAMs' typical view, and the mode's
 constraints, propagates the clocks, and walks the clock network from clk_core and clk_pkt. The walk passes through buffers,
-inverters, clock gates and muxes and stops at register and SRAM clock pins. It fails when a clock reaches any other cell. The
-largest slew (rise or fall) at every pin of that network is compared with the limit, and a pin that carries no clock in the
-mode fails too.
+inverters, clock gates and muxes and stops at register and SRAM clock pins. An antenna diode (sky130_fd_sc_hd__diode_2, pin
+DIODE) on a clock net is a load of that net, so its pin is measured like the others and the walk ends there. The walk fails when
+a clock reaches any other cell. The largest slew (rise or fall) at every pin of that network is compared with the limit, and a
+pin that carries no clock in the mode fails too.
 
 ==================  =================================================  =======
 Corner              Cell library                                       Wire RC
@@ -186,7 +187,14 @@ clock_weak_driver.tcl         clkbuf_1 in place of the clkbuf_16 in front of sev
                               clk_pkt registers                                         pin the worst slew at typical
 clock_trunk_lowered.tcl       Rule taken off the clk_pkt root net, its wire drawn on    A rule fault and a wire fault (85 um on
                               met2                                                      met2)
+clock_trunk_load.tcl          An and2_1 input (FAULT_MASTER=sky130_fd_sc_hd__and2_1)    Slew and skew checks fail: the clock
+                              on clk_core_pin_buffer_net of the release layout          reaches clock_trunk_load/A, which is
+                                                                                        neither a clock-tree cell nor a clock pin
 ============================  ========================================================  =========================================
+
+The same script with its default cell puts a diode on that net instead, and both checks then pass on the release layout with
+sign-off's parasitics (clk_core 4.402 ns and 0.486 ns, slew 0.263 ns at typical with one diode pin), where they failed on it
+before diode pins were counted as loads.
 
 Status
 ------
