@@ -547,11 +547,14 @@ says otherwise:
 =============  =====  ===========================================================================================
 Level          Count  Placement and load
 =============  =====  ===========================================================================================
-Pin buffer     1      Beside the clk_core pin. Drives the met4 spine straight north to the centre buffer
-Centre buffer  1      On the spine at the height of the middle rib. Drives the ten spine drivers
+Pin buffer     1      Beside the clk_core pin. Drives the met4 spine straight north to the centre buffers
+Centre buffer  2      On the spine at the height of the middle rib, one for the south half of the spine drivers and
+                      one for the north half
 Spine driver   10     One a side and rib, at the centre (the strips' 200 um towards them). Drives the spine to the rib
-Rib driver     52     At the spine, three taps at most each. Drives the met5 rib out to its taps, at most about 700 um
-Far repeater   11     Halfway to a tap site more than 700 um from the spine, in place of the rest of the rib
+Rib driver     52     At the spine, three taps at most each (on the middle rib, 250 um out along it for sites more
+                      than 500 um from the spine). Drives the met5 rib out to its taps, at most about 700 um
+Far repeater   11     Halfway between its rib driver and a tap site more than 700 um from the spine, in place of the
+                      rest of the rib. Where that point falls on an SRAM, 30 um clear of it on the spine side
 Tap            130    In the rows along the ribs, three heads at most, within 800 um of wire
 Head           318    At the middle of its sinks: two clkbuf_16 (free registers), one at a far site, or a copy of
                       the lane gate (sdlclkp_4) with a clkbuf_16 behind it (gated registers)
@@ -566,6 +569,12 @@ SRAM. The spine stands above the clk_core pin. A rib driver's net stays within a
 0.35 ns at the aged slow corner, so the sites farther out (the input channel and the survivor and output columns) hang on a
 repeater halfway. Their free heads use one clkbuf_16 instead of two, and gated registers are sorted to the nearest site that is
 not far, so every register and SRAM clock pin lies eight cells from the port.
+
+The middle rib crosses the spine where both centre buffers, the spine drivers and the middle rib's own drivers stand, and the
+trunk wires there jog around one another on met4. Its drivers for sites more than 500 um out therefore stand 250 um along the
+rib, on the short net of its spine drivers. A far repeater whose halfway point falls on an SRAM is kept 30 um clear of it,
+outside the strip of input buffers and crossbar wires in front of the SRAM's pins, and the met5 wire over the SRAM is left
+to the repeater's own net.
 
 Every register and SRAM clock pin is sorted to its nearest tap site. The lane clock gate is copied to every head of its
 registers, so that the trunk carries the free clock and every gate sits among its registers, and the Viterbi gate is copied

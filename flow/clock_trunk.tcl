@@ -70,15 +70,22 @@ set tap_columns [list \
     [expr {([column_edge $survivor_boxes 0 min] + [column_edge $survivor_boxes 2 max]) / 2}] \
     $east_taps]
 set tap_clearance 12.0
-proc clear_of_macros {x y} {
+proc clear_of_macros {x y {clearance {}}} {
     global macro_boxes tap_clearance
+    if {$clearance eq ""} { set clearance $tap_clearance }
     foreach box $macro_boxes {
         lassign $box x0 y0 x1 y1
-        if {$x > $x0 - $tap_clearance && $x < $x1 + $tap_clearance && $y > $y0 - $tap_clearance && $y < $y1 + $tap_clearance} {
+        if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
             return 0
         }
     }
     return 1
+}
+
+# Move a point along its rib in steps of step um until it lies clearance um clear of every SRAM
+proc clear_along_rib {x y step clearance} {
+    while {![clear_of_macros $x $y $clearance]} { set x [expr {$x + $step}] }
+    return $x
 }
 set taps {}
 foreach y $rib_heights {
@@ -325,11 +332,12 @@ foreach gate $lane_gates {
     }
 }
 
-# Build the trunk from the port: pin buffer, centre buffer, a spine driver for each side of each rib, rib drivers
-# of at most rib_taps taps each, for the inner tap sites of a side together and for each outer site alone, then
-# the taps
-# Each driver sees about 0.9 mm of trunk wire at most, which keeps its output slew near 0.3 ns at the aged slow
-# corner.
+# Build the trunk from the port: pin buffer, two centre buffers, a spine driver for each side of each rib, rib
+# drivers of at most rib_taps taps each, for the inner tap sites of a side together and for each outer site alone,
+# then the taps
+# A clkbuf_16 at the aged slow corner gives about 0.30 ns of output slew into 0.14 pF and 0.35 ns into 0.18 pF, and
+# routed trunk wire reads about 0.25 fF/um over cells (less over an SRAM), so a net that the router lengthens much
+# beyond 600 um of wire breaks the limit.
 set used_taps [lsort -integer -unique [lmap head $heads {lindex $head 1}]]
 foreach iterm [$port_net getITerms] { $iterm disconnect }
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
@@ -337,13 +345,27 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set row_height 2.72
 set pin_buffer [add_buffer clk_core_pin_buffer $pin_x [expr {[lindex $core_box 1] + 1.5 * $row_height}] $trunk_master]
 drive $pin_buffer $port_net
-set middle [lindex $rib_heights [expr {[llength $rib_heights] / 2}]]
-set centre_buffer [add_buffer clk_core_centre $spine_x [expr {$middle - 2 * $row_height}] $trunk_master]
-drive $centre_buffer [output_net $pin_buffer]
+set middle_index [expr {[llength $rib_heights] / 2}]
+set middle [lindex $rib_heights $middle_index]
+
+# Split the centre between two buffers, one for the south half of the spine drivers and one for the north half
+# One centre buffer drove all ten spine drivers over 790 um of wire at the middle rib and read 0.373 ns at the aged
+# slow corner with sign-off's parasitics.
+set centre_south [add_buffer clk_core_centre_south $spine_x [expr {$middle - 2 * $row_height}] $trunk_master]
+set centre_north [add_buffer clk_core_centre_north $spine_x [expr {$middle + 3 * $row_height}] $trunk_master]
+drive $centre_south [output_net $pin_buffer]
+drive $centre_north [output_net $pin_buffer]
 set inner_reach 500.0
 # The spine drivers of the strips' ribs sit outer_spine_step um towards them, which shares their 1 mm of spine
 # between the centre buffer's net and their own.
 set outer_spine_step 200.0
+# The middle rib meets the spine at the centre buffers and spine drivers, where its rib drivers' wires jogged around
+# each other and its outer rib nets carried up to 1.5 times their reach in wire. Its outer and far units therefore
+# get their rib drivers rib_step um out along the rib, fed by the short spine driver net of that rib.
+set rib_step 250.0
+# A far repeater whose halfway point falls on an SRAM stands repeater_clearance um clear of it on the spine side,
+# out of the SRAM's pin strip, where the buffers in front of its inputs and the crossbar wires crowd met1 to met4.
+set repeater_clearance 30.0
 set tap_buffers [dict create]
 set tap_heads 3
 set tap_reach 800.0
@@ -414,17 +436,28 @@ foreach y $rib_heights {
         set spine_y [expr {$middle + ($rib_index == 0 ? -$outer_spine_step : 0) + ($rib_index == [llength $rib_heights] - 1 ? $outer_spine_step : 0)}]
         set spine [add_buffer "clk_core_spine${rib_index}_$side" [expr {$spine_x + 6.0 * $side_offset * ($rib_index + 1)}] \
             $spine_y $trunk_master]
-        drive $spine [output_net $centre_buffer]
+        set centre [expr {$rib_index < $middle_index || ($rib_index == $middle_index && $side eq "west") ? $centre_south : $centre_north}]
+        drive $spine [output_net $centre]
         incr spine_count
         set unit_index 0
+        set outer_index 0
         foreach unit $units {
-            set rib [add_buffer "clk_core_rib${rib_index}_${side}_$unit_index" \
-                [expr {$spine_x + $side_offset * (4.0 + 6.0 * $unit_index)}] $y $trunk_master]
+            set site_x [lindex $taps [lindex $unit 0 0] 0]
+            set rib_x [expr {$spine_x + $side_offset * (4.0 + 6.0 * $unit_index)}]
+            if {$rib_index == $middle_index && abs($site_x - $spine_x) > $inner_reach} {
+                set rib_x [clear_along_rib [expr {$spine_x + $side_offset * ($rib_step + 6.0 * $outer_index)}] $y \
+                    [expr {-2.0 * $side_offset}] $tap_clearance]
+                incr outer_index
+            }
+            set rib [add_buffer "clk_core_rib${rib_index}_${side}_$unit_index" $rib_x $y $trunk_master]
             drive $rib [output_net $spine]
             incr rib_count
             set far_index [lindex $unit 0 0]
             if {$far_index in $far_taps} {
-                set far_x [expr {([lindex $taps $far_index 0] + $spine_x) / 2 + 6.0 * $side_offset * $unit_index}]
+                set far_x [expr {($site_x + $rib_x) / 2 + 6.0 * $side_offset * $unit_index}]
+                if {![clear_of_macros $far_x $y $repeater_clearance]} {
+                    set far_x [clear_along_rib $far_x $y [expr {-2.0 * $side_offset}] $repeater_clearance]
+                }
                 set repeater [add_buffer "clk_core_rib${rib_index}_${side}_${unit_index}_far" $far_x $y $trunk_master]
                 drive $repeater [output_net $rib]
                 set rib $repeater
