@@ -23,6 +23,7 @@ eco1         ECO, GDS        +0.415 (2)  0      +0.086 (2)   0                  
 route1-6     GDS             see record  0      see record   0                   0      7.669 mm2 die    closure.rst
 full1        GDS, sign-off   +0.206      0      +0.072       0                   0      1.415 mm2 cells  closure.rst
 release      GDS, sign-off   +0.418      0      +0.072       0                   0      1.416 mm2 cells  signoff_release.rst
+slew1        ECO             +0.313 (2)  0      +0.065 (2)   0                   0      release's        clock_slew.rst
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
 
 (2) The ECO stage's own extraction.

@@ -93,3 +93,8 @@ rib nets that feed it, each driven by the largest cell of its kind. The ECO stag
 nets over its aim of 0.30 ns. A repeater stage in front of those taps would cost about 0.3 ns of insertion delay, and
 the insertion delay is 4.402 ns against 4.5, so the slew target was left open rather than traded for the insertion
 limit.
+
+Run slew1 (runs/clock_slew.rst) traced these pins to nine rib and centre nets whose routed wire runs 1.4 to 2.5 times
+their reach, seven of them on the middle rib where it meets the spine. Two centre buffers, the middle rib's outer drivers
+moved 250 um out along it and far repeaters kept clear of the SRAMs' pin strips brought the slew to 0.372 ns on 14 pins
+and the insertion delay to 4.175 ns, with no stage added.
