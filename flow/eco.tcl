@@ -61,7 +61,8 @@ proc report_slacks {stage} {
 }
 
 # Find the clock network from the ports
-# The walk passes buffers, inverters, delay cells and clock gates and ends at register and SRAM clock pins.
+# The walk passes buffers, inverters, delay cells and clock gates and ends at register and SRAM clock pins. A diode's
+# pin is a load of its net, held to the tree's limit, and any other cell on a clock net stops the stage.
 proc sta_pin {iterm} {
     get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -85,9 +86,16 @@ proc clock_network {} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set pin [sta_pin $iterm]
-            if {[[$inst getMaster] isBlock] || [get_property $pin is_register_clock] || ![tree_cell [$inst getMaster]]} {
+            if {[string match *__diode_* [[$inst getMaster] getName]]} {
+                lappend tree_pins [list $pin $net]
+                continue
+            }
+            if {[[$inst getMaster] isBlock] || [get_property $pin is_register_clock]} {
                 lappend sink_pins [list $pin $net]
                 continue
+            }
+            if {![tree_cell [$inst getMaster]]} {
+                error "eco: clock reaches [get_full_name $pin], which is neither a clock-tree cell nor a clock pin"
             }
             lappend tree_pins [list $pin $net]
             foreach output [$inst getITerms] {
