@@ -26,35 +26,73 @@ word at its fixed latency, and streams it on m_axis from clk_pkt registers at th
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 24 44 14
+   :widths: 16 20 40 12 12
 
    * - Unit
      - Module
      - Function
-     - Cells (estimate)
+     - Cells, plan
+     - Cells, synthesized
    * - Input and stager
      - sample_stager
      - Input register, frame count and alignment, configuration detect, ping-pong write, broadcast read
      - 1,500
+     - 558
    * - Configuration
      - config_regs
      - Global registers, 128 x 6 configuration bits, read requests and answers
      - 2,500
+     - 4,488
    * - Scheduler and crossbar
      - lane_scheduler, bank_crossbar
      - Issue, bank addresses, 4x4 rotation, capture registers, lane clock enables
      - 3,500
+     - 3,253
    * - Detector lane (one of LANES)
      - detector_lane
      - Derotator, antenna combining, interpolator, correlator, trellis, Viterbi decoder
      - 17,000 each
+     - 22,260 each
    * - Output
      - output_reorder
      - Reorder buffer writes, release timer, Gray pointers, clk_pkt reader, read-back queue
      - 1,500
+     - 2,874
 
-At LANES = 4 this is about 77,000 synthesized cells, and about 90,000 placed with scan, clock tree, hold and repair cells. The
-cell counts of the runs are kept with the runs, not here.
+The plan put the block at about 77,000 synthesized and 90,000 placed cells. The synthesized column comes from the
+synthesis of release 1.0 (cells by module, with the SRAM wrappers and reset synchronizers, 452 cells, left out). LANES is
+4, because 128 channels at 32 a lane need every lane, and at LANES = 4 the runs give these totals:
+
+================================================  ===========  =====================================================
+Count                                             Cells        Run
+================================================  ===========  =====================================================
+Synthesized, without the SRAMs                    100,711      sign-off size (synth_cells), release 1.0 run
+Registers                                         24,539       sign-off size (registers), release 1.0 run
+Placed and routed, without taps or fill           124,907      sign-off placement (placed_cells), release 1.0 run
+================================================  ===========  =====================================================
+
+The synthesized count is 31% above the plan, almost all of it in the lanes. Each lane holds about 5,300 registers,
+because every slot's results wait up to 64 cycles for their write-back and the multipliers and the trellis are pipelined,
+and the plan had counted the arithmetic but not these holding registers. The configuration unit keeps 1,053 registers for
+the channel settings, the start flags and the read path, and the output unit 903 for the answer buffer and the release
+pointers. The placed count then adds 24% to the synthesized one, where the plan allowed 17%:
+
+================================================  ===========
+Cells of the release 1.0 layout                   Count
+================================================  ===========
+Synthesized cells that remain (scan flops)        98,900
+Timing and slew repair                            21,196
+Clock tree                                        2,492
+Copies of the lane and Viterbi clock gates        363
+scan_en buffer tree                               987
+SRAM input, port and antenna buffers              558
+Hold buffers                                      411
+Total                                             124,907
+================================================  ===========
+
+Repair is the largest addition, mostly buf_1, buf_2 and small inverters. Of its 21,196 cells, 13,819 stand in the lane
+column and 6,550 in the context and survivor columns, which the crossbar and the stager broadcast cross. The counts come
+from the cell names and positions in the DEF of the release 1.0 layout.
 
 Frame and schedule
 ------------------
@@ -514,9 +552,36 @@ The grid has met1 rails along the rows, met4 vertical straps and met5 horizontal
 join their vccd1 and vssd1 rails on met4 through vias. The block's supply pins are its met5 straps where they meet the west and
 east edges, and the static IR drop is judged with the supply fed there only.
 
-The specification sets each SRAM at 8 mW (an estimate), 88 mW for the eleven. The cells are estimated at about 62 mW until the
-workload's activity gives a figure, so the block draws about 150 mW, or 83 mA at 1.8 V. Each rail may drop 2% (36 mV). The grid
-is sized for 1.5% (27 mV), which leaves 0.5% for the error in these estimates.
+The specification sets each SRAM at 8 mW (an estimate), 88 mW for the eleven. The plan took the cells at about 62 mW, so it
+sized the grid for about 150 mW, or 83 mA at 1.8 V. Each rail may drop 2% (36 mV). The grid was sized for 1.5% (27 mV) at
+that power, which left 0.5% for the error in these estimates.
+
+The sustained workload draws 410.0 mW, or 228 mA (sign-off power on test=workload at the typical corner, release 1.0 run).
+It is an estimate, because each SRAM counts only its Liberty pin power and the specification's 8 mW. The groups are the
+power report's, with the combinational group split by cell name:
+
+========================================  ===========  ===========
+Group                                     Plan (mW)    Workload (mW)
+========================================  ===========  ===========
+SRAMs (Liberty pins, plus 8 mW each)      88           140.7
+Registers                                 \-           115.5
+Clock tree and clock gates                \-           85.7
+Logic                                     \-           33.9
+Repair buffers                            \-           33.6
+Port, scan_en, hold and antenna cells     \-           0.6
+Standard cells together                   62           269.3
+Total                                     150          410.0
+========================================  ===========  ===========
+
+The plan left out the cost of clocking 24,539 registers at 102.4 MHz. With all 128 channels running, every lane is busy in
+every slot, so the lane clock gates never close on the workload, and the registers and the clock tree draw 201.2 mW, three
+quarters of the cells' power. The SRAMs' Liberty views add 52.7 mW of pin power to the 88 mW of the specification.
+
+The drop stays far below the plan all the same. Sign-off ir, with every instance at its workload power, gives 0.257%
+(4.62 mV, at context bank 1) on VPWR and 0.223% (4.02 mV, at survivor bank 2) on VGND, against 2% a rail, so 1.74 and 1.78
+points of the limit are left. A static drop grows with the current, so the grid would reach 2% at about 7.8 times the
+measured current. The strap estimate below was therefore pessimistic: scaled to 410 mW it would give about 38 mV in the
+met5 straps alone.
 
 Current flows from both edges along the met5 straps to the middle, where the lanes draw most. Spreading each SRAM's current over
 its column and most of the cell current over the lane column, the drop in the straps is about 1.13 mV x 1,000 um / W, where W is
@@ -533,8 +598,8 @@ Limit of the specification             2.0%
 =====================================  ==========  ==================================================
 
 Whatever strap pitch you choose, keep at least 63 um of met5 a rail. For example, 3.2 um straps with one power and one ground
-strap every 84 um give each rail about 81 um of met5 and about 14 mV (0.8%) of drop in the straps (an estimate). Each edge feeds
-about 42 mA a rail, which is far within the straps' current limit.
+strap every 84 um give each rail about 81 um of met5 and about 14 mV (0.8%) of drop in the straps at 150 mW (an estimate).
+At the workload's 228 mA each edge feeds about 114 mA a rail.
 
 Clock structure
 ---------------
