@@ -85,7 +85,8 @@ Static IR drop, VPWR                             0.257% (4.62 mV)  2% a rail (sp
 Static IR drop, VGND                             0.223% (4.02 mV)  2% a rail (specification)
 ===============================================  ================  =============================
 
-The drop counts from the block's supply pins inward and takes each SRAM at 8 mW, the specification's estimate. Because the drops
+The drop counts from the block's supply pins inward and takes every instance at its power on the workload, each SRAM at its
+Liberty pin power (3.2 to 5.7 mW) plus the specification's estimate of 8 mW, so both figures are estimates. Because the drops
 of the levels add, the chip's grid up to the block's edges must stay within the chip's allowance less the block's share.
 
 Clocks
