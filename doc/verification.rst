@@ -441,22 +441,63 @@ phases, an index of 64, or the older 9-digit file  the case does not load
 Mutants
 -------
 
-The sign-off command's mutant check (``signoff run signoff/niltava_demod.toml --only lock,design,bench,coverage,mutants -j 8``)
-caught 25 of the 30 mutants drawn over all modules (83%, 85% needed) and 18 of the 20 drawn in control logic (14 needed) in
-the whole sign-off run of route7. A run with the cases of this page (output in build/mutants2/signoff) caught 24 of 30 and 18 of 20.
-The difference is mutant 25, whose set-aside proof took 26 seconds in the whole run and ran out of its time limit in the
-other. The lane-state reads and the realignment of config_readback catch mutants 26, 31 and 102.
+The sign-off command's mutant check (``signoff run signoff/niltava_demod.toml --only lock,design,bench,coverage,mutants``)
+caught 24 of the 30 mutants drawn over all modules (80%, 85% needed) and 18 of the 20 drawn in control logic (90%, 70%
+needed) in the whole sign-off run of release 1.0, with every run of the bench list passing. Mutant 6 was proved to change no
+output, and mutants 27 and 28 were set aside by rule and redrawn. The lane-state reads and the realignment of
+config_readback catch mutants 26, 31 and 102.
 
-On the RTL of commit e66a924, with every run of the bench list passing, coverage passes and the mutant check catches 24 of
-30 (80%) and 18 of 20 (90%), with the survivors below (mutants 27 and 28 were set aside by rule and redrawn). The set-aside
-proof of mutant 25 ran out of time again, at eight times the default time-out. Before, the two checks could not run while
-test=readback_errors failed.
+For every mutant that no run catches, the command runs two proofs on its own model of the RTL, which starts from zeros and
+cuts out the SRAMs, so that their read data are free inputs. The first tries to show that no output changes and has 20
+seconds of CPU time. The second decides whether the mutant may be set aside, because all it changes is SRAM pins in the ways
+that the rule allows, and has 34 seconds. In the release 1.0 run the first proof gave no answer for any survivor. The second
+ended in one of two ways:
 
-The survivors are listed below. Each was checked against every input, erroneous ones included, and realignments with
-channels running in particular. None of them changes an output, so no test on this design can catch them.
+* For mutants 2, 10 and 23 (and 106 of the control draw) it asserted its miter output at step 37, 25 and 8 (and 5) of its
+  model. The model then has an input sequence under which the mutant changes something that the set-aside rule does not
+  allow. The log keeps neither the sequence nor the signal that the output compares.
+* For mutants 21, 25 and 32 (and 109) it was still undecided when its time ran out, after 30, 26 and 25 seconds (and 28).
+
+Mutant 2 changes only the scheduler's decided_history, whose bit reaches decision_issued after 21 shifts, one every 4
+cycles, so no earlier than 84 cycles after the first issue. Counting a step as one clk_core cycle, the assertion at step 37
+is therefore a difference inside the scheduler and not at a port or an SRAM pin. To look for a changed output, a miter of the release RTL against mutant 2 was
+built with Yosys, with the SRAM outputs as inputs shared by both copies, the SRAM inputs and the ports compared, the two
+clocks taken as one, the clock gates open and every register starting at zero. ABC's bmc3 found no difference in 13 cycles,
+and pdr was still at frame 5 when both were stopped, so neither run decides the mutant.
+
+A smaller model then checked the reading below directly. It is the release RTL with a copy of decided_history that
+records every issue, as mutant 2 does, and an output that is high in a decision slot where the copy is set, decision_issued
+is not, and the lane of the slot asserts decision_valid or phase_update. The SRAM outputs, every port, both resets, test_mode
+and scan_en are free, the lanes' decision_pending and phase_pending take free SRAM data bits, so that any decision a lane
+could make is covered, the clocks are one and the clock gates open, and every register starts at zero. ABC's bmc3 found no
+such cycle in 2,000 cycles (482 seconds), long enough for several alignments, realignments and resets, and pdr was undecided at
+frame 151 after 800 seconds. The same model with the lane's write_init term removed fails at cycle 87, so the check can
+fail. It bounds the reading to 2,000 cycles of that model and is no proof, and it leaves out the clock gates and the phase
+between the two clocks.
+
+The reasons in the table below come from reading the RTL named in each change, together with the modules that its signal
+reaches. They are not a check over every input. What was run is the twelve bench runs of the release run, which all pass with
+each of these mutants in, and the further runs that the table names. By this reading no input of the block reaches mutants
+2, 10, 21, 25, 32, 106 and 109, whatever the SRAMs hold and with their read timing, so none of them has a bench case. Mutant
+23 needs a reset that the block need not meet.
+
+For mutant 2 the reading covers lane_scheduler, lane_control, lane_decision, config_regs and output_reorder. Both readers of
+decision_issued (the reorder buffer's decision_keep and the channel phase write of config_regs) take it with the lane's
+decision_valid or phase_update of the same slot. The lane sets these only in the write-back of a slot whose record holds
+write_valid and not write_init, and it fills that record from issue_valid and issue_init, which carry the same decide_init
+that the scheduler records. Both records shift on the 16-cycle grid that every issue starts. A core reset clears both, a
+realignment clears the scheduler's and flushes every clocked lane, and a lane is stopped only after three frame boundaries
+without an issue, when it holds no valid slot. The SRAM contents enter only decision_pending, behind write_valid and
+write_init.
+
+Mutant 23 changes the output only if no clk_pkt edge falls while the output path is in reset, because the first edge
+loads the reset value of the first stage into the flop that the mutant leaves without reset. That takes a reset shorter
+than one clk_pkt cycle, or one with clk_pkt stopped. NILTAVA-DEMOD interface, Resets, requires both clocks to run while
+either reset is low and every reset to last at least 3 clk_pkt plus 3 clk_core cycles, so the block need not meet that
+input, and the bench keeps to it.
 
 =======  ============================================  ===============================================================
-Mutant   Change                                        Why no run fails
+Mutant   Change                                        What the reading shows
 =======  ============================================  ===============================================================
 2        init slots marked as decided in the           Both readers AND the flag with the lane's decision_valid or
          scheduler's decision history                  phase_update for the same slot. The lane records the same

@@ -10,6 +10,7 @@ Run                             All modules         Control logic       Change b
 first, commit 1d1bd80           error               error               none: no run passed on the RTL as read
 second, commit 7ee2295          22 of 30 (73%)      17 of 20 (85%)      trellis metric capture decoded by word
 third, commit 75a7d09           24 of 30 (80%)      18 of 20 (90%)      config_readback extended
+release 1.0, commit ac6cd0a     24 of 30 (80%)      18 of 20 (90%)      realignment with channels running
 ==============================  ==================  ==================  ==========================================
 
 The first run stopped before any mutant. The check simulates the RTL as Yosys reads and writes it back, and there every bench
@@ -39,3 +40,43 @@ Mutant   Change                                                          Why no 
 
 Mutant 10 can be caught once the assertion allows a realignment off the lane grid, which is a change to the RTL's assertion and
 is left open.
+
+Release 1.0 run
+---------------
+
+In the whole sign-off run of release 1.0 the check took 1,384 s and left the six survivors below over all modules, and 106
+and 109 in control logic. The proof logs lie in mutants/proofs of that run. The equivalence proof (proofN.log, 20 s of CPU
+time) of every survivor was stopped at its limit and wrote nothing. The set-aside proof (spreadN.log, 34 s) ended as follows:
+
+=======  ==============================================================  ===============================================
+Mutant   Change                                                          Set-aside proof
+=======  ==============================================================  ===============================================
+2        lane_scheduler.sv:198, '~decide_init' stuck at 1                output 1 asserted in frame 37, after 0.04 s
+10       sample_stager.sv:182, bank_length[11] stuck at 0                output 1 asserted in frame 25, after 2.94 s
+21       lane_control.sv:83, lane 2 stage_valid after a flush, bit 3     undecided at frame 39, 30.1 s
+23       sync_bit.sv:15, output stop synchroniser never reset            output 0 asserted in frame 8, after 0.23 s
+25       sram_512x32.sv:27, context bank 0 read enable stuck at 1        undecided at frame 9, 26.4 s
+32       lane_viterbi.sv:64, lane 3 pairing never reset                  undecided at frame 29, 25.0 s
+106      output_reorder.sv:306, byte mask of even-channel writes         output 0 asserted in frame 5, after 0.01 s
+109      detector_lane.sv:201, Viterbi gate enable in reset inverted     undecided at frame 46, 28.3 s
+=======  ==============================================================  ===============================================
+
+An asserted output means that the proof's model, which starts from zeros with the SRAMs cut out, has an input sequence
+under which the mutant changes more than the set-aside rule allows. The log does not keep the sequence. For mutant 2 the
+changed bit needs at least 84 cycles to reach decision_issued, so frame 37 shows a difference inside the scheduler. A miter
+of the release RTL against mutant 2, built with Yosys with the SRAMs cut out in the same way, found nothing in 13 cycles of
+bmc3, and pdr was still at frame 5 when both were stopped. A smaller model of the release RTL (SRAM data, ports, resets
+and scan inputs free, the lanes' pending decisions taken from free SRAM bits, one clock, clock gates open) checked that no
+decision slot of an initializing slot meets the lane's decision_valid or phase_update:
+
+=======================================================  =============================================
+Run on that model                                        Result
+=======================================================  =============================================
+bmc3, 2,000 cycles                                       no violation, 482 s
+pdr, 800 s                                               undecided at frame 151
+bmc3 with the lane's write_init term removed             violation at cycle 87, 0.9 s
+=======================================================  =============================================
+
+NILTAVA-DEMOD verification, Mutants, gives the reading of each survivor. None gets a bench case, and mutant 23 needs a reset
+with no clk_pkt edge in it, which the interface forbids.
+
