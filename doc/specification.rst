@@ -60,7 +60,7 @@ word at its fixed latency, and streams it on m_axis from clk_pkt registers at th
      - 2,874
 
 The plan put the block at about 77,000 synthesized and 90,000 placed cells. The synthesized column comes from the
-synthesis of release 1.0 (cells by module, with the SRAM wrappers and reset synchronizers, 452 cells, left out). LANES is
+synthesis of release 1.0 (cells by module, with the SRAM wrappers and the top level's own cells, 452 cells, left out). LANES is
 4, because 128 channels at 32 a lane need every lane, and at LANES = 4 the runs give these totals:
 
 ================================================  ===========  =====================================================
@@ -71,9 +71,9 @@ Registers                                         24,539       sign-off size (re
 Placed and routed, without taps or fill           124,907      sign-off placement (placed_cells), release 1.0 run
 ================================================  ===========  =====================================================
 
-The synthesized count is 31% above the plan, almost all of it in the lanes. Each lane holds about 5,300 registers,
-because every slot's results wait up to 64 cycles for their write-back and the multipliers and the trellis are pipelined,
-and the plan had counted the arithmetic but not these holding registers. The configuration unit keeps 1,053 registers for
+The synthesized count is 31% above the plan, almost all of it in the lanes. Each lane holds about 5,300 registers, and
+most of its excess over the plan is holding registers (trial synthesis record): every slot's results wait 64 cycles for
+their write-back, and the datapath keeps about 1,000 bits of them a lane. The configuration unit keeps 1,053 registers for
 the channel settings, the start flags and the read path, and the output unit 903 for the answer buffer and the release
 pointers. The placed count then adds 24% to the synthesized one, where the plan allowed 17%:
 
@@ -573,9 +573,9 @@ Standard cells together                   62           269.3
 Total                                     150          410.0
 ========================================  ===========  ===========
 
-The plan left out the cost of clocking 24,539 registers at 102.4 MHz. With all 128 channels running, every lane is busy in
-every slot, so the lane clock gates never close on the workload, and the registers and the clock tree draw 201.2 mW, three
-quarters of the cells' power. The SRAMs' Liberty views add 52.7 mW of pin power to the 88 mW of the specification.
+Most of the cells' excess is the clocking of 24,539 registers at 102.4 MHz. With all 128 channels running, every lane is
+busy in every slot, so the lane clock gates never close on the workload, and the registers and the clock tree draw
+201.2 mW, three quarters of the cells' power and more than three times the plan's figure for all cells. The SRAMs' Liberty views add 52.7 mW of pin power to the 88 mW of the specification.
 
 The drop stays far below the plan all the same. Sign-off ir, with every instance at its workload power, gives 0.257%
 (4.62 mV, at context bank 1) on VPWR and 0.223% (4.02 mV, at survivor bank 2) on VGND, against 2% a rail, so 1.74 and 1.78
