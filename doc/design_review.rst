@@ -294,3 +294,60 @@ test or run that shows it.
      - The slew check reports unmeasured runs apart, the floorplan and met5 checks say 'not measured' without a layout,
        and the runner fails such a check whatever signoff/pending lists.
      - checks/own_check.sh with parasitics that do not exist and with a missing DEF.
+
+Review of the release 1.1 plan
+------------------------------
+
+Release 1.0 left the clock slew, the trunk rule and the use of met5 open. The plan for release 1.1 draws the trunk at the rule
+before the signals are routed, routes the signals with met4 as the top layer, fixes the slew at its cause and keeps the layout
+scripts on OpenROAD's commands. Its review found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The routed database keeps met5 guides for the rib nets. The detailed router reads the guides of every net and stops
+       at a guide above its top routing layer, and it routes anew every net with wire above that layer, so a signal route
+       with met4 on top would fail or tear up the trunk.
+     - Serious
+     - The signal route holds the drawn trunk nets as special nets for the call and clears their guides, so the router
+       neither reads their guides nor routes them again.
+     - The routing stage's log (trunk wire kept through the signal route, no router marker) and the met5 use check.
+   * - RR-2
+     - No layer above met5 can carry an antenna bridge, a via4 ratio at a clock gate was beyond a bridge on release 1.0, and
+       a diode on a clock net made the clock checks' network walk fail ("neither a clock-tree cell nor a clock pin"), so the
+       slew and skew checks would stop measuring.
+     - Serious
+     - A trunk net still over a ratio after its mends gets a diode at the pin. The walks of the clock checks and of the ECO
+       count a diode's pin as a load of its net, and still stop on any other foreign cell.
+     - tests/faults/clock_trunk_load.tcl: the clock checks pass on a net with a diode and fail on a logic cell.
+   * - RR-3
+     - The ECO resizes a cell on the clock tree, removes the wires of every net on it and routes them again without the
+       trunk step, so the pieces fall off the rule on the layout that the trunk report reads (release 1.0: 244 pieces after
+       routing, 310 after the ECO).
+     - Serious
+     - The ECO draws every trunk net whose wire it removed with the routing stage's trunk step, and routes its other nets
+       around the held trunk.
+     - The clock trunk report on the ECO's layout, against the routing stage's.
+   * - RR-4
+     - The head chains are sized in steps of about 0.12 ns from a trial route in which the router draws the trunk with
+       tapered pieces, whose RC differs from a trunk at the rule, against margins of 0.098 ns (insertion) and 0.114 ns
+       (skew).
+     - Serious
+     - Each balance trial routes as the routing stage does, with the trunk drawn at the rule before the other nets. The chain
+       nets take the rule after the last round.
+     - The clock skew check (insertion and skew) on the release layout with sign-off's parasitics.
+   * - RR-5
+     - Running the flow scripts in openroad stops at the first read_db of the layout tool's database, so the later lines
+       (read_liberty, read_spef, total_negative_slack and worst_slack with -corner) were never checked against openroad.
+       Wrapping every call in a hook would break the plain-command style.
+     - Minor
+     - Every command line was read against openroad's help. Lines with an OpenROAD form were rewritten in it (-scenes,
+       -scene, extraction read back through SPEF); the rest call seven hooks in one file of tools/.
+     - A full flow run whose placed, clock tree, routed and ECO layouts were identical to release 1.0's.

@@ -656,12 +656,29 @@ little early rather than late and the latest head stays the latest. The tree bui
 
 Every clock net that drives a clock buffer, inverter or clock gate is a trunk net, and only the leaf nets, which drive registers
 and macro clock pins alone, are not. Trunk nets run on met4 or met5 at twice the minimum width and spacing (met4 0.6 um wide and
-0.6 um apart, met5 3.2 um wide and 3.2 um apart). The router draws such a net at the default width near its pins and wherever it
-cannot keep the rule, so after detailed routing the routing stage widens every such met4 and met5 path of a trunk net to the
-rule, routes again the signal nets that this crowds, and tapers again a path that still meets other metal. The met5 straps
-stand 84 um apart, which leaves the ribs and tap nets corridors of 80 um. The clock trunk report measures the layer and width of
-every piece of every trunk net against the rule. Below met4 a piece counts as pin access when it lies within 10 um of a pin of
-its net, where the router must leave the trunk layers to reach the pin's own layer.
+0.6 um apart, met5 3.2 um wide and 3.2 um apart). The met5 straps stand 84 um apart, which leaves the ribs and tap nets corridors
+of 80 um.
+
+The trunk is drawn before any signal net is routed, so that the signals route around a finished trunk:
+
+1. A first detailed route takes the trunk nets first, then the rest. The router draws a trunk net at the default width near its
+   pins and wherever it cannot keep the rule (a tapered path).
+2. Every other net's wire is removed. Trunk nets that the first route led below met4 away from their pins are routed again on
+   met4 and met5 alone.
+3. In up to six rounds, every tapered met4 and met5 path is widened to the rule, and the router, with the trunk alone and the
+   other nets held out, mends the markers that this leaves by moving trunk wires. A path stays tapered where it met other metal
+   in an earlier round, and after the last round a path that still meets a marker is tapered again.
+4. Trunk nets over an antenna ratio are mended with the trunk alone (tapered again near the pin, routed again, or given a
+   diode at the pin, because no layer above met5 can carry a bridge).
+5. The other nets are routed with met4 as the top layer around the trunk, which is held for the call. Each widened met4 and
+   met5 piece is covered for the call by an obstruction one spacing wider on each side, so the signals keep the double
+   spacing.
+
+The ECO draws again, in the same way, every trunk net whose wire it removes, and routes its other nets around the held trunk.
+The balance trials of the clock tree stage route as the routing stage does, so the heads are balanced on the trunk's final form.
+The clock trunk report measures the layer and width of every piece of every trunk net against the rule. Below met4 a piece
+counts as pin access when it lies within 10 um of a pin of its net, where the router must leave the trunk layers to reach the
+pin's own layer.
 
 clk_pkt enters at the south edge below the output column. Its pin buffer drives one tap at the middle of its 172 sinks, which
 drives the leaves through buffers of four loads each, under the same trunk rule.
