@@ -64,8 +64,8 @@ proc add_chain {input missing name} {
 # never asking more than the listed delays, so that a head ends a little early rather than late.
 # Each trial routes as the routing stage does, with the trunk drawn alone at the rule's width before the other nets,
 # so that the balance is measured on the trunk's final form, since a trunk that the router draws with tapered pieces
-# has another RC and the margins are about 0.1 ns. The chain nets take the trunk rule only after the last round:
-# ruled in a trial, the chains of adjacent delay cells left the trunk-alone route some 400 markers it could not mend.
+# has another RC and the margins are about 0.1 ns. The new chain nets take the trunk rule before the next trial: left
+# unruled in the trial, they were routed there on the lower layers and the tree came out with 0.664 ns of skew.
 set first_fill 0.7
 set asked [dict create]
 set chain_scale 1.0
@@ -123,5 +123,6 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$chain_cells == $before} break
     global_connect
     detailed_placement
+    rule_trunks
 }
 puts "\[cts\] balance: $chain_cells delay cells"
