@@ -23,7 +23,7 @@ FLOW_COMMON = flow/settings.tcl flow/read_design.tcl flow/read_constraints.tcl
 
 export DESIGN_TOP RTL_FILES LIB_DIR SYNTH_DIR FLOORPLAN_DIR GRID_DIR SCAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR
 
-.PHONY: all lib synth floorplan power_grid scan place cts route gds check check_met5 picture clean versions FORCE \
+.PHONY: all lib synth floorplan power_grid scan place cts route gds check check_met5 picture trunk-picture clean versions FORCE \
         model-cases cases-check lane-test lanes2-test bench early flow-gate ci signoff
 all: place
 
@@ -154,6 +154,12 @@ check_met5: $(ECO_DIR)/eco.odb
 picture: $(PLACE_DIR)/place.odb
 	@echo "[picture] drawing $(PLACE_DIR)/$(DESIGN_TOP).def"
 	$(VIEW_RUN) flow/picture.tcl | grep "^\[picture\]"
+
+# Picture of the clock trunk on the routed layout
+trunk-picture: $(ECO_DIR)/eco.odb
+	@mkdir -p $(BUILD)/pictures
+	PICTURE_DEF=$(CHECK_DEF) PICTURE_BOXES=$(BUILD)/pictures/trunk_boxes.txt $(VIEW_RUN) flow/trunk_picture.tcl | grep "^\[picture\]"
+	python3 flow/trunk_picture.py $(BUILD)/pictures/trunk_boxes.txt $(BUILD)/pictures/trunk.png 2.5
 
 versions:
 	@$(TOOL_VERSIONS)
