@@ -199,11 +199,10 @@ before diode pins were counted as loads.
 Status
 ------
 
-On the release layout, with the parasitics of its recording run (runs/signoff_release.rst), the scan shift check
-passes: every chain shifts in exactly its length (chains 0 to 5 hold 3,479 to 3,481 flops, chain 6 holds 3,491 and
-chain 7 holds 171). The slew check passes at typical (0.263 ns) and fast (0.191 ns) and fails at the aged slow corner
-(0.451 ns on 36 of 30,289 pins, on the inputs of the far east tap sites and on outer rib nets). The skew check passes
-both clocks: clk_core 4.402 ns insertion and 0.486 ns skew, clk_pkt 1.905 ns and 0.212 ns. The trunk check finds no
-rule or layer fault on the 1,384 trunk nets but 310 of their 21,057 pieces off the rule. The floorplan check passes at
-54.9%, and the met5 check finds 15 nets other than the trunks on met5. Each miss stands in signoff/pending under its
-key, make signoff reports it as open, and make signoff fails.
+On the release 1.1 layout, with the parasitics of its recording run (runs/signoff_release_1_1.rst), the scan shift
+check passes: every chain shifts in exactly its length. The slew check passes at typical (0.245 ns) and fast (0.180 ns) and
+fails at the aged slow corner (0.423 ns on 19 of 30,229 pins, at the far east tap site and on long strip rib nets). The
+skew check passes clk_pkt (1.889 ns insertion, 0.193 ns skew) and fails clk_core by 4 ps (4.384 ns insertion, 0.604 ns
+skew). The trunk check finds no rule or layer fault on the 1,354 trunk nets but 26 of their 20,435 pieces off the rule.
+The floorplan check passes at 54.8%, and the met5 check finds no net other than the trunks on met5. Each miss stands in
+signoff/pending under its key, make signoff reports it as open, and make signoff fails.

@@ -6,10 +6,11 @@ clk_core, and the packet engine, which takes its decisions at the east edge on c
 niltava_demod, built from sky130_fd_sc_hd cells and eleven sky130_sram_macros, with LANES = 4. The ports and registers are
 specified in NILTAVA-DEMOD interface, and the budgets are derived in NILTAVA-DEMOD specification.
 
-The figures on this page come from the release layout (release 1.0, commit ac6cd0a, which rebuilds the layout of commit
+Most figures on this page come from the release 1.0 layout (commit ac6cd0a, which rebuilds the layout of commit
 ac914bf unchanged): from the recording run of the whole sign-off in the run record Whole sign-off of the release layout,
-from the project's own checks with that run's parasitics, and from make handoff on that layout. Each table names its
-source. The block is 3,392 by 2,261 um.
+from the project's own checks with that run's parasitics, and from make handoff on that layout. Release 1.1 (commit
+43ff53b) changes the clock tree and the routing; the rows and sections that name it were measured on its layout (run
+record Whole sign-off of release 1.1), and the others were not measured again. Each table names its source. The block is 3,392 by 2,261 um.
 
 Views
 -----
@@ -106,22 +107,23 @@ the unaged slow corner, from make handoff). The port budgets count from sign-off
 in the last column. The shift and capture modes give the same delays as func, because the clock paths do not change
 with the mode; sign-off's figures are equal in all three modes.
 
-=================  ========  =================  ===========  ==========  ========================
+=================  ========  =================  ===========  ==========  ==========================
 Corner             Clock     Earliest register  Mean         Latest      Port registers (sign-off)
-=================  ========  =================  ===========  ==========  ========================
-ss_100C_1v60_aged  clk_core  3.916 ns           4.148 ns     4.402 ns    3.951 ns
+=================  ========  =================  ===========  ==========  ==========================
+ss_100C_1v60_aged  clk_core  3.780 ns           4.057 ns     4.384 ns    3.864 ns (1.1)
 ss_100C_1v60       clk_core  3.652 ns           3.868 ns     4.107 ns    not run
 tt_025C_1v80       clk_core  2.027 ns           2.152 ns     2.290 ns    2.050 ns
 ff_n40C_1v95       clk_core  1.354 ns           1.445 ns     1.542 ns    1.376 ns
-ss_100C_1v60_aged  clk_pkt   1.693 ns           1.770 ns     1.905 ns    1.685 ns
+ss_100C_1v60_aged  clk_pkt   1.696 ns           1.771 ns     1.889 ns    1.686 ns (1.1)
 ss_100C_1v60       clk_pkt   1.579 ns           1.652 ns     1.776 ns    not run
 tt_025C_1v80       clk_pkt   0.887 ns           0.934 ns     1.001 ns    0.889 ns
 ff_n40C_1v95       clk_pkt   0.602 ns           0.637 ns     0.683 ns    0.607 ns
-=================  ========  =================  ===========  ==========  ========================
+=================  ========  =================  ===========  ==========  ==========================
 
-clk_core's latest arrival, 4.402 ns at the aged slow corner, is within the specification's 4.5 ns, and its skew over
-every register and SRAM clock pin is 0.486 ns against 0.6 ns (0.212 ns for clk_pkt). Sign-off's port registers lie
-within 0.176 ns of their mean at the aged slow corner.
+The aged slow rows are release 1.1's, and the other corners release 1.0's, which were not measured again. On release 1.1
+clk_core's latest arrival, 4.384 ns at the aged slow corner, is within the specification's 4.5 ns, and its skew over
+every register and SRAM clock pin is 0.604 ns against 0.6 ns, an open miss (0.193 ns for clk_pkt). Sign-off's port
+registers lie within 0.292 ns of their mean at the aged slow corner.
 
 Port timing
 -----------
@@ -222,21 +224,23 @@ Liberty     Setup, hold and clock to output of every port, rise and fall, at    
 Trunks      The project's clock trunk check on the same layout                  open            
 ==========  ==================================================================  ==============  ================================
 
-The trunk check fails on the release layout (310 pieces of trunk nets off the rule), which signoff/pending lists, so make
+The trunk check fails on the release 1.1 layout (26 pieces of trunk nets off the rule), which signoff/pending lists, so make
 handoff shows it as open and still copies the report.
 
 What is not signed off
 ----------------------
 
-Release 1.0 is not signed off: the sign-off verdict is SIGNOFF OPEN. signoff/pending lists each miss with its figure:
+Release 1.1 is not signed off: the sign-off verdict is SIGNOFF OPEN. signoff/pending lists each miss with its figure:
 
-- The mutant check catches 24 of 30 mutants against the 85% needed; the survivors change no output under any input
-  that the cases reach (NILTAVA-DEMOD verification, Mutants).
-- Clock slew reaches 0.451 ns on 36 of 30,289 clock-tree and clock pins at the aged slow corner against 0.35 ns, at the
-  far east tap sites and on outer rib nets. Typical (0.263 ns) and fast (0.191 ns) pass, and so do register and SRAM
+- The mutant check catches 24 of 30 mutants against the 85% needed (NILTAVA-DEMOD verification, Mutants).
+- Clock slew reaches 0.423 ns on 19 of 30,229 clock-tree and clock pins at the aged slow corner against 0.35 ns, at the
+  far east tap site and on long strip rib nets. Typical (0.245 ns) and fast (0.180 ns) pass, and so do register and SRAM
   clock pins at every corner.
-- 310 pieces of the clock trunk nets are drawn at the default width on met4 or met5, or below met4 away from a pin.
-- 15 signal nets keep a hop of about 1.6 x 3.2 um on met5 where the router steps over met4 metal. Keep the chip's met5
-  routing off the block's met5 shapes, which the LEF obstructs one by one.
+- clk_core skew is 0.604 ns over every register and SRAM clock pin against 0.6 ns. Sign-off's own skew at the port
+  registers passes.
+- 26 pieces of the clock trunk nets are drawn at the default width on met4 or met5, or below met4 away from a pin.
+
+No signal net uses met5, which carries only the supply straps and the clock trunks. Keep the chip's met5 routing off the
+block's met5 shapes, which the LEF obstructs one by one.
 
 The SRAM timing rests on their typical view at every corner, and their power on Liberty and the specification's estimate.

@@ -1,12 +1,51 @@
-NILTAVA-DEMOD release 1.0
-=========================
+NILTAVA-DEMOD releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 43ff53b. It is release 1.0's RTL and bench with a new routing of the clock trunk, a rebuilt middle
+of the clock tree, and layout scripts that keep to OpenROAD's commands.
+
+What changed
+    * The routing stage draws the trunk at twice the width and spacing before any other net is routed, and routes the
+      other nets around it with met4 as the top layer, so no signal net reaches met5. The ECO draws any trunk net that it
+      touches in the same way, and the balance trials of the clock tree stage route as the routing stage does
+      (runs/trunk_routing.rst).
+    * The clock tree has two centre buffers, and the middle rib's outer drivers and the far repeaters stand clear of the
+      crowded spine and SRAM pin strips (runs/clock_slew.rst).
+    * The clock checks and the ECO count an antenna diode on a clock net as a load of the net.
+    * The flow scripts use OpenROAD's forms of the timing commands (-scenes), and the layout tool's own commands and
+      options stand behind seven hooks in tools/layout_hooks.tcl (tools/README.rst). A flow run with only this change
+      gave layouts identical to release 1.0's.
+    * The specification gives the measured size and power with their causes, and the verification document the mutant
+      survivors as readings with the runs behind them.
+
+The release run
+    From a clean checkout of 43ff53b with an empty build folder, ``make signoff SIGNOFF_ARGS="--record -j 14"`` built the
+    layout and ran the whole sign-off (SIGNOFF OPEN, 28 checks passed, the mutant check open) and the own checks, and
+    ``make handoff`` built and checked the views. runs/signoff_release_1_1.rst keeps the excerpts and the release run
+    with --release.
+
+What is signed off
+    Nothing as a whole. 28 checks of the sign-off command pass (setup +0.268 ns, hold +0.086 ns, IR drop 0.257%, DRC,
+    LVS, antenna and the rest), and so do the own checks of the floorplan (54.8%), met5 use, the scan shift and the reset
+    simulation, and make handoff's view checks.
+
+What stays open
+    signoff/pending lists each with its figure and attempts: the mutant check (24 of 30), clock slew (0.423 ns on 19
+    pins at the aged slow corner), clk_core skew (0.604 ns against 0.6 ns, a regression from 1.0's 0.486 ns that came with
+    the new balance trials) and 26 trunk pieces off the rule (310 on 1.0).
+
+Release 1.0
+-----------
 
 Release 1.0 is commit ac6cd0a of this repository. It is the block as its owner hands it to chip integration: one flat
 level, niltava_demod, with LANES = 4, eleven SRAMs and 124,907 placed cells (no taps or fill) on a die of 3,392 x 2,261
 um, closed at the aged slow corner at 102.4 MHz.
 
 What it contains
-----------------
+~~~~~~~~~~~~~~~~
 
 * The RTL (rtl/), the reference model (model/), the testbench (tb/) and its case files (tests/cases/), with the
   two-lane build test.
@@ -21,7 +60,7 @@ What it contains
 Views, netlists, parasitics, databases and logs are built, not committed.
 
 The release run
----------------
+~~~~~~~~~~~~~~~
 
 From a clean checkout of ac6cd0a, with an empty build folder, ``make signoff SIGNOFF_ARGS=--release`` built the
 layout and ran the whole sign-off and the project's own checks, and ``make handoff`` built and checked the views.
@@ -42,7 +81,7 @@ reset simulation and clock skew passed, and met5 use, clock slew and clock trunk
 view and passed its LEF, netlist, SDC and timing model checks, with the trunk check open.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Nothing is signed off as a whole, since only SIGNOFF PASS signs the block off. These parts pass:
 
@@ -58,7 +97,7 @@ Nothing is signed off as a whole, since only SIGNOFF PASS signs the block off. T
 * make handoff: the LEF, netlist, SDC and timing model checks of the views.
 
 What stays open, and why
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 signoff/pending lists each item with its figure:
 
@@ -75,16 +114,16 @@ signoff/pending lists each item with its figure:
 
 The own checks of the last three fail, so make signoff fails.
 
-How to rebuild it
------------------
+How to rebuild a release
+------------------------
 
 You need the tools of the README (the sign-off command, synthesis, layout and simulation tools of tools/README.rst,
 OpenROAD, Verilator, KLayout, Python 3 with NumPy) and the sky130A kit in ``$PDK_ROOT``. Then::
 
-    git checkout ac6cd0a
+    git checkout 43ff53b
     ln -s /some/large/folder build
     make signoff SIGNOFF_ARGS=--release
     make handoff
 
-The layout flow takes about 12 minutes on 15 cores, the whole sign-off about 47 minutes and 30 GB (66 minutes for make signoff in all), and the
-views with their checks about 20 minutes. The flow pins its thread count, so the layout repeats exactly.
+The layout flow takes about 40 minutes on 15 cores for release 1.1 (12 for release 1.0), the whole sign-off about 30 to
+47 minutes and 30 GB, and the views with their checks about 15 minutes. The flow pins its thread count, so the layout repeats exactly.

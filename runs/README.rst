@@ -24,9 +24,15 @@ route1-6     GDS             see record  0      see record   0                  
 full1        GDS, sign-off   +0.206      0      +0.072       0                   0      1.415 mm2 cells  closure.rst
 release      GDS, sign-off   +0.418      0      +0.072       0                   0      1.416 mm2 cells  signoff_release.rst
 slew1        ECO             +0.313 (2)  0      +0.065 (2)   0                   0      release's        clock_slew.rst
+e1-e14       routing         see record  0      see record   0                   0      release's        trunk_routing.rst
+r1           routing         +0.272 (3)  0      +0.036 (3)   0                   0      release's        trunk_routing.rst
+flow1        ECO             +0.405      0      n/a          0                   0      n/a              trunk_routing.rst
+flow2        ECO             see record  0      +0.079 (2)   0                   0      n/a              trunk_routing.rst
+flow3-4      clock tree      n/a         n/a    n/a          n/a                 n/a    n/a              trunk_routing.rst
+rel11        GDS, sign-off   +0.268      0      +0.086       0                   0      1.413 mm2 cells  signoff_release_1_1.rst
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
 
-(2) The ECO stage's own extraction.
+(2) The ECO stage's own extraction. (3) The routing stage's own extraction.
 
 (1) These runs took the first path that the report returned, often a reset recovery path, so their slack figures are not
 comparable with real11. Route2, route7, route9, full1 and release figures are the whole sign-off's and route8's those of

@@ -73,11 +73,11 @@ Run      Change                                       Insertion   Skew (ns)   Wo
 =======  ===========================================  ==========  ==========  ===========  ==========  =======  =====
 release  release 1.0                                  4.402       0.486       0.451 (36)   310         15       +0.418
 flow1    trunk drawn before the signals               4.452       0.664       0.389 (12)   41          0        +0.405
-flow2    chain nets ruled in the balance trials       4.384       0.604       0.423 (19)   26          0        see below
+flow2    chain nets ruled in the balance trials       4.384       0.604       0.423 (19)   26          0        +0.268
 =======  ===========================================  ==========  ==========  ===========  ==========  =======  =====
 
-Setup is sign-off's slack at the aged slow corner; flow2's slack check was stopped once the clocks were measured. The
-skew of flow2 sits 4 ps over the limit, with about a hundred lane registers at 3.78 ns, under heads that two balance rounds
+Setup is sign-off's slack at the aged slow corner; flow2's is that of the release 1.1 run, which rebuilt it unchanged.
+The skew of flow2 sits 4 ps over the limit, with about a hundred lane registers at 3.78 ns, under heads that two balance rounds
 left early by less than one chain step, and chained heads at 4.38 ns. Two more attempts did not reach a layout:
 
 flow3: a third balance round

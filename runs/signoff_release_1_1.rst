@@ -1,0 +1,82 @@
+Whole sign-off of release 1.1
+=============================
+
+Release 1.1 is commit 43ff53b. Its layout draws the clock trunk alone at the rule before the other nets are routed around
+it on met1 to met4 (runs/trunk_routing.rst), on the clock tree of run slew1 (runs/clock_slew.rst), and its layout
+scripts keep to OpenROAD's commands with the layout tool's own options behind tools/layout_hooks.tcl. The RTL and the
+bench are release 1.0's.
+
+Recording run
+-------------
+
+``make signoff SIGNOFF_ARGS="--record -j 14"`` on a clean checkout of 43ff53b with an empty build folder took 89 minutes
+on 15 cores (the layout flow, then 28 minutes for the sign-off command and the own checks) and wrote runs/signoff.csv.
+The flow's stage logs equal those of run flow2 (after the ECO +0.104 ns setup and +0.079 ns hold with its own extraction,
+no router marker)::
+
+    PASS  bench        16 of 16 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        66 of 66 items passed      setup +0.268 ns (aged slow), hold +0.086 ns (fast)
+    PASS  power        4 of 4 items passed        410.3 mW on the workload (typical), clock 86.0 mW
+    PASS  clocks       24 of 24 items passed      slew 117.2 ps at typical (150 ps), port registers 0.292 ns from the mean
+    PASS  ir           2 of 2 items passed        0.257% (VPWR), 0.223% (VGND)
+    PASS  routing      5 of 5 items passed        router_violations 0
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed        drc_violations 0
+    OPEN  mutants      1 of 2 items passed        24 of 30 caught over all modules (80%)
+    SIGNOFF OPEN niltava_demod (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks on the same layout, the clock checks with the run's extracted parasitics at each corner:
+
+=================  ==================================================  ============  ======
+Check              Figure                                              Limit         Result
+=================  ==================================================  ============  ======
+floorplan and      utilization 54.8% (SRAMs 2.711 mm2 and 1.494 mm2    55% +-1       pass
+scan               of cells with taps over 7.669 mm2), pin sides,
+                   layers, R270 stager banks, 8 chains
+met5 use           no net other than the trunks on met5 (127,208       none          pass
+                   routed nets)
+scan shift         all 8 chains, 24,539 flops, routed netlist                        pass
+reset simulation   371 clock gates and 11 SRAMs known after reset                    pass
+clock-pin slew     0.423 ns at the aged slow corner on 19 of 30,229    0.35 ns       open
+                   pins; 0.245 ns typical, 0.180 ns fast
+skew, insertion    clk_core 0.604 ns and 4.384 ns, clk_pkt 0.193 ns    0.6, 4.5 ns   open
+                   and 1.889 ns, over every register and SRAM pin
+clock trunks       1,354 nets, no rule or layer fault, 26 of 20,435    met4/met5,    open
+                   pieces off the rule                                 2x rule
+=================  ==================================================  ============  ======
+
+make handoff on the same layout (14 minutes) built every view and passed the LEF, netlist, SDC and timing model checks;
+the trunk report shows the open trunk check.
+
+Release 1.0 against release 1.1
+-------------------------------
+
+==================================  ===================  ===================
+Figure                              Release 1.0          Release 1.1
+==================================  ===================  ===================
+clk_core insertion (ns)             4.402                4.384
+clk_core skew, every pin (ns)       0.486                0.604 (open)
+Worst clock slew, aged slow (ns)    0.451 on 36 pins     0.423 on 19 pins
+Trunk pieces off the rule           310                  26
+Signal nets on met5                 15                   0
+Setup, aged slow (ns)               +0.418               +0.268
+Hold, fast (ns)                     +0.072               +0.086
+Global route overflow               0                    0
+Router markers, DRC                 0, 0                 0, 0
+Placed cells (no taps or fill)      124,907              124,793
+Utilization                         54.9%                54.8%
+Power on the workload (mW)          410.0                410.3
+==================================  ===================  ===================
+
+Setup lost 0.15 ns, with the signals now routed on met1 to met4 around the finished trunk and its double spacing; its
+worst paths were not analysed further. The skew rose with the new balance trials (runs/trunk_routing.rst), and is 4 ps
+over its limit.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS="--release -j 14"`` on the same checkout and build folder, after the recording run.
+RELEASE_VERDICT
