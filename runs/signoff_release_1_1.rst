@@ -79,4 +79,5 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_ARGS="--release -j 14"`` on the same checkout and build folder, after the recording run.
-RELEASE_VERDICT
+It was started after the recording run, and its verdict is not recorded here: the run had not ended when this
+record was written.
