@@ -24,8 +24,9 @@ What changed
 The release run
     From a clean checkout of 43ff53b with an empty build folder, ``make signoff SIGNOFF_ARGS="--record -j 14"`` built the
     layout and ran the whole sign-off (SIGNOFF OPEN, 28 checks passed, the mutant check open) and the own checks, and
-    ``make handoff`` built and checked the views. runs/signoff_release_1_1.rst keeps the excerpts and the release run
-    with --release.
+    ``make handoff`` built and checked the views. ``make signoff SIGNOFF_ARGS="--release -j 14"`` on the same checkout
+    then ended SIGNOFF FAIL, 28 passed, failed: mutants (nothing may stay open under --release) and record (compared with
+    the release 1.0 record that the release commit carries). runs/signoff_release_1_1.rst keeps the excerpts.
 
 What is signed off
     Nothing as a whole. 28 checks of the sign-off command pass (setup +0.268 ns, hold +0.086 ns, IR drop 0.257%, DRC,

@@ -79,5 +79,16 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_ARGS="--release -j 14"`` on the same checkout and build folder, after the recording run.
-It was started after the recording run, and its verdict is not recorded here: the run had not ended when this
-record was written.
+The sign-off command's verdict was::
+
+    FAIL  mutants      1 of 2 items passed
+    FAIL  record       16 of 17 items passed
+            fail excepted_endpoints: 12556, recorded as 12562 (within 0.02)
+    SIGNOFF FAIL niltava_demod (not signed off): 28 passed; failed: mutants, record; not applicable: frozen, rebuilt,
+    levels, faults
+
+With --release nothing may stay open, so the mutant check fails there. The record check compared the run with the
+runs/signoff.csv that commit 43ff53b carries, which is release 1.0's record, because the recording run's new file was
+taken back in the checkout before this run; every other figure matched, and the layout's own figure of excepted
+endpoints is 12,556. The recording run's file is committed after the release commit. The other 28 checks passed with the
+recording run's figures.
