@@ -351,13 +351,15 @@ def config_readback_case():
                "frame 12 and lane-state reads of every context word on every lane")
 
 
+def mixed_setting(channel):
+    """Rate, index, FEC and pair phase taken from the channel number."""
+    return 1 if channel % 4 == 3 else 0, (channel >> 2) & 1, (channel >> 3) & 1, (channel >> 4) & 1
+
+
 def mixed_channels(stimulus, frames, seed):
-    """All 128 channels with rate, index, FEC and pair phase taken from the channel number."""
+    """All 128 channels with the settings of mixed_setting."""
     for channel in range(128):
-        rate = 1 if channel % 4 == 3 else 0
-        index = (channel >> 2) & 1
-        fec = (channel >> 3) & 1
-        pair_phase = (channel >> 4) & 1
+        rate, index, fec, pair_phase = mixed_setting(channel)
         stimulus.signal(channel, mixed_signal(channel, seed, rate, index, fec, frames))
         stimulus.config(0, channel, (1 << 28) | config_word(1, rate, index, fec, pair_phase, fec))
 
@@ -380,6 +382,30 @@ REALIGN_CUTS = [
 CUT_DISABLED = (88, 90, 91, 92, 94)
 CUT_READS = [(94, 0, 1), (94, 7, 1), (94, 8, 0), (90, 8, 0), (90, 9, 0), (92, 0, 1), (92, 1, 1), (91, 4, 0), (91, 5, 0),
              (88, 15, 0), (88, 14, 0)]
+
+
+# Random cuts of the realignment case from frame RANDOM_FIRST on, with every channel running
+RANDOM_FIRST = 162
+RANDOM_CUTS = 16
+RANDOM_TAIL = 68
+RANDOM_SEED = 11
+
+
+def random_cuts(seed):
+    """Cuts at random words, some on the 16-cycle lane grid, some in the frame after a cut."""
+    rng = random.Random(seed)
+    cuts = []
+    frame = RANDOM_FIRST
+    for n in range(RANDOM_CUTS):
+        if n % 4 == 1:
+            word = 16 * rng.randrange(32) + 15
+        else:
+            word = rng.randrange(511)
+        if n == 8:
+            word = 0
+        cuts.append((frame, word))
+        frame += 1 if n % 5 == 2 else rng.choice([2, 3, 4, 6])
+    return cuts
 
 
 def realign_case():
@@ -421,10 +447,7 @@ def realign_case():
     # Disable the channels of the slots that started 80, 72, 68, 64 and 56 cycles before the cut in
     # frame 91, and read what each kept: all context words, words 0 to 8, 0 to 4, word 0, none.
     for channel in CUT_DISABLED:
-        rate = 1 if channel % 4 == 3 else 0
-        index = (channel >> 2) & 1
-        fec = (channel >> 3) & 1
-        pair_phase = (channel >> 4) & 1
+        rate, index, fec, pair_phase = mixed_setting(channel)
         read_at(stimulus, 92, channel, (1 << 28) | config_word(0, rate, index, fec, pair_phase, fec))
 
     # Read settings, pair phases included, and lane state after the last cut
@@ -436,9 +459,48 @@ def realign_case():
         read_at(stimulus, frame, channel, (3 << 28) | (word << 1) | half)
     for channel in CUT_DISABLED:
         stimulus.config(100 + len(CUT_READS), channel, 2 << 28)
+    random_realign(stimulus, frames)
+    cuts = REALIGN_CUTS + random_cuts(RANDOM_SEED)
+    frames = cuts[-1][0] + RANDOM_TAIL
     write_case("realign", stimulus, frames, "All 128 channels with mixed rate, index and FEC, cut short by a tlast "
                "at words %s of frames %s, with status reads after each cut"
-               % (", ".join(str(word) for _, word in REALIGN_CUTS), ", ".join(str(frame) for frame, _ in REALIGN_CUTS)))
+               % (", ".join(str(word) for _, word in cuts), ", ".join(str(frame) for frame, _ in cuts)))
+
+
+def random_realign(stimulus, first_frames):
+    """Every channel running again, then cuts at random words and lane-state reads around them."""
+    cuts = random_cuts(RANDOM_SEED)
+    frames = cuts[-1][0] + RANDOM_TAIL
+
+    # Extend every signal past the first part, which keeps its own samples
+    for channel in range(128):
+        rate, index, fec, _ = mixed_setting(channel)
+        tail = mixed_signal(channel, 18, rate, index, fec, frames)
+        stimulus.signal(channel, stimulus.signals[channel][:4 * first_frames] + tail[4 * first_frames:])
+
+    # Enable again the channels that the first part left disabled
+    for channel in CUT_DISABLED:
+        rate, index, fec, pair_phase = mixed_setting(channel)
+        stimulus.config(RANDOM_FIRST - 2, channel, (1 << 28) | config_word(1, rate, index, fec, pair_phase, fec))
+
+    # Cut, then read lane state of a channel on each lane once release has restarted, unless the
+    # next cut comes first
+    cut_frames = {frame for frame, _ in cuts}
+    rng = random.Random(RANDOM_SEED + 1)
+    for n, (frame, word) in enumerate(cuts):
+        stimulus.cut(frame, word)
+        after = frame + 3
+        if cut_frames & {frame + 1, frame + 2, after}:
+            continue
+        channel = 4 * rng.randrange(12, 32) + n % 4
+        context_word = rng.randrange(16)
+        stimulus.config(after, channel, (3 << 28) | (context_word << 1) | (n & 1))
+
+    # Read and clear align_error once release has restarted after the last cut
+    last = cuts[-1][0] + 3
+    stimulus.config(last, 44, (5 << 28) | (2 << 16), word=300)
+    stimulus.config(last, 54, (4 << 28) | (2 << 16) | 0x000F, word=310)
+    stimulus.config(last, 64, (5 << 28) | (2 << 16), word=320)
 
 
 def few_channels(stimulus, channels, frames, seed, phase=None, enable_frame=0):
