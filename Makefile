@@ -199,6 +199,10 @@ bench: lib
 # only in this build. A run fails on an assertion, a crash or a missing BENCH PASS line. A failing run
 # that signoff/pending lists as bench_assert/NAME is printed but does not fail the target.
 BENCH_ASSERT_DIR = $(BUILD)/bench_assert
+# Runs outside the sign-off bench list. A run that fails on the RTL stays here, listed in signoff/pending, so
+# that the sign-off bench and mutant checks keep a list that passes.
+BENCH_ASSERT_MORE = +test=realign +case=realign_twice
+BENCH_ASSERT_JOBS ?= 8
 BENCH_ASSERT_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_ASSERT_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 BENCH_ASSERT_READ = import json; d = json.load(open("design.json")); b = d["bench"]; \
@@ -211,10 +215,11 @@ BENCH_ASSERT_READ = import json; d = json.load(open("design.json")); b = d["benc
 bench-assert:
 	@mkdir -p $(BENCH_ASSERT_DIR)/logs
 	@python3 -c '$(BENCH_ASSERT_READ)' > $(BENCH_ASSERT_DIR)/sources.f
+	$(if $(BENCH_ASSERT_MORE),@echo '$(BENCH_ASSERT_MORE)' >> $(BENCH_ASSERT_DIR)/runs.txt)
 	@test -s $(BENCH_ASSERT_DIR)/runs.txt || { echo "[bench-assert] no bench runs in design.json"; exit 1; }
 	@test -n "$(BENCH_ASSERT_PERIOD)" || { echo "[bench-assert] no clock period in design.json"; exit 1; }
 	@echo "[bench-assert] building the testbench with --assert, log in $(BENCH_ASSERT_DIR)/build.log"
-	@verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= -j 8 \
+	@verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= -j $(BENCH_ASSERT_JOBS) \
 	  -Mdir $(BENCH_ASSERT_DIR)/obj -o $(abspath $(BENCH_ASSERT_DIR))/bench -f $(BENCH_ASSERT_DIR)/sources.f \
 	  $(sort $(wildcard sim/*.v)) $(BENCH_ASSERT_KIT)/primitives.v $(BENCH_ASSERT_KIT)/sky130_fd_sc_hd.v \
 	  > $(BENCH_ASSERT_DIR)/build.log 2>&1 || { tail -20 $(BENCH_ASSERT_DIR)/build.log; exit 1; }
