@@ -519,7 +519,7 @@ def realign_twice_case():
         stimulus.cut(frame + 1, second_word)
         for offset in (2, 3, 4):
             read_at(stimulus, frame + offset, 200, READ_FRAME)
-            stimulus.config(frame + offset, 80 + offset, (3 << 28) | (10 << 1) | 1)
+            stimulus.config(frame + offset, 16 + offset, (3 << 28) | (10 << 1) | 1)
             stimulus.config(frame + offset, 12 + offset, 2 << 28)
     write_case("realign_twice", stimulus, frames, "Sixteen channels, cuts at words 32 and 144 of frames 8 and 9 and at "
                "word 300 of frame 16 and word 0 of frame 17, with reads in the three frames after each second cut")
