@@ -189,9 +189,10 @@ test or run that shows it.
      - The scheduler skips the slots of the cut and flushes the lanes' slot records and counts, so the next slot lands on
        count 0. Every write enable of a flushed slot is held low. config_regs marks every enabled channel to initialize at its
        first slot on the new grid and drops a pending lane-state read. NILTAVA-DEMOD interface, Alignment, states the rules.
-     - Bench run realign (eight cuts on and off the grid, words 0 to 510, every mode, one cut inside the previous skip window),
-       with make bench-assert for the design's assertions. About 3,500 cut positions and double cuts at LANES 2 and 4 fired no
-       assertion.
+     - Bench run realign (eight cuts on and off the grid, words 0 to 510, every mode, one cut inside the previous skip window,
+       then 16 cuts at random words with every channel running), with make bench-assert for the design's assertions. About
+       3,500 cut positions and double cuts at LANES 2 and 4 fired no assertion. Case realign_twice, in make bench-assert only,
+       fails: after two cuts in successive frames release restarts one frame early (NILTAVA-DEMOD verification, Mutants).
    * - FR-2
      - The requirements ask for resets in each cycle of a transfer between the clocks; the bench set two clk_pkt phases a
        case.

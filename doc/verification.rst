@@ -156,7 +156,12 @@ Run (plusargs)                                        Case             What it c
                                                                        context words on both sides of the last one
                                                                        written. Status after each cut, settings, lane
                                                                        state, and every decision from 62 frames after
-                                                                       the last cut, 160 frames.
+                                                                       the last cut. Then every channel running again,
+                                                                       cut at 16 random words of frames 162 to 210
+                                                                       (four on the lane grid, one in the cycle after
+                                                                       a cut), with lane-state reads once release has
+                                                                       restarted and the decisions from 63 frames after
+                                                                       the last cut, 278 frames.
 +test=readback_errors +read_limit=0                   readback_errors  Reads above the request limit that fill the
                                                                        read-back queue behind a decision packet,
                                                                        readback_overflow, answers queued behind a
@@ -441,11 +446,69 @@ phases, an index of 64, or the older 9-digit file  the case does not load
 Mutants
 -------
 
-The sign-off command's mutant check (``signoff run signoff/niltava_demod.toml --only lock,design,bench,coverage,mutants``)
-caught 24 of the 30 mutants drawn over all modules (80%, 85% needed) and 18 of the 20 drawn in control logic (90%, 70%
-needed) in the whole sign-off run of release 1.0, with every run of the bench list passing. Mutant 6 was proved to change no
-output, and mutants 27 and 28 were set aside by rule and redrawn. The lane-state reads and the realignment of
-config_readback catch mutants 26, 31 and 102.
+The sign-off command's mutant check caught 24 of the 30 mutants drawn over all modules (80%, 85% needed) and 18 of the 20
+drawn in control logic (90%, 70% needed) in the whole sign-off run of release 1.0, with every run of the bench list
+passing. Mutant 6 was proved to change no output, and mutants 27 and 28 were set aside by rule and redrawn. The lane-state
+reads and the realignment of config_readback catch mutants 26, 31 and 102.
+
+The check was run again on commit d978f91, whose realignment case cuts at 16 more random words
+(``signoff run signoff/niltava_demod.toml --only design,bench,mutants -j 6 --out build/signoff/mutants``, 445 s). The draw
+and the outcome were the same, 24 of 30 and 18 of 20, with the same six survivors over all modules (2, 10, 21, 23, 25 and
+32) and the same two in control logic (106 and 109). Commit 028f11e after it changes no case of the bench list.
+
+Realignment off the lane grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An earlier reading held that mutant 10 needs a realignment off the 16-cycle lane grid, which the lane front end's
+issue_on_count assertion would forbid. That holds only for the RTL before commit f2d9c55, which restarts every channel after
+a cut. Since then a realignment flushes the front end's slot records, and the assertion admits an issue off the count
+whenever those records are clear, so it does not fire on a cut at any word. The realignment case now also enables every
+channel again and cuts all 128 channels, at both rates, both indices and with and without FEC, at 16 random words of frames
+162 to 210, four of them on the lane grid and one in the cycle after a cut. It passes with the design's assertions on
+(``make bench-assert``) and in the four-state simulator, and every decision from frame F + 63 after the last cut matches the
+model. Neither the RTL nor an assertion was changed.
+
+Cuts that reach mutant 10 were already in the first part of the realignment case, which cuts an even frame to 506 words
+and odd frames to 18 and 402 words, all of which set bit 1 of a bank length. The mutant then zeroes the last two words of the cut
+frame, but only slots of the frame after the cut read that frame, and each of them is skipped, belongs to a disabled
+channel or is an initializing slot, which writes start values and drops its samples. So the mutant changes sample data that
+no output uses.
+
+Release after two cuts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Random legal streams found one fault of the RTL against the interface. After a cut at word 32 of frame 8 and a second at
+word 144 of frame 9, which comes after the output stop of the first has ended, the RTL restarts release with output frame
+11, where NILTAVA-DEMOD interface, Realignment, states frame F + 3 = 12 for the cut in frame 9. The answers to a frame count
+read, a lane-state read and a channel read in frame 11 are sent, where the interface drops them. A second cut in the cycle
+after the first (word 300 of frame 16, then word 0 of frame 17) restarts release with frame 20, as the interface states.
+
+The cause lies in the release flags of output_reorder. The frame boundary that the second cut starts finds the output path
+ready and release not running, so it arms release, and the stop that follows clears the arming only while release runs.
+Release therefore starts at the next boundary. The words of output frame 11 are all written after the second cut and
+carry no decision, because every channel restarts, so the early restart sends only answers that the interface drops.
+
+The RTL is left as it is. The case realign_twice states the sequence and fails in both simulators with these three answers
+and nothing else. It runs in ``make bench-assert`` only, as a listed miss in signoff/pending, because the mutant check needs
+every run of the sign-off bench list to pass on the RTL.
+
+Survivors against random streams
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check keeps the bench it built for the release 1.0 run, and that bench applies one mutant when it is given its
+number (``+signoff_mutant=N``), exactly as the check does. Each of the six survivors was run on the extended realignment case,
+on realign_twice and on 19 random legal streams made with the reference model, and no run of a survivor ended otherwise than
+the run of the RTL. The streams were probes in a copy of the tree and are not kept. Each holds all 128 channels with random
+settings, most of them enabled, for 150 to 170 frames, with random enables and disables, lane-state, channel and global
+reads within the request limit, words with s_axis_tvalid low, cuts at random words (at least four frames apart in all but
+the first stream) and packet resets. In six of them core resets and both resets at the minimum length are added, each
+followed by alignment in the first accepted cycle and channels enabled again. They carry 211 to 2,181 decision beats and 64
+to 131 read-back beats each.
+
+The RTL passed 17 of the 19 streams. One failed on the early restart above. The other read the lane state of a channel that a
+core reset had disabled while its slot was in flight, 67 cycles after the slot started. The RTL answered with the word of
+the slot before, and the model with the word that the slot would have written. The interface states which context words a
+cut slot keeps after a realignment, but not after a core reset, so that stream asked for an outcome that nothing states.
 
 For every mutant that no run catches, the command runs two proofs on its own model of the RTL, which starts from zeros and
 cuts out the SRAMs, so that their read data are free inputs. The first tries to show that no output changes and has 20
@@ -457,6 +520,8 @@ ended in one of two ways:
   model. The model then has an input sequence under which the mutant changes something that the set-aside rule does not
   allow. The log keeps neither the sequence nor the signal that the output compares.
 * For mutants 21, 25 and 32 (and 109) it was still undecided when its time ran out, after 30, 26 and 25 seconds (and 28).
+
+The run of commit d978f91 ended both proofs of every survivor in the same way, at the same steps.
 
 Mutant 2 changes only the scheduler's decided_history, whose bit reaches decision_issued after 21 shifts, one every 4
 cycles, so no earlier than 84 cycles after the first issue. Counting a step as one clk_core cycle, the assertion at step 37
@@ -476,10 +541,13 @@ fail. It bounds the reading to 2,000 cycles of that model and is no proof, and i
 between the two clocks.
 
 The reasons in the table below come from reading the RTL named in each change, together with the modules that its signal
-reaches. They are not a check over every input. What was run is the twelve bench runs of the release run, which all pass with
-each of these mutants in, and the further runs that the table names. By this reading no input of the block reaches mutants
-2, 10, 21, 25, 32, 106 and 109, whatever the SRAMs hold and with their read timing, so none of them has a bench case. Mutant
-23 needs a reset that the block need not meet.
+reaches. They are not a check over every input. What was run is the twelve bench runs, which all pass with each of these
+mutants in, the random streams above, and the further runs that the table names. By this reading no input of the block
+reaches mutants 2, 10, 21, 25, 32, 106 and 109, whatever the SRAMs hold and with their read timing, so none of them has a
+bench case. Mutants 2 and 21 each defeat one of two gates on the same path. The lane and the scheduler both drop the
+decision of an initializing slot, and both drop the slots in flight at a realignment. Mutants 23 and 32 need a
+reset that the block need not meet, and mutant 25 is a power-saving enable whose extra reads no consumer takes. All six
+stay listed in signoff/pending.
 
 For mutant 2 the reading covers lane_scheduler, lane_control, lane_decision, config_regs and output_reorder. Both readers of
 decision_issued (the reorder buffer's decision_keep and the channel phase write of config_regs) take it with the lane's
@@ -505,12 +573,14 @@ Mutant   Change                                        What the reading shows
                                                        an initializing slot. A realignment clears the scheduler's
                                                        record only, but every slot from before the cut leaves the
                                                        lane before a slot issued after it reaches its decision.
-10       bit 1 of the length of a cut frame in         Only a cut of an odd frame to a length of 4n + 2 or 4n + 3
-         sample bank 1 stuck at 0                      sets that bit, and the two words it clears belong to the cut
-                                                       frame. A realignment restarts every enabled channel, so the
-                                                       slots that read the cut frame are initializing slots, which
-                                                       drop their samples, and no slot processes a cut frame. The
-                                                       length of a cut frame therefore reaches no output.
+10       bit 1 of the length of a cut frame in         Only a cut of a frame of that bank to a length of 4n + 2 or
+         one sample bank stuck at 0                    4n + 3 sets that bit, and the two words it clears belong to
+                                                       the cut frame. A realignment restarts every enabled channel,
+                                                       so the slots that read the cut frame are skipped or are
+                                                       initializing slots, which drop their samples, and no slot
+                                                       processes a cut frame. The length of a cut frame therefore
+                                                       reaches no output. The realignment case cuts frames of both
+                                                       banks to such lengths.
 21       the flush of a realignment sets stage 3 of    The flush then makes a slot of lane 2 run on through its
          lane 2's slot record valid                    decision and write-back stages with the record of the slot
                                                        issued 49 to 64 cycles before the cut. Every output of those
@@ -580,6 +650,9 @@ What is not covered
   running channels before it. The read-back queue step is swept with decisions flowing only for the packet-side reset, and
   the resets after a realignment fall with every channel off. The resets last 8 cycles (78.1 ns), the specification's 3 clk_pkt plus 3 clk_core cycles, below the
   interface's rounded 80 ns.
+* The interface does not state which context words a slot keeps when a core reset cuts it, so no case reads the lane state
+  of a channel that a core reset disabled with its slot in flight. The block keeps the words of the slot before, where the
+  model takes the whole slot as written.
 * No case of the bench list holds a status access in a misnumbered configuration word. The model and the testbench follow
   the interface's rule for it.
 * The two-lane test with its own stimulus checks the structure of the output only, not decision values, and its latency check

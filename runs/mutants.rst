@@ -11,6 +11,7 @@ first, commit 1d1bd80           error               error               none: no
 second, commit 7ee2295          22 of 30 (73%)      17 of 20 (85%)      trellis metric capture decoded by word
 third, commit 75a7d09           24 of 30 (80%)      18 of 20 (90%)      config_readback extended
 release 1.0, commit ac6cd0a     24 of 30 (80%)      18 of 20 (90%)      realignment with channels running
+random cuts, commit d978f91     24 of 30 (80%)      18 of 20 (90%)      realignment case cut at 16 random words
 ==============================  ==================  ==================  ==========================================
 
 The first run stopped before any mutant. The check simulates the RTL as Yosys reads and writes it back, and there every bench
@@ -79,4 +80,41 @@ bmc3 with the lane's write_init term removed             violation at cycle 87, 
 
 NILTAVA-DEMOD verification, Mutants, gives the reading of each survivor. None gets a bench case, and mutant 23 needs a reset
 with no clk_pkt edge in it, which the interface forbids.
+
+Random cuts run
+---------------
+
+The run of commit d978f91 is ``signoff run signoff/niltava_demod.toml --only design,bench,mutants -j 6 --out
+build/signoff/mutants``. Design and bench passed (16 of 16 bench items, 18 s), and the mutant check took 445 s:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 445 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 2 set aside)
+
+The draw, the verdicts and both proofs of every survivor came out as in the release 1.0 run. The realignment case had
+gained 16 cuts at random words with all 128 channels running in every mode, which the RTL passes with its assertions on.
+The note above that mutant 10 needs a cut that issue_on_count forbids does not hold for the RTL since commit f2d9c55: a
+cut flushes the front end's slot records, and the assertion admits an issue whenever they are clear.
+
+The six survivors were also run one by one in the release 1.0 run's mutant bench, on the new realignment case and on 19
+random legal streams from the reference model, which were not kept. No survivor changed the outcome of any of them. Two
+streams failed on the RTL itself. One showed that after two cuts in successive frames, the second after the output stop of
+the first has ended, release restarts with output frame F + 2 instead of F + 3, and sends answers that the interface
+drops. That sequence is now the case realign_twice, which fails and is listed in signoff/pending, and the RTL is unchanged.
+The other read lane state after a core reset had cut a slot in flight, which the interface leaves open.
+
+=======  ===========================================================
+Mutant   Why no run sees it
+=======  ===========================================================
+2        the lane also drops the decision of an initializing slot
+10       the cut frame is read only by skipped and initializing slots
+21       the scheduler also drops the slots in flight at a cut
+23       needs a packet reset with no clk_pkt edge in it
+25       no consumer takes a context read that no slot announced
+32       needs a core reset with no Viterbi clock edge in it
+=======  ===========================================================
+
+NILTAVA-DEMOD verification, Mutants, gives the reading and the runs in full. The check stays open at 24 of 30, and its row
+in signoff/pending names this run.
 
