@@ -85,7 +85,7 @@ Random cuts run
 ---------------
 
 The run of commit d978f91 is ``signoff run signoff/niltava_demod.toml --only design,bench,mutants -j 6 --out
-build/signoff/mutants``. Design and bench passed (16 of 16 bench items, 18 s), and the mutant check took 445 s:
+build/signoff/mutants``. Design and bench passed (16 of 16 bench items, 9.5 s of simulation for the twelve runs), and the mutant check took 445 s:
 
 .. code-block:: text
 
