@@ -169,6 +169,99 @@ proc signal_nets {} {
     lmap net [[ord::get_db_block] getNets] {expr {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] ? [continue] : $net}}
 }
 
+# Guide the trunk nets along the tree's own geometry
+# The global router keeps no net on met5 over an SRAM and moves trunk nets down to met1 and met3, so a rib that
+# crosses an SRAM was guided round it through the channel below, and the trunk drawn in those guides carried more
+# than twice its reach in wire (far east site, 1,337 um for 583). Each trunk net therefore gets a straight trunk of
+# guides from its driver: a met5 corridor at the driver's height where the pins spread further west to east than
+# north to south, else a met4 corridor on the driver's column, with a met4 or met5 branch to each pin and every layer
+# at the pins. The corridors are a few gcells wide, so that the nets of one rib can run side by side. A net keeps the
+# global router's guides unless they run guide_detour times as far as that trunk and guide_slack gcells more, since a tap's net to heads on
+# every side is shorter as the router's tree (all nets guided so came out 5% longer on the tap nets).
+set guide_gcell 6.9
+set guide_corridor 3
+set guide_detour 1.2
+set guide_slack 4
+proc guide_trunk_nets {{named {}}} {
+    global guide_gcell guide_corridor guide_detour guide_slack
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set step [expr {round($guide_gcell * $dbu)}]
+    set die [$block getDieArea]
+    set pin_layers [lmap name {li1 met1 met2 met3 met4 met5} {$tech findLayer $name}]
+    set met4 [$tech findLayer met4]
+    set met5 [$tech findLayer met5]
+    set nets [expr {[llength $named] ? [lmap name $named {$block findNet $name}] : [trunk_nets]}]
+    set guided 0
+    foreach net $nets {
+        set driver {}
+        set pins {}
+        foreach term [$net getITerms] {
+            lassign [$term getAvgXY] found x y
+            lappend pins [list [expr {$x / $step}] [expr {$y / $step}]]
+            if {[$term isOutputSignal]} { set driver [lindex $pins end] }
+        }
+        foreach term [$net getBTerms] {
+            set box [$term getBBox]
+            lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2 / $step}] [expr {([$box yMin] + [$box yMax]) / 2 / $step}]]
+            if {[$term getIoType] eq "INPUT"} { set driver [lindex $pins end] }
+        }
+        if {![llength $driver] || [llength $pins] < 2} continue
+        set columns [lmap pin $pins {lindex $pin 0}]
+        set rows [lmap pin $pins {lindex $pin 1}]
+        set west [tcl::mathfunc::min {*}$columns]
+        set east [tcl::mathfunc::max {*}$columns]
+        set south [tcl::mathfunc::min {*}$rows]
+        set north [tcl::mathfunc::max {*}$rows]
+        lassign $driver driver_column driver_row
+        set across [expr {$east - $west >= $north - $south}]
+        set trunk_length [expr {$across ? $east - $west : $north - $south}]
+        foreach pin $pins {
+            lassign $pin column row
+            set trunk_length [expr {$trunk_length + ($across ? abs($row - $driver_row) : abs($column - $driver_column))}]
+        }
+        set routed_length 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set routed_length [expr {$routed_length + max([$box dx], [$box dy]) / $step - 1}]
+        }
+        if {$routed_length > 0 && $routed_length <= $guide_detour * $trunk_length + $guide_slack} continue
+        $net clearGuides
+        set boxes {}
+        if {$across} {
+            lappend boxes [list $met5 $west [expr {$driver_row - $guide_corridor}] $east [expr {$driver_row + $guide_corridor}]]
+            foreach pin $pins {
+                lassign $pin column row
+                lappend boxes [list $met4 [expr {$column - 1}] [expr {min($row, $driver_row) - 1}] [expr {$column + 1}] \
+                    [expr {max($row, $driver_row) + 1}]]
+            }
+        } else {
+            lappend boxes [list $met4 [expr {$driver_column - $guide_corridor}] $south [expr {$driver_column + $guide_corridor}] $north]
+            foreach pin $pins {
+                lassign $pin column row
+                lappend boxes [list $met5 [expr {min($column, $driver_column) - 1}] [expr {$row - 1}] \
+                    [expr {max($column, $driver_column) + 1}] [expr {$row + 1}]]
+            }
+        }
+        foreach pin $pins {
+            lassign $pin column row
+            foreach layer $pin_layers {
+                lappend boxes [list $layer [expr {$column - 1}] [expr {$row - 1}] [expr {$column + 1}] [expr {$row + 1}]]
+            }
+        }
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            set rect [odb::Rect]
+            $rect init [expr {max([$die xMin], $x0 * $step)}] [expr {max([$die yMin], $y0 * $step)}] \
+                [expr {min([$die xMax], ($x1 + 1) * $step)}] [expr {min([$die yMax], ($y1 + 1) * $step)}]
+            odb::dbGuide_create $net $layer $layer $rect 0
+        }
+        incr guided
+    }
+    return $guided
+}
+
 # Read the router's markers: their count and their boxes in database units
 proc router_markers {report} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -316,6 +409,7 @@ proc route_around_trunk {args} {
 # routed again around it
 # The trial routes of the clock tree stage leave out the antenna mends.
 proc route_with_trunk {out_dir stage {antennas 1}} {
+    puts "\[$stage\] trunk: [guide_trunk_nets] trunk nets guided along the tree"
     route_first_in_detail [lmap net [trunk_nets] {$net getName}] -bottom_routing_layer met1 -top_routing_layer met5 \
         -output_drc $out_dir/first_route_drc.rpt -verbose 0
     puts "\[$stage\] first route, trunk first: [lindex [router_markers $out_dir/first_route.rpt] 0] router markers"
@@ -433,6 +527,7 @@ proc diode_trunk_antennas {report stage} {
 proc route_edited_nets {out_dir stage} {
     set trunks [lmap net [trunk_nets] {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
     if {[llength $trunks]} {
+        guide_trunk_nets $trunks
         set left [draw_trunk $out_dir $stage $trunks]
         if {$left} { puts "\[$stage\] trunk: $left router markers left on the trunk" }
         mend_trunk_antennas $out_dir $stage
