@@ -351,8 +351,12 @@ set middle [lindex $rib_heights $middle_index]
 # Split the centre between two buffers, one for the south half of the spine drivers and one for the north half
 # One centre buffer drove all ten spine drivers over 790 um of wire at the middle rib and read 0.373 ns at the aged
 # slow corner with sign-off's parasitics.
-set centre_south [add_buffer clk_core_centre_south $spine_x [expr {$middle - 2 * $row_height}] $trunk_master]
-set centre_north [add_buffer clk_core_centre_north $spine_x [expr {$middle + 3 * $row_height}] $trunk_master]
+# Both stand centre_drop um south of the middle rib, which moves that much of the spine from the pin buffer's net
+# (1,146 um of met4 and 0.370 ns on release 1.1) to the centre buffers' nets.
+set centre_drop 150.0
+set centre_y [expr {$middle - $centre_drop}]
+set centre_south [add_buffer clk_core_centre_south $spine_x [expr {$centre_y - 2 * $row_height}] $trunk_master]
+set centre_north [add_buffer clk_core_centre_north $spine_x [expr {$centre_y + 3 * $row_height}] $trunk_master]
 drive $centre_south [output_net $pin_buffer]
 drive $centre_north [output_net $pin_buffer]
 set inner_reach 500.0
