@@ -184,7 +184,7 @@ module output_reorder
 
   // Release starts at a frame boundary when the output path is ready and the previous frame
   // wrote every word of the output frame into area 0. That holds after any frame that began
-  // with release stopped, unless a stop in that frame cleared a running area.
+  // with release stopped, unless a stop in that frame cleared a running area or a cut fell in it.
   assign start_release = ready & (running | armed);
 
   always_ff @(posedge clk_core or negedge output_core_rst_n) begin
@@ -209,6 +209,12 @@ module output_reorder
         if (running) begin
           armed <= 1'b0;
         end
+      end
+
+      // A cut drops the arming even with release stopped, because its own boundary is seen while
+      // the output path is still ready and a cut after word 479 makes no boundary at all.
+      if (schedule_jump) begin
+        armed <= 1'b0;
       end
     end
   end
