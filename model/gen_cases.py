@@ -507,22 +507,24 @@ def realign_twice_case():
     """Two cuts in successive frames, then reads in each of the three frames after the second cut.
 
     In frame 9 the second cut comes after the output stop of the first has crossed the clocks, and in
-    frame 17 it comes in the cycle after the first, which is word 0. Release must restart with output
+    frame 17 it comes in the cycle after the first, which is word 0. In frame 23 it comes at word 500,
+    after the schedule frame that follows has begun and armed release. Release must restart with output
     frame F + 3 for the second cut in frame F, so only the answers of frame F + 3 are sent.
     """
     frames = 28
     stimulus = Stimulus()
     channels = [(channel, 1 if channel % 4 == 3 else 0, (channel >> 2) & 1, (channel >> 3) & 1) for channel in range(8, 24)]
     few_channels(stimulus, channels, frames, 12)
-    for frame, first_word, second_word in ((8, 32, 144), (16, 300, 0)):
+    for frame, first_word, second_word in ((8, 32, 144), (16, 300, 0), (22, 100, 500)):
         stimulus.cut(frame, first_word)
         stimulus.cut(frame + 1, second_word)
         for offset in (2, 3, 4):
             read_at(stimulus, frame + offset, 200, READ_FRAME)
             stimulus.config(frame + offset, 16 + offset, (3 << 28) | (10 << 1) | 1)
             stimulus.config(frame + offset, 12 + offset, 2 << 28)
-    write_case("realign_twice", stimulus, frames, "Sixteen channels, cuts at words 32 and 144 of frames 8 and 9 and at "
-               "word 300 of frame 16 and word 0 of frame 17, with reads in the three frames after each second cut")
+    write_case("realign_twice", stimulus, frames, "Sixteen channels, cuts at words 32 and 144 of frames 8 and 9, at "
+               "word 300 of frame 16 and word 0 of frame 17 and at word 100 of frame 22 and word 500 of frame 23, with "
+               "reads in the three frames after each second cut")
 
 
 def few_channels(stimulus, channels, frames, seed, phase=None, enable_frame=0):
