@@ -199,8 +199,7 @@ bench: lib
 # only in this build. A run fails on an assertion, a crash or a missing BENCH PASS line. A failing run
 # that signoff/pending lists as bench_assert/NAME is printed but does not fail the target.
 BENCH_ASSERT_DIR = $(BUILD)/bench_assert
-# Runs outside the sign-off bench list. A run that fails on the RTL stays here, listed in signoff/pending, so
-# that the sign-off bench and mutant checks keep a list that passes.
+# Runs outside the sign-off bench list, which holds the sign-off command's limit of twelve runs
 BENCH_ASSERT_MORE = +test=realign +case=realign_twice
 BENCH_ASSERT_JOBS ?= 8
 BENCH_ASSERT_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog

@@ -192,7 +192,8 @@ test or run that shows it.
      - Bench run realign (eight cuts on and off the grid, words 0 to 510, every mode, one cut inside the previous skip window,
        then 16 cuts at random words with every channel running), with make bench-assert for the design's assertions. About
        3,500 cut positions and double cuts at LANES 2 and 4 fired no assertion. Case realign_twice, in make bench-assert only,
-       fails: after two cuts in successive frames release restarts one frame early (NILTAVA-DEMOD verification, Mutants).
+       failed after two cuts in successive frames, where release restarted one frame early. Since commit bedec4c every cut
+       clears the release arming, and realign_twice passes with three pairs of cuts (NILTAVA-DEMOD verification, Mutants).
    * - FR-2
      - The requirements ask for resets in each cycle of a transfer between the clocks; the bench set two clk_pkt phases a
        case.

@@ -189,7 +189,8 @@ Run (plusargs)                                        Case             What it c
                                                                        enabled again, 594 frames.
 ====================================================  ===============  =================================================
 
-The case unserved is for the two-lane build and runs in tests/lanes2 (see below).
+The case unserved is for the two-lane build and runs in tests/lanes2 (see below). The case realign_twice runs in
+``make bench-assert`` only, as +test=realign +case=realign_twice, because the bench list is full (see Mutants).
 
 Checks in every run
 -------------------
@@ -455,6 +456,8 @@ The check was run again on commit d978f91, whose realignment case cuts at 16 mor
 (``signoff run signoff/niltava_demod.toml --only design,bench,mutants -j 6 --out build/signoff/mutants``, 445 s). The draw
 and the outcome were the same, 24 of 30 and 18 of 20, with the same six survivors over all modules (2, 10, 21, 23, 25 and
 32) and the same two in control logic (106 and 109). Commit 028f11e after it changes no case of the bench list.
+A third run on commit ff571e9, whose output_reorder clears the release arming at every cut, took 784 s at -j 3 and gave
+the same draw, verdicts and survivors.
 
 Realignment off the lane grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,19 +481,24 @@ Release after two cuts
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Random legal streams found one fault of the RTL against the interface. After a cut at word 32 of frame 8 and a second at
-word 144 of frame 9, which comes after the output stop of the first has ended, the RTL restarts release with output frame
+word 144 of frame 9, which comes after the output stop of the first has ended, the RTL restarted release with output frame
 11, where NILTAVA-DEMOD interface, Realignment, states frame F + 3 = 12 for the cut in frame 9. The answers to a frame count
-read, a lane-state read and a channel read in frame 11 are sent, where the interface drops them. A second cut in the cycle
-after the first (word 300 of frame 16, then word 0 of frame 17) restarts release with frame 20, as the interface states.
+read, a lane-state read and a channel read in frame 11 were sent, where the interface drops them. A second cut in the cycle
+after the first (word 300 of frame 16, then word 0 of frame 17) restarted release with frame 20, as the interface states.
 
-The cause lies in the release flags of output_reorder. The frame boundary that the second cut starts finds the output path
-ready and release not running, so it arms release, and the stop that follows clears the arming only while release runs.
-Release therefore starts at the next boundary. The words of output frame 11 are all written after the second cut and
-carry no decision, because every channel restarts, so the early restart sends only answers that the interface drops.
+The cause lay in the release flags of output_reorder. A cut raises schedule_jump in the cycle in which its frame boundary
+is seen, and the stop request follows one cycle later, so that boundary still finds the output path ready. With release
+stopped and not armed, it armed release, and the stop that followed cleared the arming only while release ran. Release
+then started at the next boundary. A cut after word 479 starts no schedule frame at all, so an arming set by the boundary
+before it stood in the same way. Since commit bedec4c every cut clears the arming in its own cycle, and release restarts
+at the second boundary after the cut in every case.
 
-The RTL is left as it is. The case realign_twice states the sequence and fails in both simulators with these three answers
-and nothing else. It runs in ``make bench-assert`` only, as a listed miss in signoff/pending, because the mutant check needs
-every run of the sign-off bench list to pass on the RTL.
+The case realign_twice holds both sequences above and a third pair, word 100 of frame 22 and word 500 of frame 23, which
+fails on the earlier RTL with the three answers of frame 25 and also fails on an RTL that only keeps a cut's own boundary
+from arming. It runs in ``make bench-assert``, outside the sign-off bench list, because that list already holds the
+sign-off command's limit of twelve runs. On commit ff571e9 all 13 runs of ``make bench-assert`` pass, the sign-off bench
+check passes its twelve runs, and the four-state simulator passes the twelve runs and realign_twice. The run record Release
+restart after two cuts gives the failing lines and the figures.
 
 Survivors against random streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -505,10 +513,11 @@ the first stream) and packet resets. In six of them core resets and both resets 
 followed by alignment in the first accepted cycle and channels enabled again. They carry 211 to 2,181 decision beats and 64
 to 131 read-back beats each.
 
-The RTL passed 17 of the 19 streams. One failed on the early restart above. The other read the lane state of a channel that a
-core reset had disabled while its slot was in flight, 67 cycles after the slot started. The RTL answered with the word of
-the slot before, and the model with the word that the slot would have written. The interface states which context words a
-cut slot keeps after a realignment, but not after a core reset, so that stream asked for an outcome that nothing states.
+The RTL of that run passed 17 of the 19 streams. One failed on the early restart above, fixed since in commit bedec4c.
+The other read the lane state of a channel that a core reset had disabled while its slot was in flight, 67 cycles after the
+slot started. The RTL answered with the word of the slot before, and the model with the word that the slot would have
+written. The interface states which context words a cut slot keeps after a realignment, but not after a core reset, so that
+stream asked for an outcome that nothing states.
 
 For every mutant that no run catches, the command runs two proofs on its own model of the RTL, which starts from zeros and
 cuts out the SRAMs, so that their read data are free inputs. The first tries to show that no output changes and has 20

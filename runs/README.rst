@@ -46,4 +46,5 @@ RTL freeze
 
 The RTL was frozen at commit 1d1bd80, after the whole sign-off had run on the routed layout and called for no RTL change. The
 clock tree that followed (route9) copies the lane clock gates in the layout and needed no RTL change either. A later RTL
-change needs the report line that calls for it in its commit and run record.
+change needs the report line that calls for it in its commit and run record. Commit bedec4c changed output_reorder after the
+case realign_twice failed in ``make bench-assert``, and realign_restart.rst holds its record.

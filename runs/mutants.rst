@@ -101,7 +101,7 @@ The six survivors were also run one by one in the release 1.0 run's mutant bench
 random legal streams from the reference model, which were not kept. No survivor changed the outcome of any of them. Two
 streams failed on the RTL itself. One showed that after two cuts in successive frames, the second after the output stop of
 the first has ended, release restarts with output frame F + 2 instead of F + 3, and sends answers that the interface
-drops. That sequence is now the case realign_twice, which fails and is listed in signoff/pending, and the RTL is unchanged.
+drops. That sequence became the case realign_twice, and commit bedec4c fixed the RTL after it (realign_restart.rst).
 The other read lane state after a core reset had cut a slot in flight, which the interface leaves open.
 
 =======  ===========================================================
@@ -118,3 +118,10 @@ Mutant   Why no run sees it
 NILTAVA-DEMOD verification, Mutants, gives the reading and the runs in full. The check stays open at 24 of 30, and its row
 in signoff/pending names this run.
 
+Run after the release restart fix
+---------------------------------
+
+The same command at -j 3 on commit ff571e9, whose output_reorder clears the release arming at every cut, took 784 s and
+drew the same 30 and 20 mutants with the same verdicts as the release 1.0 run (24 of 30 and 18 of 20). The set-aside
+proofs of survivors 2, 10 and 106 asserted at the same steps, that of 23 at step 6 instead of 8, and those of 21, 25, 32
+and 109 were undecided again. The row in signoff/pending names this run too.
