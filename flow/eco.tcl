@@ -522,12 +522,14 @@ if {[llength $changes]} {
 }
 foreach corner {slow fast} { file delete -force $out_dir/routed_$corner.spef }
 
-# Mend the data limits that the first round left, in up to three more rounds
+# Mend the data limits and setup misses that the first round left, in up to three more rounds
 # A buffer that repair places on a long net can end up with a long route of its own, which only the extraction
-# after routing shows.
+# after routing shows. Such buffers on the reset tree once took setup from +0.19 to -0.475 ns, so a round also
+# repairs setup on the failing paths.
 for {set round 2} {$round <= 4} {incr round} {
     set data_misses [data_limit_misses 1]
-    if {![llength $data_misses]} break
+    set setup_slack [worst_slack -max -scene slow]
+    if {![llength $data_misses] && $setup_slack >= 0} break
     puts "\[eco\] round $round: [llength $data_misses] data pins over their slew limit less $slew_margin% or another limit"
     set reasons [dict create]
     foreach miss $data_misses {
@@ -541,11 +543,20 @@ for {set round 2} {$round <= 4} {incr round} {
     set clock_nets [lmap net [lindex [clock_network] 2] {expr {[$net isDoNotTouch] ? [continue] : [get_nets [$net getName]]}}]
     if {[llength $clock_nets]} { set_dont_touch $clock_nets }
     set masters [cell_masters]
-    repair_design -slew_margin $slew_margin
+    if {[llength $data_misses]} { repair_design -slew_margin $slew_margin }
     set found [new_changes $masters [list reason_from $reasons "data limit repair, round $round"]]
+    puts "\[eco\] round $round: repair_design made [llength $found] changes"
+    if {$setup_slack < 0} {
+        puts [format {[eco] round %d: setup slack %.3f ns (aged slow)} $round $setup_slack]
+        set reasons [dict map {inst text} [failing_cells max slow] {string cat "setup slack " $text ", round $round"}]
+        set masters [cell_masters]
+        repair_setup_in_place -skip_pin_swap
+        set repaired [new_changes $masters [list reason_from $reasons [format {setup repair, round %d} $round]]]
+        puts "\[eco\] round $round: repair_timing -setup made [llength $repaired] changes"
+        lappend found {*}$repaired
+    }
     if {[llength $clock_nets]} { unset_dont_touch $clock_nets }
     lappend changes {*}$found
-    puts "\[eco\] round $round: repair_design made [llength $found] changes"
     set moving [legalize_near [lmap change $found {lindex $change 0}]]
     set touched [dict create]
     foreach name [dict keys $moving] {
