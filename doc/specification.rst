@@ -613,7 +613,7 @@ says otherwise:
 Level          Count  Placement and load
 =============  =====  ===========================================================================================
 Pin buffer     1      Beside the clk_core pin. Drives the met4 spine straight north to the centre buffers
-Centre buffer  2      On the spine at the height of the middle rib, one for the south half of the spine drivers and
+Centre buffer  2      On the spine 150 um south of the middle rib, one for the south half of the spine drivers and
                       one for the north half
 Spine driver   10     One a side and rib, at the centre (the strips' 200 um towards them). Drives the spine to the rib
 Rib driver     52     At the spine, three taps at most each (on the middle rib, 250 um out along it for sites more
@@ -661,16 +661,20 @@ of 80 um.
 
 The trunk is drawn before any signal net is routed, so that the signals route around a finished trunk:
 
-1. A first detailed route takes the trunk nets first, then the rest. The router draws a trunk net at the default width near its
+1. Trunk nets whose global route runs more than 1.2 times as far as a straight trunk (and 4 gcells more) get guides along
+   the tree's geometry instead: a met5 corridor seven gcells high at the driver's height, or a met4 corridor on its
+   column, with a branch to each pin. The global router keeps no net on met5 over an SRAM and moved trunk nets down to
+   met1 and met3, so a rib that crosses an SRAM was guided round it through the channel below.
+2. A first detailed route takes the trunk nets first, then the rest. The router draws a trunk net at the default width near its
    pins and wherever it cannot keep the rule (a tapered path).
-2. Every other net's wire is removed. Trunk nets that the first route led below met4 away from their pins are routed again on
+3. Every other net's wire is removed. Trunk nets that the first route led below met4 away from their pins are routed again on
    met4 and met5 alone.
-3. In up to six rounds, every tapered met4 and met5 path is widened to the rule, and the router, with the trunk alone and the
+4. In up to six rounds, every tapered met4 and met5 path is widened to the rule, and the router, with the trunk alone and the
    other nets held out, mends the markers that this leaves by moving trunk wires. A path stays tapered where it met other metal
    in an earlier round, and after the last round a path that still meets a marker is tapered again.
-4. Trunk nets over an antenna ratio are mended with the trunk alone (tapered again near the pin, routed again, or given a
+5. Trunk nets over an antenna ratio are mended with the trunk alone (tapered again near the pin, routed again, or given a
    diode at the pin, because no layer above met5 can carry a bridge).
-5. The other nets are routed with met4 as the top layer around the trunk, which is held for the call. Each widened met4 and
+6. The other nets are routed with met4 as the top layer around the trunk, which is held for the call. Each widened met4 and
    met5 piece is covered for the call by an obstruction one spacing wider on each side, so the signals keep the double
    spacing.
 

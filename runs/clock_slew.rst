@@ -110,3 +110,55 @@ The clock slew check still fails at the aged slow corner, so its pending row sta
 (0.04 ns on spine0_east) moves across the limit. A straight crossing of survivor bank 1 is left to routing: a trunk routed
 first at the rule's full width would keep it on the rib, as the same crossing on rib 3 shows. Slew1 was not signed off as
 a whole, and the trunk rule and met5 use were not measured on it beyond the trunk count above.
+
+Trunk guides and lower centre buffers
+-------------------------------------
+
+On the first release 1.1 layout (commit 43ff53b) clock_slew read 0.423 ns on 19 pins at the aged slow corner. The far east
+site's repeater net clk_core_rib2_east_8_far_net ran 583 um from x 2,207 to x 2,790 um at y 1,131 um, but carried 655 um of
+met5 and 682 um of met4 (0.238 pF): it dropped 230 um to the channel below survivor bank 1, crossed there and climbed back.
+Met5 over the bank was free. The cause lies in global routing. A global route of that layout's clock tree database put
+68 mm of trunk guides on met3, 12 mm on met1 and 4 mm on met5, and no guide of any net lay inside an SRAM, so the global
+router neither keeps the trunk nets on their layers nor crosses an SRAM on met5. The trunk drawn alone on met4 and met5
+follows the guides, so it took the channel. The other pins over the limit were the inputs of the centre buffers
+(0.376 ns, the pin buffer's 1,146 um of met4 spine, 0.205 pF) and the strip rib rib4_west_1 (0.388 ns, 0.220 pF for
+655 um of reach, since met5 over rows of cells picks up about 0.28 fF a micron).
+
+Two changes followed (commits feae21a and 002c3d7):
+
+* flow/trunk_rule.tcl gives a trunk net guides along the tree's geometry where its global route runs more than 1.2 times
+  as far as a straight trunk and 4 gcells more: a met5 corridor at the driver's height, or a met4 corridor on its column,
+  with a branch to each pin. Guiding every trunk net so (a routing stage on that layout's clock tree, 4 threads) cut the
+  four far east repeater nets from 1,205, 1,339, 1,118 and 1,002 um to 591, 728, 578 and 572 um, but made the tap nets 5%
+  longer, because a tap's heads lie on every side. The detour rule picks about 130 of the 1,354 trunk nets.
+* The centre buffers stand 150 um south of the middle rib, which moves that much spine from the pin buffer's net to the
+  centre buffers' nets.
+
+Runs slew2, flow5 and flow6 were measured with the sign-off command's parasitics:
+
+====================================  ==========  ==========  ==========  ==========
+Figure                                43ff53b     slew2       flow5       flow6
+====================================  ==========  ==========  ==========  ==========
+Worst clock slew, aged slow (ns)      0.423       0.380       0.386       0.364
+Pins over 0.35 ns                     19          20          20          3
+Worst slew, typical and fast (ns)     0.245,      0.224,      0.231,      0.215,
+                                      0.180       0.165       0.174       0.160
+clk_core insertion (ns)               4.384       4.516       4.448       4.305
+clk_core skew (ns)                    0.604       0.591       0.739       0.675
+====================================  ==========  ==========  ==========  ==========
+
+slew2 ran the clock tree, routing and ECO stages on the release netlist with both changes and one more: the strip ribs'
+drivers for sites more than 500 um out stood 250 um along the rib, as on the middle rib, with the strip spine drivers
+400 um towards the strips. rib4_west_1 then passed, but the strip spine driver nets grew (spine0_west 0.193 pF,
+0.380 ns) and insertion rose to 4.516 ns, over the limit, so this step was not kept. flow5 was a clean run of commit
+002c3d7 (both changes): the far east site passed, rib4_west_1 (0.386 ns), rib1_east_5 and spine2_east stayed over, and
+its ECO failed setup and a data slew (runs/eco.rst). flow6 is the release 1.1 run (commit 1af8562, with the RTL change
+of runs/realign_restart.rst, so its netlist differs): only the three pins of rib4_west_1's net remain over, at 0.364 ns,
+and typical and fast pass.
+
+Open
+----
+
+rib4_west_1 drives the two taps of the site at x 1,042 um on the north strip over 655 um of met5 above rows of cells.
+Moving its driver out along the rib (slew2) passed it but moved the load to the strip spine drivers and broke the
+insertion limit. The row in signoff/pending stays open with flow6's figure.

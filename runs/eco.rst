@@ -90,3 +90,27 @@ Open points
   DRT-9801). The router's own check counts no marker there, and the trunk check does not measure spacing.
 - Setup and hold repair did not run on route9, because nothing missed. They have not been seen to run in this stage.
 - No resize was accepted in these runs, so a clock resize that keeps within the 50 ps bound has not been routed yet.
+
+Setup in the later rounds
+-------------------------
+
+Run flow5 (a clean run of commit 002c3d7) routed with +0.307 ns of setup and 13 data pins over their slew limit, in
+the channel between context banks 1 and 2 at the middle rib's height. The ECO's first round buffered them, and the new
+buffers met long routes there (wire34002 reached load_slew33987 142 um away over 2,476 um of wire). The later rounds,
+which repaired only the data limits, buffered the reset tree again, and the stage ended at -0.475 ns (rst_core_n to
+u_stager.input_user[0]) with one data pin at 1.456 ns. Sign-off then failed slack (-0.464 ns) and electrical.
+
+Each later round now also repairs setup on the failing paths when setup is negative after its extraction (commit
+1af8562). The same ECO on flow5's routed database, with the layout tool at 4 threads, ended at -0.020 ns with one data
+pin over its limit, so the change helps but did not close that layout. The release 1.1 run (flow6) needed no later
+round: its ECO ended at +0.323 ns and +0.073 ns with no data pin over its limit.
+
+A skew step that was not kept
+-----------------------------
+
+A step that resized the cells of a head (its chain, buffers and leaves) one ladder step at a time, at the ends of the
+clk_core spread, was run on flow5's and flow6's routed databases. On flow6 it read the spread as 3.992 to 4.555 ns
+(0.563 ns) with this stage's extraction and resized three chain cells to reach 0.549 ns, while sign-off's parasitics read
+the same layout at 3.630 to 4.305 ns (0.675 ns). The two extractions differ most at the outliers (context bank 3's
+clk0 pin reads 3.999 ns here and 3.630 ns with sign-off's parasitics, against a 0.25 ns offset elsewhere), so the step
+worked on the wrong sinks and was not kept. The own skew check on this stage's parasitics read 0.591 ns.
