@@ -200,9 +200,9 @@ Status
 ------
 
 On the release 1.1 layout, with the parasitics of its recording run (runs/signoff_release_1_1.rst), the scan shift
-check passes: every chain shifts in exactly its length. The slew check passes at typical (0.245 ns) and fast (0.180 ns) and
-fails at the aged slow corner (0.423 ns on 19 of 30,229 pins, at the far east tap site and on long strip rib nets). The
-skew check passes clk_pkt (1.889 ns insertion, 0.193 ns skew) and fails clk_core by 4 ps (4.384 ns insertion, 0.604 ns
-skew). The trunk check finds no rule or layer fault on the 1,354 trunk nets but 26 of their 20,435 pieces off the rule.
+check passes: every chain shifts in exactly its length. The slew check passes at typical (0.215 ns) and fast (0.160 ns) and
+fails at the aged slow corner (0.364 ns on 3 of 30,008 pins, on one strip rib net). The skew check passes clk_pkt (2.264 ns
+insertion, 0.436 ns skew) and fails clk_core (4.305 ns insertion, 0.675 ns skew). The trunk check finds no rule or layer
+fault on the 1,288 trunk nets but 107 of their 19,784 pieces off the rule.
 The floorplan check passes at 54.8%, and the met5 check finds no net other than the trunks on met5. Each miss stands in
 signoff/pending under its key, make signoff reports it as open, and make signoff fails.

@@ -4,39 +4,42 @@ NILTAVA-DEMOD releases
 Release 1.1
 -----------
 
-Release 1.1 is commit 43ff53b. It is release 1.0's RTL and bench with a new routing of the clock trunk, a rebuilt middle
-of the clock tree, and layout scripts that keep to OpenROAD's commands.
+Release 1.1 is commit 1af8562. It is release 1.0's bench with one RTL change, a new routing of the clock trunk, a rebuilt
+middle of the clock tree, and layout scripts that keep to OpenROAD's commands.
 
 What changed
     * The routing stage draws the trunk at twice the width and spacing before any other net is routed, and routes the
-      other nets around it with met4 as the top layer, so no signal net reaches met5. The ECO draws any trunk net that it
-      touches in the same way, and the balance trials of the clock tree stage route as the routing stage does
-      (runs/trunk_routing.rst).
-    * The clock tree has two centre buffers, and the middle rib's outer drivers and the far repeaters stand clear of the
-      crowded spine and SRAM pin strips (runs/clock_slew.rst).
+      other nets around it with met4 as the top layer, so no signal net reaches met5. Trunk nets that the global router
+      leads round the SRAMs are guided along the tree instead. The ECO draws any trunk net that it touches in the same
+      way, and the balance trials of the clock tree stage route as the routing stage does (runs/trunk_routing.rst).
+    * The clock tree has two centre buffers 150 um south of the middle rib, and the middle rib's outer drivers and the
+      far repeaters stand clear of the crowded spine and SRAM pin strips (runs/clock_slew.rst).
+    * The ECO's later rounds repair setup as well as the data limits (runs/eco.rst).
+    * output_reorder clears the release arming on every realignment, so release restarts with output frame F + 3 after
+      any cut; before, two cuts in successive frames restarted it one frame early (runs/realign_restart.rst). The
+      realignment case now cuts at 16 random words, on and off the lane grid.
     * The clock checks and the ECO count an antenna diode on a clock net as a load of the net.
     * The flow scripts use OpenROAD's forms of the timing commands (-scenes), and the layout tool's own commands and
-      options stand behind seven hooks in tools/layout_hooks.tcl (tools/README.rst). A flow run with only this change
-      gave layouts identical to release 1.0's.
+      options stand behind seven hooks in tools/layout_hooks.tcl (tools/README.rst).
     * The specification gives the measured size and power with their causes, and the verification document the mutant
       survivors as readings with the runs behind them.
 
 The release run
-    From a clean checkout of 43ff53b with an empty build folder, ``make signoff SIGNOFF_ARGS="--record -j 14"`` built the
+    From a clean checkout of 1af8562 with an empty build folder, ``make signoff SIGNOFF_ARGS="--record -j 14"`` built the
     layout and ran the whole sign-off (SIGNOFF OPEN, 28 checks passed, the mutant check open) and the own checks, and
-    ``make handoff`` built and checked the views. ``make signoff SIGNOFF_ARGS="--release -j 14"`` on the same checkout
-    then ended SIGNOFF FAIL, 28 passed, failed: mutants (nothing may stay open under --release) and record (compared with
-    the release 1.0 record that the release commit carries). runs/signoff_release_1_1.rst keeps the excerpts.
+    ``make handoff`` built and checked the views. RELEASE_RUN runs/signoff_release_1_1.rst keeps the excerpts. A first
+    candidate (commit 43ff53b) was recorded before it; its release run failed the record check by a slip in the
+    procedure, and it is kept in the same record.
 
 What is signed off
-    Nothing as a whole. 28 checks of the sign-off command pass (setup +0.268 ns, hold +0.086 ns, IR drop 0.257%, DRC,
+    Nothing as a whole. 28 checks of the sign-off command pass (setup +0.452 ns, hold +0.065 ns, IR drop 0.257%, DRC,
     LVS, antenna and the rest), and so do the own checks of the floorplan (54.8%), met5 use, the scan shift and the reset
     simulation, and make handoff's view checks.
 
 What stays open
-    signoff/pending lists each with its figure and attempts: the mutant check (24 of 30), clock slew (0.423 ns on 19
-    pins at the aged slow corner), clk_core skew (0.604 ns against 0.6 ns, a regression from 1.0's 0.486 ns that came with
-    the new balance trials) and 26 trunk pieces off the rule (310 on 1.0).
+    signoff/pending lists each with its figure and attempts: the mutant check (24 of 30), clock slew (0.364 ns on 3
+    pins of one strip rib net at the aged slow corner), clk_core skew (0.675 ns against 0.6 ns, set by two SRAM clock
+    pins and a few crossbar registers) and 107 trunk pieces off the rule (26 on the first candidate, 310 on 1.0).
 
 Release 1.0
 -----------

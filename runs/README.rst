@@ -29,7 +29,10 @@ r1           routing         +0.272 (3)  0      +0.036 (3)   0                  
 flow1        ECO             +0.405      0      n/a          0                   0      n/a              trunk_routing.rst
 flow2        ECO             see record  0      +0.079 (2)   0                   0      n/a              trunk_routing.rst
 flow3-4      clock tree      n/a         n/a    n/a          n/a                 n/a    n/a              trunk_routing.rst
-rel11        GDS, sign-off   +0.268      0      +0.086       0                   0      1.413 mm2 cells  signoff_release_1_1.rst
+rel11a       GDS, sign-off   +0.268      0      +0.086       0                   0      1.413 mm2 cells  signoff_release_1_1.rst
+slew2        ECO             +0.383      0      +0.057       0                   0      release's        clock_slew.rst
+flow5        GDS, sign-off   -0.464      -0.73  see record   0                   0      n/a              clock_slew.rst, eco.rst
+flow6        GDS, sign-off   +0.452      0      +0.065       0                   0      1.414 mm2 cells  signoff_release_1_1.rst
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
 
 (2) The ECO stage's own extraction. (3) The routing stage's own extraction.

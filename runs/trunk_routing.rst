@@ -74,6 +74,8 @@ Run      Change                                       Insertion   Skew (ns)   Wo
 release  release 1.0                                  4.402       0.486       0.451 (36)   310         15       +0.418
 flow1    trunk drawn before the signals               4.452       0.664       0.389 (12)   41          0        +0.405
 flow2    chain nets ruled in the balance trials       4.384       0.604       0.423 (19)   26          0        +0.268
+flow5    trunk guides, centre buffers 150 um lower    4.448       0.739       0.386 (20)   n/a         n/a      -0.464
+flow6    as flow5, with the RTL change of 1af8562     4.305       0.675       0.364 (3)    107         0        +0.452
 =======  ===========================================  ==========  ==========  ===========  ==========  =======  =====
 
 Setup is sign-off's slack at the aged slow corner; flow2's is that of the release 1.1 run, which rebuilt it unchanged.
@@ -90,4 +92,11 @@ flow4: the chain nets routed as pin access
    that their delay would be the cells' listed one. In the second trial the trunk drawn alone then stayed at 220 to 337
    markers in every round, and the trial's extraction stopped on 94 touching nets. The change was taken back.
 
-The release 1.1 flow is flow2's, and the skew stays open in signoff/pending with these attempts.
+The first release 1.1 candidate (commit 43ff53b) was flow2's flow. Runs flow5 and flow6 are clean runs of commits 002c3d7
+and 1af8562, which guide the trunk nets that the global router sent round the SRAMs along the tree and stand the centre
+buffers 150 um lower (runs/clock_slew.rst); flow6 also carries the RTL change of runs/realign_restart.rst and the ECO's
+setup rounds (runs/eco.rst), and is the release 1.1 run. flow5's ECO failed setup, so its trunk was not measured. In
+flow6 the balance trials drifted by 12 ps between the rounds (98 ps in flow5), but the skew ends at two SRAM clock pins
+and 25 crossbar registers outside a bulk of 3.75 to 4.23 ns. Its trunk left 107 pieces off the rule, most of them at the
+crossing of the spine and the middle rib, where the widening rounds met markers, against 26 on flow2: the skew and the
+trunk rule stay open in signoff/pending with these attempts.
