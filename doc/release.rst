@@ -27,7 +27,9 @@ What changed
 The release run
     From a clean checkout of 1af8562 with an empty build folder, ``make signoff SIGNOFF_ARGS="--record -j 14"`` built the
     layout and ran the whole sign-off (SIGNOFF OPEN, 28 checks passed, the mutant check open) and the own checks, and
-    ``make handoff`` built and checked the views. RELEASE_RUN runs/signoff_release_1_1.rst keeps the excerpts. A first
+    ``make handoff`` built and checked the views. ``make signoff SIGNOFF_ARGS="--release -j 14"`` on the same checkout then
+    ended SIGNOFF FAIL, 29 passed, failed: mutants alone (nothing may stay open under --release), with the record check
+    passing. runs/signoff_release_1_1.rst keeps the excerpts. A first
     candidate (commit 43ff53b) was recorded before it; its release run failed the record check by a slip in the
     procedure, and it is kept in the same record.
 

@@ -78,7 +78,21 @@ the ends are two SRAM clock pins (context bank 3 at 3.630 ns, context bank 0 at 
 0.436 ns with its longer pin buffer net and stays within its limit. The synthesized netlist grew by 246 cells with the RTL
 change. Each miss stands in signoff/pending with its attempts.
 
-RELEASE_LINE
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS="--release -j 14"`` on the same checkout and build folder, after make handoff, with the
+recording run's runs/signoff.csv in the checkout. The sign-off command's verdict was::
+
+    FAIL  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught
+    PASS  record       17 of 17 items passed
+    SIGNOFF FAIL niltava_demod (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels,
+    faults
+
+With --release nothing may stay open, so the open mutant check fails there. Every other check passed with the recording
+run's figures, and the record check found them equal to runs/signoff.csv. The own checks gave the same results as after
+the recording run.
 
 First release 1.1 candidate (commit 43ff53b)
 --------------------------------------------
