@@ -17,6 +17,12 @@ export LAYOUT_HOOKS
 VIEW_TOOL = openroad
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -threads 8 -exit
 
+# Routed-wire extraction, one RC corner a process
+# The layout tool's own extractor read 10% more capacitance than sign-off's on the same layout (up to four times as
+# much on short clock nets), so the flow's stages extract in the open tool, as sign-off does.
+EXTRACT_RUN = $(VIEW_TOOL) -no_init -no_splash -threads 1 -exit
+export EXTRACT_RUN
+
 # Plain Tcl
 TCL_RUN = tclsh
 
