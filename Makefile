@@ -98,7 +98,7 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.stamp
 GDS_RUN = klayout -zz -r
 cts: $(CTS_DIR)/cts.odb
 	@echo "[cts] $(CTS_DIR)/cts.odb is up to date"
-$(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/trunk_rule.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/extraction.tcl flow/extract.tcl flow/clock_balance.tcl flow/trunk_rule.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call refresh_stamp,,cts)
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.stamp
 	@echo "[cts] log in $(CTS_DIR)/cts.log"
@@ -107,7 +107,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.stamp
 
 route: $(ROUTE_DIR)/route.odb
 	@echo "[route] $(ROUTE_DIR)/route.odb is up to date"
-$(ROUTE_DIR)/inputs.stamp: $(CTS_DIR)/cts.odb flow/route.tcl flow/trunk_rule.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(ROUTE_DIR)/inputs.stamp: $(CTS_DIR)/cts.odb flow/route.tcl flow/trunk_rule.tcl flow/extraction.tcl flow/extract.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call refresh_stamp,,route)
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.stamp
 	@echo "[route] log in $(ROUTE_DIR)/route.log"
@@ -120,7 +120,7 @@ export ECO_DIR
 .PHONY: eco
 eco: $(ECO_DIR)/eco.odb
 	@echo "[eco] $(ECO_DIR)/eco.odb is up to date"
-$(ECO_DIR)/inputs.stamp: $(ROUTE_DIR)/route.odb flow/eco.tcl flow/trunk_rule.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(ECO_DIR)/inputs.stamp: $(ROUTE_DIR)/route.odb flow/eco.tcl flow/trunk_rule.tcl flow/extraction.tcl flow/extract.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call refresh_stamp,,eco)
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.stamp
 	@echo "[eco] log in $(ECO_DIR)/eco.log"
@@ -346,10 +346,10 @@ $(HANDOFF_LEF) $(HANDOFF_NETLISTS) &: $(HANDOFF_INPUTS) flow/handoff_views.tcl
 	@grep "^\[handoff\]" $(HANDOFF_LOGS)/views.log
 
 # Parasitics at each RC corner, extracted as sign-off extracts them
-$(HANDOFF_DIR)/spef/$(DESIGN_TOP).%.spef: $(HANDOFF_INPUTS) flow/handoff_spef.tcl
-	@mkdir -p $(HANDOFF_LOGS)
+$(HANDOFF_DIR)/spef/$(DESIGN_TOP).%.spef: $(HANDOFF_INPUTS) flow/extract.tcl
+	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/spef
 	@echo "[handoff] $* RC parasitics, log in $(HANDOFF_LOGS)/spef_$*.log"
-	$(HANDOFF_ENV) HANDOFF_RC=$* $(STA_RUN) flow/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$*.log 2>&1 || { tail $(HANDOFF_LOGS)/spef_$*.log; exit 1; }
+	EXTRACT_DEF=$(HANDOFF_DEF) EXTRACT_RC=$* EXTRACT_SPEF=$@ $(EXTRACT_RUN) flow/extract.tcl > $(HANDOFF_LOGS)/spef_$*.log 2>&1 || { tail $(HANDOFF_LOGS)/spef_$*.log; exit 1; }
 
 # Timing models, one corner a session
 $(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%.lib: $(HANDOFF_INPUTS) flow/handoff_liberty.tcl $(HANDOFF_SPEFS) $(SDC_FILES) $(LIB_FILES)

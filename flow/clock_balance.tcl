@@ -10,7 +10,6 @@ set delay_cells {
 set lead_cell sky130_fd_sc_hd__clkbuf_16
 set lead_delay 0.27
 set balance_step 0.12
-set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 # Read the late rising arrival at a pin
 proc late_arrival {pin} {
@@ -73,10 +72,8 @@ for {set round 1} {$round <= 2} {incr round} {
     open_trial
     route_globally
     route_with_trunk $out_dir cts 0
-    extract_parasitics -ext_model_file $rules
-    write_spef $out_dir/balance_trial.spef
-    read_spef $out_dir/balance_trial.spef
-    file delete $out_dir/balance_trial.spef
+    extract_routed $out_dir balance_trial
+    file delete $out_dir/balance_trial_slow.spef $out_dir/balance_trial_fast.spef
     set head_arrival [dict create]
     dict for {head pins} $head_leaf_pins {
         if {![string match clk_core_* $head]} continue

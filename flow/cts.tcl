@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/settings.tcl
+source flow/extraction.tcl
 set out_dir $::env(CTS_DIR)
 file mkdir $out_dir
 read_db $::env(PLACE_DIR)/place.odb

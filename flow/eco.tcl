@@ -1,6 +1,7 @@
 # Routed ECO
 
 source flow/settings.tcl
+source flow/extraction.tcl
 set out_dir $::env(ECO_DIR)
 file mkdir $out_dir
 read_db $::env(ROUTE_DIR)/route.odb
@@ -28,18 +29,10 @@ set_dont_use sky130_fd_sc_hd__and2_0
 # net, and each further round repeated this one stage down.
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2}
 
-# Extract the routed wires with the kit's rules, max RC for the aged slow corner and min RC for the fast one
+# Extract the routed wires as sign-off does
 proc extract_corners {name} {
     global out_dir
-    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-    foreach {corner model} {slow max fast min} {
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $rules.$model.calibre
-        write_spef $out_dir/${name}_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $out_dir/${name}_$corner.spef
-    }
+    extract_routed $out_dir $name
 }
 
 # Report the worst slacks as routing does

@@ -1,6 +1,7 @@
 # Routing
 
 source flow/settings.tcl
+source flow/extraction.tcl
 set out_dir $::env(ROUTE_DIR)
 file mkdir $out_dir
 read_db $::env(CTS_DIR)/cts.odb
@@ -170,9 +171,7 @@ write_verilog $out_dir/$design_top.v
 puts "\[route\] wrote $out_dir/route.odb"
 
 # Report timing on extracted parasitics
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $out_dir/$design_top.spef
-read_spef $out_dir/$design_top.spef
+extract_routed $out_dir $design_top
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded > $out_dir/setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 3 > $out_dir/hold_paths.txt
 report_slacks "routed"
