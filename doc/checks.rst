@@ -140,8 +140,9 @@ ECO stage
 
 The ECO stage sits between detailed routing and the GDS merge. ``make eco`` runs flow/eco.tcl on the routed database
 and writes build/eco/eco.odb with its DEF, netlist and SPEF files, and ``make gds`` merges the ECO's DEF. The stage
-reruns only when the routed database, its script or the common flow settings change. It measures the routed layout
-with the kit's extraction rules (max RC at the aged slow corner, min RC at the fast corner) and mends what it finds:
+reruns only when the routed database, its script or the common flow settings change. It extracts the routed layout
+as sign-off does (OpenRCX with the kit's calibre rules and via resistances, max RC at the aged slow corner and min RC
+at the fast corner) and mends what it finds:
 
 ====================================  ==========================  ==========================================
 Miss                                  Limit                       Edit
@@ -166,9 +167,10 @@ Data slew is repaired to 15% below the limit on the nets that repair may touch, 
 five data pins of the release candidate at 0.762 to 0.794 ns that the stage read under 0.75 ns. The log gives the
 count over the limit and the count over the lower mark before and after.
 
-Note that the stage reads its own extraction, not sign-off's. On route9 it read setup 0.095 ns worse, hold 0.008 ns
-better and the worst clock-tree slew 0.044 ns higher than the same timer with sign-off's parasitics, so its figures
-are a little pessimistic on setup and clock slew.
+The stage reads its own extraction, not sign-off's, since sign-off extracts the finished layout afresh. The two agree
+in every net's capacitance and resistance, and the clock arrivals that the stage reads are within 2.5 ps of those
+with sign-off's parasitics (runs/extraction.rst). Up to release 1.1 the stage used the layout tool's own extractor,
+which read the clock 87 to 389 ps late.
 
 Deliberate faults
 -----------------

@@ -34,8 +34,8 @@ SDC             sdc/niltava_demod.MODE.sdc              Constraints of func, shi
 Trunk report    reports/clock_trunks.rpt                Layer and width of every clock trunk net
 ==============  ======================================  ================================================================
 
-The parasitics are extracted with the kit's OpenRCX rules (rules.openrcx.sky130A.max, nom and min), the extraction that
-sign-off uses. Each timing model is written in a session of its own, with one corner loaded, because a second corner would
+The parasitics are extracted with the kit's OpenRCX rules (rules.openrcx.sky130A.max, nom and min) and the kit's via
+resistances, as sign-off extracts. Each timing model is written in a session of its own, with one corner loaded, because a second corner would
 lend its delays to the first. It uses its corner's parasitics: max RC at both slow corners, nom at typical and min at fast.
 The models are written without input drivers, because a model would count the clock port's driver into every arc, so
 your own drivers add to them as they are.

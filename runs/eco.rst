@@ -72,7 +72,9 @@ Clock-tree input pins over 0.30 ns              106             69
 
 The difference lies mostly in the wide met5 trunk wires. For example clk_core_rib0_east_2_net reads 0.27 pF of wire
 against 0.23 pF. Setting the cut resistances to the kit's technology LEF values before extraction changed no slack by
-more than 1 ps, so the stage does not set them.
+more than 1 ps, so the stage did not set them then. Release 1.2 found the causes (the layout tool's own extractor, and
+the flow platform's via resistances in the database, ten and sixty-five times below the kit's on via3 and via4), and
+the stage now extracts as sign-off does (extraction.rst).
 
 Other runs
 ----------
