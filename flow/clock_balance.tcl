@@ -100,6 +100,11 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set first_arrival $head_arrival
 
+    # Keep the round's arrivals for reading against the routed tree
+    set handle [open $out_dir/balance_round_$round.txt w]
+    foreach {head arrival} $head_arrival { puts $handle [format {%s %.4f} $head $arrival] }
+    close $handle
+
     # Name the latest heads and the delay that they were given before
     set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $head_arrival] 0 5]
     puts "\[cts\] balance round $round: latest heads [join [lmap {head arrival} $latest {format {%s %.3f (chain %.2f)} $head $arrival [expr {[dict exists $asked $head] ? [dict get $asked $head] : 0}]}] {, }]"

@@ -97,14 +97,20 @@ puts "\[cts\] trunk: spine at x [format %.1f $spine_x], ribs at y [join [lmap y 
  [llength $taps] tap sites"
 
 # Mark the far tap sites, beyond the reach of a rib driver at the spine
-# A far site's rib driver drives a repeater halfway to the site, which drives its taps, and the free heads there get
-# one buffer instead of two, so that every register stays the same number of cells from the port. A rib driver's
-# net stays within about 700 um, which keeps its slew under 0.35 ns at the aged slow corner.
+# A far site's rib driver drives a repeater halfway to the site, which drives its taps. Its heads get one cell less
+# (a free head one buffer, a gated head no buffer behind its gate), so that every register stays the same number of
+# cells from the port. A rib driver's net stays within about 700 um over the channels. The strips' ribs run over
+# rows of cells, where met5 reads more capacitance, so their sites are far from 600 um: on release 1.1 the north
+# strip's site at x 1,042 um hung on 655 um of met5 (0.20 pF of wire, 0.16 pF of it to ground) and read 0.364 ns.
 set rib_reach 700.0
+set strip_reach 600.0
+set strips [list [lindex $rib_heights 0] [lindex $rib_heights end]]
 set far_taps {}
 set index 0
 foreach site $taps {
-    if {abs([lindex $site 0] - $spine_x) > $rib_reach} { lappend far_taps $index }
+    lassign $site x y
+    set reach [expr {$y in $strips ? $strip_reach : $rib_reach}]
+    if {abs($x - $spine_x) > $reach} { lappend far_taps $index }
     incr index
 }
 
@@ -207,8 +213,9 @@ set leaf_size 24
 set leaf_span 150.0
 set leaf_count 0
 set head_leaf_pins [dict create]
-proc add_leaves {name net iterms} {
+proc add_leaves {name net iterms {head ""}} {
     global leaf_size leaf_span trunk_master leaf_count head_leaf_pins
+    if {$head eq ""} { set head $name }
     set points {}
     set groups {}
     foreach point [sink_points $iterms] {
@@ -231,7 +238,7 @@ proc add_leaves {name net iterms} {
             $iterm disconnect
             $iterm connect [output_net $leaf]
         }
-        dict lappend head_leaf_pins $name "[$leaf getName]/X"
+        dict lappend head_leaf_pins $head "[$leaf getName]/X"
         lappend leaves [concat [centre_of $group] [list $leaf]]
         incr index
         incr leaf_count
@@ -291,10 +298,11 @@ foreach iterm [$port_net getITerms] {
 # perimeter of their box), so that a head drives its leaves on short wires
 set head_size [expr {8 * $leaf_size}]
 set head_span 320.0
-proc add_heads {kind tap iterms gate {size 0}} {
+proc add_heads {kind tap iterms gate {size 0} {span 0}} {
     global heads head_size head_span taps far_taps
     if {$size == 0} { set size $head_size }
-    foreach group [split_groups [sink_points $iterms] $size $head_span] {
+    if {$span == 0} { set span $head_span }
+    foreach group [split_groups [sink_points $iterms] $size $span] {
         set members [lmap point $group {lindex $point 2}]
         if {$kind eq "viterbi"} { set tap [nearest $taps {*}[centre_of $group] $far_taps] }
         lappend heads [list $kind $tap $members $gate]
@@ -307,7 +315,9 @@ foreach sinks $free_sinks {
 }
 
 # Sort each lane gate's registers to the tap sites, and give its Viterbi gate's registers heads of their own
-# Gated registers keep off the far sites, since a gated head cannot give up a cell as a free head there does.
+# A lane head at a far site has its gate copy drive the leaves, so it gets half the pins and span of the others,
+# which keeps the gate's load near 50 fF (0.28 ns of slew at the aged slow corner). Viterbi heads keep off the far
+# sites, since their gate copies already stand at the registers.
 set viterbi_gates {}
 foreach gate $lane_gates {
     set groups [lrepeat [llength $taps] {}]
@@ -322,12 +332,16 @@ foreach gate $lane_gates {
             lappend viterbi_gates $inst
             continue
         }
-        set index [nearest $taps {*}[pin_location $iterm] $far_taps]
+        set index [nearest $taps {*}[pin_location $iterm]]
         lset groups $index [concat [lindex $groups $index] [list $iterm]]
     }
     set index 0
     foreach group $groups {
-        if {[llength $group]} { add_heads lane $index $group $gate }
+        if {[llength $group] && $index in $far_taps} {
+            add_heads lane $index $group $gate [expr {4 * $leaf_size}] [expr {$head_span / 2}]
+        } elseif {[llength $group]} {
+            add_heads lane $index $group $gate
+        }
         incr index
     }
 }
@@ -361,8 +375,11 @@ drive $centre_south [output_net $pin_buffer]
 drive $centre_north [output_net $pin_buffer]
 set inner_reach 500.0
 # The spine drivers of the strips' ribs sit outer_spine_step um towards them, which shares their 1 mm of spine
-# between the centre buffer's net and their own.
+# between the centre buffer's net and their own. The south one stands further out, because the centre buffers stand
+# south of the middle rib: its spine nets read up to 0.391 ns at the aged slow corner over 837 um, and the south
+# centre buffer's own net 0.19 ns.
 set outer_spine_step 200.0
+set south_spine_step 330.0
 # The middle rib meets the spine at the centre buffers and spine drivers, where its rib drivers' wires jogged around
 # each other and its outer rib nets carried up to 1.5 times their reach in wire. Its outer and far units therefore
 # get their rib drivers rib_step um out along the rib, fed by the short spine driver net of that rib.
@@ -371,6 +388,10 @@ set rib_step 250.0
 # out of the SRAM's pin strip, where the buffers in front of its inputs and the crossbar wires crowd met1 to met4.
 set repeater_clearance 30.0
 set tap_buffers [dict create]
+# The taps of a site on the spine stand spine_tap_offset um from it towards their heads, each on its own side of the
+# crossing. In a row along the rib there, the middle rib's drivers and the site's taps met on met4 and met5 in most of
+# the trunk pieces that stayed off the rule on release 1.1.
+set spine_tap_offset 60.0
 set tap_heads 3
 set tap_reach 800.0
 set rib_taps 3
@@ -437,7 +458,7 @@ foreach y $rib_heights {
             }
         }
         if {![llength $units]} continue
-        set spine_y [expr {$middle + ($rib_index == 0 ? -$outer_spine_step : 0) + ($rib_index == [llength $rib_heights] - 1 ? $outer_spine_step : 0)}]
+        set spine_y [expr {$middle + ($rib_index == 0 ? -$south_spine_step : 0) + ($rib_index == [llength $rib_heights] - 1 ? $outer_spine_step : 0)}]
         set spine [add_buffer "clk_core_spine${rib_index}_$side" [expr {$spine_x + 6.0 * $side_offset * ($rib_index + 1)}] \
             $spine_y $trunk_master]
         set centre [expr {$rib_index < $middle_index || ($rib_index == $middle_index && $side eq "west") ? $centre_south : $centre_north}]
@@ -470,8 +491,18 @@ foreach y $rib_heights {
             foreach entry $unit {
                 lassign $entry index group
                 lassign [lindex $taps $index] x
-                set tap [add_buffer [format {clk_core_tap_%.0f_%.0f_%d} $x $y $tap_count] [expr {$x + 6.0 * ($tap_count % 8)}] \
-                    [expr {$y + $row_height}] $trunk_master]
+                set tap_x [expr {$x + 6.0 * ($tap_count % 8)}]
+                set tap_y [expr {$y + $row_height}]
+                if {$x == $spine_x} {
+                    lassign [centre_of [concat {*}[lmap head_number $group {sink_points [lindex $heads $head_number 2]}]]] head_x head_y
+                    set reach [expr {hypot($head_x - $x, $head_y - $y)}]
+                    set step [expr {min($spine_tap_offset, $reach)}]
+                    if {$reach > 0 && [clear_of_macros [expr {$x + $step * ($head_x - $x) / $reach}] [expr {$y + $step * ($head_y - $y) / $reach}]]} {
+                        set tap_x [expr {$x + $step * ($head_x - $x) / $reach}]
+                        set tap_y [expr {$y + $step * ($head_y - $y) / $reach}]
+                    }
+                }
+                set tap [add_buffer [format {clk_core_tap_%.0f_%.0f_%d} $x $y $tap_count] $tap_x $tap_y $trunk_master]
                 drive $tap [output_net $rib]
                 foreach head_number $group { dict set tap_buffers $head_number $tap }
                 incr tap_count
@@ -482,11 +513,13 @@ foreach y $rib_heights {
 }
 
 # Hang the heads on the taps
-set far_gated [llength [lmap head $heads {expr {[lindex $head 0] ne "free" && [lindex $head 1] in $far_taps ? 1 : [continue]}}]]
-if {$far_gated} { puts "\[cts\] warning: $far_gated gated heads at far tap sites are one cell deeper than the rest" }
 
 # Both cells of a head sit at the middle of its sinks, so that the tap's clkbuf_16 and not a clock gate drives the
 # way there. A Viterbi head's buffer drives copies of the Viterbi gate, each beside a few of its registers.
+# A lane head of more than lane_buffer_pins pins has two gate buffers beside its gate copy, each driving the leaves of
+# one half of the pins, because one clkbuf_16 drove up to 162 fF of trunk wire to eight leaves there and read
+# 0.373 ns at the aged slow corner.
+set lane_buffer_pins [expr {4 * $leaf_size}]
 set head_index 0
 set gate_copies 0
 set head_inputs {}
@@ -521,6 +554,22 @@ foreach head $heads {
     [$copy findITerm GCLK] connect $gated
     lappend head_inputs [list $name [$copy findITerm CLK]]
     incr gate_copies
+    if {$kind eq "lane" && $tap in $far_taps} {
+        add_leaves $name $gated $iterms
+        incr head_index
+        continue
+    }
+    if {$kind eq "lane" && [llength $iterms] > $lane_buffer_pins} {
+        set half 0
+        foreach part [split_points [sink_points $iterms] 2] {
+            set buffer [add_buffer "${name}_gate_buffer$half" $x $y $trunk_master]
+            drive $buffer $gated
+            add_leaves "${name}_part$half" [output_net $buffer] [lmap point $part {lindex $point 2}] $name
+            incr half
+        }
+        incr head_index
+        continue
+    }
     set buffer [add_buffer "${name}_gate_buffer" $x $y $trunk_master]
     drive $buffer $gated
     if {$kind eq "lane"} {
