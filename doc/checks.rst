@@ -201,10 +201,10 @@ before diode pins were counted as loads.
 Status
 ------
 
-On the release 1.1 layout, with the parasitics of its recording run (runs/signoff_release_1_1.rst), the scan shift
-check passes: every chain shifts in exactly its length. The slew check passes at typical (0.215 ns) and fast (0.160 ns) and
-fails at the aged slow corner (0.364 ns on 3 of 30,008 pins, on one strip rib net). The skew check passes clk_pkt (2.264 ns
-insertion, 0.436 ns skew) and fails clk_core (4.305 ns insertion, 0.675 ns skew). The trunk check finds no rule or layer
-fault on the 1,288 trunk nets but 107 of their 19,784 pieces off the rule.
-The floorplan check passes at 54.8%, and the met5 check finds no net other than the trunks on met5. Each miss stands in
+On the release 1.2 layout, with the parasitics of its recording run (runs/signoff_release_1_2.rst), the scan shift
+check passes: every chain shifts in exactly its length. The slew check passes at every corner and mode (0.350 ns at the
+aged slow corner on 30,850 pins, 0.207 ns typical, 0.152 ns fast). The skew check passes clk_core (4.456 ns insertion,
+0.560 ns skew) and clk_pkt (2.359 ns insertion, 0.520 ns skew). The trunk check finds no rule or layer fault on the 1,682
+trunk nets but 25 of their 22,668 pieces off the rule.
+The floorplan check passes at 54.9%, and the met5 check finds no net other than the trunks on met5. Each miss stands in
 signoff/pending under its key, make signoff reports it as open, and make signoff fails.

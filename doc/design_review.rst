@@ -353,3 +353,91 @@ scripts on OpenROAD's commands. Its review found the faults below.
      - Every command line was read against openroad's help. Lines with an OpenROAD form were rewritten in it (-scenes,
        -scene, extraction read back through SPEF); the rest call seven hooks in one file of tools/.
      - A full flow run whose placed, clock tree, routed and ECO layouts were identical to release 1.0's.
+
+Review of the release 1.2 plan
+------------------------------
+
+Release 1.1 missed clk_core skew (0.675 ns), clock slew on one strip rib net (0.364 ns) and the trunk rule (107
+pieces). The plan for release 1.2 first brings the flow's extraction to sign-off's, then fixes the skew in the balance,
+the strip rib at its load and the trunk at the crossing of the spine and the middle rib. Its review found R12-1 to
+R12-5, and the work found the hazards H12-1 to H12-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - The sign-off command empties its folder on every run and extracts the finished layout afresh, so during a clean
+       make signoff no sign-off SPEF of the layout being built exists. A balance or ECO that reads one gets nothing, or a
+       stale file of an earlier layout.
+     - Serious
+     - No flow stage reads what the sign-off command writes. Each stage writes its layout as DEF and extracts it as
+       sign-off does, in a process of its own per corner.
+     - runs/extraction.rst: the flow's SPEF equal to sign-off's in every net on release 1.1's layout and on the release
+       1.2 layout.
+   * - R12-2
+     - Pulling context bank 3's clock pin from 3.630 ns into a 0.55 ns spread needs at least 125 ps, the ECO takes back any
+       clock resize over 50 ps, and a kept resize removes its nets' wires, which are drawn again beside routed signals and
+       can stay tapered.
+     - Serious
+     - The skew is closed in the balance before routing, on the corrected extraction. The ECO makes no clock resize.
+     - The ECO's change list (no clock cell) and the own skew check on the release layout.
+   * - R12-3
+     - Routing alone moves a tree net by 0.01 to 0.04 ns between layouts of one tree, and the change at the crossing
+       reroutes spine and rib nets, so a slew fix aimed at one net can fail on another.
+     - Serious
+     - The strip ribs, the south spine nets and the large lane heads were changed at their load, and clock slew was read
+       after the change at the crossing on every run. The 0.30 ns aim is not met on every tree net (see H12-5).
+     - runs/clock_tree_1_2.rst and the own clock slew check on the release layout.
+   * - R12-4
+     - Allowing each larger difference to stay listed with its cause lets the extraction work close with a 0.12 ns outlier
+       at context bank 3's pin in place, against the skew's 0.05 ns margin.
+     - Serious
+     - No exception on clock nets or clock pins: the skew work started only when every clock net agreed within 2% and
+       every clock pin within 20 ps.
+     - runs/extraction.rst: no clock net differs, clock pins within 2.5 ps.
+   * - R12-5
+     - A committed script comparing the flow's SPEF with sign-off's, and a release condition on it, is a test of the build
+       scripts with no target behind it.
+     - Minor
+     - The comparison is a measurement, with its commands in the run record, and no gate of make signoff or CI.
+     - runs/extraction.rst.
+   * - H12-1
+     - The layout tool's extractor read 10% more capacitance than sign-off's (25% on clock nets, up to four times on short
+       nets), and the pattern rules of the balance trials put clock arrivals -232 to +51 ps off, so the balance filled
+       the wrong heads.
+     - Serious
+     - Extraction in OpenROAD with the kit's calibre rules and via resistances, in every stage that judges routed timing.
+     - runs/extraction.rst.
+   * - H12-2
+     - A far site's heads give up one cell so that the depth stays the same, which a gated head could not, so gated
+       registers kept off far sites. Making the strip sites far would have moved the north strip's gated heads to a site
+       400 um away.
+     - Serious
+     - At a far site a lane head's gate copy drives its leaves, with half the pins and span of other heads (about 50 fF on
+       the gate).
+     - The own clock slew and skew checks on the release layout.
+   * - H12-3
+     - A lane head's gate buffer drove up to 162 fF of trunk wire to eight leaves (0.373 ns). Two buffers at the middles of
+       the two halves made the gate copy drive the way to them (0.420 ns).
+     - Serious
+     - Lane heads of more than 96 pins have two gate buffers beside the gate copy, each for half of the leaves.
+     - runs/clock_tree_1_2.rst (tree5, tree8) and the own clock slew check.
+   * - H12-4
+     - Chains come in steps, a chain led by a clkbuf_16 overshoots by up to 0.2 ns, and some heads move 0.4 ns between
+       trials, so a third balance round filled the tree to the overshoot (4.582 ns of insertion).
+     - Serious
+     - Two rounds, as before; the third round with chain trimming was not kept.
+     - runs/clock_tree_1_2.rst (tree7) and the own skew check on the release layout.
+   * - H12-5
+     - The tree's long nets (strip spines of 700 to 840 um, far units of 560 um, the pin buffer's net of 970 um) read 0.30
+       to 0.35 ns at the aged slow corner with one clkbuf_16 each. A further split would add a stage and 0.4 ns of
+       insertion against a 4.5 ns limit.
+     - Minor
+     - Not fixed. Their slew is measured on every run against the 0.35 ns limit, and the 0.30 ns aim is listed as unmet.
+     - The own clock slew check on the release layout.

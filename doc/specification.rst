@@ -615,16 +615,20 @@ Level          Count  Placement and load
 Pin buffer     1      Beside the clk_core pin. Drives the met4 spine straight north to the centre buffers
 Centre buffer  2      On the spine 150 um south of the middle rib, one for the south half of the spine drivers and
                       one for the north half
-Spine driver   10     One a side and rib, at the centre (the strips' 200 um towards them). Drives the spine to the rib
-Rib driver     52     At the spine, three taps at most each (on the middle rib, 250 um out along it for sites more
+Spine driver   10     One a side and rib, at the middle rib (the north strip's 200 um and the south strip's 330 um
+                      towards them). Drives the spine to the rib
+Rib driver     54     At the spine, three taps at most each (on the middle rib, 250 um out along it for sites more
                       than 500 um from the spine). Drives the met5 rib out to its taps, at most about 700 um
-Far repeater   11     Halfway between its rib driver and a tap site more than 700 um from the spine, in place of the
-                      rest of the rib. Where that point falls on an SRAM, 30 um clear of it on the spine side
-Tap            130    In the rows along the ribs, three heads at most, within 800 um of wire
-Head           318    At the middle of its sinks: two clkbuf_16 (free registers), one at a far site, or a copy of
-                      the lane gate (sdlclkp_4) with a clkbuf_16 behind it (gated registers)
-Leaf           1,302  At the middle of up to 24 clock pins within 150 um, or beside a single SRAM clock pin; under
-                      a Viterbi head, a copy of the Viterbi gate beside up to six registers (169 copies)
+Far repeater   19     Halfway between its rib driver and a tap site more than 700 um from the spine (600 um on the
+                      strips), in place of the rest of the rib. Where that point falls on an SRAM, 30 um clear of it
+                      on the spine side
+Tap            137    In the rows along the ribs, three heads at most, within 800 um of wire. A site on the spine has
+                      its taps 60 um from it towards their heads
+Head           350    At the middle of its sinks: two clkbuf_16 (free registers), one at a far site, or a copy of
+                      the lane gate (sdlclkp_4) with a clkbuf_16 behind it, two beside it for more than 96 pins
+                      (gated registers). At a far site a lane head's gate copy drives its leaves itself
+Leaf           1,270  At the middle of up to 24 clock pins within 150 um, or beside a single SRAM clock pin; under
+                      a Viterbi head, a copy of the Viterbi gate beside up to six registers (171 copies)
 =============  =====  ===========================================================================================
 
 The ribs lie on the two strips and on the three channels between the context banks. Taps are offered at seven columns (the
@@ -632,12 +636,16 @@ channel between the stager and the context banks, two thirds across the context 
 the survivor column's middle, and the channel between the survivor and output columns) and dropped where they would fall on an
 SRAM. The spine stands above the clk_core pin. A rib driver's net stays within about 700 um, which keeps its slew near
 0.35 ns at the aged slow corner, so the sites farther out (the input channel and the survivor and output columns) hang on a
-repeater halfway. Their free heads use one clkbuf_16 instead of two, and gated registers are sorted to the nearest site that is
-not far, so every register and SRAM clock pin lies eight cells from the port.
+repeater halfway. The strips' ribs run over rows of cells, where met5 reads more capacitance, so on the strips the sites
+beyond 600 um (two thirds across the context column) are far too. A far site's heads give up one cell: a free head has one
+clkbuf_16 instead of two, and a lane head's gate copy drives its leaves with no buffer behind it. Such a lane head has at
+most 96 pins within 160 um, so the gate drives about 50 fF. Viterbi heads keep off far sites. Every register and SRAM clock
+pin therefore lies eight cells from the port.
 
 The middle rib crosses the spine where both centre buffers, the spine drivers and the middle rib's own drivers stand, and the
 trunk wires there jog around one another on met4. Its drivers for sites more than 500 um out therefore stand 250 um along the
-rib, on the short net of its spine drivers. A far repeater whose halfway point falls on an SRAM is kept 30 um clear of it,
+rib, on the short net of its spine drivers, and the taps of every site on the spine stand 60 um from it towards their heads,
+so that their nets leave the crossing in different directions rather than along the rib beside its drivers. A far repeater whose halfway point falls on an SRAM is kept 30 um clear of it,
 outside the strip of input buffers and crossbar wires in front of the SRAM's pins, and the met5 wire over the SRAM is left
 to the repeater's own net.
 
@@ -647,7 +655,7 @@ beside its registers in the same way. A head holds eight leaves at most and its 
 hangs on a leaf of its own, at the same depth as the registers that it exchanges data with.
 
 Heads near the spine are reached sooner than those at the ends of the ribs, and a gate copy is slower than a clkbuf_16. The stage
-therefore balances the heads: each head whose leaves are early gets a chain of delay cells at its input (a clkbuf_16 at the trunk
+therefore balances the heads, on routed wires extracted as sign-off extracts them: each head whose leaves are early gets a chain of delay cells at its input (a clkbuf_16 at the trunk
 end, because the small input gate of a delay cell at the end of a long wire breaks the antenna rule, then clkdlybuf4s cells).
 Both rounds go by a trial route of the whole design, which is taken back. The first fills 70% of each head's gap, and the second
 measures what the chains gave and fills the rest, never asking more than the chain cells' listed delays, so that a head ends a

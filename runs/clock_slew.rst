@@ -162,3 +162,11 @@ Open
 rib4_west_1 drives the two taps of the site at x 1,042 um on the north strip over 655 um of met5 above rows of cells.
 Moving its driver out along the rib (slew2) passed it but moved the load to the strip spine drivers and broke the
 insertion limit. The row in signoff/pending stays open with flow6's figure.
+
+Release 1.2
+-----------
+
+The north strip's site at x 1,042 um is now far (a repeater halfway), as are the strips' sites beyond 600 um, and lane
+heads there have their gate copy drive the leaves. On the release 1.2 layout (commit 81a0d2f) the worst pin of the tree
+reads 0.350 ns at the aged slow corner (clk_core_rib4_west_0/A, on the north strip's spine net), 0.207 ns typical and
+0.152 ns fast, and clock_slew passes at every corner and mode, without margin. runs/clock_tree_1_2.rst has the runs.

@@ -100,3 +100,12 @@ flow6 the balance trials drifted by 12 ps between the rounds (98 ps in flow5), b
 and 25 crossbar registers outside a bulk of 3.75 to 4.23 ns. Its trunk left 107 pieces off the rule, most of them at the
 crossing of the spine and the middle rib, where the widening rounds met markers, against 26 on flow2: the skew and the
 trunk rule stay open in signoff/pending with these attempts.
+
+Release 1.2
+-----------
+
+The pieces at the crossing of the spine and the middle rib came from the taps of the spine's own site on that rib, which
+stood in a row along the rib beside the rib drivers that feed them. Those taps now stand 60 um from the site towards
+their heads, and the crossing kept at most one piece in six layouts. The release 1.2 layout (commit 81a0d2f) has 25
+pieces off the rule, 23 of them on the two far repeater nets that end at the input channel beside short VGND met5 straps
+of the power grid on the ribs' own lines. runs/clock_tree_1_2.rst has the runs and the markers by shape.
