@@ -98,7 +98,7 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.stamp
 GDS_RUN = klayout -zz -r
 cts: $(CTS_DIR)/cts.odb
 	@echo "[cts] $(CTS_DIR)/cts.odb is up to date"
-$(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/extraction.tcl flow/extract.tcl flow/clock_balance.tcl flow/trunk_rule.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/extraction.tcl flow/extract.tcl flow/read_layout.tcl flow/clock_balance.tcl flow/trunk_rule.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call refresh_stamp,,cts)
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.stamp
 	@echo "[cts] log in $(CTS_DIR)/cts.log"
@@ -107,7 +107,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.stamp
 
 route: $(ROUTE_DIR)/route.odb
 	@echo "[route] $(ROUTE_DIR)/route.odb is up to date"
-$(ROUTE_DIR)/inputs.stamp: $(CTS_DIR)/cts.odb flow/route.tcl flow/trunk_rule.tcl flow/extraction.tcl flow/extract.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(ROUTE_DIR)/inputs.stamp: $(CTS_DIR)/cts.odb flow/route.tcl flow/trunk_rule.tcl flow/extraction.tcl flow/extract.tcl flow/read_layout.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call refresh_stamp,,route)
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.stamp
 	@echo "[route] log in $(ROUTE_DIR)/route.log"
@@ -120,7 +120,7 @@ export ECO_DIR
 .PHONY: eco
 eco: $(ECO_DIR)/eco.odb
 	@echo "[eco] $(ECO_DIR)/eco.odb is up to date"
-$(ECO_DIR)/inputs.stamp: $(ROUTE_DIR)/route.odb flow/eco.tcl flow/trunk_rule.tcl flow/extraction.tcl flow/extract.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(ECO_DIR)/inputs.stamp: $(ROUTE_DIR)/route.odb flow/eco.tcl flow/trunk_rule.tcl flow/extraction.tcl flow/extract.tcl flow/read_layout.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call refresh_stamp,,eco)
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.stamp
 	@echo "[eco] log in $(ECO_DIR)/eco.log"
@@ -316,7 +316,7 @@ HANDOFF_LEF = $(HANDOFF_DIR)/lef/$(DESIGN_TOP).lef
 HANDOFF_NETLISTS = $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).v $(HANDOFF_DIR)/netlist/$(DESIGN_TOP).pg.v
 HANDOFF_GDS = $(HANDOFF_DIR)/gds/$(DESIGN_TOP).gds
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_LIBERTY) $(HANDOFF_SDCS)
-HANDOFF_INPUTS = $(HANDOFF_DEF) flow/handoff_read.tcl flow/settings.tcl
+HANDOFF_INPUTS = $(HANDOFF_DEF) flow/handoff_read.tcl flow/read_layout.tcl flow/settings.tcl
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_DEF)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 

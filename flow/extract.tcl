@@ -9,12 +9,8 @@ if {![file exists $layout]} { error "extract: no layout at $layout" }
 if {![file exists $rules]} { error "extract: no rules at $rules" }
 
 # Read the routed layout
-read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-foreach macro $sram_masters {
-    read_lef $lib_dir/$macro.lef
-}
-read_def $layout
+set layout_def $layout
+source flow/read_layout.tcl
 
 # Give the cut layers the kit's resistance per cut, in ohms, which the technology LEF leaves at zero
 set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}

@@ -15,9 +15,5 @@ set sram_libs [lmap macro $sram_masters { string cat $lib_dir/${macro}_TT_1p8V_2
 
 # Read the routed layout
 if {![file exists $handoff_def]} { error "handoff: no routed layout at $handoff_def" }
-read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-foreach macro $sram_masters {
-    read_lef $lib_dir/$macro.lef
-}
-read_def $handoff_def
+set layout_def $handoff_def
+source flow/read_layout.tcl
