@@ -67,7 +67,15 @@ trials, the median drift of heads without a new chain was 19 ps between the firs
 heads of the input channel's site on the middle rib (heads 39 to 41, whose tap drives a head 490 um away at the west
 edge) moved 0.34 to 0.40 ns in tree5's trials. Heads whose chain began with a clkbuf_16 (0.27 ns listed) ended up to
 0.2 ns past the target. A third round with chain trimming (tree7) trimmed 40 heads but filled the rest to 4.390 ns and
-ended at 0.617 ns and 4.582 ns, so it was not kept. Each balance round now writes its head arrivals to
+ended at 0.617 ns and 4.582 ns, so it was not kept.
+
+On the release layout the heads that drifted most between the last trial and the routed tree are the four that set
+the second round's target: heads 2, 4, 5 and 7 read 4.139 to 4.279 ns in the trial and 3.904 to 3.980 ns routed (0.23
+to 0.32 ns earlier), while every other head had been filled towards 4.279 ns and the latest registers ended at
+4.456 ns. All four hang on the input channel's site on rib 1, behind clk_core_rib1_west_4_far_net, the far repeater net
+that meets the power grid's short strap on rib 1's line and keeps 16 of the layout's 25 trunk pieces off the rule. Its
+wire is tapered in places that differ from one route to the next. The trial SPEF files are not kept, so that net's own
+difference between the trial and the routed tree was not read. Each balance round now writes its head arrivals to
 build/cts/balance_round_N.txt, so that a trial can be read against the routed tree.
 
 Clock slew

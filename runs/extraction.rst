@@ -149,4 +149,9 @@ resistors of its ``*RES`` section, and the pin-by-pin comparison joined the two 
 Release 1.2
 -----------
 
-The comparison on the release 1.2 layout is recorded with the release (signoff_release_1_2.rst).
+On the release 1.2 layout (commit 81a0d2f, run rel12) the ECO's own SPEF files equal the sign-off run's in every net:
+1,129.274 pF at max RC and 923.350 pF at min RC in both, and none of the 2,972 clock nets differs in capacitance or
+resistance. The own skew check read the same arrivals on both in OpenSTA (0.0 ps at every register and SRAM clock
+pin), and the layout tool's timer on the flow's SPEF read them 0.8 to 3.2 ps later (4.458 against 4.456 ns of
+insertion, 0.560 ns of skew on both). The ECO read +0.289 ns of setup and +0.084 ns of hold, within 1 ps of sign-off's slack
+check (+0.290 and +0.084 ns).
