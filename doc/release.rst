@@ -1,6 +1,44 @@
 NILTAVA-DEMOD releases
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 81a0d2f. It is release 1.1's RTL and bench with the flow's extraction brought to sign-off's and a
+clock tree rebuilt on it.
+
+What changed
+    * Every layout stage that judges routed timing (both balance rounds of the clock tree stage, the routing stage and the
+      ECO's rounds) and the hand-off extract the layout as sign-off does: OpenRCX with the kit's calibre max and min rules
+      and the kit's via resistances, in an OpenROAD process per corner. The layout tool's own extractor and the flow
+      platform's pattern rules had put the clock arrivals 87 to 389 ps and -232 to +51 ps off (runs/extraction.rst).
+    * The strips' tap sites beyond 600 um from the spine hang on a repeater halfway, and a lane head at a far site has its
+      gate copy drive its leaves. Lane heads of more than 96 pins have two gate buffers. The south strip's spine drivers
+      stand 330 um out (runs/clock_tree_1_2.rst).
+    * The taps of the spine's own tap sites stand 60 um from them towards their heads, which cleared the crossing of the
+      spine and the middle rib of trunk pieces off the rule.
+    * Each balance round writes its head arrivals to build/cts/balance_round_N.txt.
+
+The release run
+    From a clean checkout of 81a0d2f with an empty build folder, ``make signoff SIGNOFF_ARGS="--record -j 14"`` built the
+    layout (about 19 minutes to the GDS) and ran the whole sign-off (SIGNOFF OPEN, 28 checks passed, the mutant check
+    open) and the own checks, which pass but for the trunk report. ``make signoff SIGNOFF_ARGS="--release -j 12"`` on the
+    same checkout ended SIGNOFF FAIL, 29 passed, failed: the mutant check alone (nothing may stay open under --release), with
+    the record check passing, and ``make handoff`` built and checked the views. runs/signoff_release_1_2.rst
+    keeps the excerpts.
+
+What is signed off
+    Nothing as a whole. 28 checks of the sign-off command pass (setup +0.290 ns, hold +0.084 ns, IR drop 0.257%, DRC, LVS,
+    antenna and the rest), and so do the own checks of the floorplan (54.9%), met5 use, the scan shift, the reset
+    simulation, clock slew (0.350 ns at the aged slow corner against 0.35) and clk_core skew (0.560 ns against 0.6, 4.456 ns
+    of insertion against 4.5), and make handoff's view checks.
+
+What stays open
+    signoff/pending lists each with its figure and attempts: the mutant check (24 of 30) and 25 trunk pieces off the rule
+    (107 on release 1.1), 23 of them on the two far repeater nets that end at the input channel beside short met5 straps
+    of the power grid. The clock limits pass without the margins that the specification aims at (0.30 ns of slew on the
+    tree's own pins, 4.3 ns of insertion, 0.55 ns of skew).
+
 Release 1.1
 -----------
 
