@@ -69,7 +69,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.stamp
 
 power_grid: $(GRID_DIR)/power_grid.odb
 	@echo "[power_grid] $(GRID_DIR)/power_grid.odb is up to date"
-$(GRID_DIR)/inputs.stamp: $(FLOORPLAN_DIR)/floorplan.odb flow/power_grid.tcl $(FLOW_COMMON) FORCE
+$(GRID_DIR)/inputs.stamp: $(FLOORPLAN_DIR)/floorplan.odb flow/power_grid.tcl flow/trunk_lines.tcl $(FLOW_COMMON) FORCE
 	$(call refresh_stamp,,power_grid)
 $(GRID_DIR)/power_grid.odb: $(GRID_DIR)/inputs.stamp
 	@echo "[power_grid] log in $(GRID_DIR)/power_grid.log"
@@ -98,7 +98,7 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.stamp
 GDS_RUN = klayout -zz -r
 cts: $(CTS_DIR)/cts.odb
 	@echo "[cts] $(CTS_DIR)/cts.odb is up to date"
-$(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/extraction.tcl flow/extract.tcl flow/read_layout.tcl flow/clock_balance.tcl flow/trunk_rule.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(CTS_DIR)/inputs.stamp: $(PLACE_DIR)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/trunk_lines.tcl flow/extraction.tcl flow/extract.tcl flow/read_layout.tcl flow/clock_balance.tcl flow/trunk_rule.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call refresh_stamp,,cts)
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.stamp
 	@echo "[cts] log in $(CTS_DIR)/cts.log"

@@ -34,6 +34,10 @@ set met5_width 3.2
 # A met5 strap every 84 um leaves 80 um corridors, where the clock ribs and their tap nets run at twice the width
 # and spacing (6.4 um a wire); at 42 um the corridors at the rib heights could not hold them without tapering.
 set met5_pitch 168.0
+# Room kept free of met5 straps either side of each clock rib line. A rib's drivers, taps and heads spread their
+# trunk nets about 60 um either side of it, and on release 1.2 the trunk was tapered beside straps 0.3 and 6.8 um
+# from its rib. 31 um leaves room for a strap at each edge of an 80 um channel between two SRAMs.
+set rib_corridor 31.0
 
 # Routing layers
 set signal_layers met1-met4
