@@ -29,7 +29,7 @@ proc add_chain {input missing name} {
         if {[$iterm isOutputSignal] && [regexp {_chain\d+_\d+$} [[$iterm getInst] getName]]} { set long_net 0 }
     }
     if {$long_net} {
-        if {$missing < $lead_delay - $balance_step / 2} { return }
+        if {$missing < $lead_delay - $balance_step / 2} { return 0.0 }
         lappend cells $lead_cell
         set missing [expr {$missing - $lead_delay}]
     }
@@ -40,7 +40,9 @@ proc add_chain {input missing name} {
         }
     }
     set box [[$input getInst] getBBox]
+    set listed 0.0
     foreach cell $cells {
+        set listed [expr {$listed + ($cell eq $lead_cell ? $lead_delay : [dict get $delay_cells $cell])}]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${name}_chain${chain_cells}_[llength $cells]"]
         $inst setLocation [$box xMin] [$box yMin]
         $inst setPlacementStatus PLACED
@@ -53,6 +55,7 @@ proc add_chain {input missing name} {
         $input connect $net
         incr chain_cells
     }
+    return $listed
 }
 
 # Balance in two rounds, since each round moves the slews and wires a little
@@ -72,8 +75,11 @@ for {set round 1} {$round <= 2} {incr round} {
     open_trial
     route_globally
     route_with_trunk $out_dir cts 0
-    extract_routed $out_dir balance_trial
-    file delete $out_dir/balance_trial_slow.spef $out_dir/balance_trial_fast.spef
+    foreach report [glob -nocomplain $out_dir/first_route.rpt $out_dir/trunk_alone.rpt $out_dir/trunk_round_*.rpt $out_dir/trunk_last_*.rpt] {
+        file rename -force $report $out_dir/trial${round}_[file tail $report]
+    }
+    extract_routed $out_dir trial$round 1
+    file delete $out_dir/trial${round}_fast.spef
     set head_arrival [dict create]
     dict for {head pins} $head_leaf_pins {
         if {![string match clk_core_* $head]} continue
@@ -100,11 +106,6 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set first_arrival $head_arrival
 
-    # Keep the round's arrivals for reading against the routed tree
-    set handle [open $out_dir/balance_round_$round.txt w]
-    foreach {head arrival} $head_arrival { puts $handle [format {%s %.4f} $head $arrival] }
-    close $handle
-
     # Name the latest heads and the delay that they were given before
     set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $head_arrival] 0 5]
     puts "\[cts\] balance round $round: latest heads [join [lmap {head arrival} $latest {format {%s %.3f (chain %.2f)} $head $arrival [expr {[dict exists $asked $head] ? [dict get $asked $head] : 0}]}] {, }]"
@@ -112,14 +113,32 @@ for {set round 1} {$round <= 2} {incr round} {
     # Bring every head towards the latest
     set target [tcl::mathfunc::max {*}[dict values $head_arrival]]
     set fill [expr {$round == 1 ? $first_fill : 1.0}]
+    set added [dict create]
     foreach entry $head_inputs {
         lassign $entry name input
         set missing [expr {$fill * ($target - [dict get $head_arrival $name]) / $chain_scale}]
+        dict set added $name 0.0
         if {$missing > $balance_step} {
-            add_chain $input $missing $name
+            dict set added $name [add_chain $input $missing $name]
             dict set asked $name [expr {[dict exists $asked $name] ? [dict get $asked $name] + $missing : $missing}]
         }
     }
+
+    # Keep each head's trial arrival and its aim, which adds the new chain as the balance times it
+    # Heads are named in build order, so the file also gives each head's place and its leaf pins.
+    set handle [open $out_dir/balance_round_$round.txt w]
+    puts $handle "# head trial_ns chain_ns aim_ns x_um y_um leaf_pins"
+    foreach entry $head_inputs {
+        lassign $entry name input
+        set chain [expr {[dict get $added $name] * $chain_scale}]
+        set arrival [dict get $head_arrival $name]
+        lassign [[$input getInst] getLocation] x y
+        puts $handle [format {%s %.4f %.4f %.4f %.1f %.1f %s} $name $arrival $chain [expr {$arrival + $chain}] \
+            [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] \
+            [dict get $head_leaf_pins $name]]
+    }
+    close $handle
+    file copy -force $out_dir/balance_round_$round.txt $out_dir/balance_aims.txt
     puts [format {[cts] balance round %d: heads reach their leaves %.3f to %.3f ns (trial route), %d delay cells added} \
         $round [tcl::mathfunc::min {*}[dict values $head_arrival]] $target [expr {$chain_cells - $before}]]
     if {$chain_cells == $before} break

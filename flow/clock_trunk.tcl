@@ -48,11 +48,8 @@ set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set spine_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 
 # Put the ribs on the strips and on the channels between the context banks
-set rib_heights [list [expr {([lindex $core_box 1] + [lindex $context_boxes 0 1]) / 2}]]
-for {set index 1} {$index < [llength $context_boxes]} {incr index} {
-    lappend rib_heights [expr {([lindex $context_boxes $index-1 3] + [lindex $context_boxes $index 1]) / 2}]
-}
-lappend rib_heights [expr {([lindex $context_boxes end 3] + [lindex $core_box 3]) / 2}]
+source flow/trunk_lines.tcl
+set rib_heights [rib_heights]
 
 
 # Offer taps in the vertical channels and over the columns, and keep those clear of the SRAMs
@@ -315,9 +312,10 @@ foreach sinks $free_sinks {
 }
 
 # Sort each lane gate's registers to the tap sites, and give its Viterbi gate's registers heads of their own
-# A lane head at a far site has its gate copy drive the leaves, so it gets half the pins and span of the others,
-# which keeps the gate's load near 50 fF (0.28 ns of slew at the aged slow corner). Viterbi heads keep off the far
-# sites, since their gate copies already stand at the registers.
+# A lane head at a far site has its gate copy drive the leaves, so it gets at most three leaves' pins and half the
+# span of the others: a gate copy that drove four leaves over 47 fF read 0.398 ns at the aged slow corner, and one
+# with two leaves reads about 0.3 ns. Viterbi heads keep off the far sites, since their gate copies already stand at
+# the registers.
 set viterbi_gates {}
 foreach gate $lane_gates {
     set groups [lrepeat [llength $taps] {}]
@@ -338,7 +336,7 @@ foreach gate $lane_gates {
     set index 0
     foreach group $groups {
         if {[llength $group] && $index in $far_taps} {
-            add_heads lane $index $group $gate [expr {4 * $leaf_size}] [expr {$head_span / 2}]
+            add_heads lane $index $group $gate [expr {3 * $leaf_size}] [expr {$head_span / 2}]
         } elseif {[llength $group]} {
             add_heads lane $index $group $gate
         }
@@ -347,8 +345,10 @@ foreach gate $lane_gates {
 }
 
 # Build the trunk from the port: pin buffer, two centre buffers, a spine driver for each side of each rib, rib
-# drivers of at most rib_taps taps each, for the inner tap sites of a side together and for each outer site alone,
-# then the taps
+# drivers of at most rib_taps taps of one site each, then the taps
+# A rib driver serves one site only. Shared between the spine's site and the lane column's site 390 um out, seven rib
+# nets of rib 1 ran side by side over that length among the heads' nets, and the router moved one up and down the
+# band in met4 jogs until it read 0.412 ns.
 # A clkbuf_16 at the aged slow corner gives about 0.30 ns of output slew into 0.14 pF and 0.35 ns into 0.18 pF, and
 # routed trunk wire reads about 0.25 fF/um over cells (less over an SRAM), so a net that the router lengthens much
 # beyond 600 um of wire breaks the limit.
@@ -377,8 +377,8 @@ set inner_reach 500.0
 # The spine drivers of the strips' ribs sit outer_spine_step um towards them, which shares their 1 mm of spine
 # between the centre buffer's net and their own. The south one stands further out, because the centre buffers stand
 # south of the middle rib: its spine nets read up to 0.391 ns at the aged slow corner over 837 um, and the south
-# centre buffer's own net 0.19 ns.
-set outer_spine_step 200.0
+# centre buffer's own net 0.19 ns. At 200 um the north spine nets read 0.350 ns on release 1.2.
+set outer_spine_step 300.0
 set south_spine_step 330.0
 # The middle rib meets the spine at the centre buffers and spine drivers, where its rib drivers' wires jogged around
 # each other and its outer rib nets carried up to 1.5 times their reach in wire. Its outer and far units therefore
@@ -435,8 +435,7 @@ proc site_groups {index} {
 set rib_index 0
 foreach y $rib_heights {
     foreach side {west east} side_offset {-1 1} {
-        set inner {}
-        set outer {}
+        set sites {}
         foreach index [lsort -command {apply {{a b} {
             global taps spine_x
             expr {abs([lindex $taps $a 0] - $spine_x) < abs([lindex $taps $b 0] - $spine_x) ? -1 : 1}
@@ -445,14 +444,10 @@ foreach y $rib_heights {
             if {$tap_y != $y || ($side eq "west") != ($x < $spine_x)} continue
             set groups [site_groups $index]
             puts [format {[cts] tap site %.0f %.0f: %d heads on %d taps} $x $y [llength [concat {*}[lmap g $groups {lindex $g 1}]]] [llength $groups]]
-            if {abs($x - $spine_x) <= $inner_reach} {
-                lappend inner {*}$groups
-            } else {
-                lappend outer $groups
-            }
+            lappend sites $groups
         }
         set units {}
-        foreach groups [concat [expr {[llength $inner] ? [list $inner] : {}}] $outer] {
+        foreach groups $sites {
             for {set first 0} {$first < [llength $groups]} {incr first $rib_taps} {
                 lappend units [lrange $groups $first [expr {$first + $rib_taps - 1}]]
             }

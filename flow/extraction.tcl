@@ -2,7 +2,7 @@
 
 # Extract the routed layout at each corner in a process of its own, as sign-off does, and read it back
 # Every stage that judges routed timing goes through here: the balance trials, the routing stage and the ECO's rounds.
-proc extract_routed {out_dir name} {
+proc extract_routed {out_dir name {keep_layout 0}} {
     set layout $out_dir/${name}_extract.def
     write_def $layout
     set jobs {}
@@ -18,7 +18,7 @@ proc extract_routed {out_dir name} {
             error "extraction at the $corner corner failed: [string range $log end-1500 end]"
         }
     }
-    file delete $layout
+    if {!$keep_layout} { file delete $layout }
     foreach corner {slow fast} {
         read_spef -corner $corner $out_dir/${name}_$corner.spef
     }
