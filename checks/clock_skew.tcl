@@ -34,6 +34,7 @@ proc rising_arrival {clock name} {
 }
 
 # Measure each clock
+set sink_arrival [dict create]
 set report $check_dir/clock_skew.rpt
 file mkdir $check_dir
 set handle [open $report w]
@@ -48,6 +49,7 @@ foreach clock {clk_core clk_pkt} {
         if {$kind eq "sram"} { incr srams }
         set arrival [rising_arrival $clock $name]
         lappend arrivals [list $arrival $name $kind]
+        dict set sink_arrival $name $arrival
         puts $handle [format {%-8s %8.4f  %-8s %s} $clock $arrival $kind $name]
     }
     if {![llength $arrivals]} { fail "$clock reaches no register" }
@@ -71,6 +73,50 @@ foreach clock {clk_core clk_pkt} {
     lappend rows [list $clock [llength $arrivals] $latest $skew $verdict]
 }
 close $handle
+
+# Read each head against the balance's aim for it, at the aged slow corner in the functional mode
+# The aim is the last balance trial's arrival at the head's leaf outputs plus the chain that its round added. This
+# is a reading for the tree's record; the limits above are the check.
+set aims [expr {[info exists ::env(CHECK_AIMS)] ? $::env(CHECK_AIMS) : ""}]
+if {$aims ne "" && $corner eq "ss_100C_1v60_aged" && $mode eq "func"} {
+    if {![file exists $aims]} { fail "no balance aims at $aims" }
+    set block [ord::get_db_block]
+    set heads {}
+    set handle [open $aims]
+    while {[gets $handle line] >= 0} {
+        if {[string match "#*" $line]} continue
+        if {[llength $line] < 7} { fail "unreadable line in $aims: $line" }
+        set pins [lassign $line head trial chain aim x y]
+        set leaf_arrival [tcl::mathfunc::max {*}[lmap pin $pins {rising_arrival clk_core $pin}]]
+        set sinks {}
+        foreach pin $pins {
+            lassign [split $pin /] inst_name term
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { fail "no leaf $inst_name of $head" }
+            foreach iterm [[[$inst findITerm $term] getNet] getITerms] {
+                set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                if {[dict exists $sink_arrival $sink]} { lappend sinks [dict get $sink_arrival $sink] }
+            }
+        }
+        if {![llength $sinks]} { fail "no register under $head" }
+        lappend heads [list $head $x $y [llength $sinks] $aim $leaf_arrival [expr {$leaf_arrival - $aim}] \
+            [tcl::mathfunc::max {*}$sinks]]
+    }
+    close $handle
+    set handle [open $check_dir/clock_heads.rpt w]
+    puts $handle [format {%-18s %8s %8s %5s %8s %8s %8s %8s} head x_um y_um sinks aim_ns leaf_ns diff_ns sink_ns]
+    set off 0
+    foreach entry [lsort -real -decreasing -index 6 $heads] {
+        puts $handle [format {%-18s %8.1f %8.1f %5d %8.3f %8.3f %8.3f %8.3f} {*}$entry]
+        if {abs([lindex $entry 6]) > 0.05} { incr off }
+    }
+    close $handle
+    set diffs [lmap entry $heads {lindex $entry 6}]
+    puts [format {clock_skew: %d heads read against their balance aims, %.3f to %+.3f ns, %d more than 50 ps off (%s)} \
+        [llength $heads] [tcl::mathfunc::min {*}$diffs] [tcl::mathfunc::max {*}$diffs] $off $check_dir/clock_heads.rpt]
+}
+
+if {$aims eq ""} { puts "clock_skew: no balance aims given, heads not read" }
 
 # Print the table
 puts ""
