@@ -9,6 +9,7 @@ SCAN_NETLIST ?= $(PLACE_DIR)/$(DESIGN_TOP).v
 CLOCK_DB ?= $(BUILD)/cts/$(DESIGN_TOP).def
 CLOCK_PREROUTE ?= 0
 CLOCK_SPEF ?=
+CLOCK_AIMS ?= $(wildcard $(BUILD)/cts/balance_aims.txt)
 
 # Simulator, pinned to 4 threads
 SIM_TOOL = poppy
@@ -40,7 +41,7 @@ check_clock_slew:
 # Skew and insertion delay at the aged slow corner
 check_clock_skew:
 	@mkdir -p $(CHECK_DIR)
-	CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_DIR=$(CHECK_DIR) $(STA_RUN) checks/clock_skew.tcl
+	CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_AIMS=$(CLOCK_AIMS) CHECK_DIR=$(CHECK_DIR) $(STA_RUN) checks/clock_skew.tcl
 
 # Clock trunk layers, widths and rules
 check_clock_trunks:
