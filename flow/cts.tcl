@@ -77,6 +77,12 @@ proc rule_trunks {} {
 }
 rule_trunks
 
+# Keep every other net on met1 to met4 in the balance trials, as the routing stage does
+# Left free, the trials' global routes put signals on met5, and the far nets to the input channel came out 0.03 to
+# 0.07 pF heavier in both trials than on the routed tree, so the heads behind them ended 0.2 to 0.3 ns early.
+set others [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] ? [continue] : [get_nets [$net getName]]}}]
+hold_net_layers met1-met4 $others
+
 # Balance the heads, then rule the nets of the delay cells too
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
