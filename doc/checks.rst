@@ -104,7 +104,9 @@ checks/clock_skew.tcl reads the layout at the aged slow corner in the functional
 constraints' 5% derates. For each clock it reads the late arrival of the clock's rising edge at every register and SRAM clock
 pin that the clock reaches, also where the path inverts. The insertion delay is the latest arrival, and the skew is the latest
 less the earliest. Clock gates are not sinks. build/checks/clock_skew.rpt lists every arrival, and the log lists the SRAM clock
-pins.
+pins. Where the clock tree stage wrote its balance aims (build/cts/balance_aims.txt, passed as CHECK_AIMS), the check also
+reads every head's latest leaf output against the aim that the balance set for it and writes build/checks/clock_heads.rpt
+with the head's place, sinks and difference. That table is a reading for the tree's record and does not decide the check.
 
 Clock trunks
 ------------
@@ -134,6 +136,14 @@ The check also holds the outline to 1.5:1, the stager banks to R270 and the othe
 blockages, the pins' sides and layers, the flow's layer settings, the supply pins, and every scan flop to one chain of its own
 clock. checks/met5_use.tcl lists every net other than the supplies and the clock trunks with wire on met5 and fails if there is
 one.
+
+Power grid corridors
+--------------------
+
+The power grid stage (flow/power_grid.tcl) fails when any met5 shape of VPWR or VGND lies within 31 um of a clock rib
+line, and names each shape with its net, its box and the rib. The rib lines come from the same query of the context
+banks that the clock tree stage uses (flow/trunk_lines.tcl). With its strap moves and the corridor blockage taken out,
+which gives release 1.2's grid, the stage failed on ten shapes (runs/clock_tree_1_3.rst).
 
 ECO stage
 ---------
@@ -201,10 +211,11 @@ before diode pins were counted as loads.
 Status
 ------
 
-On the release 1.2 layout, with the parasitics of its recording run (runs/signoff_release_1_2.rst), the scan shift
-check passes: every chain shifts in exactly its length. The slew check passes at every corner and mode (0.350 ns at the
-aged slow corner on 30,850 pins, 0.207 ns typical, 0.152 ns fast). The skew check passes clk_core (4.456 ns insertion,
-0.560 ns skew) and clk_pkt (2.359 ns insertion, 0.520 ns skew). The trunk check finds no rule or layer fault on the 1,682
-trunk nets but 25 of their 22,668 pieces off the rule.
+On the release 1.3 layout, with the parasitics of its recording run (runs/signoff_release_1_3.rst), the scan shift
+check passes: every chain shifts in exactly its length. The slew check passes at every corner and mode (0.336 ns at the
+aged slow corner on 30,554 pins, 0.199 ns typical, 0.148 ns fast). The skew check passes clk_core (4.223 ns insertion,
+0.438 ns skew) and clk_pkt (2.308 ns insertion, 0.481 ns skew), and reads 151 of 339 heads more than 50 ps from the
+balance's aim. The trunk check finds no rule or layer fault on the 1,522 trunk nets but 3 of their 21,081 pieces off the
+rule.
 The floorplan check passes at 54.9%, and the met5 check finds no net other than the trunks on met5. Each miss stands in
 signoff/pending under its key, make signoff reports it as open, and make signoff fails.

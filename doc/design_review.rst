@@ -441,3 +441,87 @@ R12-5, and the work found the hazards H12-1 to H12-5.
      - Minor
      - Not fixed. Their slew is measured on every run against the 0.35 ns limit, and the 0.30 ns aim is listed as unmet.
      - The own clock slew check on the release layout.
+
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.2 passed clk_core skew, insertion and clock slew at thin margins and kept 25 trunk pieces off the rule, most of
+them on the far repeater nets to the input channel beside short power straps on the ribs' lines. The plan for release
+1.3 clears the power grid's met5 from the ribs' corridors, steadies the balance at the input channel's sites with the
+north spine drivers moved out, and takes back slew margin. Its review found R13-1 to R13-5, and the work found the
+hazards H13-1 to H13-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - The balance writes a round's arrivals before it adds that round's chains, so a head chained in the last round
+       moves by at least one cell after the last trial and fails a 50 ps test against that trial on a correct tree.
+     - Serious
+     - Each head is judged against its aim, the last trial's arrival plus the chain that the round added as the balance
+       timed it, with the routed arrivals read at the head's leaves in the own skew check.
+     - clock_heads.rpt of the own skew check; runs/clock_tree_1_3.rst (151 of 339 heads more than 50 ps off on the
+       release layout, not met).
+   * - R13-2
+     - The slew check fails only above 0.35 ns, which 1.2 met exactly, and routing alone moves a tree net by 0.04 ns.
+     - Serious
+     - Aim at 0.33 ns on every tree pin at the aged slow corner; north spine drivers 300 um out from the first run; the
+       nets that cannot get there are named.
+     - The own clock slew check and runs/clock_tree_1_3.rst (three pins of the pin buffer's net at 0.336 ns, named).
+   * - R13-3
+     - The pieces off the rule on ribs 1, 2 and 3 follow the distance of the full-width VPWR strap beside each rib (6.8,
+       14.4 and 21.3 um), so removing the VGND repair piece alone would not clear rib 1.
+     - Serious
+     - Every met5 shape of the grid, full-width straps too, is kept 31 um off every rib line; the full-width straps near a
+       rib move out to 35.8 um.
+     - The power grid stage's corridor check, seen to fail on release 1.2's grid (ten shapes); runs/clock_tree_1_3.rst.
+   * - R13-4
+     - A rib moved between the straps pushes its far repeater out of the channel and its far net past 700 um.
+     - Serious
+     - The ribs stay on their channels' midlines; the grid is moved instead.
+     - The clock tree stage's rib heights (unchanged) and the far nets' slews in the own clock slew check.
+   * - R13-5
+     - The trunk report gives no place, and the count moved from 2 to 25 across layouts of one tree, so one layout at
+       zero shows nothing.
+     - Serious
+     - Pieces are placed from the layout's wires and the router's marker files of the release layout and of both
+       balance trials, which the clock tree stage now keeps.
+     - runs/clock_tree_1_3.rst (three pieces left at the ends of channel straps; markers at power nets by round).
+   * - H13-1
+     - Full-width straps for the channels, 22 um off the ribs, cut the lane column's band around rib 1 to 41 um, and a
+       rib net there went up and down it in met4 jogs (0.385 ns, tree10).
+     - Serious
+     - Channel straps are left to pdngen's channel repair, placed beside the corridor's blockage inside the channel.
+     - runs/clock_tree_1_3.rst (tree10, tree11).
+   * - H13-2
+     - Two channel repair pieces of VGND met end to end at the corner of the stager and context channels of the middle
+       rib, 3.4 um apart in height, a met5 spacing fault that the router marks.
+     - Serious
+     - The power grid stage bridges same-net met5 ends that stop closer than the met5 spacing.
+     - The ECO's router marker report (zero) and sign-off's DRC.
+   * - H13-3
+     - A far lane head's gate copy drove four leaves over 47 fF and read 0.398 ns.
+     - Serious
+     - Far lane heads hold three leaves at most.
+     - The own clock slew check.
+   * - H13-4
+     - Rib drivers shared between the spine's site and the lane column's site put seven rib nets side by side over
+       390 um of rib 1, and one read 0.412 ns.
+     - Serious
+     - Each rib driver serves one site.
+     - The own clock slew check (runs/clock_tree_1_3.rst, tree12 and tree13).
+   * - H13-5
+     - The balance trials let signals route on met5, which the routing stage does not, and the far nets to the input
+       channel came out heavier in both trials than on the routed tree, so their heads ended 0.24 to 0.30 ns early
+       (skew 0.611 ns).
+     - Serious
+     - The trials hold every net but the trunk on met1 to met4, as the routing stage does. The trials still skip the
+       routing stage's SRAM input buffers and repairs, and the routed tree reads about 41 ps faster than the last trial
+       (not changed).
+     - The own skew check and clock_heads.rpt (runs/clock_tree_1_3.rst, tree13 and tree15).

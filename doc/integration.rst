@@ -9,9 +9,10 @@ specified in NILTAVA-DEMOD interface, and the budgets are derived in NILTAVA-DEM
 Most figures on this page come from the release 1.0 layout (commit ac6cd0a, which rebuilds the layout of commit
 ac914bf unchanged): from the recording run of the whole sign-off in the run record Whole sign-off of the release layout,
 from the project's own checks with that run's parasitics, and from make handoff on that layout. Release 1.1 (commit
-1af8562) changed the clock tree, the routing and one RTL module, and release 1.2 (commit 81a0d2f) the extraction and the
-clock tree; the rows and sections that name them were measured on their layouts (run records Whole sign-off of release
-1.1 and Whole sign-off of release 1.2), and the others were not measured again. Each table names its source. The block is 3,392 by 2,261 um.
+1af8562) changed the clock tree, the routing and one RTL module, release 1.2 (commit 81a0d2f) the extraction and the
+clock tree, and release 1.3 (commit 4dcde17) the power grid's met5 beside the clock ribs and the clock tree; the rows and
+sections that name them were measured on their layouts (run records Whole sign-off of release 1.1, 1.2 and 1.3), and the
+others were not measured again. Each table names its source. The block is 3,392 by 2,261 um.
 
 Views
 -----
@@ -73,7 +74,8 @@ Supply
 ------
 
 The supply pins are the block's horizontal met5 straps (one VPWR and one VGND every 84 um, most of them 3.2 um wide) where
-they meet the west and east edges. Connect the chip's grid to every strap at both edges, because the block's drop was judged with the supply
+they meet the west and east edges. From release 1.3 the four VPWR straps nearest the clock ribs stand 35.8 um from the rib
+lines (y 669.9, 1,166.64, 1,663.38 and 2,130.95 um) instead of on the 84 um pattern, so take the positions from the LEF. Connect the chip's grid to every strap at both edges, because the block's drop was judged with the supply
 fed there only.
 
 ===============================================  ================  =============================
@@ -111,20 +113,20 @@ with the mode; sign-off's figures are equal in all three modes.
 =================  ========  =================  ===========  ==========  ==========================
 Corner             Clock     Earliest register  Mean         Latest      Port registers (sign-off)
 =================  ========  =================  ===========  ==========  ==========================
-ss_100C_1v60_aged  clk_core  3.896 ns           4.201 ns     4.456 ns    4.001 ns (1.2)
+ss_100C_1v60_aged  clk_core  3.784 ns           4.001 ns     4.223 ns    3.811 ns (1.3)
 ss_100C_1v60       clk_core  3.652 ns           3.868 ns     4.107 ns    not run
 tt_025C_1v80       clk_core  2.027 ns           2.152 ns     2.290 ns    2.050 ns
 ff_n40C_1v95       clk_core  1.354 ns           1.445 ns     1.542 ns    1.376 ns
-ss_100C_1v60_aged  clk_pkt   1.839 ns           2.106 ns     2.359 ns    2.007 ns (1.2)
+ss_100C_1v60_aged  clk_pkt   1.828 ns           2.082 ns     2.308 ns    1.984 ns (1.3)
 ss_100C_1v60       clk_pkt   1.579 ns           1.652 ns     1.776 ns    not run
 tt_025C_1v80       clk_pkt   0.887 ns           0.934 ns     1.001 ns    0.889 ns
 ff_n40C_1v95       clk_pkt   0.602 ns           0.637 ns     0.683 ns    0.607 ns
 =================  ========  =================  ===========  ==========  ==========================
 
-The aged slow rows are release 1.2's, and the other corners release 1.0's, which were not measured again. On release 1.2
-clk_core's latest arrival, 4.456 ns at the aged slow corner, is within the specification's 4.5 ns, and its skew over
-every register and SRAM clock pin is 0.560 ns against 0.6 ns (0.520 ns for clk_pkt). Sign-off's port registers lie
-within 0.264 ns of their mean at the aged slow corner.
+The aged slow rows are release 1.3's, and the other corners release 1.0's, which were not measured again. On release 1.3
+clk_core's latest arrival, 4.223 ns at the aged slow corner, is within the specification's 4.5 ns, and its skew over
+every register and SRAM clock pin is 0.438 ns against 0.6 ns (0.481 ns for clk_pkt). Sign-off's port registers lie
+within 0.196 ns of their mean at the aged slow corner.
 
 Port timing
 -----------
@@ -225,20 +227,20 @@ Liberty     Setup, hold and clock to output of every port, rise and fall, at    
 Trunks      The project's clock trunk check on the same layout                  open            
 ==========  ==================================================================  ==============  ================================
 
-The trunk check fails on the release 1.2 layout (25 pieces of trunk nets off the rule), which signoff/pending lists, so make
+The trunk check fails on the release 1.3 layout (3 pieces of trunk nets off the rule), which signoff/pending lists, so make
 handoff shows it as open and still copies the report.
 
 What is not signed off
 ----------------------
 
-Release 1.2 is not signed off: the sign-off verdict is SIGNOFF OPEN. signoff/pending lists each miss with its figure:
+Release 1.3 is not signed off: the sign-off verdict is SIGNOFF OPEN. signoff/pending lists each miss with its figure:
 
 - The mutant check catches 24 of 30 mutants against the 85% needed (NILTAVA-DEMOD verification, Mutants).
-- 25 pieces of the clock trunk nets are drawn at the default width on met4 or met5, or below met4 away from a pin, 23
-  of them on two far repeater nets beside short met5 straps of the power grid.
+- 3 pieces of the clock trunk nets are drawn at the default width on met5, each at the end of a short met5 strap of
+  the power grid in a channel's mouth.
 
-Clock slew passes at 0.350 ns on the tree's pins at the aged slow corner, against 0.35 ns, with no margin (0.207 ns
-typical, 0.152 ns fast).
+Clock slew passes at 0.336 ns on the tree's pins at the aged slow corner, against 0.35 ns (0.199 ns typical, 0.148 ns
+fast).
 
 No signal net uses met5, which carries only the supply straps and the clock trunks. Keep the chip's met5 routing off the
 block's met5 shapes, which the LEF obstructs one by one.

@@ -552,6 +552,13 @@ The grid has met1 rails along the rows, met4 vertical straps and met5 horizontal
 join their vccd1 and vssd1 rails on met4 through vias. The block's supply pins are its met5 straps where they meet the west and
 east edges, and the static IR drop is judged with the supply fed there only.
 
+The met5 straps alternate VGND and VPWR every 84 um, except beside the clock ribs (see Clock structure). Each rib line has a
+corridor of 31 um on either side that holds no met5 of the grid, so that the rib's trunk nets can run at twice the width and
+spacing, and a strap that would fall in it is laid 35.8 um from the rib line instead. The met4 straps in a channel between two
+stacked SRAMs end at the SRAMs, so a channel that no met5 strap of a net crosses gets a short met5 strap of that net. Beside a
+rib it lies at the channel's edge, 34 to 41 um from the rib line. The power grid stage fails if any met5 shape of the grid lies
+in a corridor. Every SRAM keeps at least the via arrays to its rails that the regular pattern gives it.
+
 The specification sets each SRAM at 8 mW (an estimate), 88 mW for the eleven. The plan took the cells at about 62 mW, so it
 sized the grid for about 150 mW, or 83 mA at 1.8 V. Each rail may drop 2% (36 mV). The grid was sized for 1.5% (27 mV) at
 that power, which left 0.5% for the error in these estimates.
@@ -615,20 +622,21 @@ Level          Count  Placement and load
 Pin buffer     1      Beside the clk_core pin. Drives the met4 spine straight north to the centre buffers
 Centre buffer  2      On the spine 150 um south of the middle rib, one for the south half of the spine drivers and
                       one for the north half
-Spine driver   10     One a side and rib, at the middle rib (the north strip's 200 um and the south strip's 330 um
+Spine driver   10     One a side and rib, at the middle rib (the north strip's 300 um and the south strip's 330 um
                       towards them). Drives the spine to the rib
-Rib driver     54     At the spine, three taps at most each (on the middle rib, 250 um out along it for sites more
-                      than 500 um from the spine). Drives the met5 rib out to its taps, at most about 700 um
+Rib driver     53     At the spine, three taps of one site at most each (on the middle rib, 250 um out along it for
+                      sites more than 500 um from the spine). Drives the met5 rib out to its taps, at most about
+                      700 um
 Far repeater   19     Halfway between its rib driver and a tap site more than 700 um from the spine (600 um on the
                       strips), in place of the rest of the rib. Where that point falls on an SRAM, 30 um clear of it
                       on the spine side
-Tap            137    In the rows along the ribs, three heads at most, within 800 um of wire. A site on the spine has
+Tap            134    In the rows along the ribs, three heads at most, within 800 um of wire. A site on the spine has
                       its taps 60 um from it towards their heads
-Head           350    At the middle of its sinks: two clkbuf_16 (free registers), one at a far site, or a copy of
+Head           339    At the middle of its sinks: two clkbuf_16 (free registers), one at a far site, or a copy of
                       the lane gate (sdlclkp_4) with a clkbuf_16 behind it, two beside it for more than 96 pins
                       (gated registers). At a far site a lane head's gate copy drives its leaves itself
-Leaf           1,270  At the middle of up to 24 clock pins within 150 um, or beside a single SRAM clock pin; under
-                      a Viterbi head, a copy of the Viterbi gate beside up to six registers (171 copies)
+Leaf           1,283  At the middle of up to 24 clock pins within 150 um, or beside a single SRAM clock pin; under
+                      a Viterbi head, a copy of the Viterbi gate beside up to six registers (170 copies)
 =============  =====  ===========================================================================================
 
 The ribs lie on the two strips and on the three channels between the context banks. Taps are offered at seven columns (the
@@ -639,7 +647,7 @@ SRAM. The spine stands above the clk_core pin. A rib driver's net stays within a
 repeater halfway. The strips' ribs run over rows of cells, where met5 reads more capacitance, so on the strips the sites
 beyond 600 um (two thirds across the context column) are far too. A far site's heads give up one cell: a free head has one
 clkbuf_16 instead of two, and a lane head's gate copy drives its leaves with no buffer behind it. Such a lane head has at
-most 96 pins within 160 um, so the gate drives about 50 fF. Viterbi heads keep off far sites. Every register and SRAM clock
+most 72 pins (three leaves) within 160 um, because a gate copy that drove four leaves over 47 fF read 0.398 ns. Viterbi heads keep off far sites. Every register and SRAM clock
 pin therefore lies eight cells from the port.
 
 The middle rib crosses the spine where both centre buffers, the spine drivers and the middle rib's own drivers stand, and the
@@ -659,13 +667,16 @@ therefore balances the heads, on routed wires extracted as sign-off extracts the
 end, because the small input gate of a delay cell at the end of a long wire breaks the antenna rule, then clkdlybuf4s cells).
 Both rounds go by a trial route of the whole design, which is taken back. The first fills 70% of each head's gap, and the second
 measures what the chains gave and fills the rest, never asking more than the chain cells' listed delays, so that a head ends a
-little early rather than late and the latest head stays the latest. The tree builder is not used, because at this size it built
+little early rather than late and the latest head stays the latest. The trials hold every net but the trunk on met1 to met4,
+as the routing stage does, because signals on met5 in a trial made the trunk detour there. After each round the stage writes
+every head's aim, its trial arrival plus the chain that the round added, with its place and leaf pins
+(build/cts/balance_round_N.txt), and the own skew check reads the routed heads against it. The tree builder is not used, because at this size it built
 12 to 13 levels and 5.47 ns of insertion delay after routing.
 
 Every clock net that drives a clock buffer, inverter or clock gate is a trunk net, and only the leaf nets, which drive registers
 and macro clock pins alone, are not. Trunk nets run on met4 or met5 at twice the minimum width and spacing (met4 0.6 um wide and
-0.6 um apart, met5 3.2 um wide and 3.2 um apart). The met5 straps stand 84 um apart, which leaves the ribs and tap nets corridors
-of 80 um.
+0.6 um apart, met5 3.2 um wide and 3.2 um apart). The power grid keeps 31 um either side of every rib line free of met5
+(see Power), and a rib's nets and its tap and head nets spread over that corridor and the rows beyond it.
 
 The trunk is drawn before any signal net is routed, so that the signals route around a finished trunk:
 

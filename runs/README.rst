@@ -36,6 +36,8 @@ flow6        GDS, sign-off   +0.452      0      +0.065       0                  
 flow7        ECO             +0.500 (4)  0      +0.086 (4)   0                   0      release 1.1's    clock_tree_1_2.rst
 tree1-9      ECO             see record  0      see record   0                   0      release 1.1's    clock_tree_1_2.rst
 rel12        GDS, sign-off   +0.290      0      +0.084       0                   0      1.416 mm2 cells  signoff_release_1_2.rst
+tree10-15    ECO             see record  0      see record   0                   0      release 1.2's    clock_tree_1_3.rst
+rel13        GDS, sign-off   +0.250      0      +0.076       0                   0      1.421 mm2 cells  signoff_release_1_3.rst
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
 
 (2) The ECO stage's own extraction. (3) The routing stage's own extraction. (4) The ECO stage's extraction from
@@ -44,7 +46,7 @@ release 1.2 on, which equals sign-off's (extraction.rst).
 (1) These runs took the first path that the report returned, often a reset recovery path, so their slack figures are not
 comparable with real11. Route2, route7, route9, full1 and release figures are the whole sign-off's and route8's those of
 sign-off's layout checks, with extracted parasitics; their DRC column is the kit's deck. runs/signoff.csv holds the
-release 1.2 layout's figures (commit 81a0d2f, run rel12), written by the sign-off command's --record option.
+release 1.3 layout's figures (commit 4dcde17, run rel13), written by the sign-off command's --record option.
 
 The mutant check's results are in mutants.rst.
 
