@@ -1,6 +1,44 @@
 NILTAVA-DEMOD releases
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 4dcde17. It is release 1.2's RTL and bench with the power grid's met5 kept off the clock ribs and a
+clock tree rebuilt around them.
+
+What changed
+    * The power grid keeps 31 um either side of every clock rib line free of met5. The regular straps that would fall
+      there stand 35.8 um from the rib, and the short straps that pdngen gives a channel between two SRAMs lie at the
+      channel's edge instead of along its middle, where the rib runs. The stage fails on any met5 shape in a corridor
+      (runs/clock_tree_1_3.rst).
+    * The north spine drivers stand 300 um out, far lane heads hold three leaves at most, and each rib driver serves one
+      tap site.
+    * The balance trials keep every net but the trunk on met1 to met4, as the routing stage does, which removed the
+      trials' detours of the far nets to the input channel. Each balance round writes every head's aim with its place
+      and leaf pins, the trials keep their parasitics, layouts and marker files, and the own skew check reads the routed
+      heads against their aims (build/checks/clock_heads.rpt).
+
+The release run
+    From a clean checkout of 4dcde17 with an empty build folder, ``make signoff SIGNOFF_ARGS="--record -j 14"`` built the
+    layout and ran the whole sign-off (SIGNOFF OPEN, 28 checks passed, the mutant check open) and the own checks, which
+    pass but for the trunk report. ``make signoff SIGNOFF_ARGS="--release -j 14"`` on the same checkout, with the
+    recorded runs/signoff.csv, ended SIGNOFF FAIL, 29 passed, failed: the mutant check alone (nothing may stay open under
+    --release), with the record check passing, and ``make handoff`` built and checked the views.
+    runs/signoff_release_1_3.rst keeps the excerpts.
+
+What is signed off
+    Nothing as a whole. 28 checks of the sign-off command pass (setup +0.250 ns, hold +0.076 ns, IR drop 0.257%, DRC, LVS,
+    antenna and the rest), and so do the own checks of the floorplan (54.9%), met5 use, the scan shift, the reset
+    simulation, clock slew (0.336 ns at the aged slow corner against 0.35) and clk_core skew (0.438 ns against 0.6, 4.223 ns
+    of insertion against 4.5), and make handoff's view checks.
+
+What stays open
+    signoff/pending lists each with its figure and attempts: the mutant check (24 of 30) and 3 trunk pieces off the rule
+    (25 on release 1.2), each at the end of a channel strap of the power grid, on tap and head nets. The pin buffer's net
+    reads 0.336 ns of slew, over the 0.33 ns aim, and 151 of 339 heads lie more than 50 ps from the balance's aim (the
+    routed tree runs about 41 ps faster than the last trial).
+
 Release 1.2
 -----------
 
