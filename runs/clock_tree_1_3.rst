@@ -25,7 +25,9 @@ tree15     tree13, other nets on met1 to met4 in the       0.438     4.223      
            balance trials (release 1.3)
 =========  ==============================================  ========  =========  ==========  ==========  ========
 
-Setup is the ECO stage's worst clk_core slack at the aged slow corner.
+Setup is the ECO stage's worst clk_core slack at the aged slow corner. Tree15 is the release 1.3 layout (commit
+4dcde17), whose clean recording run repeated its ECO layout byte for byte (signoff_release_1_3.rst). Tree13's layout
+was also rebuilt from a clean checkout of its commit and came out identical. Tree14 was not kept.
 
 Trunk pieces at the power grid
 ------------------------------
