@@ -39,3 +39,8 @@ proc repair_setup_in_place {args} {
 proc repair_hold_in_place {args} {
     repair_timing -hold {*}$args -skip_cell_moves
 }
+
+# Count opens, dead ends, rings and joints by metal alone, listing every one
+proc wiring_faults {} {
+    check_wiring -verbose
+}
