@@ -249,4 +249,4 @@ if {$routed < [llength $trunks]} {
     puts "FAIL: clock trunks, [expr {[llength $trunks] - $routed}] of [llength $trunks] trunk nets not routed"
     exit 1
 }
-puts "PASS: clock trunks on [join $trunk_layers { and }] at twice the least width and spacing"
+puts "PASS: clock trunks on [join $trunk_layers { and }] at twice the least width, under a rule of twice the least spacing"

@@ -123,8 +123,9 @@ is a trunk net, as the specification defines it. For each trunk net it checks th
   pin's own layer, and any other piece below met4 is a fault.
 
 On a layout that is not yet routed the check fails, because the wires cannot be measured. With CHECK_PREROUTE=1 it checks only
-the rules and the router's layers and says so in its PASS line. The spacing is checked through the rule, which the router must
-honour, and not measured on the wires. build/checks/clock_trunks.rpt lists every piece of every routed trunk net with its
+the rules and the router's layers and says so in its PASS line. The spacing is checked through the rule and not measured on the
+wires. The router does not always keep it: its rule check on the release 1.3 and 1.4 layouts warns of 27 places where
+metal lies inside a trunk net's doubled spacing (DRT-9801), which this check does not see (runs/metal_eco_1_4.rst). build/checks/clock_trunks.rpt lists every piece of every routed trunk net with its
 layer, width, length and verdict (rule, access or FAULT). make handoff copies it as the hand-off's trunk report.
 
 Floorplan, scan and met5 use
