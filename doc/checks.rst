@@ -183,6 +183,35 @@ in every net's capacitance and resistance, and the clock arrivals that the stage
 with sign-off's parasitics (runs/extraction.rst). Up to release 1.1 the stage used the layout tool's own extractor,
 which read the clock 87 to 389 ps late.
 
+Metal ECO stage
+---------------
+
+``make metal-eco`` runs the metal-only ECO of release 1.4 on the ECO stage's layout and writes build/metal_eco with its
+DEF, netlist and SPEF files; ``make metal-eco-gds`` merges its GDS. Before it edits anything, eco/layout_digest.py holds
+the start to eco/start.digest: a SHA-256 each of the cells with their places and orientations, the wires of every net
+and the special wires. It failed once on a start with one cell moved by 0.46 um and once on a start with one met2 segment
+lengthened by 0.46 um. eco/trunk_fix.py then applies eco/trunk_edits.txt and fails on a listed statement that does not
+stand exactly once in its net.
+
+On the edited layout the stage counts opens, dead ends, rings and joints by metal alone and stops on any (23 faults on a
+layout with one met5 segment of a trunk net removed), runs the router's rule check over the whole layout (one marker on a
+layout with a tapered trunk piece widened in place), checks antennas, counts the grid's via4 arrays and cuts, extracts
+both corners and prints the slack lines that ``make flow-gate`` reads. ``make metal-eco-arrivals`` compares the arrival
+at every register and SRAM clock pin with the start's at max, nom and min RC, and ``make metal-eco-pictures`` draws
+each edited place before and after.
+
+The ECO's sign-off configuration adds the frozen check and goals of no cell added, removed, resized or moved and exactly
+the edited nets rerouted; with one of the three nets left unedited it failed on the frozen check's except list and the
+nets_rerouted goal (runs/metal_eco_1_4.rst).
+
+Hand-off met5 shapes
+--------------------
+
+make handoff writes release 1.3's abstract from the ECO's start and checks/handoff_met5.py compares every met5
+rectangle of the two abstracts. It lists each removed and added rectangle with the edited net that it overlaps (the
+box of the net's edited wires grown by 5 um), and fails if one overlaps none. It failed on a release 1.4 abstract with
+one rectangle at the west edge made 0.4 um wider.
+
 Deliberate faults
 -----------------
 
@@ -212,11 +241,10 @@ before diode pins were counted as loads.
 Status
 ------
 
-On the release 1.3 layout, with the parasitics of its recording run (runs/signoff_release_1_3.rst), the scan shift
+On the release 1.4 layout, with the parasitics of its recording run (runs/signoff_release_1_4.rst), the scan shift
 check passes: every chain shifts in exactly its length. The slew check passes at every corner and mode (0.336 ns at the
 aged slow corner on 30,554 pins, 0.199 ns typical, 0.148 ns fast). The skew check passes clk_core (4.223 ns insertion,
 0.438 ns skew) and clk_pkt (2.308 ns insertion, 0.481 ns skew), and reads 151 of 339 heads more than 50 ps from the
-balance's aim. The trunk check finds no rule or layer fault on the 1,522 trunk nets but 3 of their 21,081 pieces off the
-rule.
-The floorplan check passes at 54.9%, and the met5 check finds no net other than the trunks on met5. Each miss stands in
-signoff/pending under its key, make signoff reports it as open, and make signoff fails.
+balance's aim. The trunk check finds no rule or layer fault on the 1,522 trunk nets and no piece off the rule among their
+21,074 pieces (3 on release 1.3). The floorplan check passes at 54.9%, and the met5 check finds no net other than the
+trunks on met5. make signoff still fails, on the sign-off verdict, because the mutant check stays open.

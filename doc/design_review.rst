@@ -525,3 +525,81 @@ hazards H13-1 to H13-5.
        routing stage's SRAM input buffers and repairs, and the routed tree reads about 41 ps faster than the last trial
        (not changed).
      - The own skew check and clock_heads.rpt (runs/clock_tree_1_3.rst, tree13 and tree15).
+
+Review of the release 1.4 plan
+------------------------------
+
+Release 1.4 is a metal-only ECO on release 1.3's routed layout that redraws the three trunk nets left at the default
+width, with its own sign-off configuration and a frozen table. Its review found R14-1 to R14-5, and the work found the
+hazards H14-1 to H14-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-1
+     - A frozen table that lists only the changed layers (met5, via4) fails on a correct fix and never compares met1 to
+       met3, where a router moves neighbours.
+     - Serious
+     - frozen.layers lists every routing and cut layer, li1 to met5 and mcon to via4, and frozen.except names exactly
+       the three trunk nets, with its reason.
+     - Sign-off frozen: 20 items pass with 3 nets excepted; with one net's edits left out the except entry matches no
+       change and the check fails (runs/metal_eco_1_4.rst).
+   * - R14-2
+     - Pulling a channel strap's end back by the 3.2 um that the trunk needs removes its only joint to the full-height
+       mouth strap, and check_power_grid would still pass.
+     - Serious
+     - The grid is left as it is. The trunk moves instead: each net keeps 3.2 um from the strap's end at full width.
+     - Sign-off frozen (VGND and VPWR unchanged on every layer), the ECO's via4 count (1,261 arrays, 3,415 cuts, as on
+       1.3) and sign-off ir (0.257% and 0.223%, as on 1.3).
+   * - R14-3
+     - Pointing files.synth at the ECO's netlist makes equivalence compare a netlist with itself.
+     - Serious
+     - files.synth stays at the synthesized netlist; files.def and files.gds point at the ECO's layout, whose netlist goes
+       to make equivalence and the scan shift check.
+     - Sign-off equiv (24,544 registers proved against synthesis), make equivalence and the scan shift check on the ECO's
+       netlist.
+   * - R14-4
+     - The flow's reroute of edited trunk nets frees all 1,522 trunk nets, and a rib net beside rib 1's west site moved
+       in tree10 and read 0.385 ns.
+     - Serious
+     - No router runs. eco/trunk_edits.txt lists the wire statements that leave and join the three nets, and every other
+       net keeps its wires.
+     - Sign-off frozen (no other net changed) and make metal-eco-arrivals (every clock pin at every corner before and
+       after, runs/metal_eco_1_4.rst).
+   * - R14-5
+     - Widening a piece moves the edges of the hand-off LEF's met5 shapes, under routes that the chip may lay between
+       them, while the LEF check compares a LEF only with its own layout.
+     - Serious
+     - make handoff writes release 1.3's LEF from the ECO's start and compares every met5 rectangle with release 1.4's;
+       a changed rectangle away from the edited nets fails.
+     - The hand-off met5 check, seen to fail on a rectangle widened elsewhere; the changed rectangles are listed in the
+       integration notes and the release note.
+   * - H14-1
+     - The start of an ECO can drift from the released layout if any script before it changes, and the ECO would then
+       apply its edits to another layout.
+     - Serious
+     - The stage stops unless the start's cells, wires and special wires match eco/start.digest.
+     - eco/layout_digest.py, seen to fail on one cell moved and one wire changed (runs/metal_eco_1_4.rst).
+   * - H14-2
+     - Moving a step 3.4 um in height on met5 leaves a 0.2 um notch between the two pieces of one net, which the deck
+       counts as a spacing fault.
+     - Serious
+     - Each new step keeps 3.6 um or more between a net's own met5 pieces, or moves the step instead of the piece.
+     - The ECO's router check (zero markers) and sign-off's DRC.
+   * - H14-3
+     - A wire edit that drops a joint leaves an open that neither the router's rule check nor the trunk report sees.
+     - Serious
+     - The stage counts opens, dead ends, rings and joints on every net and stops on any.
+     - The wiring check, seen to find 23 faults with one met5 segment removed; sign-off routing and LVS (no open).
+   * - H14-4
+     - The trunk report measures width, not spacing, and the router's rule check warns of 27 places where metal lies
+       inside a trunk net's doubled spacing on release 1.3 and 1.4 alike (15 pairs of nets on met5 at 1.8 to 2.3 um).
+     - Moderate
+     - None in this release; the places are listed for the next base.
+     - The router's warning DRT-9801 in the ECO's rule check (runs/metal_eco_1_4.rst). Open.

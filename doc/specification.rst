@@ -559,6 +559,20 @@ stacked SRAMs end at the SRAMs, so a channel that no met5 strap of a net crosses
 rib it lies at the channel's edge, 34 to 41 um from the rib line. The power grid stage fails if any met5 shape of the grid lies
 in a corridor. Every SRAM keeps at least the via arrays to its rails that the regular pattern gives it.
 
+A channel strap ends in the channel's mouth on the full-height met4 mouth strap of its net (VGND at x 1,284.52 to
+1,285.72 um for the context channels, VPWR at x 2,754.52 to 2,755.72 um for the survivor channel). Its end via is its only
+joint at that end, so the end stays where it is, and the trunk keeps clear of it instead: no trunk wire may come within
+3.2 um of a channel strap's end, so a trunk wire's centre line stays 4.8 um (the spacing plus half the trunk's width) from
+the end and from the strap's edges near it. On release 1.3 the routing stage's widening rounds met three strap ends in this
+way and tapered the trunk there. Release 1.4 moved those three trunk nets by a metal-only ECO and left the grid as it was
+(NILTAVA-DEMOD run records, Metal ECO for release 1.4).
+
+At the next base, the power grid stage would lay a met5 obstruction over each channel strap's end zone, from the end to
+3.2 um past it and 3.2 um above and below the strap's edges, and the routing stage would remove it only after the trunk's
+widening rounds, as it does with the corridors. The trunk then takes its steps outside the zone from its first route,
+and a round cannot meet a strap end. The base's stages stay unchanged in release 1.4, because a change there moves every
+later stage.
+
 The specification sets each SRAM at 8 mW (an estimate), 88 mW for the eleven. The plan took the cells at about 62 mW, so it
 sized the grid for about 150 mW, or 83 mA at 1.8 V. Each rail may drop 2% (36 mV). The grid was sized for 1.5% (27 mV) at
 that power, which left 0.5% for the error in these estimates.
@@ -701,7 +715,10 @@ The ECO draws again, in the same way, every trunk net whose wire it removes, and
 The balance trials of the clock tree stage route as the routing stage does, so the heads are balanced on the trunk's final form.
 The clock trunk report measures the layer and width of every piece of every trunk net against the rule. Below met4 a piece
 counts as pin access when it lies within 10 um of a pin of its net, where the router must leave the trunk layers to reach the
-pin's own layer.
+pin's own layer. On release 1.4's layout it finds no piece off the rule. Its three last pieces, met5 steps of 1.6 um at
+channel strap ends, were redrawn at full width by the metal-only ECO of release 1.4, which changed those three nets alone.
+The report does not measure spacing. The router's rule check warns of 27 places where metal lies inside a trunk net's
+doubled spacing, on release 1.3 and 1.4 alike, and these stay open.
 
 clk_pkt enters at the south edge below the output column. Its pin buffer drives one tap at the middle of its 172 sinks, which
 drives the leaves through buffers of four loads each, under the same trunk rule.
