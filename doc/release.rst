@@ -1,6 +1,68 @@
 NILTAVA-DEMOD releases
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 3e50361. It is release 1.3's layout with the wires of three clock trunk nets redrawn by a
+metal-only ECO. Release 1.3's RTL, flow and scripts are unchanged, so make rebuilds its routed layout, the ECO's start,
+byte for byte.
+
+What changed
+    * ``make metal-eco`` checks its start against eco/start.digest and stops if the cells, wires or special wires
+      differ, then applies the wire edits of eco/trunk_edits.txt to three nets: clk_core_tap_1433_634_23_net and
+      clk_core_head47_second_net at the context channel's mouth (x 1,286 um, ribs 1 and 2) and
+      clk_core_tap_2762_634_50_net at the survivor channel's mouth (x 2,756 um). Each had a met5 step of 1.6 um beside
+      the end of a channel strap of the power grid, and each now keeps 3.2 um from the strap's end at the trunk's full
+      width. No cell, supply wire or other net changes (runs/metal_eco_1_4.rst).
+    * signoff/niltava_demod_eco.toml signs off the ECO's layout. It includes the locked limits unchanged, keeps the
+      synthesized netlist as the reference of equivalence, and adds a frozen table over every routing and cut layer with
+      the three nets excepted, and goals of no cell added, removed, resized or moved and exactly three nets rerouted.
+      make ci, make signoff and make handoff take the ECO's layout; its netlist goes to make equivalence, the scan shift
+      check and the reset simulation.
+    * make handoff writes release 1.3's abstract too and compares the met5 rectangles of both. These changed, in um:
+
+      ========  =======================================  ==============================================
+      Change    Rectangle (x1, y1, x2, y2)               Place
+      ========  =======================================  ==============================================
+      removed   564.410, 595.100, 1345.740, 598.300      rib 1 strap merged with its tap's trunk
+      removed   1269.380, 584.900, 1290.060, 588.100     rib 1 tap's trunk at y 586.5
+      added     564.410, 595.100, 1285.830, 598.300      rib 1 strap alone
+      added     1269.380, 584.900, 1313.980, 588.100     rib 1 tap's trunk at y 586.5
+      added     1310.780, 595.100, 1345.740, 598.300     rib 1 tap's trunk at y 596.7
+      removed   1238.100, 1101.700, 1287.660, 1104.900   head 47's trunk at y 1,103.3
+      removed   1287.660, 1094.900, 1290.060, 1104.900   head 47's step at x 1,288.46
+      removed   1290.060, 1094.900, 1313.060, 1098.100   head 47's trunk at y 1,096.5
+      added     1238.100, 1101.700, 1290.080, 1104.900   head 47's trunk at y 1,103.3
+      added     1290.080, 1094.900, 1293.280, 1104.900   head 47's step at x 1,291.68
+      added     1293.280, 1094.900, 1313.060, 1098.100   head 47's trunk at y 1,096.5
+      removed   2554.620, 856.900, 2757.820, 860.100     survivor tap's trunk at y 858.5
+      removed   2757.820, 856.900, 2760.220, 866.900     survivor tap's step at x 2,758.62
+      removed   2760.220, 863.700, 2778.620, 866.900     survivor tap's trunk at y 865.3
+      added     2554.620, 856.900, 2778.620, 860.100     survivor tap's trunk at y 858.5
+      ========  =======================================  ==============================================
+
+The release run
+    From a clean checkout of 3e50361 with an empty build folder, ``make signoff SIGNOFF_ARGS=--record`` built the
+    layout, checked the metal ECO's start against its digest (equal), ran the ECO and the whole sign-off of its layout
+    (SIGNOFF OPEN, 29 checks passed, the mutant check open) and the own checks, which all pass. ``make signoff
+    SIGNOFF_ARGS=--release`` on the same checkout, with the recorded runs/signoff.csv, ended SIGNOFF FAIL, 30 passed,
+    failed: the mutant check alone, with the record check passing, and ``make handoff`` built and checked the views.
+    runs/signoff_release_1_4.rst keeps the excerpts.
+
+What is signed off
+    Nothing as a whole. 30 checks of the sign-off command pass on the release run (the frozen check and the ECO's
+    goals among them; setup +0.250 ns, hold +0.076 ns, IR drop 0.257%, DRC, LVS, antenna and the rest), and so do the
+    own checks of the floorplan (54.9%), met5 use, the scan shift, the reset simulation, clock slew (0.336 ns at the
+    aged slow corner against 0.35), clk_core skew (0.438 ns against 0.6, 4.223 ns of insertion against 4.5) and the
+    trunk report (no piece off the rule), and make handoff's view checks.
+
+What stays open
+    signoff/pending lists the mutant check (24 of 30) with its figure and attempts. The router's rule check warns of 27
+    places where metal lies inside a trunk net's doubled spacing, on release 1.3 and 1.4 alike, which the trunk report
+    does not measure. The pin buffer's net reads 0.336 ns of slew, over the 0.33 ns aim, and 151 of 339 heads lie more
+    than 50 ps from the balance's aim, as on release 1.3.
+
 Release 1.3
 -----------
 

@@ -38,6 +38,10 @@ tree1-9      ECO             see record  0      see record   0                  
 rel12        GDS, sign-off   +0.290      0      +0.084       0                   0      1.416 mm2 cells  signoff_release_1_2.rst
 tree10-15    ECO             see record  0      see record   0                   0      release 1.2's    clock_tree_1_3.rst
 rel13        GDS, sign-off   +0.250      0      +0.076       0                   0      1.421 mm2 cells  signoff_release_1_3.rst
+eco14        metal ECO,      +0.250      0      +0.076       0                   0      release 1.3's    metal_eco_1_4.rst
+             sign-off
+rel14        metal ECO,      +0.250      0      +0.076       0                   0      1.421 mm2 cells  signoff_release_1_4.rst
+             GDS, sign-off
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
 
 (2) The ECO stage's own extraction. (3) The routing stage's own extraction. (4) The ECO stage's extraction from
@@ -46,7 +50,9 @@ release 1.2 on, which equals sign-off's (extraction.rst).
 (1) These runs took the first path that the report returned, often a reset recovery path, so their slack figures are not
 comparable with real11. Route2, route7, route9, full1 and release figures are the whole sign-off's and route8's those of
 sign-off's layout checks, with extracted parasitics; their DRC column is the kit's deck. runs/signoff.csv holds the
-release 1.3 layout's figures (commit 4dcde17, run rel13), written by the sign-off command's --record option.
+figures of both sign-off configurations, written by the sign-off command's --record option: the rows named niltava_demod
+those of the release 1.3 layout (commit 4dcde17, run rel13), and the rows named niltava_demod_eco those of the metal
+ECO's layout (release 1.4, commit 3e50361, run rel14).
 
 The mutant check's results are in mutants.rst.
 
