@@ -152,7 +152,7 @@ Every answer has an answer cycle A, which sets its place in the read-back path. 
 
 One lane-state read can be pending in the block. It is pending from the cycle of its request through cycle A + 1. Another lane-state read of a served channel that arrives in this span is answered at once with refused set, and sets read_refused in status. The first one that arrives in cycle A + 2 or later is accepted. A tlast that realigns the input in a cycle of the span drops the pending read, which then gets no answer and sets no status bit. This includes a lane-state read that arrives in the cycle of the tlast itself, and a lane-state read that arrives in the next cycle is accepted.
 
-Read-back path. Every answer enters an answer buffer of 20 entries in clk_core cycle A + 4. In every cycle in which the buffer holds an answer that entered in an earlier cycle, it hands its oldest one to the read-back queue, except in the cycles in which s_axis carries a word whose index is 3 modulo 4, because those cycles write decisions into the reorder buffer. Let P be the cycle in which an answer is handed on. The queue holds 128 words. The clk_pkt side can take the answer from the third clk_pkt edge after the end of cycle P + 2. On each clk_pkt edge at which no decision packet is open and no released decision word waits or is being read, it takes the oldest queued answer. The beat's m_axis_tvalid rises on the third clk_pkt edge after the one that takes it, and the queue word is free again from the third clk_core cycle that begins after the edge on which tvalid rises. Where edges of the two clocks nearly coincide, a crossing can take one edge more.
+Read-back path. Every answer enters an answer buffer of 20 entries in clk_core cycle A + 4. In every cycle in which the buffer holds an answer that entered in an earlier cycle, it hands its oldest one to the read-back queue, except in the cycles in which s_axis carries a word whose index is 3 modulo 4 (in cycles X + 1 and X + 2 after a realignment in cycle X, the index that the word would have had without the cut), because those cycles write decisions into the reorder buffer. Let P be the cycle in which an answer is handed on. The queue holds 128 words. The clk_pkt side can take the answer from the third clk_pkt edge after the end of cycle P + 2. On each clk_pkt edge at which no decision packet is open and no released decision word waits or is being read, it takes the oldest queued answer. The beat's m_axis_tvalid rises on the third clk_pkt edge after the one that takes it, and the queue word is free again from the third clk_core cycle that begins after the edge on which tvalid rises. Where edges of the two clocks nearly coincide, a crossing can take one edge more.
 
 Pair i of an output frame is released in the cycle in which s_axis carries word 2i of the input frame, and each of the 64 words is read on clk_pkt even when it is not sent. In every frame in which release runs, answers therefore wait from the third clk_pkt edge after the end of the cycle of word 0 until the seventh clk_pkt edge after the end of the cycle of word 126.
 

@@ -313,6 +313,7 @@ class Block:
         self.pending = None
         self.entering = {}
         self.buffer = []
+        self.recent_words = [None] * 3
         self.stager = {}
         self.skip_words = 0
         self.in_flight = []
@@ -378,6 +379,7 @@ class Block:
                 self.count = 0
                 self.frame = 0
                 self.frame_started()
+            self.recent_words = self.recent_words[1:] + [None]
             self.cycle += 1
             return
 
@@ -428,6 +430,7 @@ class Block:
                 if configuration and opcode == OP_WRITE_GLOBAL and (data >> 16) & 0x3F == 2 and data & STATUS_ALIGN:
                     self.align_unsure = True
         self.stager.setdefault(frame, [0] * FRAME_CYCLES)[k] = sample
+        self.recent_words = self.recent_words[1:] + [k]
 
         if valid and last and k != FRAME_CYCLES - 1:
             self.status |= STATUS_ALIGN
@@ -438,7 +441,9 @@ class Block:
                 self.next_frame()
         self.cycle += 1
 
-    # Enter this cycle's answer into the buffer and hand the oldest one on
+    # Enter this cycle's answer into the buffer and hand the oldest one on. A decision write takes
+    # the buffer's port three cycles after a word of index 0 modulo 4, so for two cycles after a
+    # cut the port follows the count as it ran before the cut.
     def read_back_path(self, word):
         answer = self.entering.pop(self.cycle, None)
         entered = None
@@ -448,7 +453,9 @@ class Block:
                     side.overflow = True
             else:
                 entered = answer
-        if word % 4 != 3 and self.buffer:
+        earlier = self.recent_words[0]
+        decision_write = earlier is not None and earlier % 4 == 0
+        if not decision_write and self.buffer:
             oldest = self.buffer.pop(0)
             for side in self.sides:
                 side.hand_on(oldest, self.cycle)
@@ -491,7 +498,7 @@ class Block:
 
         self.stop_output("realign", self.cycle)
         self.realign_cut = self.cycle
-        self.entry_open_until = self.cycle + 1
+        self.entry_open_until = self.cycle + 2
         self.output_restart = self.frame + REALIGN_RESTART_FRAMES
         self.restart_floor = self.output_restart
         self.next_frame()
