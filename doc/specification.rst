@@ -364,7 +364,6 @@ Crossings
     Read-back write pointer (Gray)            clk_core to clk_pkt  Answers waiting in the read-back queue
     Read-back read pointer (Gray)             clk_pkt to clk_core  Queue words that the reader has sent
     Core reset request and acknowledgement    both ways            Output path handshake after rst_core_n
-    Packet reset request and acknowledgement  both ways            Output path handshake after rst_pkt_n
     ========================================  ===================  ======================================
 
     Each path into a synchroniser's first stage is bounded by set_max_delay -ignore_clock_latency of one clk_core period (9.766
@@ -379,24 +378,25 @@ Resets
     rst_core_n clears the clk_core logic and rst_pkt_n the clk_pkt logic. Only rst_pkt_n clears clk_pkt flops asynchronously, so
     a core reset changes m_axis only on clk_pkt edges, while a packet reset sets all of m_axis to 0 at once. What each reset does at the ports is in NILTAVA-DEMOD interface, Resets.
 
-    The output path resets through a handshake, so that no pointer is cleared while the other side still acts on it:
+    A core reset stops the output path through a handshake, so that no pointer is cleared while the other side still acts on it:
 
-    1. A core reset freezes the pointers on the clk_core side and sends a request into clk_pkt through a synchroniser. The reader
-       stops on a clk_pkt edge, and m_axis_tvalid falls there. A packet reset clears the clk_pkt side at once and sends its
-       request into clk_core, where release stops.
-    2. The side that received the request clears its pointers and acknowledges through a synchroniser. The requesting side clears
-       its own pointers when the acknowledgement arrives. While the handshake runs, neither side acts on the pointers it
-       receives.
-    3. The output path stays in reset until the handshake has completed and both resets are released. Release restarts at the
-       next frame boundary, with the first output frame whose words were all written after the reset. Decisions that fall due
-       before then, and read-back answers, are dropped. Either reset empties the answer buffer at once, and the queue is
-       emptied when the pointers are cleared.
+    1. The core reset freezes the pointers on the clk_core side and sends a request into clk_pkt through a synchroniser. The
+       reader stops on a clk_pkt edge, and m_axis_tvalid falls there.
+    2. The clk_pkt side clears its pointers and acknowledges through a synchroniser. The clk_core side clears its own pointers
+       when the acknowledgement arrives. While the handshake runs, neither side acts on the pointers it receives.
+    3. The output path stays in reset until the handshake has completed and both resets are released. Release restarts with
+       the output frame that NILTAVA-DEMOD interface, Resets, gives. Decisions that fall due before then, and read-back answers,
+       are dropped. The answer buffer is emptied at once, and the queue when the pointers are cleared.
+
+    A packet reset needs no handshake. It clears the pointers of both sides at once, those of the clk_core side through a reset
+    synchroniser of its own. A second synchroniser, shared with rst_core_n, empties the answer buffer and stops release. The
+    reader then waits until the stop request has fallen.
 
     A reset must stay low for at least 3 clk_pkt cycles plus 3 clk_core cycles. The request needs up to 3 cycles of the
     receiving clock to be captured (one cycle to the first sampling edge and two synchroniser stages), and the acknowledgement
     needs up to 3 cycles of the first clock to return. With 3 x 16.0 ns + 3 x 9.766 ns = 77.3 ns, the minimum is 80 ns. Every
-    reset of that length completes the handshake while it is still asserted, so it ends in the same state whatever the phase of
-    the clocks. Both clocks must run during a reset.
+    core reset of that length completes the handshake while it is still asserted, so it ends in the same state whatever the
+    phase of the clocks. Both clocks must run during a reset.
 
 Scan
     Every flop is on a scan chain. There are eight chains. Chains 0 to 6 hold the clk_core flops and chain 7 the clk_pkt flops,
