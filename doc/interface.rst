@@ -48,7 +48,7 @@ tdata bits    Sample word (tuser[7] = 0)
 
 s_axis_tuser[6:0] must equal k mod 128. The block uses its own count, and a mismatch on a valid word sets the status bit align_error.
 
-Alignment. After rst_core_n the block is unaligned and ignores every word. The first valid word with s_axis_tlast high marks word 511, and the next cycle is word 0 of frame 0. From then on the count runs freely. A valid tlast at any other count is a realignment. It sets align_error and realigns the count, so the next cycle is word 0 of a new frame. You may cut a frame at any word, with any channels enabled, and another realignment may follow in the next cycle.
+Alignment. After rst_core_n the block is unaligned and ignores every word. The first valid word with s_axis_tlast high marks word 511, and the next cycle is word 0 of frame 0. Every slot that starts in frame 0 is issued. From then on the count runs freely. A valid tlast at any other count is a realignment. It sets align_error and realigns the count, so the next cycle is word 0 of a new frame. You may cut a frame at any word, with any channels enabled, and another realignment may follow in the next cycle.
 
 Realignment. Every channel that is enabled at the cut restarts from its configuration. Its first slot after the cut is an initializing slot, exactly as after the write that enables it (see Configuration words), and it keeps its rate, index, fec and sfd_search settings and its pair phase, including a pair phase that a lane wrote before the cut. Slots that would start in the first 34 words of the new frame are not issued, so the channels of those slots initialize in the frame after. A disabled channel stays disabled, and configuration words in those 34 words are taken as at any other time.
 
@@ -86,7 +86,7 @@ Bit  Name         Meaning
 ===  ===========  ==============================================================
 
 Channels are configured while idle: write rate, index, fec, pair_phase and sfd_search with enable low, then set enable. A write takes effect in the register at once. The channel's slots take the configuration as it stood 5 cycles before they start. The slot that processes the samples of frame g starts 31 cycles before word 4 s(c) of frame g + 1, where s(c) = 4 (c div LANES) + c mod LANES is the channel's issue slot. A configuration word is therefore always seen by the slot that processes its own frame, and also by the channel's slot for the frame before when it arrives 5 or more cycles before that slot starts.
-When enable rises, the first slot that sees it writes start values into all 16 context words and produces no decision. Processing starts with the next frame's samples. A realignment restarts every enabled channel in the same way. When enable falls, the channel produces no decision from its next slot on, and every decision of it still in the pipeline is dropped.
+When enable rises, the first slot that sees it writes start values into all 16 context words and produces no decision. Processing starts with the next frame's samples. A realignment restarts every enabled channel in the same way. When enable falls, the channel produces no decision from its next slot on, and the decision of its slot that started in cycle t0 is dropped when the write comes in cycle t0 + 78 or earlier.
 A write or a read of a channel that the build does not serve (channel 32 x LANES or above) changes nothing. A read of one is answered with kind not_served.
 
 Global registers
@@ -99,7 +99,7 @@ Address   Name         Access  Content
 0x01      build        R       [3:0] LANES, [15:8] number of served channels
 0x02      status       R/W1C   [0] align_error, [1] readback_overflow, [2] bad_opcode, [3] read_refused
 0x03      sfd          R/W     start-of-frame delimiter, first bit in bit 15, reset value 0x904E
-0x04      frame        R       frame count, low 16 bits
+0x04      frame        R       number of the request's input frame, low 16 bits (a read in word 511, or in a word whose tlast realigns the input, returns the next one)
 ========  ===========  ======  ================================================================
 
 Writes to read-only or unused addresses are ignored. A read of an unused address returns 0.
@@ -141,7 +141,7 @@ Bits     Field       Meaning
 =======  ==========  ================================================================
 [31:30]  kind        0 channel configuration, 1 lane state, 2 global register, 3 not_served
 [29:23]  channel     channel of the request (0 for a global register)
-[22:17]  address     context word and half {word, half} or the global address
+[22:17]  address     {word, half} of a lane-state read, the address of a global read, 0 for a channel read
 [16]     refused     1 when a lane-state read was refused (see below)
 [15:0]   data        the value, zero when refused or not served
 =======  ==========  ================================================================
@@ -175,7 +175,7 @@ rst_pkt_n     Clears the clk_pkt side at once and asynchronously, so m_axis_tval
 both          Both of the above.
 ============  ==========================================================================================
 
-While the output path is in reset, or until release restarts, decisions that fall due are dropped and read-back answers are dropped. Release restarts with the first output frame whose words were all written after both sides left reset: output frame 1 after the alignment that follows a core reset, frame F + 2 after a packet reset that ends in frame F, and frame F + 3 after a realignment in frame F. The first beat after a reset is therefore a decision word of a whole output frame or a read-back answer to a request made after the reset. Release restarts at the schedule frame, so answers that enter the answer buffer from word 482 of the frame before the restart frame on are kept, which are those with an answer cycle from word 478 on.
+While the output path is in reset, or until release restarts, decisions that fall due are dropped and read-back answers are dropped. Release restarts with the first output frame whose slots were all issued after both sides left reset: output frame 1 after the alignment that follows a core reset, frame F + 2 after a packet reset that ends in schedule frame F (which begins at word 480 of input frame F - 1), and frame F + 3 after a realignment in frame F. The first beat after a reset is therefore a decision word of a whole output frame or a read-back answer to a request made after the reset. Release restarts at the schedule frame, so answers that enter the answer buffer from word 482 of the frame before the restart frame on are kept, which are those with an answer cycle from word 478 on.
 s_axis accepts words from the first clk_core cycle after rst_core_n has been released internally (two clk_core cycles after the rising edge): a word in that cycle is counted, and a tlast in it aligns the block.
 
 Where requests meet
@@ -187,9 +187,8 @@ Case                                        Outcome
 Configuration write and the same channel's  A word 5 or more cycles before the slot starts is seen by it,
 slot start                                  a later one by the channel's next slot.
 Two configuration words for one channel     Each takes its own slot, in arrival order.
-Pair-phase update from a lane and a         The configuration write wins, and the update is lost.
-configuration write of the channel in one
-cycle
+Pair-phase update from a lane and a         The update of the slot that started in cycle t0 acts as a write of pair_phase in cycle t0 + 80.
+configuration write of the channel          A configuration write in that cycle or later wins, and the update is lost.
 Lane-state read and the channel's slot      A request in the slot's start cycle or before is answered in it,
 start                                       a later one by the channel's next slot.
 Lane-state read while another is pending    Answered at once with refused set through cycle A + 1 of the pending read, accepted from cycle A + 2 on (see Read-back words).
