@@ -247,7 +247,9 @@ the lane sends phase_update with ``phase_value = (m_s + 1) mod 2`` for the decid
 Viterbi metrics and the held soft value as zero, whatever else the slot did to them. The add-compare-select of the first coded
 stage then starts from zero metrics. With FEC, when the decided symbol started a pair under the old phase, that pair's stage is
 never written, so the lane writes its survivor byte as zero in the same slot (bank q mod 4, word 0) to keep every byte that a
-later traceback reads written before it is read. A match also occurs without FEC, and it changes only pair_phase then.
+later traceback reads written before it is read. A match also occurs without FEC and has the same effect, except that it clears
+no survivor byte. A slot that starts in cycle t0 compares with the delimiter register as it stands after cycle t0 + 61, and the
+survivor byte that a match with FEC clears follows the register as it stands after cycle t0 + 57.
 
 Survivor banks
 --------------
@@ -301,7 +303,8 @@ Word    Bits       Content
 3       [31:8]     zero
 ======  =========  ==============================================================
 
-Every slot that is not an initializing slot writes age' = min(127, age + 1) and the first-half flag.
+Every slot that is not an initializing slot writes age' = min(127, age + 1) and the first-half flag, and keeps every other field
+that it does not compute.
 
 The traceback and the delay line read survivor bytes whatever their age. For about 64 frames after the start values, context 3
 word 0 [31:29], word 1 [26:24] and word 2 [23:20] can therefore depend on survivor contents from before, which a lane-state read
