@@ -115,12 +115,17 @@ The discriminator values are ``q[k] = y_Q[k] y_I[k-1] - y_I[k] y_Q[k-1]`` for k 
 
 ::
 
-    200 kbaud:  e_tau = sat_7(((q[2] >> TED_SHIFT) * ((q[3] - q[1]) >> TED_SHIFT)) >> TED_SCALE)
-    100 kbaud:  e_tau = sat_7(((V + V_first) * (V - V_first)) >> TED_SCALE_SLOW)
+    200 kbaud:  e_tau = sat_7((hold(q[2] >> TED_SHIFT) * ((q[3] - q[1]) >> TED_SHIFT)) >> TED_SCALE)
+    100 kbaud:  e_tau = sat_7((hold(V + V_first) * (V - V_first)) >> TED_SCALE_SLOW)
 
-where V_first is the span value read from context 0 word 3, which the first half of the symbol wrote. Both compare the
-instantaneous frequency early and late in the symbol, so the loop centres the symbol's frequency peak in the window. The loop then
-updates
+where V_first is the span value read from context 0 word 3, which the first half of the symbol wrote. Both multiply a level,
+the instantaneous frequency in the middle of the symbol, by a slope, the frequency late in the symbol less the frequency early
+in it, so the loop centres the symbol's frequency peak in the window. hold(x) keeps the level at least TED_LEVEL away from zero
+with its sign (TED_LEVEL for 0 <= x < TED_LEVEL, -TED_LEVEL for -TED_LEVEL < x < 0, else x). Half a symbol from lock the
+level passes zero where the slope is largest, so without it the error would vanish there too, and a packet whose timing starts
+half a symbol from TAU would keep that timing through its preamble. With it the error there is about TED_LEVEL times the
+slope, so TAU leaves that point at once and locks within the preamble. Near lock a noise-free signal at amplitude 80 gives a
+level of several times TED_LEVEL in almost every symbol, so the hold seldom acts there. The loop then updates
 
 ::
 
@@ -248,8 +253,8 @@ Viterbi metrics and the held soft value as zero, whatever else the slot did to t
 stage then starts from zero metrics. With FEC, when the decided symbol started a pair under the old phase, that pair's stage is
 never written, so the lane writes its survivor byte as zero in the same slot (bank q mod 4, word 0) to keep every byte that a
 later traceback reads written before it is read. A match also occurs without FEC and has the same effect, except that it clears
-no survivor byte. A slot that starts in cycle t0 compares with the delimiter register as it stands after cycle t0 + 61, and the
-survivor byte that a match with FEC clears follows the register as it stands after cycle t0 + 57.
+no survivor byte. A slot that starts in cycle t0 compares with the delimiter register as it stands after cycle t0 + 57, for the
+pair phase and the survivor byte alike.
 
 Survivor banks
 --------------
@@ -341,6 +346,7 @@ PSI_GAIN           3      antenna offset loop gain
 TED_SHIFT          4      discriminator scaling
 TED_SCALE          9      timing error scaling at 200 kbaud
 TED_SCALE_SLOW     10     timing error scaling at 100 kbaud
+TED_LEVEL          32     smallest level magnitude of the timing error
 TAU_KP             0      timing loop proportional gain
 TAU_KI             8      timing loop integral gain
 TAU_STEP           2      timing step scaling
@@ -368,50 +374,50 @@ data bits with FEC. The antenna 0 alone rows feed antenna 0's samples to both in
 =====  =====  ===  ===============  =====  ===============
 Rate   Index  FEC  Antenna 1        Sigma  Errors / bits
 =====  =====  ===  ===============  =====  ===============
-200k   0.5    off  0 degrees            0  0 / 3386
+200k   0.5    off  0 degrees            0  0 / 3387
 200k   0.5    off  90 degrees           0  0 / 3388
 200k   0.5    off  180 degrees          0  0 / 3390
-200k   0.5    off  0 degrees           40  14 / 3384
-200k   0.5    off  90 degrees          40  13 / 3387
-200k   0.5    off  180 degrees         40  0 / 3388
-200k   0.5    off  0 degrees           56  165 / 3383
-200k   0.5    off  90 degrees          56  39 / 3386
-200k   0.5    off  180 degrees         56  175 / 3387
-200k   0.5    off  antenna 0 alone     56  232 / 3380
-200k   0.5    on   90 degrees          56  48 / 4340
+200k   0.5    off  0 degrees           40  69 / 3384
+200k   0.5    off  90 degrees          40  27 / 3385
+200k   0.5    off  180 degrees         40  14 / 3388
+200k   0.5    off  0 degrees           56  88 / 3384
+200k   0.5    off  90 degrees          56  86 / 3387
+200k   0.5    off  180 degrees         56  142 / 3387
+200k   0.5    off  antenna 0 alone     56  311 / 3383
+200k   0.5    on   90 degrees          56  71 / 4071
 200k   1.0    off  0 degrees            0  0 / 3388
 200k   1.0    off  90 degrees           0  0 / 3382
 200k   1.0    off  180 degrees          0  0 / 3390
-200k   1.0    off  0 degrees           40  10 / 3389
-200k   1.0    off  90 degrees          40  9 / 3383
-200k   1.0    off  180 degrees         40  5 / 3388
-200k   1.0    off  0 degrees           56  88 / 3389
-200k   1.0    off  90 degrees          56  86 / 3382
-200k   1.0    off  180 degrees         56  77 / 3385
-200k   1.0    off  antenna 0 alone     56  333 / 3367
-200k   1.0    on   90 degrees          56  50 / 4059
+200k   1.0    off  0 degrees           40  1 / 3390
+200k   1.0    off  90 degrees          40  6 / 3383
+200k   1.0    off  180 degrees         40  5 / 3389
+200k   1.0    off  0 degrees           56  82 / 3388
+200k   1.0    off  90 degrees          56  75 / 3383
+200k   1.0    off  180 degrees         56  72 / 3385
+200k   1.0    off  antenna 0 alone     56  291 / 3376
+200k   1.0    on   90 degrees          56  77 / 3918
 100k   0.5    off  0 degrees            0  18 / 3382
 100k   0.5    off  90 degrees           0  0 / 3375
 100k   0.5    off  180 degrees          0  0 / 3388
-100k   0.5    off  0 degrees           40  59 / 3379
-100k   0.5    off  90 degrees          40  78 / 3374
-100k   0.5    off  180 degrees         40  81 / 3387
-100k   0.5    off  0 degrees           56  113 / 3378
-100k   0.5    off  90 degrees          56  128 / 3374
-100k   0.5    off  180 degrees         56  113 / 3385
-100k   0.5    off  antenna 0 alone     56  189 / 3376
-100k   0.5    on   90 degrees          56  131 / 3784
+100k   0.5    off  0 degrees           40  52 / 3379
+100k   0.5    off  90 degrees          40  89 / 3373
+100k   0.5    off  180 degrees         40  117 / 3387
+100k   0.5    off  0 degrees           56  101 / 3378
+100k   0.5    off  90 degrees          56  150 / 3373
+100k   0.5    off  180 degrees         56  132 / 3384
+100k   0.5    off  antenna 0 alone     56  291 / 3373
+100k   0.5    on   90 degrees          56  134 / 3505
 100k   1.0    off  0 degrees            0  0 / 3382
 100k   1.0    off  90 degrees           0  0 / 3385
 100k   1.0    off  180 degrees          0  14 / 3384
-100k   1.0    off  0 degrees           40  12 / 3381
-100k   1.0    off  90 degrees          40  88 / 3382
-100k   1.0    off  180 degrees         40  37 / 3381
-100k   1.0    off  0 degrees           56  64 / 3381
-100k   1.0    off  90 degrees          56  119 / 3380
-100k   1.0    off  180 degrees         56  143 / 3379
-100k   1.0    off  antenna 0 alone     56  162 / 3383
-100k   1.0    on   90 degrees          56  152 / 3514
+100k   1.0    off  0 degrees           40  16 / 3381
+100k   1.0    off  90 degrees          40  82 / 3382
+100k   1.0    off  180 degrees         40  35 / 3381
+100k   1.0    off  0 degrees           56  62 / 3381
+100k   1.0    off  90 degrees          56  87 / 3382
+100k   1.0    off  180 degrees         56  139 / 3379
+100k   1.0    off  antenna 0 alone     56  235 / 3382
+100k   1.0    on   90 degrees          56  116 / 3786
 =====  =====  ===  ===============  =====  ===============
 
 Noise-free runs decode every bit at 200 kbaud. At 100 kbaud two noise-free runs lose a symbol, because their timing lies close to
@@ -424,5 +430,5 @@ Limits
 
 The timing offset is clipped, not slipped, so a transmitter whose symbol clock differs from the channelizer's must stay within
 one sample (at 200 kbaud) over a packet. At 40 ppm that is 6,250 symbols. At 100 kbaud a symbol whose timing stays near the
-change of half parity can still slip under noise, as the error rates show. The delimiter search stays armed for the whole time a
-channel is enabled, so data that happens to contain the delimiter pattern sets a new pair phase.
+change of half parity can still slip, noise-free runs included, as the error rates show. The delimiter search stays armed for
+the whole time a channel is enabled, so data that happens to contain the delimiter pattern sets a new pair phase.

@@ -671,11 +671,5 @@ What is not covered
   315). A configuration write in cycle t0 + 80 of the channel's slot loses to that slot's pair-phase update in the model and
   wins in the block, and a write that disables the channel up to cycle t0 + 78 drops the slot's decision in the block only
   (the cases keep configuration words at least 100 cycles after the channel's slot start).
-* The model compares with the delimiter register as it stands at the slot's start, the block as it stands after cycle t0 +
-  61 (t0 + 57 for the survivor byte that a match with FEC clears). In config_readback three slots of searching channels hold
-  a write of the register in that span, and the bench finds no difference there.
-* In the block, a write of the delimiter register from cycle t0 + 58 to t0 + 61 of a slot with FEC can change whether the
-  slot matches but not whether it clears the survivor byte of the pair that the match cuts short, so a match can leave that
-  stage unwritten for a later traceback. No case writes the register in that span of a searching channel's slot.
 * The two-lane test with its own stimulus checks the structure of the output only, not decision values, and its latency check
   has a loose upper bound of L plus 20 clk_pkt cycles. Its replay of the model's case has no latency or protocol checks.

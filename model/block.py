@@ -24,6 +24,9 @@ REALIGN_RESTART_FRAMES = 3
 # after it starts. A cut CUT_FINISHED or more cycles after a slot start leaves the slot whole, and a
 # cut D cycles after it, from CUT_FIRST_WRITE on, leaves context words 0 to D - CUT_FIRST_WRITE.
 COMMIT_CYCLES = 81
+
+# A slot compares with the delimiter register as it stands after SFD_TAKEN cycles from its start.
+SFD_TAKEN = 57
 CUT_FINISHED = 79
 CUT_FIRST_WRITE = 64
 
@@ -468,7 +471,7 @@ class Block:
             self.finish_slot(self.in_flight.pop(0))
 
     def finish_slot(self, flight):
-        _, channel, result, _, _ = flight
+        _, channel, result, _, _, _ = flight
         lane.apply_writes(self.channels[channel].survivor, result.survivor_writes)
         if result.phase_update:
             self.config[channel] = (self.config[channel] & ~0x10) | (result.phase_value << 4)
@@ -484,7 +487,7 @@ class Block:
 
         # Keep what slots in flight wrote before the cut
         for flight in self.in_flight:
-            _, channel, _, start, before = flight
+            _, channel, _, start, before, _ = flight
             elapsed = self.cycle - start
             if elapsed >= CUT_FINISHED:
                 self.finish_slot(flight)
@@ -590,13 +593,29 @@ class Block:
         for j in range(4):
             samples.append(previous[128 * j + channel])
         before = list(state.context)
+        arguments = (samples, config, frame, state.init)
         result = lane.run_slot(state.context, state.survivor, samples, config, frame & 0xFF, state.init, self.sfd)
         state.context = result.context
         state.init = 0
-        self.in_flight.append((self.cycle + COMMIT_CYCLES, channel, result, self.cycle, before))
+        self.in_flight.append((self.cycle + COMMIT_CYCLES, channel, result, self.cycle, before, arguments))
         if result.decision_valid:
             half = result.decision_half | ((frame - DECISION_FRAMES) & 0xFF)
             self.halves.setdefault(frame + 1, {})[channel] = half
+
+    # Run again the slots in flight that take the delimiter register after this cycle's write
+    def retake_delimiter(self):
+        for n, flight in enumerate(self.in_flight):
+            commit, channel, _, start, before, arguments = flight
+            samples, config, frame, init = arguments
+            if self.cycle - start > SFD_TAKEN or init:
+                continue
+            state = self.channels[channel]
+            result = lane.run_slot(before, state.survivor, samples, config, frame & 0xFF, init, self.sfd)
+            state.context = result.context
+            self.in_flight[n] = (commit, channel, result, start, before, arguments)
+            if result.decision_valid:
+                half = result.decision_half | ((frame - DECISION_FRAMES) & 0xFF)
+                self.halves.setdefault(frame + 1, {})[channel] = half
 
     def configuration(self, channel, data, frame):
         opcode = (data >> 28) & 0xF
@@ -622,6 +641,7 @@ class Block:
                         side.overflow = False
             elif address == 3:
                 self.sfd = value
+                self.retake_delimiter()
         elif opcode == OP_READ_GLOBAL:
             address = (data >> 16) & 0x3F
             self.answer(readback_word(KIND_GLOBAL, 0, address, 0, self.global_value(address, frame)))

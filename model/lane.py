@@ -11,6 +11,7 @@ PSI_GAIN = 3
 TED_SHIFT = 4
 TED_SCALE = 9
 TED_SCALE_SLOW = 10
+TED_LEVEL = 32
 TAU_KP = 0
 TAU_KI = 8
 TAU_STEP = 2
@@ -58,6 +59,15 @@ def sat(value, width):
 
 def wrap(value, width):
     return value & ((1 << width) - 1)
+
+
+def hold_level(level):
+    """Keep the discriminator level at least TED_LEVEL away from zero, with its sign."""
+    if 0 <= level < TED_LEVEL:
+        return TED_LEVEL
+    if -TED_LEVEL < level < 0:
+        return -TED_LEVEL
+    return level
 
 
 # Quarter-wave sine table
@@ -262,10 +272,12 @@ def run_slot(context, survivor, samples, config, frame, init, sfd_pattern):
     span = y[3][1] * y[0][0] - y[3][0] * y[0][1]
     late = sat(span >> TED_SHIFT, 16)
     if rate == 0:
-        e_tau = sat(((q[2] >> TED_SHIFT) * ((q[3] - q[1]) >> TED_SHIFT)) >> TED_SCALE, 7)
+        level = hold_level(q[2] >> TED_SHIFT)
+        e_tau = sat((level * ((q[3] - q[1]) >> TED_SHIFT)) >> TED_SCALE, 7)
     else:
         early = signed(ctx[3] >> 16, 16)
-        e_tau = sat(((late + early) * (late - early)) >> TED_SCALE_SLOW, 7)
+        level = hold_level(late + early)
+        e_tau = sat((level * (late - early)) >> TED_SCALE_SLOW, 7)
     trace["e_tau"] = e_tau
     if rate == 0 or second_half:
         integrator_new = sat(integrator + e_tau, 16)

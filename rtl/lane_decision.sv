@@ -107,6 +107,7 @@ module lane_decision
   logic [6:0] age;
   logic [15:0] history;
   logic        delimiter_found;
+  logic        delimiter_taken;
 
   assign slot_live = slot_valid && !slot_init;
   assign rate = slot_config[CFG_RATE];
@@ -124,6 +125,16 @@ module lane_decision
   assign age = slot_state.word3[6:0];
   assign history = {slot_state.word2[14:0], soft_bit};
   assign delimiter_found = trellis_ran && sfd_search && history == sfd_pattern;
+
+  // Take the match once, when the survivor queue is loaded, so that a delimiter write later in the slot can't
+  // set the pair phase without the survivor clear below.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delimiter_taken <= 1'b0;
+    end else if (slot_cycle == 4'd12) begin
+      delimiter_taken <= delimiter_found;
+    end
+  end
 
   // Run the Viterbi unit on the second symbol of a pair
   always_ff @(posedge clk or negedge rst_n) begin
@@ -247,7 +258,7 @@ module lane_decision
         next_state.word2[19:16] = nibble;
       end
       next_state.word2[15:0] = history;
-      if (delimiter_found) begin
+      if (delimiter_taken) begin
         next_state.word2[15:0] = 16'd0;
         next_state.word0[28:0] = 29'd0;
         next_state.word1[23:0] = 24'd0;
@@ -285,7 +296,7 @@ module lane_decision
     end else if (slot_cycle == 4'd0) begin
       decision_pending <= decision_ready;
       decision_pending_half <= decision_ready ? {1'b1, fec, rate, fec ? slot_state.word2[23:20] : delay_nibble, 9'd0} : 16'd0;
-      phase_pending <= delimiter_found;
+      phase_pending <= delimiter_taken;
       phase_pending_value <= !decided_symbol[0];
     end
   end

@@ -43,6 +43,7 @@ module lane_frontend
   localparam int TED_SHIFT = 4;
   localparam int TED_SCALE = 9;
   localparam int TED_SCALE_SLOW = 10;
+  localparam int TED_LEVEL = 32;
   localparam int TAU_KP = 0;
   localparam int TAU_KI = 8;
   localparam int TAU_STEP = 2;
@@ -211,6 +212,7 @@ module lane_frontend
     .TED_SHIFT      (TED_SHIFT),
     .TED_SCALE      (TED_SCALE),
     .TED_SCALE_SLOW (TED_SCALE_SLOW),
+    .TED_LEVEL      (TED_LEVEL),
     .TAU_KP         (TAU_KP),
     .TAU_KI         (TAU_KI),
     .TAU_STEP       (TAU_STEP),

@@ -5,6 +5,7 @@ module lane_timing_loop #(
   parameter int TED_SHIFT = 4,
   parameter int TED_SCALE = 9,
   parameter int TED_SCALE_SLOW = 10,
+  parameter int TED_LEVEL = 32,
   parameter int TAU_KP = 0,
   parameter int TAU_KI = 8,
   parameter int TAU_STEP = 2,
@@ -129,7 +130,7 @@ module lane_timing_loop #(
       difference_first <= 18'(difference);
     end
     if (step == 4'd5) begin
-      factor_a <= 17'(difference >>> TED_SHIFT);
+      factor_a <= hold_level(17'(difference >>> TED_SHIFT));
     end
     if (step == 4'd7) begin
       factor_b <= 17'((difference - 19'(difference_first)) >>> TED_SHIFT);
@@ -138,7 +139,7 @@ module lane_timing_loop #(
       span_late <= saturate_16(20'(difference >>> TED_SHIFT));
     end
     if (step == 4'd10 && half_rate) begin
-      factor_a <= 17'(span_late) + 17'(span_early);
+      factor_a <= hold_level(17'(span_late) + 17'(span_early));
       factor_b <= 17'(span_late) - 17'(span_early);
     end
   end
@@ -188,6 +189,18 @@ module lane_timing_loop #(
       end
     end
   end
+
+  // Keep the level factor away from zero. Half a symbol from lock the level passes zero where the slope is
+  // largest, and a level of zero there would leave the loop without an error to move on.
+  function automatic logic signed [16:0] hold_level(input logic signed [16:0] value);
+    if (value >= 17'sd0 && value < 17'(TED_LEVEL)) begin
+      return 17'(TED_LEVEL);
+    end else if (value < 17'sd0 && value > -17'(TED_LEVEL)) begin
+      return -17'(TED_LEVEL);
+    end else begin
+      return value;
+    end
+  endfunction
 
   function automatic logic signed [6:0] saturate_7(input logic signed [33:0] value);
     if (value > 34'sd63) begin
