@@ -257,7 +257,7 @@ bench: lib
 # that signoff/pending lists as bench_assert/NAME is printed but does not fail the target.
 BENCH_ASSERT_DIR = $(BUILD)/bench_assert
 # Runs outside the sign-off bench list, which holds the sign-off command's limit of twelve runs
-BENCH_ASSERT_MORE = +test=realign +case=realign_twice
+BENCH_ASSERT_MORE = +test=realign +case=realign_twice\n+test=acquisition\n+test=delimiter_write
 BENCH_ASSERT_JOBS ?= 8
 BENCH_ASSERT_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_ASSERT_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -271,7 +271,7 @@ BENCH_ASSERT_READ = import json; d = json.load(open("design.json")); b = d["benc
 bench-assert:
 	@mkdir -p $(BENCH_ASSERT_DIR)/logs
 	@python3 -c '$(BENCH_ASSERT_READ)' > $(BENCH_ASSERT_DIR)/sources.f
-	$(if $(BENCH_ASSERT_MORE),@echo '$(BENCH_ASSERT_MORE)' >> $(BENCH_ASSERT_DIR)/runs.txt)
+	$(if $(BENCH_ASSERT_MORE),@printf '%b\n' '$(BENCH_ASSERT_MORE)' >> $(BENCH_ASSERT_DIR)/runs.txt)
 	@test -s $(BENCH_ASSERT_DIR)/runs.txt || { echo "[bench-assert] no bench runs in design.json"; exit 1; }
 	@test -n "$(BENCH_ASSERT_PERIOD)" || { echo "[bench-assert] no clock period in design.json"; exit 1; }
 	@echo "[bench-assert] building the testbench with --assert, log in $(BENCH_ASSERT_DIR)/build.log"

@@ -189,8 +189,43 @@ Run (plusargs)                                        Case             What it c
                                                                        enabled again, 594 frames.
 ====================================================  ===============  =================================================
 
-The case unserved is for the two-lane build and runs in tests/lanes2 (see below). The case realign_twice runs in
-``make bench-assert`` only, as +test=realign +case=realign_twice, because the bench list is full (see Mutants).
+The case unserved is for the two-lane build and runs in tests/lanes2 (see below). Because the bench list is full, three more
+runs are made by ``make bench-assert`` only:
+
+====================================================  ===============  =================================================
+Run (plusargs)                                        Case             What it covers
+====================================================  ===============  =================================================
++test=realign +case=realign_twice                     realign_twice    Three pairs of cuts in successive frames, with
+                                                                       reads in the three frames after each second cut
+                                                                       (see Mutants), 28 frames.
++test=acquisition                                     acquisition      One noise-free packet on channel 9 with FEC and
+                                                                       on channel 46 without, 80 data bits each, whose
+                                                                       symbol timing starts half a symbol from the start
+                                                                       value of TAU, so that the timing loop must leave
+                                                                       the point where its level is zero (NILTAVA-DEMOD
+                                                                       lane datapath, Timing loop), 312 frames. The
+                                                                       generator checks that the model finds each
+                                                                       delimiter and decides every data bit right. A
+                                                                       timing loop without the held level finds no
+                                                                       delimiter on channel 9 and finds it one symbol
+                                                                       late on channel 46.
++test=delimiter_write                                 delimiter_write  Five searching channels with FEC, each run,
+                                                                       stopped and enabled again, so that their survivor
+                                                                       rings hold bytes of the first run. In one slot
+                                                                       of each, the delimiter register is written with
+                                                                       the history that the slot makes: in cycle t0 + 57
+                                                                       on channel 95, which must match, set the pair
+                                                                       phase and clear the survivor byte of the pair
+                                                                       that it cuts short, and in t0 + 58 to t0 + 61 on
+                                                                       channels 20, 45, 70 and 104, which must not
+                                                                       match (NILTAVA-DEMOD lane datapath, Start-of-
+                                                                       frame delimiter). The register is restored in
+                                                                       t0 + 58 after the first write and in t0 + 62
+                                                                       after the others, and a channel read after each
+                                                                       slot shows the pair phase, 181 frames. Without
+                                                                       the survivor clear, 8 decisions of channel 95
+                                                                       would differ.
+====================================================  ===============  =================================================
 
 Checks in every run
 -------------------

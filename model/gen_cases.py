@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Case file generator"""
 
+import math
 import os
 import random
 import sys
@@ -188,10 +189,11 @@ class Stimulus:
         return entries
 
 
-def write_case(name, stimulus, frames, note, lanes=4):
+def write_case(name, stimulus, frames, note, lanes=4, model=None):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
-    model = block.Block(lanes)
+    if model is None:
+        model = block.Block(lanes)
     entries = stimulus.lines(frames)
     lines = []
     for n, (pkt, core, last, valid, user, data) in enumerate(entries):
@@ -790,9 +792,224 @@ def unserved_case():
                "served channels", lanes=2)
 
 
+class SlotRecord(block.Block):
+    """Block model that keeps where each slot started and what each finished slot wrote."""
+
+    def __init__(self, lanes=4):
+        super().__init__(lanes)
+        self.starts = {}
+        self.finished = {}
+
+    def run_slot(self, channel, frame):
+        self.starts[(channel, frame)] = (self.frame, self.count)
+        super().run_slot(channel, frame)
+
+    def finish_slot(self, flight):
+        super().finish_slot(flight)
+        _, channel, result, _, _, arguments = flight
+        self.finished[(channel, arguments[2])] = result
+
+
+def replay(stimulus, frames, model):
+    for entry in stimulus.lines(frames):
+        model.step(*entry)
+    return model
+
+
+def channel_decisions(model, channel):
+    """Bits of a channel's valid decision halves by symbol frame, unwrapped from the 8-bit frame field."""
+    decisions = {}
+    last = None
+    wraps = 0
+    for beat in model.decision_beats:
+        if beat.state != "kept" or (beat.word >> 36) & 0xFF != channel >> 1:
+            continue
+        half = (beat.word >> (16 * (channel & 1))) & 0xFFFF
+        if not half >> 15:
+            continue
+        if last is not None and (half & 0xFF) <= last:
+            wraps += 1
+        last = half & 0xFF
+        decisions[256 * wraps + last] = (half >> 9) & 1
+    return decisions
+
+
+def phase_updates(model):
+    """Pair-phase updates of finished 200 kbaud slots as (channel, decided symbol, new pair phase)."""
+    return sorted((channel, frame - 3, result.phase_value)
+                  for (channel, frame), result in model.finished.items() if result.phase_update)
+
+
+# Packets whose symbol timing starts half a symbol from TAU's start value, one with FEC and one
+# without: (channel, setting, data seed, start sample of symbol 0, carrier Hz, carrier phase in
+# degrees, antenna 1 in degrees). At these carrier phases a timing loop without the held level
+# finds no delimiter on channel 9 and finds it one symbol late on channel 46.
+ACQUISITION_CHANNELS = [
+    (9, config_word(1, 0, 0, 1, 1, 1), 1, 34.51, -737.0, 45.0, 0.0),
+    (46, config_word(1, 0, 0, 0, 1, 1), 2, 26.45, -1230.0, 80.0, -90.0),
+]
+ACQUISITION_DATA_BITS = 80
+ACQUISITION_FRAMES = 312
+
+
+def acquisition_case():
+    stimulus = Stimulus()
+    sent = {}
+    for channel, setting, seed, start, carrier, phase, antenna1 in ACQUISITION_CHANNELS:
+        rng = random.Random(seed)
+        data = [rng.randint(0, 1) for _ in range(ACQUISITION_DATA_BITS)]
+        fec = (setting >> 3) & 1
+        bits = transmitter.packet_bits(data, preamble=64, fec=bool(fec))
+        stimulus.signal(channel, transmitter.channel_samples(bits, rate=0, index=0, frames=ACQUISITION_FRAMES, start=start,
+                                                             carrier_hz=carrier, carrier_phase_deg=phase,
+                                                             antenna1_deg=antenna1))
+        stimulus.config(0, channel, (1 << 28) | setting)
+        sent[channel] = (fec, math.ceil(start) // 4, data)
+    model = write_case("acquisition", stimulus, ACQUISITION_FRAMES, "Channels 9 (FEC) and 46 (no FEC) at 200 kbaud and "
+                       "index 0.5, enabled in frame 0, each receiving one noise-free packet whose symbol timing starts "
+                       "half a symbol from the start value of the timing offset", model=SlotRecord())
+
+    # Check that the delimiter sets the pair phase and that every data bit is decided right
+    updates = phase_updates(model)
+    for channel, (fec, first, data) in sent.items():
+        delimiter_end = first + 79
+        found = [(symbol, value) for updated, symbol, value in updates if updated == channel]
+        if found != [(delimiter_end, (delimiter_end + 1) & 1)]:
+            raise ValueError("acquisition: channel %d sets the pair phase at %s, not once after symbol %d"
+                             % (channel, found, delimiter_end))
+        decisions = channel_decisions(model, channel)
+        step = 2 if fec else 1
+        wrong = [n for n, bit in enumerate(data) if decisions.get(delimiter_end + 1 + step * n) != bit]
+        if wrong:
+            raise ValueError("acquisition: channel %d decides data bits %s wrong or not at all" % (channel, wrong))
+        print("gen_cases: acquisition: channel %d finds the delimiter after symbol %d and decides all %d data bits"
+              % (channel, delimiter_end, len(data)), flush=True)
+
+
+# Searching FEC channels that run, stop and run again, so that their survivor rings hold bytes of
+# the first run. In each channel's slot that starts in cycle t0 a number of frames after the second
+# enable, the delimiter register is written with the history that the slot makes, in cycle t0 + 57
+# (taken by that slot) or t0 + 58 to t0 + 61 (taken by the channel's next slot): (channel, frames
+# after the enable, write cycle after t0).
+DELIMITER_CHANNELS = [
+    (20, 33, 58),
+    (45, 25, 59),
+    (70, 29, 60),
+    (95, 35, 57),
+    (104, 41, 61),
+]
+DELIMITER_SEED = 14
+DELIMITER_OFF = 72
+DELIMITER_ON = 74
+DELIMITER_TAIL = 66
+WRITE_SFD = (4 << 28) | (3 << 16)
+
+
+def written_slot(channel, delay):
+    """Input frame and word of the start of a channel's slot some frames after the second enable."""
+    return DELIMITER_ON + delay, 4 * block.slot_of(channel, 4) - block.SCHEDULE_LEAD
+
+
+def delimiter_signal(channel, frames):
+    """Noise-free GFSK of random bits, with the symbol timing near TAU's start value."""
+    rng = random.Random(DELIMITER_SEED * 1000 + channel)
+    bits = [rng.randint(0, 1) for _ in range(frames + 8)]
+    return transmitter.channel_samples(bits, frames=frames, start=-7.5 + rng.uniform(-0.3, 0.3),
+                                       carrier_hz=rng.uniform(-1500.0, 1500.0), carrier_phase_deg=rng.uniform(0.0, 360.0))
+
+
+def delimiter_write_stimulus(frames, histories):
+    stimulus = Stimulus()
+    for channel, delay, offset in DELIMITER_CHANNELS:
+        stimulus.signal(channel, delimiter_signal(channel, frames))
+        setting = config_word(1, 0, 0, 1, 0, 1)
+        stimulus.config(0, channel, (1 << 28) | setting)
+        stimulus.config(DELIMITER_OFF, channel, (1 << 28) | (setting & ~1))
+        stimulus.config(DELIMITER_ON, channel, (1 << 28) | setting)
+
+        # Write the history, and restore the register in the next cycle after a write in t0 + 57, else in
+        # t0 + 62, so that a match taken as late as t0 + 61 would see the history
+        frame, start = written_slot(channel, delay)
+        restore = block.SFD_TAKEN + 1 if offset == block.SFD_TAKEN else block.SFD_TAKEN + 5
+        read_at(stimulus, frame, start + offset, WRITE_SFD | histories.get(channel, block.SFD_RESET))
+        read_at(stimulus, frame, start + restore, WRITE_SFD | block.SFD_RESET)
+        stimulus.config(frame + 1, channel, 2 << 28)
+    return stimulus
+
+
+def without_cut_clear(run_slot):
+    """The lane without the survivor clear of a delimiter match on the first symbol of a pair."""
+    def run(context, survivor, samples, config, frame, init, sfd_pattern):
+        result = run_slot(context, survivor, samples, config, frame, init, sfd_pattern)
+        if result.phase_update and config & 0x08 and "acs_stage" not in result.trace:
+            result.survivor_writes = lane.no_writes()
+        return result
+    return run
+
+
+def delimiter_write_case():
+    frames = DELIMITER_ON + max(delay for _, delay, _ in DELIMITER_CHANNELS) + DELIMITER_TAIL
+
+    # Find each written slot's start and history with the register at its reset value. The same words write
+    # the reset value here, so that every channel's samples are the same as in the case.
+    probe = replay(delimiter_write_stimulus(frames, {}), frames, SlotRecord())
+    if phase_updates(probe):
+        raise ValueError("delimiter_write: random bits match the reset delimiter at %s" % phase_updates(probe))
+    histories = {}
+    for channel, delay, offset in DELIMITER_CHANNELS:
+        frame, start = written_slot(channel, delay)
+        if probe.starts.get((channel, frame)) != (frame, start) or (frame - 3) & 1:
+            raise ValueError("delimiter_write: the slot of channel %d in frame %d starts at %s, or its decided symbol "
+                             "is odd" % (channel, frame, probe.starts.get((channel, frame))))
+        histories[channel] = probe.finished[(channel, frame)].context[14] & 0xFFFF
+        print("gen_cases: delimiter_write: channel %d, slot at word %d of frame %d decides symbol %d with history "
+              "%04X, written in t0 + %d" % (channel, start, frame, frame - 3, histories[channel], offset), flush=True)
+
+    writes = ", ".join("t0 + %d on channel %d" % (offset, channel)
+                       for channel, _, offset in sorted(DELIMITER_CHANNELS, key=lambda entry: entry[2]))
+    model = write_case("delimiter_write", delimiter_write_stimulus(frames, histories), frames, "Five searching channels "
+                       "with FEC on noise-free random bits, run, stopped and enabled again, with the delimiter register "
+                       "written with a slot's own history in %s, and each channel's setting read after it" % writes,
+                       model=SlotRecord())
+
+    # Check that only the write in t0 + 57 matches, and that it clears the survivor byte of the cut pair
+    expected = []
+    for channel, delay, offset in DELIMITER_CHANNELS:
+        frame, _ = written_slot(channel, delay)
+        result = model.finished[(channel, frame)]
+        stage = ((frame - 3) & 0xFF) >> 1
+        if offset <= block.SFD_TAKEN:
+            if not result.phase_update or result.survivor_writes[4 * (stage & 3)] != (1, (stage >> 2) & 7, 0):
+                raise ValueError("delimiter_write: the write in t0 + %d on channel %d does not match or does not "
+                                 "clear stage %d" % (offset, channel, stage))
+            expected.append((channel, frame - 3, 1))
+        elif result.context[14] & 0xFFFF != histories[channel]:
+            raise ValueError("delimiter_write: channel %d's slot does not keep the history written in t0 + %d"
+                             % (channel, offset))
+    if phase_updates(model) != sorted(expected):
+        raise ValueError("delimiter_write: pair-phase updates %s, expected %s" % (phase_updates(model), expected))
+
+    # Check that the cleared byte shows in the decisions
+    run_slot = lane.run_slot
+    lane.run_slot = without_cut_clear(run_slot)
+    try:
+        uncleared = replay(delimiter_write_stimulus(frames, histories), frames, block.Block())
+    finally:
+        lane.run_slot = run_slot
+    for channel, _, _ in expected:
+        cleared = channel_decisions(model, channel)
+        kept = channel_decisions(uncleared, channel)
+        changed = sorted(symbol for symbol in cleared if kept.get(symbol) != cleared[symbol])
+        if not changed:
+            raise ValueError("delimiter_write: channel %d decides the same without the survivor clear" % channel)
+        print("gen_cases: delimiter_write: without the survivor clear channel %d decides %d of %d bits otherwise "
+              "(symbols %d to %d)" % (channel, len(changed), len(cleared), changed[0], changed[-1]), flush=True)
+
+
 def main(argv):
     names = argv[1:] or ["lane", "config_readback", "resets", "phases", "rates", "enable_one", "unserved", "workload",
-                         "realign", "readback_errors", "resets_running", "realign_twice"]
+                         "realign", "readback_errors", "resets_running", "realign_twice", "acquisition",
+                         "delimiter_write"]
     for name in names:
         if name == "lane":
             lane_cases()
@@ -818,6 +1035,10 @@ def main(argv):
             resets_running_case()
         elif name == "realign_twice":
             realign_twice_case()
+        elif name == "acquisition":
+            acquisition_case()
+        elif name == "delimiter_write":
+            delimiter_write_case()
         else:
             print("gen_cases: unknown case group %s" % name)
             return 1
