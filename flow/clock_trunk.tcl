@@ -377,9 +377,10 @@ set inner_reach 500.0
 # The spine drivers of the strips' ribs sit outer_spine_step um towards them, which shares their 1 mm of spine
 # between the centre buffer's net and their own. The south one stands further out, because the centre buffers stand
 # south of the middle rib: its spine nets read up to 0.391 ns at the aged slow corner over 837 um, and the south
-# centre buffer's own net 0.19 ns. At 200 um the north spine nets read 0.350 ns on release 1.2.
+# centre buffer's own net 0.19 ns. At 200 um the north spine nets read 0.350 ns on release 1.2, and at 330 um the south
+# one with eight rib drivers 0.356 ns on a layout of release 1.5's netlist.
 set outer_spine_step 300.0
-set south_spine_step 330.0
+set south_spine_step 400.0
 # The middle rib meets the spine at the centre buffers and spine drivers, where its rib drivers' wires jogged around
 # each other and its outer rib nets carried up to 1.5 times their reach in wire. Its outer and far units therefore
 # get their rib drivers rib_step um out along the rib, fed by the short spine driver net of that rib.
@@ -395,6 +396,10 @@ set spine_tap_offset 60.0
 set tap_heads 3
 set tap_reach 800.0
 set rib_taps 3
+# A spine driver drives eight rib drivers at most, and a side with more gets a second one beside it. The middle rib's
+# east side has twelve, nine of them at the spine and three 250 um out, and their one spine driver's net read 0.356 to
+# 0.371 ns on layouts of release 1.5's netlist.
+set spine_units 8
 set tap_count 0
 set rib_count 0
 set spine_count 0
@@ -454,11 +459,17 @@ foreach y $rib_heights {
         }
         if {![llength $units]} continue
         set spine_y [expr {$middle + ($rib_index == 0 ? -$south_spine_step : 0) + ($rib_index == [llength $rib_heights] - 1 ? $outer_spine_step : 0)}]
-        set spine [add_buffer "clk_core_spine${rib_index}_$side" [expr {$spine_x + 6.0 * $side_offset * ($rib_index + 1)}] \
-            $spine_y $trunk_master]
         set centre [expr {$rib_index < $middle_index || ($rib_index == $middle_index && $side eq "west") ? $centre_south : $centre_north}]
-        drive $spine [output_net $centre]
-        incr spine_count
+        set spines {}
+        for {set first 0} {$first < [llength $units]} {incr first $spine_units} {
+            set number [llength $spines]
+            set name [expr {$number ? "clk_core_spine${rib_index}_${side}_$number" : "clk_core_spine${rib_index}_$side"}]
+            set spine [add_buffer $name [expr {$spine_x + 6.0 * $side_offset * ($rib_index + 1)}] \
+                [expr {$spine_y + 2 * $number * $row_height}] $trunk_master]
+            drive $spine [output_net $centre]
+            lappend spines $spine
+            incr spine_count
+        }
         set unit_index 0
         set outer_index 0
         foreach unit $units {
@@ -470,7 +481,7 @@ foreach y $rib_heights {
                 incr outer_index
             }
             set rib [add_buffer "clk_core_rib${rib_index}_${side}_$unit_index" $rib_x $y $trunk_master]
-            drive $rib [output_net $spine]
+            drive $rib [output_net [lindex $spines [expr {$unit_index / $spine_units}]]]
             incr rib_count
             set far_index [lindex $unit 0 0]
             if {$far_index in $far_taps} {
@@ -598,12 +609,14 @@ set pkt_tap [add_buffer clk_pkt_tap {*}[centre_of [sink_points $pkt_sinks]] $tru
 drive $pkt_tap [output_net $pkt_pin_buffer]
 set pkt_leaves [add_leaves clk_pkt [output_net $pkt_tap] $pkt_sinks]
 
-# Drive clk_pkt's leaves through levels of buffers, each driving four at most, so that no net spans the output column
+# Drive clk_pkt's leaves through levels of buffers, each driving three at most, so that no net spans the output column
+# With four, a level buffer's net to its buffers across the output column read 0.351 ns on release 1.5's netlist.
+set pkt_fanout 3
 set level 0
-while {[llength $pkt_leaves] > 4} {
+while {[llength $pkt_leaves] > $pkt_fanout} {
     set nodes {}
     set index 0
-    foreach group [split_points $pkt_leaves [expr {([llength $pkt_leaves] + 3) / 4}]] {
+    foreach group [split_points $pkt_leaves [expr {([llength $pkt_leaves] + $pkt_fanout - 1) / $pkt_fanout}]] {
         set buffer [add_buffer "clk_pkt_level${level}_$index" {*}[centre_of $group] $trunk_master]
         drive $buffer [output_net $pkt_tap]
         foreach node $group {
