@@ -164,11 +164,21 @@ Setup at the aged slow corner         0 ns                        repair_timing 
 Hold at the fast corner               0 ns (aims at 0.03 ns)      repair_timing
 Clock slew on the tree's input pins   0.30 ns, aged slow          Larger cell of the same kind, in place
 Clock slew on register and SRAM pins  0.24 ns, aged slow          Larger cell of the same kind, in place
+Clock slew on a lane gate copy's net  0.33 ns, aged slow, with    A second copy of the gate on the same tap
+                                      the largest gate            net beside the farther half of its loads
+Spread of clk_core's arrivals         0.55 ns, aged slow          The last delay cell of the latest head's
+                                                                  balance chain taken out, three at most
 ====================================  ==========================  ==========================================
 
-A clock driver is never buffered, only resized. Because a resize changes its branch's delay and the load on the net
-above it, the stage compares every register and SRAM clock arrival before and after, and takes back a resize that
-moves one by more than 50 ps. The other cells stay locked while the new and resized cells are legalized, and only the
+A clock driver is never buffered. Because a resize changes its branch's delay and the load on the net above it, the
+stage compares every register and SRAM clock arrival before and after, and takes back a resize that moves one by more
+than 50 ps. A lane gate copy that is already the largest gate (sdlclkp_4) and whose loads lie more than 20 um apart is
+split instead: the new copy takes the same clock, enable and scan enable, stands at the middle of the farther half of
+the loads and drives them on a trunk net of its own, so every register keeps its depth. A buffer of the tree that is the
+largest of its kind is left as it is, and the log names its net, because a change there moves a whole branch after the
+balance. The balance times its chains on a trial route, so a head whose nets the final route laid shorter ends late by a
+chain that it no longer needs. While clk_core's arrivals spread more than 0.55 ns, the stage takes the last delay cell
+out of the chain of the head that is latest, up to three times, and the cell's loads move to the net before it. The other cells stay locked while the new and resized cells are legalized, and only the
 nets whose pins changed or moved are routed again. The stage then checks placement, antennas and the router's rules,
 and it prints the slacks and clock slews before and after. build/eco/eco_changes.txt lists one edit a line (instance,
 old cell, new cell or ``inserted``, net, and the slew or slack that called for it). A run with nothing to mend still
@@ -183,11 +193,13 @@ in every net's capacitance and resistance, and the clock arrivals that the stage
 with sign-off's parasitics (runs/extraction.rst). Up to release 1.1 the stage used the layout tool's own extractor,
 which read the clock 87 to 389 ps late.
 
-Metal ECO stage
----------------
+Metal ECO stage of release 1.4
+------------------------------
 
-``make metal-eco`` runs the metal-only ECO of release 1.4 on the ECO stage's layout and writes build/metal_eco with its
-DEF, netlist and SPEF files; ``make metal-eco-gds`` merges its GDS. Before it edits anything, eco/layout_digest.py holds
+The metal-only ECO of release 1.4 edits release 1.3's routed layout and nothing else, so it stays in the tree (eco/ and
+signoff/niltava_demod_eco.toml) outside the build and CI, and runs at commit 3e50361, where ``make metal-eco`` runs it on
+the ECO stage's layout and writes build/metal_eco with its DEF, netlist and SPEF files; ``make metal-eco-gds`` merges its
+GDS there. Before it edits anything, eco/layout_digest.py holds
 the start to eco/start.digest: a SHA-256 each of the cells with their places and orientations, the wires of every net
 and the special wires. It failed once on a start with one cell moved by 0.46 um and once on a start with one met2 segment
 lengthened by 0.46 um. eco/trunk_fix.py then applies eco/trunk_edits.txt and fails on a listed statement that does not
@@ -204,11 +216,12 @@ The ECO's sign-off configuration adds the frozen check and goals of no cell adde
 the edited nets rerouted; with one of the three nets left unedited it failed on the frozen check's except list and the
 nets_rerouted goal (runs/metal_eco_1_4.rst).
 
-Hand-off met5 shapes
---------------------
+Hand-off met5 shapes of release 1.4
+-----------------------------------
 
-make handoff writes release 1.3's abstract from the ECO's start and checks/handoff_met5.py compares every met5
-rectangle of the two abstracts. It lists each removed and added rectangle with the edited net that it overlaps (the
+At commit 3e50361, make handoff writes release 1.3's abstract from the metal ECO's start and checks/handoff_met5.py
+compares every met5 rectangle of the two abstracts. The check belongs to the metal ECO and stays outside the build
+with it. It lists each removed and added rectangle with the edited net that it overlaps (the
 box of the net's edited wires grown by 5 um), and fails if one overlaps none. It failed on a release 1.4 abstract with
 one rectangle at the west edge made 0.4 um wider.
 
