@@ -137,71 +137,14 @@ $(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/gds.stamp
 	$(GDS_RUN) flow/gds.py > $(ECO_DIR)/gds.log 2>&1 || { tail $(ECO_DIR)/gds.log; exit 1; }
 	@grep "^\[gds\]" $(ECO_DIR)/gds.log
 
-# Metal-only ECO on the routed layout of release 1.3
-# The start must be the layout that eco/start.digest names, and only the wires that eco/trunk_edits.txt lists
-# change. Its DEF, netlist and GDS are the release's layout.
-METAL_ECO_DIR = $(BUILD)/metal_eco
-METAL_ECO_DEF = $(METAL_ECO_DIR)/$(DESIGN_TOP).def
-METAL_ECO_START = $(ECO_DIR)/$(DESIGN_TOP).def
-export METAL_ECO_DIR
-.PHONY: metal-eco metal-eco-gds
-metal-eco: $(METAL_ECO_DIR)/metal_eco.done
-	@echo "[metal_eco] $(METAL_ECO_DEF) is up to date"
-$(METAL_ECO_START): $(ECO_DIR)/eco.odb
-	@test -f $@
-$(METAL_ECO_DIR)/inputs.stamp: $(METAL_ECO_START) eco/start.digest eco/layout_digest.py eco/trunk_edits.txt eco/trunk_fix.py \
-        eco/metal_eco.tcl flow/extraction.tcl flow/extract.tcl flow/read_layout.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) FORCE
-	$(call refresh_stamp,,metal_eco)
-$(METAL_ECO_DIR)/metal_eco.done: $(METAL_ECO_DIR)/inputs.stamp
-	@rm -f $@
-	@echo "[metal_eco] checking the start $(METAL_ECO_START) against eco/start.digest"
-	python3 eco/layout_digest.py check $(METAL_ECO_START) eco/start.digest
-	python3 eco/trunk_fix.py eco/trunk_edits.txt $(METAL_ECO_START) $(METAL_ECO_DEF)
-	@echo "[metal_eco] log in $(METAL_ECO_DIR)/metal_eco.log"
-	$(PNR_RUN) -log $(METAL_ECO_DIR)/metal_eco.log eco/metal_eco.tcl > /dev/null
-	@grep "^\[metal_eco\]" $(METAL_ECO_DIR)/metal_eco.log
-	@grep -q "^\[metal_eco\] done" $(METAL_ECO_DIR)/metal_eco.log
-	@sha256sum $(METAL_ECO_DEF) $(METAL_ECO_DIR)/$(DESIGN_TOP).v > $@
-
-metal-eco-gds: $(METAL_ECO_DIR)/$(DESIGN_TOP).gds
-	@echo "[gds] $(METAL_ECO_DIR)/$(DESIGN_TOP).gds is up to date"
-$(METAL_ECO_DIR)/gds.stamp: $(METAL_ECO_DIR)/metal_eco.done flow/gds.py FORCE
-	$(call refresh_stamp,,metal_eco_gds)
-$(METAL_ECO_DIR)/$(DESIGN_TOP).gds: $(METAL_ECO_DIR)/gds.stamp
-	@echo "[gds] merging the cell and SRAM layouts into $@, log in $(METAL_ECO_DIR)/gds.log"
-	ECO_DIR=$(METAL_ECO_DIR) $(GDS_RUN) flow/gds.py > $(METAL_ECO_DIR)/gds.log 2>&1 || { tail $(METAL_ECO_DIR)/gds.log; exit 1; }
-	@grep "^\[gds\]" $(METAL_ECO_DIR)/gds.log
-
-# Clock arrival at every clock pin of the metal ECO against its start, at each sign-off corner
-.PHONY: metal-eco-arrivals
-metal-eco-arrivals: $(METAL_ECO_DIR)/metal_eco.done
-	STA_RUN="$(STA_RUN)" bash eco/arrivals.sh $(METAL_ECO_START) $(METAL_ECO_DEF) $(METAL_ECO_DIR)/arrivals
-
-# Pictures of each place that the metal ECO changes, before and after: NAME:NET:x1,y1,x2,y2 (um)
-METAL_ECO_SITES = rib1_context:clk_core_tap_1433_634_23_net:1260,570,1330,620 \
-                  rib2_context:clk_core_head47_second_net:1260,1080,1330,1130 \
-                  survivor:clk_core_tap_2762_634_50_net:2730,840,2800,890
-.PHONY: metal-eco-pictures
-metal-eco-pictures: $(METAL_ECO_DIR)/metal_eco.done
-	@mkdir -p $(BUILD)/pictures
-	@for site in $(METAL_ECO_SITES); do \
-	    name=$${site%%:*}; rest=$${site#*:}; net=$${rest%%:*}; window=$$(echo $${rest#*:} | tr , ' '); \
-	    for layout in start:$(METAL_ECO_START) eco:$(METAL_ECO_DEF); do \
-	        PICTURE_DEF=$${layout#*:} PICTURE_BOXES=$(BUILD)/pictures/metal_eco_$${name}_$${layout%%:*}.txt SITE_NETS=$$net \
-	            SITE_WINDOW="$$window" $(VIEW_RUN) eco/site_picture.tcl | grep "^\[picture\]" || exit 1; \
-	    done; \
-	    python3 eco/site_picture.py $(BUILD)/pictures/metal_eco_$${name}_start.txt $(BUILD)/pictures/metal_eco_$${name}_eco.txt \
-	        $(BUILD)/pictures/metal_eco_$${name}.png 0.1 || exit 1; \
-	done
-
 # Floorplan and scan targets on the routed design
-CHECK_DEF ?= $(METAL_ECO_DEF)
-check: $(METAL_ECO_DIR)/metal_eco.done
+CHECK_DEF ?= $(ECO_DIR)/$(DESIGN_TOP).def
+check: $(ECO_DIR)/eco.odb
 	@echo "[check] floorplan and scan targets on $(CHECK_DEF)"
 	CHECK_DEF=$(CHECK_DEF) $(VIEW_RUN) checks/floorplan_scan.tcl
 
 # Met5 holds the supply straps and the clock trunks alone
-check_met5: $(METAL_ECO_DIR)/metal_eco.done
+check_met5: $(ECO_DIR)/eco.odb
 	@echo "[check] wires on met5 in $(CHECK_DEF)"
 	@mkdir -p $(BUILD)/checks
 	@CHECK_DEF=$(CHECK_DEF) $(VIEW_RUN) checks/met5_use.tcl > $(BUILD)/checks/met5_use.log 2>&1; status=$$?; \
@@ -213,7 +156,7 @@ picture: $(PLACE_DIR)/place.odb
 	$(VIEW_RUN) flow/picture.tcl | grep "^\[picture\]"
 
 # Picture of the clock trunk on the routed layout
-trunk-picture: $(METAL_ECO_DIR)/metal_eco.done
+trunk-picture: $(ECO_DIR)/eco.odb
 	@mkdir -p $(BUILD)/pictures
 	PICTURE_DEF=$(CHECK_DEF) PICTURE_BOXES=$(BUILD)/pictures/trunk_boxes.txt $(VIEW_RUN) flow/trunk_picture.tcl | grep "^\[picture\]"
 	python3 flow/trunk_picture.py $(BUILD)/pictures/trunk_boxes.txt $(BUILD)/pictures/trunk.png 2.5
@@ -222,8 +165,8 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	@echo "[clean] removing $(LIB_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(METAL_ECO_DIR)"
-	rm -rf $(LIB_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(METAL_ECO_DIR)
+	@echo "[clean] removing $(LIB_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR)"
+	rm -rf $(LIB_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GRID_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR)
 
 # Reference model and its case files
 model-cases:
@@ -315,11 +258,10 @@ early: $(PLACE_DIR)/place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACE_DIR)/$(DESIGN_TOP).def -j 8 --out $(BUILD)/signoff/early
 
 # Negative slack or router markers fail unless the pending list holds them
-flow-gate: $(METAL_ECO_DIR)/metal_eco.done
+flow-gate: $(ECO_DIR)/eco.odb
 	checks/flow_gate.sh $(PLACE_DIR)/place.log signoff/pending
 	checks/flow_gate.sh $(ROUTE_DIR)/route.log signoff/pending
 	checks/flow_gate.sh $(ECO_DIR)/eco.log signoff/pending
-	checks/flow_gate.sh $(METAL_ECO_DIR)/metal_eco.log signoff/pending
 
 # Everything CI runs, as far as the flow goes
 ci: lib
@@ -327,44 +269,43 @@ ci: lib
 	$(MAKE) bench
 	$(MAKE) bench-assert
 	$(MAKE) lane-test lanes2-test
-	$(MAKE) eco metal-eco metal-eco-gds
+	$(MAKE) gds
 	$(MAKE) flow-gate check
 	checks/own_check.sh met5_use $(MAKE) check_met5
-	$(MAKE) check_scan_shift SCAN_NETLIST=$(METAL_ECO_DIR)/$(DESIGN_TOP).v
+	$(MAKE) check_scan_shift SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 	$(MAKE) early
 	$(MAKE) equivalence reset-xcheck
 	@echo "[ci] done"
 
-# The whole sign-off on the metal ECO's layout, then the project's own checks
-# SIGNOFF_ARGS passes options such as --release --record to the sign-off command. The configuration of the flow's
-# own layout, signoff/$(DESIGN_TOP).toml, serves the bench in CI and the runs of release 1.3.
-SIGNOFF_NAME = $(DESIGN_TOP)_eco
+# The whole sign-off on the routed layout, then the project's own checks
+# SIGNOFF_ARGS passes options such as --release --record to the sign-off command.
+SIGNOFF_NAME = $(DESIGN_TOP)
 SIGNOFF_DIR = $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_ARGS ?=
 # Every own check runs, and make signoff fails at the end unless the verdict is SIGNOFF PASS and every own check
 # passed: a miss that signoff/pending lists shows as OPEN, which is not a pass.
 OWN_CHECK_RESULTS = $(BUILD)/own_checks.txt
 OWN_CHECK = OWN_CHECK_RESULTS=$(OWN_CHECK_RESULTS) checks/own_check.sh
-signoff: metal-eco-gds
+signoff: gds
 	@echo "[signoff] whole sign-off run, report in $(SIGNOFF_DIR)"
 	@rm -f $(OWN_CHECK_RESULTS)
 	signoff run signoff/$(SIGNOFF_NAME).toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR); echo $$? > $(BUILD)/signoff.status
 	$(OWN_CHECK) floorplan $(MAKE) check
 	$(OWN_CHECK) met5_use $(MAKE) check_met5
-	$(OWN_CHECK) scan_shift $(MAKE) check_scan_shift SCAN_NETLIST=$(METAL_ECO_DIR)/$(DESIGN_TOP).v
+	$(OWN_CHECK) scan_shift $(MAKE) check_scan_shift SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 	$(OWN_CHECK) reset_xcheck $(MAKE) reset-xcheck
-	$(OWN_CHECK) clock_slew $(MAKE) check_clock_slew CLOCK_DB=$(METAL_ECO_DEF) \
+	$(OWN_CHECK) clock_slew $(MAKE) check_clock_slew CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def \
 	    CLOCK_SPEF='$(SIGNOFF_DIR)/parasitics/{corner}.spef'
-	$(OWN_CHECK) clock_skew $(MAKE) check_clock_skew CLOCK_DB=$(METAL_ECO_DEF) \
+	$(OWN_CHECK) clock_skew $(MAKE) check_clock_skew CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def \
 	    CLOCK_SPEF='$(SIGNOFF_DIR)/parasitics/{corner}.spef'
-	$(OWN_CHECK) clock_trunks $(MAKE) check_clock_trunks CLOCK_DB=$(METAL_ECO_DEF)
+	$(OWN_CHECK) clock_trunks $(MAKE) check_clock_trunks CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def
 	@echo "[signoff] own checks:"; cat $(OWN_CHECK_RESULTS)
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "[signoff] the sign-off command failed"; exit 1; }
 	@python3 checks/signoff_verdict.py $(SIGNOFF_DIR)/report.json $(OWN_CHECK_RESULTS)
 	@echo "[signoff] done"
 
 # Hand-off views, built from the final routed layout into $(BUILD)/handoff
-HANDOFF_DB_DIR ?= $(METAL_ECO_DIR)
+HANDOFF_DB_DIR ?= $(ECO_DIR)
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_DEF = $(HANDOFF_DB_DIR)/$(DESIGN_TOP).def
 HANDOFF_CORNERS = ss_100C_1v60_aged ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -392,14 +333,6 @@ handoff_input:
 	@echo "[handoff] views of $(HANDOFF_DEF) into $(HANDOFF_DIR)"
 
 handoff_views: $(HANDOFF_VIEWS)
-
-# Abstract of release 1.3's layout, the metal ECO's start, for the met5 comparison
-HANDOFF_BASE_DIR = $(HANDOFF_DIR)/base
-HANDOFF_BASE_LEF = $(HANDOFF_BASE_DIR)/lef/$(DESIGN_TOP).lef
-$(HANDOFF_BASE_LEF): $(METAL_ECO_START) flow/handoff_views.tcl flow/handoff_read.tcl flow/read_layout.tcl flow/settings.tcl
-	@mkdir -p $(HANDOFF_LOGS)
-	@echo "[handoff] abstract of the ECO's start $(METAL_ECO_START), log in $(HANDOFF_LOGS)/base_views.log"
-	HANDOFF_DIR=$(HANDOFF_BASE_DIR) HANDOFF_DEF=$(METAL_ECO_START) $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_LOGS)/base_views.log 2>&1 || { tail $(HANDOFF_LOGS)/base_views.log; exit 1; }
 
 # GDS, as make gds merged it
 $(HANDOFF_GDS): $(HANDOFF_DEF)
@@ -442,10 +375,9 @@ define handoff_check
 endef
 
 # Checks of the views, and the clock trunk report, whose result is shown as it is
-handoff_checks: $(HANDOFF_VIEWS) $(HANDOFF_BASE_LEF)
+handoff_checks: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_DIR)/checks $(HANDOFF_DIR)/reports
 	@rm -f $(HANDOFF_DIR)/checks/results.txt $(HANDOFF_DIR)/checks/trunks/clock_trunks.rpt $(HANDOFF_DIR)/reports/clock_trunks.rpt
-	$(call handoff_check,handoff_met5,python3 checks/handoff_met5.py $(HANDOFF_BASE_LEF) $(HANDOFF_LEF) eco/trunk_edits.txt $(HANDOFF_DIR)/reports/met5_changes.rpt)
 	$(call handoff_check,handoff_lef,env $(HANDOFF_ENV) $(STA_RUN) checks/handoff_lef.tcl)
 	$(call handoff_check,handoff_netlist,env $(HANDOFF_ENV) STA_RUN="$(STA_RUN)" $(TCL_RUN) checks/handoff_netlist.tcl)
 	$(call handoff_check,handoff_sdc,env $(HANDOFF_ENV) STA_RUN="$(STA_RUN)" $(TCL_RUN) checks/handoff_sdc.tcl)

@@ -1,4 +1,4 @@
-# NILTAVA-DEMOD sign-off configuration of the flow's routed layout (release 1.3)
+# NILTAVA-DEMOD sign-off configuration of the routed layout
 include = ["signoff/niltava_demod.limits.toml", "signoff/niltava_demod_common.toml"]
 
 [files]
