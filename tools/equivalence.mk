@@ -12,29 +12,27 @@ NETLIST_synth = $(SYNTH_DIR)/$(DESIGN_TOP).v
 NETLIST_place = $(PLACE_DIR)/$(DESIGN_TOP).v
 NETLIST_route = $(ROUTE_DIR)/$(DESIGN_TOP).v
 NETLIST_eco = $(ECO_DIR)/$(DESIGN_TOP).v
-NETLIST_metal_eco = $(METAL_ECO_DIR)/$(DESIGN_TOP).v
 STAGE_DONE_synth = $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_DONE_place = $(PLACE_DIR)/place.odb
 STAGE_DONE_route = $(ROUTE_DIR)/route.odb
 STAGE_DONE_eco = $(ECO_DIR)/eco.odb
-STAGE_DONE_metal_eco = $(METAL_ECO_DIR)/metal_eco.done
 
 # Equivalence of the last netlist of the flow with the RTL, in two proofs
-# The placed netlist is proved equal to the RTL, and the netlist of the metal ECO to the placed one register
+# The placed netlist is proved equal to the RTL, and the netlist of the ECO stage to the placed one register
 # by register. A direct proof of the routed netlist took 15 to over 40 minutes once the clock tree copied the lane
 # clock gates.
 EQUIV_BUDGET_S ?= 1200
 EQUIV_LIBS = $(filter %.lib,$(LIB_FILES))
 export EQUIV_LIBS EQUIV_BUDGET_S
 
-equivalence: $(STAGE_DONE_place) $(STAGE_DONE_metal_eco) $(LIB_FILES)
+equivalence: $(STAGE_DONE_place) $(STAGE_DONE_eco) $(LIB_FILES)
 	@bash tools/equivalence.sh $(NETLIST_place) $(EQUIV_DIR)/place place
-	@bash tools/equivalence_layout.sh $(NETLIST_place) $(NETLIST_metal_eco) $(EQUIV_DIR)/eco
+	@bash tools/equivalence_layout.sh $(NETLIST_place) $(NETLIST_eco) $(EQUIV_DIR)/eco
 
-equivalence-fault: $(STAGE_DONE_place) $(STAGE_DONE_metal_eco) $(LIB_FILES)
-	@echo "[equivalence] proving the netlist of the metal ECO with a deliberate fault, which must fail"
+equivalence-fault: $(STAGE_DONE_place) $(STAGE_DONE_eco) $(LIB_FILES)
+	@echo "[equivalence] proving the netlist of the ECO stage with a deliberate fault, which must fail"
 	@mkdir -p $(EQUIV_DIR)
-	tclsh tests/faults/netlist_gate.tcl $(NETLIST_metal_eco) $(EQUIV_DIR)/fault_netlist.v
+	tclsh tests/faults/netlist_gate.tcl $(NETLIST_eco) $(EQUIV_DIR)/fault_netlist.v
 	@if bash tools/equivalence_layout.sh $(NETLIST_place) $(EQUIV_DIR)/fault_netlist.v $(EQUIV_DIR)/fault; then \
 	  echo "[equivalence] FAIL: the faulty netlist was proved equal"; exit 1; \
 	else \
@@ -42,7 +40,7 @@ equivalence-fault: $(STAGE_DONE_place) $(STAGE_DONE_metal_eco) $(LIB_FILES)
 	fi
 
 # Four-state reset simulation of a netlist, or of the RTL as a quicker form
-XCHECK_STAGE ?= metal_eco
+XCHECK_STAGE ?= eco
 XCHECK_NETLIST = $(NETLIST_$(XCHECK_STAGE))
 
 reset-xcheck: $(STAGE_DONE_$(XCHECK_STAGE))
