@@ -124,8 +124,9 @@ is a trunk net, as the specification defines it. For each trunk net it checks th
 
 On a layout that is not yet routed the check fails, because the wires cannot be measured. With CHECK_PREROUTE=1 it checks only
 the rules and the router's layers and says so in its PASS line. The spacing is checked through the rule and not measured on the
-wires. The router does not always keep it: its rule check on the release 1.3 and 1.4 layouts warns of 27 places where
-metal lies inside a trunk net's doubled spacing (DRT-9801), which this check does not see (runs/metal_eco_1_4.rst). build/checks/clock_trunks.rpt lists every piece of every routed trunk net with its
+wires. The router does not always keep it: its rule check warns of places where metal lies inside a trunk net's doubled
+spacing (DRT-9801), 27 on the release 1.3 and 1.4 layouts and 267 on release 1.5's, which this check does not see
+(runs/metal_eco_1_4.rst, runs/clock_tree_1_5.rst). build/checks/clock_trunks.rpt lists every piece of every routed trunk net with its
 layer, width, length and verdict (rule, access or FAULT). make handoff copies it as the hand-off's trunk report.
 
 Floorplan, scan and met5 use
@@ -164,21 +165,19 @@ Setup at the aged slow corner         0 ns                        repair_timing 
 Hold at the fast corner               0 ns (aims at 0.03 ns)      repair_timing
 Clock slew on the tree's input pins   0.30 ns, aged slow          Larger cell of the same kind, in place
 Clock slew on register and SRAM pins  0.24 ns, aged slow          Larger cell of the same kind, in place
-Clock slew on a lane gate copy's net  0.33 ns, aged slow, with    A second copy of the gate on the same tap
-                                      the largest gate            net beside the farther half of its loads
 Spread of clk_core's arrivals         0.55 ns, aged slow          The last delay cell of the latest head's
                                                                   balance chain taken out, three at most
 ====================================  ==========================  ==========================================
 
-A clock driver is never buffered. Because a resize changes its branch's delay and the load on the net above it, the
+A clock driver is never buffered, split or moved, only resized, because a change there moves a whole branch after the
+balance (runs/clock_tree_1_5.rst). Because a resize changes its branch's delay and the load on the net above it, the
 stage compares every register and SRAM clock arrival before and after, and takes back a resize that moves one by more
-than 50 ps. A lane gate copy that is already the largest gate (sdlclkp_4) and whose loads lie more than 20 um apart is
-split instead: the new copy takes the same clock, enable and scan enable, stands at the middle of the farther half of
-the loads and drives them on a trunk net of its own, so every register keeps its depth. A buffer of the tree that is the
-largest of its kind is left as it is, and the log names its net, because a change there moves a whole branch after the
-balance. The balance times its chains on a trial route, so a head whose nets the final route laid shorter ends late by a
-chain that it no longer needs. While clk_core's arrivals spread more than 0.55 ns, the stage takes the last delay cell
-out of the chain of the head that is latest, up to three times, and the cell's loads move to the net before it. The other cells stay locked while the new and resized cells are legalized, and only the
+than 50 ps. The balance times its chains on a trial route, so a head whose nets the final route laid longer ends late by
+what its chain then gives too much. While clk_core's arrivals spread more than 0.55 ns, the stage takes the last delay
+cell out of the chain of the head that is latest, up to three times, and the cell's loads move to the net before it. A
+cell is a step of 0.44 to 0.70 ns, larger than the gap that it closes, and the spread is read before each step, not
+after, so the stage prints the spread after the ECO and ``make ci`` runs the skew check on the ECO's layout with the
+stage's own parasitics. The other cells stay locked while the new and resized cells are legalized, and only the
 nets whose pins changed or moved are routed again. The stage then checks placement, antennas and the router's rules,
 and it prints the slacks and clock slews before and after. build/eco/eco_changes.txt lists one edit a line (instance,
 old cell, new cell or ``inserted``, net, and the slew or slack that called for it). A run with nothing to mend still

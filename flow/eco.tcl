@@ -296,20 +296,6 @@ set clock_nets_over [dict size $clock_drivers]
 set clock_candidates [dict filter $clock_drivers value ?*]
 puts "\[eco\] clock slew over the limits on $clock_nets_over nets, $clock_stuck of them driven by the largest cell of its kind"
 
-# Count the lane gate copies of the largest size whose nets are over mend_limit, which the split below mends
-set mend_limit 0.33
-set clock_mends 0
-dict for {net_name entry} [dict filter $clock_drivers value {}] {
-    set net [$block findNet $net_name]
-    if {![string match *sdlclkp* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [get_property [sta_pin $iterm] slew_max] > $mend_limit} {
-            incr clock_mends
-            break
-        }
-    }
-}
-
 # Read the spread of clk_core's arrivals, which the chain trim below narrows
 proc clock_core_spread {} {
     lassign [clock_network] tree_pins sink_pins
@@ -334,7 +320,7 @@ puts [format {[eco] routed: clk_core arrivals spread %.3f ns, aged slow} $spread
 
 # Stop here if nothing can be mended
 set changes {}
-set work [expr {[dict size $clock_candidates] + $clock_mends + ($spread_before > $skew_aim) + [llength $data_misses] + ($setup_before < 0) + ($hold_before < 0)}]
+set work [expr {[dict size $clock_candidates] + ($spread_before > $skew_aim) + [llength $data_misses] + ($setup_before < 0) + ($hold_before < 0)}]
 if {$work} {
     # Free the rows and open an incremental global route
     remove_fillers
@@ -403,111 +389,14 @@ if {$work} {
     }
     puts "\[eco\] [llength $changes] clock drivers resized"
 
-    # Split the lane gate copies that no larger cell helps
-    # A gate copy whose loads lie apart gets a copy of its own on the same tap net, among the farther half of them.
-    # Its two leaves may stand either side of it in a rib's corridor, whose met5 the rib's own nets fill, and the
-    # trunk rule then routes the gate's net out of the corridor and back: a far head at rib 0 read 0.417 ns so.
-    # A buffer of the tree is left as it is, because a change there moves a whole branch after the balance: a copy
-    # beside the middle rib's east spine driver that took half of its twelve rib drivers took the skew from 0.554 to
-    # 0.750 ns, a copy beside a spine driver with its rib drivers 700 um off got a route of its own down the spine and
-    # read 0.367 ns, and a spine driver moved 100 um towards its rib lengthened the centre buffer's net to 0.376 ns.
-    # Only nets over mend_limit are split, so that the tree that the balance timed stays as it is elsewhere.
-    set split_spread 20.0
-    proc iterm_point {iterm} {
-        set box [[$iterm getInst] getBBox]
-        list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $iterm
-    }
-    proc points_centre {points} {
-        set x 0.0
-        set y 0.0
-        foreach point $points {
-            set x [expr {$x + [lindex $point 0]}]
-            set y [expr {$y + [lindex $point 1]}]
-        }
-        list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-    }
-    proc manhattan {a b} {
-        expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set mended {}
-    dict for {net_name entry} $clock_drivers {
-        if {$entry ne ""} continue
-        set net [$block findNet $net_name]
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
-        }
-        if {$worst <= $mend_limit} continue
-        set driver [$net getFirstOutput]
-        set inst [$driver getInst]
-        set master [$inst getMaster]
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [iterm_point $iterm]}}]
-        set origin [lrange [iterm_point $driver] 0 1]
-        if {![string match *sdlclkp* [$master getName]]} {
-            puts [format {[eco] %s: %.3f ns, driven by %s, left} $net_name $worst [$master getName]]
-            continue
-        }
-        if {[llength $loads] < 2} {
-            puts [format {[eco] %s: %.3f ns, one load, left} $net_name $worst]
-            continue
-        }
-        # Halve the loads along the longer side of their box and give the farther half the new copy
-        set xs [lmap point $loads {lindex $point 0}]
-        set ys [lmap point $loads {lindex $point 1}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set sorted [lsort -real -index $axis $loads]
-        set half [expr {[llength $sorted] / 2}]
-        set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-        set centres [lmap group $groups {points_centre $group}]
-        if {[manhattan {*}$centres] < $split_spread * $dbu} {
-            puts [format {[eco] %s: %.3f ns, loads within %.0f um, left} $net_name $worst $split_spread]
-            continue
-        }
-        set far [expr {[manhattan $origin [lindex $centres 1]] > [manhattan $origin [lindex $centres 0]] ? 1 : 0}]
-        set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
-        lassign [lindex $centres $far] x y
-        $copy setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
-        $copy setPlacementStatus PLACED
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
-            set input_net [$iterm getNet]
-            set held [$input_net isDoNotTouch]
-            $input_net setDoNotTouch 0
-            [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
-            $input_net setDoNotTouch $held
-        }
-        set split_net [odb::dbNet_create $block "${net_name}_split"]
-        $split_net setSigType CLOCK
-        [$copy getFirstOutput] connect $split_net
-        set net_held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        foreach point [lindex $groups $far] {
-            set iterm [lindex $point 2]
-            set load [$iterm getInst]
-            set held [$load isDoNotTouch]
-            $load setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $split_net
-            $load setDoNotTouch $held
-        }
-        $net setDoNotTouch $net_held
-        $split_net setDoNotTouch $net_held
-        assign_ndr -ndr clock_trunk -net [$split_net getName]
-        hold_net_layers met4-met5 [get_nets [$split_net getName]]
-        lappend changes [list [$copy getName] inserted [$master getName] [$split_net getName] \
-            [format {clock slew %.3f ns on %s, %d of its %d loads moved to a copy of its gate} $worst $net_name \
-            [llength [lindex $groups $far]] [llength $loads]]]
-        lappend mended [$copy getName]
-    }
-    puts "\[eco\] [llength $mended] clock gate copies split"
-
     # Take a delay cell out of the chain of the latest head while clk_core's arrivals spread past skew_aim
-    # The balance times the chains on a trial route, and a head whose nets the final route laid shorter than the trial
-    # ends late by the chain that it no longer needs: on one layout of release 1.5's netlist a head came 0.29 ns after
+    # The balance times the chains on a trial route, and a head whose nets the final route laid longer than the trial
+    # ends late by what its chain then gives too much: on one layout of release 1.5's netlist a head came 0.29 ns after
     # its aim and alone set the skew at 0.653 ns. Up to three cells go, each from the head that is latest then, and
-    # the clock's other arrivals are left as they are.
+    # the clock's other arrivals are left as they are. A cell is a step of 0.44 to 0.70 ns, larger than the gap it
+    # closes, and the spread is read before each step on the parasitics of the routed layout, so the stage prints the
+    # spread after the ECO and CI's skew check judges it. A lane gate copy is not split here: a copy among the farther
+    # half of a far head's leaves cleared its net's slew but moved its sinks 0.34 ns early and the skew to 0.632 ns.
     set trimmed 0
     for {set trim 1} {$trim <= 3} {incr trim} {
         lassign [clock_core_spread] spread late_pin
@@ -650,11 +539,6 @@ if {$work} {
     # Legalize the new and resized cells, with the cells near them free to make room
     set moving [legalize_near [lmap change $changes {lindex $change 0}]]
     puts "\[eco\] [dict size $moving] cells legalized or moved aside"
-    foreach name $mended {
-        set inst [$block findInst $name]
-        $inst setPlacementStatus FIRM
-        $inst setDoNotTouch 1
-    }
 
     # Remove the wires of every net whose pins changed or moved
     set touched [dict create]
@@ -786,6 +670,7 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -format full_cloc
 report_checks -path_delay min -scenes fast -group_path_count 3 > $out_dir/hold_paths.txt
 report_slacks "after ECO"
 report_clock_slews "after ECO"
+puts [format {[eco] after ECO: clk_core arrivals spread %.3f ns, aged slow} [lindex [clock_core_spread] 0]]
 puts "\[eco\] after ECO: [llength [data_limit_misses]] data pins over their slew, capacitance or fanout limit"
 puts "\[eco\] after ECO: [llength [data_limit_misses 1]] data pins that repair may touch over their slew limit less $slew_margin% or another limit"
 
