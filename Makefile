@@ -272,6 +272,7 @@ ci: lib
 	$(MAKE) gds
 	$(MAKE) flow-gate check
 	checks/own_check.sh met5_use $(MAKE) check_met5
+	$(MAKE) check_clocks CLOCK_DB=$(ECO_DIR)/$(DESIGN_TOP).def CLOCK_SPEF=$(ECO_DIR)/$(DESIGN_TOP)_slow.spef
 	$(MAKE) check_scan_shift SCAN_NETLIST=$(ECO_DIR)/$(DESIGN_TOP).v
 	$(MAKE) early
 	$(MAKE) equivalence reset-xcheck
