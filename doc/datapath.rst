@@ -125,7 +125,8 @@ with its sign (TED_LEVEL for 0 <= x < TED_LEVEL, -TED_LEVEL for -TED_LEVEL < x <
 level passes zero where the slope is largest, so without it the error would vanish there too, and a packet whose timing starts
 half a symbol from TAU would keep that timing through its preamble. With it the error there is about TED_LEVEL times the
 slope, so TAU leaves that point at once and locks within the preamble. Near lock a noise-free signal at amplitude 80 gives a
-level of several times TED_LEVEL in almost every symbol, so the hold seldom acts there. The loop then updates
+level of several times TED_LEVEL in almost every symbol, so the hold seldom acts there. With noise or a weaker signal the
+level comes near zero in more symbols and the hold acts there too. The loop then updates
 
 ::
 

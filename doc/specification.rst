@@ -567,11 +567,10 @@ the end and from the strap's edges near it. On release 1.3 the routing stage's w
 way and tapered the trunk there. Release 1.4 moved those three trunk nets by a metal-only ECO and left the grid as it was
 (NILTAVA-DEMOD run records, Metal ECO for release 1.4).
 
-At the next base, the power grid stage would lay a met5 obstruction over each channel strap's end zone, from the end to
-3.2 um past it and 3.2 um above and below the strap's edges, and the routing stage would remove it only after the trunk's
-widening rounds, as it does with the corridors. The trunk then takes its steps outside the zone from its first route,
-and a round cannot meet a strap end. The base's stages stay unchanged in release 1.4, because a change there moves every
-later stage.
+A met5 obstruction over each channel strap's end zone, from the end to 3.2 um past it and 3.2 um above and below the
+strap's edges, laid by the power grid stage and removed by the routing stage after the trunk's widening rounds, would keep
+the trunk's steps out of the zone from its first route. Release 1.5's layout, a new base, has no trunk piece off the rule
+without it, so the power grid stage is unchanged and the zone stays a rule that no check measures.
 
 The specification sets each SRAM at 8 mW (an estimate), 88 mW for the eleven. The plan took the cells at about 62 mW, so it
 sized the grid for about 150 mW, or 83 mA at 1.8 V. Each rail may drop 2% (36 mV). The grid was sized for 1.5% (27 mV) at
@@ -636,21 +635,22 @@ Level          Count  Placement and load
 Pin buffer     1      Beside the clk_core pin. Drives the met4 spine straight north to the centre buffers
 Centre buffer  2      On the spine 150 um south of the middle rib, one for the south half of the spine drivers and
                       one for the north half
-Spine driver   10     One a side and rib, at the middle rib (the north strip's 300 um and the south strip's 330 um
-                      towards them). Drives the spine to the rib
-Rib driver     53     At the spine, three taps of one site at most each (on the middle rib, 250 um out along it for
+Spine driver   11     One a side and rib, at the middle rib (the north strip's 300 um and the south strip's 400 um
+                      towards them), with a second beside it for a side of more than eight rib drivers (the middle
+                      rib's east side). Drives the spine to the rib
+Rib driver     59     At the spine, three taps of one site at most each (on the middle rib, 250 um out along it for
                       sites more than 500 um from the spine). Drives the met5 rib out to its taps, at most about
                       700 um
-Far repeater   19     Halfway between its rib driver and a tap site more than 700 um from the spine (600 um on the
+Far repeater   20     Halfway between its rib driver and a tap site more than 700 um from the spine (600 um on the
                       strips), in place of the rest of the rib. Where that point falls on an SRAM, 30 um clear of it
                       on the spine side
-Tap            134    In the rows along the ribs, three heads at most, within 800 um of wire. A site on the spine has
+Tap            148    In the rows along the ribs, three heads at most, within 800 um of wire. A site on the spine has
                       its taps 60 um from it towards their heads
-Head           339    At the middle of its sinks: two clkbuf_16 (free registers), one at a far site, or a copy of
+Head           379    At the middle of its sinks: two clkbuf_16 (free registers), one at a far site, or a copy of
                       the lane gate (sdlclkp_4) with a clkbuf_16 behind it, two beside it for more than 96 pins
                       (gated registers). At a far site a lane head's gate copy drives its leaves itself
-Leaf           1,283  At the middle of up to 24 clock pins within 150 um, or beside a single SRAM clock pin; under
-                      a Viterbi head, a copy of the Viterbi gate beside up to six registers (170 copies)
+Leaf           1,359  At the middle of up to 24 clock pins within 150 um, or beside a single SRAM clock pin; under
+                      a Viterbi head, a copy of the Viterbi gate beside up to six registers (168 copies)
 =============  =====  ===========================================================================================
 
 The ribs lie on the two strips and on the three channels between the context banks. Taps are offered at seven columns (the
@@ -715,13 +715,17 @@ The ECO draws again, in the same way, every trunk net whose wire it removes, and
 The balance trials of the clock tree stage route as the routing stage does, so the heads are balanced on the trunk's final form.
 The clock trunk report measures the layer and width of every piece of every trunk net against the rule. Below met4 a piece
 counts as pin access when it lies within 10 um of a pin of its net, where the router must leave the trunk layers to reach the
-pin's own layer. On release 1.4's layout it finds no piece off the rule. Its three last pieces, met5 steps of 1.6 um at
-channel strap ends, were redrawn at full width by the metal-only ECO of release 1.4, which changed those three nets alone.
-The report does not measure spacing. The router's rule check warns of 27 places where metal lies inside a trunk net's
-doubled spacing, on release 1.3 and 1.4 alike, and these stay open.
+pin's own layer. On release 1.5's layout it finds no piece off the rule. The report does not measure spacing. The router's
+rule check warns of 267 places where metal lies inside a trunk net's doubled spacing on release 1.5 (27 on releases
+1.3 and 1.4), and these stay open.
+
+While clk_core's arrivals on the routed tree spread more than 0.55 ns, the ECO stage takes the last delay cell out of the
+latest head's balance chain, up to three times (NILTAVA-DEMOD project checks, ECO stage). On release 1.5 it took out three,
+from heads that the final route laid longer than the balance's trial. A chain cell is a step of 0.44 to 0.70 ns there,
+not the 0.1 ns of the balance's finest steps.
 
 clk_pkt enters at the south edge below the output column. Its pin buffer drives one tap at the middle of its 172 sinks, which
-drives the leaves through buffers of four loads each, under the same trunk rule.
+drives the leaves through buffers of three loads each, under the same trunk rule.
 
 ==================================  ==========================  =============  ===================================================
 Figure                              Target                      Limit          Reason for the target

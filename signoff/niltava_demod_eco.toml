@@ -1,4 +1,6 @@
 # NILTAVA-DEMOD sign-off configuration of the metal-only ECO on release 1.3 (release 1.4)
+# It runs at commit 3e50361, where make rebuilds release 1.3's layout and runs the metal ECO on it; later commits
+# build a new layout and do not write the files that it names.
 include = ["signoff/niltava_demod.limits.toml", "signoff/niltava_demod_common.toml"]
 
 # The synthesized netlist stays the reference of equivalence, so that the check still compares the final
