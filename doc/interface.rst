@@ -189,6 +189,9 @@ slot start                                  a later one by the channel's next sl
 Two configuration words for one channel     Each takes its own slot, in arrival order.
 Pair-phase update from a lane and a         The update of the slot that started in cycle t0 acts as a write of pair_phase in cycle t0 + 80.
 configuration write of the channel          A configuration write in that cycle or later wins, and the update is lost.
+Delimiter register write and a slot         A slot that starts in cycle t0 compares its history with the register as it stands after
+                                            cycle t0 + 57, for the pair-phase update and the survivor clear alike; a write in
+                                            t0 + 58 or later counts from the channel's next slot on.
 Lane-state read and the channel's slot      A request in the slot's start cycle or before is answered in it,
 start                                       a later one by the channel's next slot.
 Lane-state read while another is pending    Answered at once with refused set through cycle A + 1 of the pending read, accepted from cycle A + 2 on (see Read-back words).
