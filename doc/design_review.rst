@@ -603,3 +603,59 @@ hazards H14-1 to H14-4.
      - Moderate
      - None in this release; the places are listed for the next base.
      - The router's warning DRT-9801 in the ECO's rule check (runs/metal_eco_1_4.rst). Open.
+
+Review of release 1.5
+---------------------
+
+Release 1.5 holds the timing error's level away from zero, takes the delimiter match once a slot, and builds its layout
+anew with three clock tree settings and two clock mends in the ECO stage. A reviewer who had no part in it read the
+requirements, the plan and the changes against the RTL, the model, the flow and the documents, and ran the model and
+the ECO stage on the runs' databases. Its review found R15-1 to R15-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15-1
+     - The ECO's split of a lane gate copy, run on the first layout of the new netlist (rel15a), cleared the net's slew
+       but moved head 164's sinks from 4.030 to 3.688 ns and the skew from 0.518 to 0.632 ns, and nothing in the stage
+       or in CI read the skew.
+     - Serious
+     - The split is taken out. The stage prints clk_core's spread after the ECO, and make ci runs the clock slew, skew
+       and trunk checks on the ECO stage's layout with its own parasitics.
+     - The skew check in make ci and make signoff (0.550 ns on release 1.5, runs/clock_tree_1_5.rst).
+   * - R15-2
+     - Each chain cell that the ECO takes out is a step of 0.44 to 0.70 ns, larger than the gap: head 73 went from the
+       latest sink to the earliest. t4e passes because its next latest sinks lay 0.524 ns above the earliest; at
+       0.60 ns the same steps would leave 0.645 ns.
+     - Moderate
+     - None in this release beyond the spread printed after the ECO and the skew check in CI; a smaller cell in place
+       of the removed one is left for the next layout change.
+     - The skew check in make ci and make signoff. Open as a weakness (NILTAVA-DEMOD project checks, ECO stage).
+   * - R15-3
+     - The split matched any sdlclkp, so a Viterbi gate copy, whose net drives registers, could have got the trunk rule
+       and met5.
+     - Low
+     - Gone with the split (R15-1).
+     - Not reached on any run.
+   * - R15-4
+     - Documents at the reviewed commit still gave the release 1.4 clock structure (10 spine drivers, 330 um, clk_pkt
+       buffers of four), the chain trim's reason the wrong way round, and the release 1.4 figures in the README; the
+       metal ECO's sign-off configuration claimed a layout that make no longer builds.
+     - Low
+     - The specification, the checks page, the README and the configuration's comment give release 1.5.
+     - Reading against flow/clock_trunk.tcl and flow/eco.tcl.
+   * - R15-5
+     - The lane datapath says that the hold seldom acts near lock without an amplitude; at amplitude 80 with sigma 40 it
+       acts in 13% of symbols at 200 kbaud and index 0.5, and at amplitude 40 without noise in 42%, with error rates no
+       worse for it (runs of the lane model made for this review, not kept). The specification gives no amplitude range
+       for the lane.
+     - Low
+     - The sentence is scoped to a noise-free signal at amplitude 80 and says that noise or a weaker signal makes the
+       hold act more often. The amplitude range is not stated.
+     - The error-rate table at amplitude 80. Open for the amplitude range.
