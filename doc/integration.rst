@@ -10,17 +10,18 @@ Most figures on this page come from the release 1.0 layout (commit ac6cd0a, whic
 ac914bf unchanged): from the recording run of the whole sign-off in the run record Whole sign-off of the release layout,
 from the project's own checks with that run's parasitics, and from make handoff on that layout. Release 1.1 (commit
 1af8562) changed the clock tree, the routing and one RTL module, release 1.2 (commit 81a0d2f) the extraction and the
-clock tree, release 1.3 (commit 4dcde17) the power grid's met5 beside the clock ribs and the clock tree, and release 1.4
-(commit 3e50361) the wires of three clock trunk nets by a metal-only ECO on release 1.3's layout; the rows and sections
-that name them were measured on their layouts (run records Whole sign-off of release 1.1, 1.2, 1.3 and 1.4), and the
-others were not measured again. Each table names its source. The block is 3,392 by 2,261 um.
+clock tree, release 1.3 (commit 4dcde17) the power grid's met5 beside the clock ribs and the clock tree, release 1.4
+(commit 3e50361) the wires of three clock trunk nets by a metal-only ECO on release 1.3's layout, and release 1.5 two
+lane modules and the clock tree, with a layout built anew (recording run of commit 70501d0); the rows and sections that
+name them were measured on their layouts (run records Whole sign-off of release 1.1 to 1.5), and the others were not
+measured again. Each table names its source. The block is 3,392 by 2,261 um.
 
 Views
 -----
 
 ``make handoff`` builds every view from the final routed layout into build/handoff. The layout is taken from the folder in
-HANDOFF_DB_DIR (build/metal_eco by default, the metal ECO's layout), which must hold niltava_demod.def and the merged
-niltava_demod.gds, so you run the flow and ``make metal-eco-gds`` first. On the release layout the views took about 6 minutes, most of it in extraction, and their
+HANDOFF_DB_DIR (build/eco by default, the ECO stage's layout), which must hold niltava_demod.def and the merged
+niltava_demod.gds, so you run the flow to ``make gds`` first. On the release layout the views took about 6 minutes, most of it in extraction, and their
 checks about 10 minutes, most of it in the timing model check.
 
 ==============  ======================================  ================================================================
@@ -47,35 +48,9 @@ The LEF closes met1 to met4 over the whole outline and gives met5 shape by shape
 straps and clock trunks. You can route the chip on met5 between them. The abstract merges met5 shapes that lie closer than
 the layer's spacing into one rectangle.
 
-Release 1.4 changed met5 at three places. make handoff compares the met5 rectangles of release 1.4's LEF with those of
-release 1.3's, which it writes from the ECO's start, and fails on a changed rectangle away from the nets that the ECO
-edits (build/handoff/reports/met5_changes.rpt). If your chip routes met5 between the block's shapes, check these
-rectangles against your wires, since a rectangle that grew can now lie within the spacing of a wire that cleared
-release 1.3's. Coordinates are in um, in the block's frame.
-
-========  ======================================  =============================================================
-Change    Rectangle (x1, y1, x2, y2)              Place
-========  ======================================  =============================================================
-removed   564.410, 595.100, 1345.740, 598.300     VGND channel strap at rib 1 merged with the rib 1 tap's trunk
-removed   1269.380, 584.900, 1290.060, 588.100    rib 1 tap's trunk at y 586.5
-added     564.410, 595.100, 1285.830, 598.300     VGND channel strap at rib 1, alone
-added     1269.380, 584.900, 1313.980, 588.100    rib 1 tap's trunk at y 586.5, now to x 1,313.98
-added     1310.780, 595.100, 1345.740, 598.300    rib 1 tap's trunk at y 596.7, now from x 1,310.78
-removed   1238.100, 1101.700, 1287.660, 1104.900  head 47's trunk at y 1,103.3
-removed   1287.660, 1094.900, 1290.060, 1104.900  head 47's step at x 1,288.46
-removed   1290.060, 1094.900, 1313.060, 1098.100  head 47's trunk at y 1,096.5
-added     1238.100, 1101.700, 1290.080, 1104.900  head 47's trunk at y 1,103.3
-added     1290.080, 1094.900, 1293.280, 1104.900  head 47's step, now at x 1,291.68
-added     1293.280, 1094.900, 1313.060, 1098.100  head 47's trunk at y 1,096.5
-removed   2554.620, 856.900, 2757.820, 860.100    survivor tap's trunk at y 858.5
-removed   2757.820, 856.900, 2760.220, 866.900    survivor tap's step at x 2,758.62
-removed   2760.220, 863.700, 2778.620, 866.900    survivor tap's trunk at y 865.3
-added     2554.620, 856.900, 2778.620, 860.100    survivor tap's trunk at y 858.5, now to x 2,778.62
-========  ======================================  =============================================================
-
-The rectangles that grew are the rib 1 trunk at y 586.5 (east end from 1,290.06 to 1,313.98 um), head 47's trunk at
-y 1,103.3 (east end from 1,287.66 to 1,290.08 um) and the survivor trunk at y 858.5 (east end from 2,757.82 to
-2,778.62 um). The rest of met5 is unchanged.
+Release 1.5's layout is new, so its met5 shapes of the clock trunk lie elsewhere than release 1.4's, while the supply
+straps are unchanged. If your chip routes met5 between the block's shapes, check the routing against release 1.5's LEF as
+a whole.
 
 Pins
 ----
@@ -111,12 +86,12 @@ lines (y 669.9, 1,166.64, 1,663.38 and 2,130.95 um) instead of on the 84 um patt
 fed there only.
 
 ===============================================  ================  =============================
-Figure (recording run of the release layout)     Value             Limit
+Figure (recording run of release 1.5)            Value             Limit
 ===============================================  ================  =============================
-Power on the workload, typical corner            410.0 mW          
-of which the clock network                       85.7 mW           
-of which the SRAMs                               140.7 mW          
-Current (power over 1.8 V)                       228 mA            
+Power on the workload, typical corner            414.0 mW          
+of which the clock network                       92.2 mW           
+of which the SRAMs                               140.8 mW          
+Current (power over 1.8 V)                       230 mA            
 Static IR drop, VPWR                             0.257% (4.62 mV)  2% a rail (specification)
 Static IR drop, VGND                             0.223% (4.02 mV)  2% a rail (specification)
 ===============================================  ================  =============================
@@ -145,20 +120,19 @@ with the mode; sign-off's figures are equal in all three modes.
 =================  ========  =================  ===========  ==========  ==========================
 Corner             Clock     Earliest register  Mean         Latest      Port registers (sign-off)
 =================  ========  =================  ===========  ==========  ==========================
-ss_100C_1v60_aged  clk_core  3.784 ns           4.001 ns     4.223 ns    3.811 ns (1.3)
-ss_100C_1v60       clk_core  3.652 ns           3.868 ns     4.107 ns    not run
-tt_025C_1v80       clk_core  2.027 ns           2.152 ns     2.290 ns    2.050 ns
-ff_n40C_1v95       clk_core  1.354 ns           1.445 ns     1.542 ns    1.376 ns
-ss_100C_1v60_aged  clk_pkt   1.828 ns           2.082 ns     2.308 ns    1.984 ns (1.3)
-ss_100C_1v60       clk_pkt   1.579 ns           1.652 ns     1.776 ns    not run
-tt_025C_1v80       clk_pkt   0.887 ns           0.934 ns     1.001 ns    0.889 ns
-ff_n40C_1v95       clk_pkt   0.602 ns           0.637 ns     0.683 ns    0.607 ns
+ss_100C_1v60_aged  clk_core  3.617 ns           3.938 ns     4.166 ns    3.750 ns
+ss_100C_1v60       clk_core  3.372 ns           3.674 ns     3.889 ns    not run
+tt_025C_1v80       clk_core  1.888 ns           2.038 ns     2.160 ns    1.941 ns
+ff_n40C_1v95       clk_core  1.274 ns           1.372 ns     1.455 ns    1.307 ns
+ss_100C_1v60_aged  clk_pkt   1.917 ns           2.074 ns     2.460 ns    1.976 ns
+ss_100C_1v60       clk_pkt   1.790 ns           1.935 ns     2.292 ns    not run
+tt_025C_1v80       clk_pkt   1.004 ns           1.088 ns     1.282 ns    1.037 ns
+ff_n40C_1v95       clk_pkt   0.681 ns           0.741 ns     0.866 ns    0.706 ns
 =================  ========  =================  ===========  ==========  ==========================
 
-The aged slow rows are release 1.3's, and the other corners release 1.0's, which were not measured again. On release 1.3
-clk_core's latest arrival, 4.223 ns at the aged slow corner, is within the specification's 4.5 ns, and its skew over
-every register and SRAM clock pin is 0.438 ns against 0.6 ns (0.481 ns for clk_pkt). Sign-off's port registers lie
-within 0.196 ns of their mean at the aged slow corner.
+Every row is release 1.5's. clk_core's latest arrival, 4.166 ns at the aged slow corner, is within the specification's
+4.5 ns, and its skew over every register and SRAM clock pin is 0.550 ns against 0.6 ns (0.542 ns for clk_pkt). Sign-off's
+port registers lie within 0.367 ns of their mean at the aged slow corner (0.106 ns for clk_core's).
 
 Port timing
 -----------
@@ -256,49 +230,36 @@ Liberty     Setup, hold and clock to output of every port, rise and fall, at    
             each corner: the model hung in an empty top against the block with  0.016 ns at
             its parasitics, within 0.03 ns (0.05 ns at 50 fF, where the model   50 fF (1.3)
             interpolates between its load points)
-Trunks      The project's clock trunk check on the same layout                  pass (1.4)      
-Met5        Every met5 rectangle of the LEF with release 1.3's: a changed one   pass (1.4)      one rectangle 0.4 um wider away
-            must lie at a net that the metal ECO edits                                          from the edited nets
+Trunks      The project's clock trunk check on the same layout                  pass (1.5)      
 ==========  ==================================================================  ==============  ================================
 
-On release 1.3 the trunk check failed (3 pieces of trunk nets off the rule); on release 1.4 it passes.
+On release 1.3 the trunk check failed (3 pieces of trunk nets off the rule); on releases 1.4 and 1.5 it passes. Release
+1.4 also compared every met5 rectangle of its LEF with release 1.3's; that check belongs to its metal ECO and runs at
+commit 3e50361.
 
 Metal-only fixes
 ----------------
 
-A later fix that changes only wires starts from the released base, release 1.3's routed layout, which make rebuilds
-unchanged from the same scripts (build/eco/niltava_demod.def). Release 1.4 is such a fix, and the next one starts the
-same way:
-
-1. ``make metal-eco`` first checks the start against eco/start.digest, which holds a digest each of the cells with their
-   places and orientations, the wires of every net and the special wires. If the base has moved, the stage stops there.
-2. The stage applies the wire edits of eco/trunk_edits.txt, a block for each net that names the DEF wire statements that
-   leave it and those that join it. Every other net keeps its wires. Write the new fix's statements there, each 3.2 um
-   clear of other metal on met5 and 0.6 um on met4 for a trunk net.
-3. Name every edited net in frozen.except of signoff/niltava_demod_eco.toml, with the reason, and set the nets_rerouted
-   goal to their number. A supply net goes in only if its met5 changes. An entry that matches no change fails, so the
-   list follows the fix. Cells may not be added, removed, resized or moved.
-4. Sign off again with ``make signoff``, which runs the whole sign-off on the ECO's layout (frozen check, routing, DRC,
-   LVS, antennas, grid and drop, timing at every corner, equivalence of the final netlist with synthesis) and the own
-   checks (floorplan, met5 use, scan shift and reset simulation on the ECO's netlist, clock slew, skew and the trunk
-   report). ``make metal-eco-arrivals`` compares the arrival at every clock pin with the base at each corner, and
-   ``make handoff`` builds the views and compares their met5 rectangles with the base's.
-
-The stage also reads the layout itself: every pin joined by metal, no router marker, no antenna fault and the grid's
-via4 count (1,261 arrays and 3,415 cuts). Its log ends in the flow's slack lines, which ``make ci`` gates.
+A later fix that changes only wires starts from the released base, release 1.5's routed layout, which make rebuilds
+unchanged from the same scripts (build/eco/niltava_demod.def). Release 1.4 was such a fix on release 1.3, and its scripts
+show the way: eco/layout_digest.py takes a digest of the base's cells, wires and special wires and stops the fix when the
+base has moved, eco/trunk_fix.py applies the wire edits that eco/trunk_edits.txt lists, eco/metal_eco.tcl checks the
+wiring, rules and antennas and extracts, and signoff/niltava_demod_eco.toml freezes every routing and cut layer but for the
+named nets. They run at commit 3e50361. A fix on release 1.5 takes a new digest, its own edits and its own configuration,
+and make targets for them, and signs off again with the whole sign-off and the own checks.
 
 What is not signed off
 ----------------------
 
-Release 1.4 is not signed off: the sign-off verdict is SIGNOFF OPEN. signoff/pending lists the one miss with its figure:
+Release 1.5 is not signed off: the sign-off verdict is SIGNOFF OPEN. signoff/pending lists the one miss with its figure:
 the mutant check catches 24 of 30 mutants against the 85% needed (NILTAVA-DEMOD verification, Mutants).
 
-The trunk report finds no piece off the rule. It measures layer and width. The router's rule check warns of 27 places where
-metal lies inside a clock trunk net's doubled spacing, mostly two trunk wires on neighbouring met5 tracks 2.3 um apart
-against 3.2 um; these are not measured by any check and are not mended.
+The trunk report finds no piece off the rule. It measures layer and width. The router's rule check warns of 267 places
+where metal lies inside a clock trunk net's doubled spacing (27 on release 1.4); these are not measured by any check and
+are not mended.
 
-Clock slew passes at 0.336 ns on the tree's pins at the aged slow corner, against 0.35 ns (0.199 ns typical, 0.148 ns
-fast).
+Clock slew passes at 0.337 ns on the tree's pins at the aged slow corner, against 0.35 ns (0.194 ns typical, 0.142 ns
+fast), and clk_core's skew at 0.550 ns against 0.6 ns.
 
 No signal net uses met5, which carries only the supply straps and the clock trunks. Keep the chip's met5 routing off the
 block's met5 shapes, which the LEF obstructs one by one.

@@ -1,6 +1,51 @@
 NILTAVA-DEMOD releases
 ======================
 
+Release 1.5
+-----------
+
+Release 1.5 is the commit that brings this note. Its RTL holds two lane repairs, and its layout is built anew from
+synthesis. Its recording run ran on commit 70501d0; the commits after it change documents, CI and the ECO stage's log,
+and the ECO stage of commit 56e8577 rebuilds the same layout from the same routed database.
+
+What changed
+    * The timing loop holds its error's level factor at least TED_LEVEL = 32 from zero, with its sign, at both rates.
+      A noise-free packet whose timing started half a symbol from TAU's start value kept the loop on its unstable null
+      through the preamble and lost its delimiter (about one index-0.5 packet in 500 at 200 kbaud). The lane model, the
+      timing loop's description, its constants and the error-rate table follow (NILTAVA-DEMOD lane datapath, Timing
+      loop).
+    * The lane takes the delimiter match once a slot, in the cycle that loads its survivor queue, for the pair phase, the
+      clears and the survivor byte alike, so a slot that starts in cycle t0 takes the register as it stands after
+      t0 + 57. The model takes it in the same cycle.
+    * The cases acquisition and delimiter_write, run by ``make bench-assert``, fail on the RTL before these repairs.
+    * The clock tree's south spine drivers stand 400 um out, a side with more than eight rib drivers gets a second spine
+      driver, and clk_pkt's level buffers drive three buffers each. While clk_core's arrivals spread more than 0.55 ns,
+      the ECO stage takes delay cells out of the chains of late heads (three on this layout) and prints the spread
+      after it (runs/clock_tree_1_5.rst).
+    * The layout is the flow's own, signed off with signoff/niltava_demod.toml. The metal-only ECO of release 1.4, its
+      sign-off configuration and its hand-off met5 comparison edit release 1.3's layout alone, so they stay in the tree
+      outside the build and run at commit 3e50361. ``make ci`` now runs the clock slew, skew and trunk checks on the ECO
+      stage's layout.
+
+The release run
+    From a clean checkout of 70501d0 with an empty build folder, ``make signoff SIGNOFF_ARGS=--record`` built the layout
+    and ran the whole sign-off (SIGNOFF OPEN, 28 checks passed, the mutant check open) and the own checks, which all
+    pass, and wrote the figures of runs/signoff.csv. ``make handoff`` built and checked the views on the same layout.
+    The release run with --release was not made. runs/signoff_release_1_5.rst keeps the excerpts.
+
+What is signed off
+    Nothing as a whole. 28 checks of the sign-off command pass (setup +0.253 ns, hold +0.066 ns, IR drop 0.257%, DRC,
+    LVS, antenna and the rest), and so do the own checks of the floorplan (54.8%), met5 use, the scan shift, the reset
+    simulation, clock slew (0.337 ns at the aged slow corner against 0.35), clk_core skew (0.550 ns against 0.6,
+    4.166 ns of insertion against 4.5) and the trunk report (no piece off the rule), and make handoff's view checks.
+
+What stays open
+    signoff/pending lists the mutant check (24 of 30) with its figure and attempts. The router's rule check warns of 267
+    places where metal lies inside a trunk net's doubled spacing (27 on release 1.4), which the trunk report does not
+    measure. The skew's margin is 0.050 ns, against 0.162 ns on release 1.4. At 100 kbaud a packet whose timing lies
+    near the change of half parity can still slip, noise-free ones included (NILTAVA-DEMOD lane datapath, Limits).
+    Release 1.5's abstract is new, so every met5 shape of the clock trunk may lie elsewhere than in release 1.4's.
+
 Release 1.4
 -----------
 

@@ -17,8 +17,8 @@ runs it too, with the commands in tools/. Add +trace to print every beat.
 
 The sign-off command builds the testbench without --assert, so the design's own assertions (issue_on_count in the lane front
 end, the bank port checks of the crossbar and others) never fire there. ``make bench-assert`` builds the same sources with
-Verilator's --assert, with the options above, in $(BUILD)/bench_assert, and runs every entry of the bench list one after another
-from the project's root. A run fails when an assertion fires, when the testbench crashes or times out after 300 seconds, or when
+Verilator's --assert, with the options above, in $(BUILD)/bench_assert, and runs every entry of the bench list and the three
+runs of BENCH_ASSERT_MORE in the Makefile one after another from the project's root. A run fails when an assertion fires, when the testbench crashes or times out after 300 seconds, or when
 its last BENCH line is not BENCH PASS. A failing run that signoff/pending lists under the key bench_assert/NAME (NAME as the
 sign-off command names the run, for example ``bench_assert/test=resets,pkt_phase_ns=5.3``) is printed but does not fail the
 target, and a listed run that passes fails it until the row is removed. CI runs it right after the sign-off command's bench
@@ -336,17 +336,22 @@ each time.
 Results
 -------
 
-The RTL of commit e66a924 (read-back rules at errors and resets) was run with the cases of this page. The sign-off bench check
-is ``signoff run signoff/niltava_demod.toml --only lock,design,bench -j 8``.
+The RTL of release 1.5 (commit 70501d0, with the held timing level and the single delimiter match) was run with the cases of
+this page in its recording run (runs/signoff_release_1_5.rst). The sign-off bench check is ``signoff run
+signoff/niltava_demod.toml --only lock,design,bench -j 8``.
 
 =============================  ==============================================================================
 Run                            Outcome
 =============================  ==============================================================================
 Sign-off bench check           All 12 runs pass in 10.9 s of simulation (rtl_simulation_s).
                                bench_symbols_per_frame 128, bench_latency_cycles 31756.
-``make bench-assert``          All 12 runs pass, and no assertion fires in any run.
-Coverage                       100% of lines and 99.8% of branches, in the mutant run below.
+``make bench-assert``          All 15 runs pass, and no assertion fires in any run (CI rehearsal of the
+                               release).
+Coverage                       100% of lines and 99.8% of branches, in the mutant run of the recording run.
 =============================  ==============================================================================
+
+On the RTL before release 1.5 (commit e815df8) test=acquisition fails with 402 failures and test=delimiter_write with 167;
+each fails only on an RTL that lacks its own repair.
 
 The four-state simulator was not run on this RTL.
 

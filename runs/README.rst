@@ -42,6 +42,8 @@ eco14        metal ECO,      +0.250      0      +0.076       0                  
              sign-off
 rel14        metal ECO,      +0.250      0      +0.076       0                   0      1.421 mm2 cells  signoff_release_1_4.rst
              GDS, sign-off
+rel15a-t4e   ECO             see record  0      see record   0                   0      release 1.5's    clock_tree_1_5.rst
+rel15        GDS, sign-off   +0.253      0      +0.066       0                   0      1.412 mm2 cells  signoff_release_1_5.rst
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
 
 (2) The ECO stage's own extraction. (3) The routing stage's own extraction. (4) The ECO stage's extraction from
@@ -51,8 +53,8 @@ release 1.2 on, which equals sign-off's (extraction.rst).
 comparable with real11. Route2, route7, route9, full1 and release figures are the whole sign-off's and route8's those of
 sign-off's layout checks, with extracted parasitics; their DRC column is the kit's deck. runs/signoff.csv holds the
 figures of both sign-off configurations, written by the sign-off command's --record option: the rows named niltava_demod
-those of the release 1.3 layout (commit 4dcde17, run rel13), and the rows named niltava_demod_eco those of the metal
-ECO's layout (release 1.4, commit 3e50361, run rel14).
+those of the release 1.5 layout (commit 70501d0, run rel15), and the rows named niltava_demod_eco those of the metal
+ECO's layout (release 1.4, commit 3e50361, run rel14), whose configuration now runs at that commit only.
 
 The mutant check's results are in mutants.rst.
 
@@ -62,4 +64,8 @@ RTL freeze
 The RTL was frozen at commit 1d1bd80, after the whole sign-off had run on the routed layout and called for no RTL change. The
 clock tree that followed (route9) copies the lane clock gates in the layout and needed no RTL change either. A later RTL
 change needs the report line that calls for it in its commit and run record. Commit bedec4c changed output_reorder after the
-case realign_twice failed in ``make bench-assert``, and realign_restart.rst holds its record.
+case realign_twice failed in ``make bench-assert``, and realign_restart.rst holds its record. Commit 41d8ccb changed
+lane_timing_loop and lane_decision after a noise-free 200 kbaud packet was lost at acquisition and a delimiter write in
+t0 + 58 to t0 + 61 could set the pair phase without the survivor clear; the cases acquisition and delimiter_write fail on
+the RTL before it (NILTAVA-DEMOD verification, Runs), and clock_tree_1_5.rst and signoff_release_1_5.rst hold the layout
+that followed.
