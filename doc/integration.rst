@@ -227,8 +227,8 @@ Netlist     Ports, instance names and masters of both netlists with the routed  
 SDC         Each mode read alone on the netlist: no name unmatched, no          pass            one pin name misspelled and one
             unconstrained endpoint                                                              output's delays left out
 Liberty     Setup, hold and clock to output of every port, rise and fall, at    pass, largest   one setup table 0.2 ns looser
-            each corner: the model hung in an empty top against the block with  0.016 ns at
-            its parasitics, within 0.03 ns (0.05 ns at 50 fF, where the model   50 fF (1.3)
+            each corner: the model hung in an empty top against the block with  0.015 ns at
+            its parasitics, within 0.03 ns (0.05 ns at 50 fF, where the model   50 fF (1.5)
             interpolates between its load points)
 Trunks      The project's clock trunk check on the same layout                  pass (1.5)      
 ==========  ==================================================================  ==============  ================================

@@ -57,6 +57,10 @@ clock trunks       1,673 nets, no rule or layer fault, 0 of 23,174     met4/met5
                    pieces off the rule                                 2x width
 =================  ==================================================  ============  ======
 
+``make handoff`` on the same layout (14 minutes, after the sign-off) built every view and passed every check: the LEF,
+netlist and SDC checks, the timing models within 0.0154 ns of the block at every port, clock and corner, and the trunk
+report (no piece off the rule).
+
 Not run: the release run with --release, which would end SIGNOFF FAIL on the open mutant check and compare the figures
 with runs/signoff.csv, was not made for this release.
 
