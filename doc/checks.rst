@@ -253,10 +253,10 @@ before diode pins were counted as loads.
 Status
 ------
 
-On the release 1.4 layout, with the parasitics of its recording run (runs/signoff_release_1_4.rst), the scan shift
-check passes: every chain shifts in exactly its length. The slew check passes at every corner and mode (0.336 ns at the
-aged slow corner on 30,554 pins, 0.199 ns typical, 0.148 ns fast). The skew check passes clk_core (4.223 ns insertion,
-0.438 ns skew) and clk_pkt (2.308 ns insertion, 0.481 ns skew), and reads 151 of 339 heads more than 50 ps from the
-balance's aim. The trunk check finds no rule or layer fault on the 1,522 trunk nets and no piece off the rule among their
-21,074 pieces (3 on release 1.3). The floorplan check passes at 54.9%, and the met5 check finds no net other than the
-trunks on met5. make signoff still fails, on the sign-off verdict, because the mutant check stays open.
+On the release 1.5 layout, with the parasitics of its recording run (runs/signoff_release_1_5.rst), the scan shift
+check passes: every chain shifts in exactly its length. The slew check passes at every corner and mode (0.337 ns at the
+aged slow corner on 31,003 pins, 0.194 ns typical, 0.142 ns fast). The skew check passes clk_core (4.166 ns insertion,
+0.550 ns skew) and clk_pkt (2.460 ns insertion, 0.542 ns skew), and reads 127 of 379 heads more than 50 ps from the
+balance's aim. The trunk check finds no rule or layer fault on the 1,673 trunk nets and no piece off the rule among their
+23,174 pieces. The floorplan check passes at 54.8%, and the met5 check finds no net other than the trunks on met5.
+make signoff still fails, on the sign-off verdict, because the mutant check stays open.
