@@ -391,7 +391,9 @@ Result                                 BENCH PASS from seed1, seed2, seed3 and o
 
 L is 62 frames, 31,744 clk_core cycles (NILTAVA-DEMOD specification, Latency). The spread of 2.6 cycles over the channels
 is the place of each channel's beat in the clk_pkt stream, and the RTL run gives the same figures, so the routed netlist
-adds no latency. The other eleven runs of the bench list also passed on the routed netlist from all four starts.
+adds no latency. The other eleven runs of the bench list also passed on the routed netlist from all four starts. The
+recording run of release 1.5 (commit 70501d0, runs/signoff_release_1_5.rst) gave the same latency figures on its new
+layout, and every run of the bench list passed there from all four starts.
 
 Checks seen to fail
 -------------------
