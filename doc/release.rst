@@ -30,8 +30,10 @@ What changed
 The release run
     From a clean checkout of 70501d0 with an empty build folder, ``make signoff SIGNOFF_ARGS=--record`` built the layout
     and ran the whole sign-off (SIGNOFF OPEN, 28 checks passed, the mutant check open) and the own checks, which all
-    pass, and wrote the figures of runs/signoff.csv. ``make handoff`` built and checked the views on the same layout.
-    The release run with --release was not made. runs/signoff_release_1_5.rst keeps the excerpts.
+    pass, and wrote the figures of runs/signoff.csv. ``make signoff SIGNOFF_ARGS=--release`` on the same checkout, with
+    the recorded runs/signoff.csv, ended SIGNOFF FAIL, 29 passed, failed: the mutant check alone (nothing may stay open
+    under --release), with the record check passing, and ``make handoff`` built and checked the views.
+    runs/signoff_release_1_5.rst keeps the excerpts.
 
 What is signed off
     Nothing as a whole. 28 checks of the sign-off command pass (setup +0.253 ns, hold +0.066 ns, IR drop 0.257%, DRC,

@@ -61,8 +61,16 @@ clock trunks       1,673 nets, no rule or layer fault, 0 of 23,174     met4/met5
 netlist and SDC checks, the timing models within 0.0154 ns of the block at every port, clock and corner, and the trunk
 report (no piece off the rule).
 
-Not run: the release run with --release, which would end SIGNOFF FAIL on the open mutant check and compare the figures
-with runs/signoff.csv, was not made for this release.
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on the same checkout, with the recorded runs/signoff.csv in place, rebuilt
+nothing and ran the sign-off again (46 minutes). It ended SIGNOFF FAIL, 29 passed, failed: the mutant check alone, since
+nothing may stay open under --release. The record check passed all 17 figures against runs/signoff.csv, and every own
+check passed again::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF FAIL niltava_demod (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 Release 1.4 against release 1.5
 -------------------------------
