@@ -40,7 +40,7 @@ Bank       Word   Content
 1          0      combined samples s[-5] in [31:16] and s[-6] in [15:0], each {Q[7:0], I[7:0]}
 1          1      s[-3] and s[-4]
 1          2      s[-1] and s[-2]
-1          3      [8:0] timing offset TAU, [24:9] timing integrator, [31:25] last timing error e_tau
+1          3      [8:0] timing offset TAU, [24:9] timing integrator, [31:25] edge count of the timing loop
 2          0..3   trellis path metrics, state s in word s div 4, bits [8 (s mod 4) + 7 : 8 (s mod 4)]
 3          0..3   Viterbi and decision state (see Context bank 3)
 =========  =====  ======================================================================================================
@@ -134,10 +134,23 @@ level comes near zero in more symbols and the hold acts there too. The loop then
     step   = ((e_tau << TAU_KP) + (integ' >> TAU_KI)) >> TAU_STEP
     TAU'   = TAU + step, clipped to 0..255 at 200 kbaud and 0..511 at 100 kbaud
 
-At 100 kbaud the loop is updated only in second-half frames and holds TAU, integ and the last e_tau in first-half frames. At 100
-kbaud a TAU' whose bit 8 differs from TAU's moves the symbol's first half to the other frame parity, which repeats or drops one
-half symbol. To keep noise from doing that again and again, the move is taken only when ``|integ'| >= TAU_CROSS``, and integ'
-is then set to 0. Otherwise TAU' is held at the edge of its half (255 when TAU < 256, else 256).
+At 100 kbaud the loop is updated only in second-half frames and holds TAU, integ and the edge count in first-half frames.
+At 100 kbaud a TAU' whose bit 8 differs from TAU's moves the symbol's first half to the other frame parity, which repeats or
+drops one half symbol. Such a move is taken only in the TAU_HOLD-th update in a row that asks for it:
+
+::
+
+    no move across bit 8:                  TAU', integ' as above, count' = 0
+    move asked, count < TAU_HOLD - 1:      TAU' = 255 when TAU < 256, else 256; integ' = integ; count' = count + 1
+    move asked, count >= TAU_HOLD - 1:     TAU' as above, integ' = 0, count' = 0
+
+where count is the edge count in context 1 word 3. While the move is refused, TAU waits at the edge of its half and integ
+keeps its value. A packet whose timing lies across the edge asks for the move in every update of its preamble, so it changes
+half parity TAU_HOLD symbols after it reaches the edge, even where the timing lies only a fraction of a sample across. Noise
+seldom asks in eight updates in a row, so it cannot move the parity back and forth. Holding integ keeps the loop from winding
+up while it waits: a timing that lies only a little across the edge, whose error at the edge is too small to ask for the move,
+then stays at the edge and never moves later in the packet. At 200 kbaud TAU' never leaves 0 to 255 from a TAU in that range,
+so the count stays 0.
 
 Clipping instead of slipping symbols limits a transmitter's clock error to what a packet's length allows (see Limits).
 
@@ -351,7 +364,7 @@ TED_LEVEL          32     smallest level magnitude of the timing error
 TAU_KP             0      timing loop proportional gain
 TAU_KI             8      timing loop integral gain
 TAU_STEP           2      timing step scaling
-TAU_CROSS          1024   integrator level for a change of half parity
+TAU_HOLD           8      updates in a row for a change of half parity
 CORR_SHIFT         6      correlation scaling
 PM_SHIFT           3      path metric resolution
 CONF_SHIFT         7      soft output to confidence
@@ -397,39 +410,60 @@ Rate   Index  FEC  Antenna 1        Sigma  Errors / bits
 200k   1.0    off  180 degrees         56  72 / 3385
 200k   1.0    off  antenna 0 alone     56  291 / 3376
 200k   1.0    on   90 degrees          56  77 / 3918
-100k   0.5    off  0 degrees            0  18 / 3382
+100k   0.5    off  0 degrees            0  0 / 3382
 100k   0.5    off  90 degrees           0  0 / 3375
 100k   0.5    off  180 degrees          0  0 / 3388
-100k   0.5    off  0 degrees           40  52 / 3379
-100k   0.5    off  90 degrees          40  89 / 3373
-100k   0.5    off  180 degrees         40  117 / 3387
-100k   0.5    off  0 degrees           56  101 / 3378
-100k   0.5    off  90 degrees          56  150 / 3373
-100k   0.5    off  180 degrees         56  132 / 3384
-100k   0.5    off  antenna 0 alone     56  291 / 3373
-100k   0.5    on   90 degrees          56  134 / 3505
+100k   0.5    off  0 degrees           40  2 / 3383
+100k   0.5    off  90 degrees          40  85 / 3379
+100k   0.5    off  180 degrees         40  72 / 3392
+100k   0.5    off  0 degrees           56  68 / 3385
+100k   0.5    off  90 degrees          56  103 / 3377
+100k   0.5    off  180 degrees         56  97 / 3391
+100k   0.5    off  antenna 0 alone     56  170 / 3384
+100k   0.5    on   90 degrees          56  79 / 3788
 100k   1.0    off  0 degrees            0  0 / 3382
 100k   1.0    off  90 degrees           0  0 / 3385
-100k   1.0    off  180 degrees          0  14 / 3384
-100k   1.0    off  0 degrees           40  16 / 3381
-100k   1.0    off  90 degrees          40  82 / 3382
-100k   1.0    off  180 degrees         40  35 / 3381
-100k   1.0    off  0 degrees           56  62 / 3381
-100k   1.0    off  90 degrees          56  87 / 3382
-100k   1.0    off  180 degrees         56  139 / 3379
-100k   1.0    off  antenna 0 alone     56  235 / 3382
-100k   1.0    on   90 degrees          56  116 / 3786
+100k   1.0    off  180 degrees          0  0 / 3385
+100k   1.0    off  0 degrees           40  8 / 3385
+100k   1.0    off  90 degrees          40  30 / 3387
+100k   1.0    off  180 degrees         40  0 / 3389
+100k   1.0    off  0 degrees           56  56 / 3386
+100k   1.0    off  90 degrees          56  122 / 3388
+100k   1.0    off  180 degrees         56  50 / 3389
+100k   1.0    off  antenna 0 alone     56  245 / 3385
+100k   1.0    on   90 degrees          56  77 / 3924
 =====  =====  ===  ===============  =====  ===============
 
-Noise-free runs decode every bit at 200 kbaud. At 100 kbaud two noise-free runs lose a symbol, because their timing lies close to
-TAU = 256, where a change of half parity repeats or drops half a symbol (see Timing loop). Most errors in the noisy rows come in
-such bursts, not singly. Combining antennas after derotation is never worse than antenna 0 alone, including antenna 1 at 180
-degrees.
+Noise-free runs decode every bit at both rates. Combining antennas after derotation is never worse than antenna 0 alone,
+including antenna 1 at 180 degrees.
+
+At 100 kbaud the start time decides whether the timing must change its half parity. ``python3 model/error_rate.py --starts``
+runs 256 packets a row at 100 kbaud, with 200 data bits, symbol 0 spread evenly over one symbol from sample 24 on, and random
+carrier offset, carrier phase and antenna 1 phase. It counts the packets with any data error and the changes of half parity
+after the delimiter.
+
+=====  ===  =====  =======  ===========  ====================================
+Index  FEC  Sigma  Packets  With errors  Changes of half parity in the data
+=====  ===  =====  =======  ===========  ====================================
+0.5    off      0      256            0                                     0
+0.5    on       0      256            0                                     0
+1.0    off      0      256            1                                     0
+1.0    on       0      256            0                                     0
+0.5    off     40      256           31                                     8
+0.5    on      40      256           44                                     8
+1.0    off     40      256           21                                     9
+1.0    on      40      256           29                                    15
+=====  ===  =====  =======  ===========  ====================================
+
+No noise-free packet changes its half parity after the delimiter. The one noise-free packet with errors (symbol 0 at sample
+24.58, 5 of 200 bits wrong) has its timing below TAU = 0, where the offset is clipped (see Limits).
 
 Limits
 ------
 
 The timing offset is clipped, not slipped, so a transmitter whose symbol clock differs from the channelizer's must stay within
-one sample (at 200 kbaud) over a packet. At 40 ppm that is 6,250 symbols. At 100 kbaud a symbol whose timing stays near the
-change of half parity can still slip, noise-free runs included, as the error rates show. The delimiter search stays armed for
-the whole time a channel is enabled, so data that happens to contain the delimiter pattern sets a new pair phase.
+one sample (at 200 kbaud) over a packet. At 40 ppm that is 6,250 symbols. A packet whose timing lies below TAU = 0 is sampled at
+TAU = 0 and loses bits when it lies far enough below, as one noise-free packet of the 100 kbaud start-time sweep does. At 100
+kbaud a change of half parity after the delimiter still happens with noise, where it drops or repeats half a symbol. The
+delimiter search stays armed for the whole time a channel is enabled, so data that happens to contain the delimiter pattern
+sets a new pair phase.

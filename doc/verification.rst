@@ -189,7 +189,7 @@ Run (plusargs)                                        Case             What it c
                                                                        enabled again, 594 frames.
 ====================================================  ===============  =================================================
 
-The case unserved is for the two-lane build and runs in tests/lanes2 (see below). Because the bench list is full, three more
+The case unserved is for the two-lane build and runs in tests/lanes2 (see below). Because the bench list is full, four more
 runs are made by ``make bench-assert`` only:
 
 ====================================================  ===============  =================================================
@@ -225,6 +225,19 @@ Run (plusargs)                                        Case             What it c
                                                                        slot shows the pair phase, 181 frames. Without
                                                                        the survivor clear, 8 decisions of channel 95
                                                                        would differ.
++test=half_parity                                     half_parity      One noise-free 100 kbaud packet on each of
+                                                                       channels 12 (index 0.5), 37 (0.5, FEC), 66
+                                                                       (1.0) and 103 (1.0, FEC), whose symbol 0 starts
+                                                                       6.5 to 7.0 samples after the first sample of
+                                                                       frame 6, so that its timing lies just across the
+                                                                       change of half parity from where the loop
+                                                                       arrives (NILTAVA-DEMOD lane datapath, Timing
+                                                                       loop), 360 frames. The generator checks that
+                                                                       the model finds each delimiter once and decides
+                                                                       every data bit right, in order. A crossing rule
+                                                                       that waits for the integrator changes each
+                                                                       channel's half parity after its delimiter or
+                                                                       misses it.
 ====================================================  ===============  =================================================
 
 Checks in every run

@@ -12,20 +12,29 @@ PREAMBLE = 64
 DATA_BITS = 400
 RUNS = 24
 AMPLITUDE = 80.0
+SWEEP_PACKETS = 256
+SWEEP_DATA_BITS = 200
+SWEEP_FIRST = 24.0
 
 
-def run_channel(bits, config, frames, options):
-    """Decisions of one channel as (symbol frame, bit), with pair phase updates applied."""
+def run_channel(bits, config, frames, options, changes=None):
+    """Decisions of one channel as (symbol frame, bit), with pair phase updates applied.
+
+    changes, if given, collects the frames in which TAU changes its half parity.
+    """
     words = transmitter.channel_samples(bits, rate=(config >> 1) & 1, index=(config >> 2) & 1, frames=frames,
                                         amplitude=AMPLITUDE, **options)
     context = lane.run_slot([0] * 16, None, None, config, 0, True, transmitter.DELIMITER).context
     survivor = [[0] * 8 for _ in range(4)]
     decisions = []
     for frame in range(1, frames):
+        parity = (context[7] >> 8) & 1
         result = lane.run_slot(context, survivor, words[4 * (frame - 1):4 * frame], config, frame & 0xFF, False,
                                transmitter.DELIMITER)
         lane.apply_writes(survivor, result.survivor_writes)
         context = result.context
+        if changes is not None and (context[7] >> 8) & 1 != parity:
+            changes.append(frame)
         if result.phase_update:
             config = (config & ~0x10) | (result.phase_value << 4)
         if result.decision_valid:
@@ -80,7 +89,45 @@ def scenario_run(arguments):
     return count_errors(decisions, bits, PREAMBLE + 16, rate)
 
 
+def start_run(arguments):
+    """One 100 kbaud packet of the start-time sweep: (data errors, changes of half parity after the delimiter)."""
+    index, fec, sigma, number, count = arguments
+    rng = random.Random(number * 104729 + index * 13 + fec * 7 + int(sigma))
+    data = [rng.randint(0, 1) for _ in range(SWEEP_DATA_BITS)]
+    bits = transmitter.packet_bits(data, preamble=PREAMBLE, fec=bool(fec))
+    start = SWEEP_FIRST + 8.0 * (number + rng.random()) / count
+    options = dict(start=start, carrier_hz=rng.uniform(-1500.0, 1500.0), carrier_phase_deg=rng.uniform(0.0, 360.0),
+                   antenna1_deg=rng.uniform(0.0, 360.0), noise_sigma=sigma, seed=number + 1)
+    frames = int(start) // 4 + 2 * len(bits) + 140
+    config = 1 | (1 << 1) | (index << 2) | (fec << 3) | (1 << 5)
+    changes = []
+    decisions = run_channel(bits, config, frames, options, changes)
+    data_frame = start / 4.0 + 2 * (PREAMBLE + 16)
+    late = sum(1 for frame in changes if frame > data_frame)
+    if fec:
+        return count_decoded(decisions, data)[0], late
+    return count_errors(decisions, bits, PREAMBLE + 16, 1)[0], late
+
+
+def start_sweep():
+    """Noise-free and noisy 100 kbaud packets with symbol 0 spread evenly over one symbol."""
+    rows = [(index, fec, sigma) for sigma in (0.0, 40.0) for index in (0, 1) for fec in (0, 1)]
+    tasks = [row + (number, SWEEP_PACKETS) for row in rows for number in range(SWEEP_PACKETS)]
+    print("error_rate: start-time sweep, %d packets on 8 processes" % len(tasks), flush=True)
+    with Pool(8) as pool:
+        results = pool.map(start_run, tasks, chunksize=8)
+    print("index  fec  sigma  packets  with errors  changes of half parity after the delimiter")
+    for n, (index, fec, sigma) in enumerate(rows):
+        part = results[n * SWEEP_PACKETS:(n + 1) * SWEEP_PACKETS]
+        print("%-6s %-4s %5.0f  %7d  %11d  %d" % ("0.5" if index == 0 else "1.0", "on" if fec else "off", sigma,
+                                                 len(part), sum(1 for r in part if r[0]), sum(r[1] for r in part)),
+              flush=True)
+    return 0
+
+
 def main():
+    if sys.argv[1:] == ["--starts"]:
+        return start_sweep()
     rows = []
     for rate in (0, 1):
         for index in (0, 1):

@@ -886,6 +886,65 @@ def acquisition_case():
               % (channel, delimiter_end, len(data)), flush=True)
 
 
+# 100 kbaud packets whose timing lies just across the change of half parity from where the loop arrives:
+# (channel, setting, data seed or bits, start sample of symbol 0, carrier Hz, carrier phase in degrees,
+# antenna 1 in degrees). Symbol 0 starts 6.5 to 7.0 samples after the first sample of frame 6. With a
+# crossing rule that waits for the integrator, each of them changes its half parity only after the
+# delimiter and loses data bits.
+HALF_PARITY_BITS = "110011000111100000000110101001110010010100100000000101010101"
+HALF_PARITY_CHANNELS = [
+    (12, config_word(1, 1, 0, 0, 1, 1), HALF_PARITY_BITS, 30.75, 1302.0, 212.8, 40.1),
+    (37, config_word(1, 1, 0, 1, 1, 1), 6, 30.794, -897.0, 235.9, -50.3),
+    (66, config_word(1, 1, 1, 0, 1, 1), 10, 30.556, 827.0, 34.8, -120.1),
+    (103, config_word(1, 1, 1, 1, 1, 1), 43, 30.593, -1316.0, 59.7, -80.9),
+]
+HALF_PARITY_FRAMES = 360
+
+
+def half_parity_data(source, fec):
+    if isinstance(source, str):
+        return [int(bit) for bit in source]
+    rng = random.Random(source)
+    return [rng.randint(0, 1) for _ in range(30 if fec else 60)]
+
+
+def half_parity_case():
+    stimulus = Stimulus()
+    sent = {}
+    for channel, setting, source, start, carrier, phase, antenna1 in HALF_PARITY_CHANNELS:
+        fec = (setting >> 3) & 1
+        data = half_parity_data(source, fec)
+        bits = transmitter.packet_bits(data, preamble=64, fec=bool(fec))
+        stimulus.signal(channel, transmitter.channel_samples(bits, rate=1, index=(setting >> 2) & 1,
+                                                             frames=HALF_PARITY_FRAMES, start=start, carrier_hz=carrier,
+                                                             carrier_phase_deg=phase, antenna1_deg=antenna1))
+        stimulus.config(0, channel, (1 << 28) | setting)
+        sent[channel] = (fec, data)
+    model = write_case("half_parity", stimulus, HALF_PARITY_FRAMES, "Channels 12, 37, 66 and 103 at 100 kbaud (index 0.5 "
+                       "and 1.0, without and with FEC), enabled in frame 0, each receiving one noise-free packet whose "
+                       "timing lies just across the change of half parity", model=SlotRecord())
+
+    # Check that the delimiter is found once and that the data bits are decided in order, one a symbol or a pair
+    for channel, (fec, data) in sent.items():
+        updates = [frame for (updated, frame), result in model.finished.items() if updated == channel and result.phase_update]
+        if len(updates) != 1:
+            raise ValueError("half_parity: channel %d updates its pair phase in frames %s, not once" % (channel, updates))
+        decided = sorted(channel_decisions(model, channel).items())
+        step = 4 if fec else 2
+        found = [n for n in range(len(decided) - len(data) + 1)
+                 if all(decided[n + k] == (decided[n][0] + step * k, data[k]) for k in range(len(data)))]
+        if len(found) != 1:
+            raise ValueError("half_parity: channel %d does not decide its %d data bits once, in order and right"
+                             % (channel, len(data)))
+        if not fec:
+            delimiter = transmitter.packet_bits([], preamble=0)
+            before = [bit for _, bit in decided[found[0] - 16:found[0]]]
+            if before != delimiter:
+                raise ValueError("half_parity: channel %d decides %s before its data, not the delimiter" % (channel, before))
+        print("gen_cases: half_parity: channel %d finds the delimiter once and decides all %d data bits from frame %d"
+              % (channel, len(data), decided[found[0]][0]), flush=True)
+
+
 # Searching FEC channels that run, stop and run again, so that their survivor rings hold bytes of
 # the first run. In each channel's slot that starts in cycle t0 a number of frames after the second
 # enable, the delimiter register is written with the history that the slot makes, in cycle t0 + 57
@@ -1009,7 +1068,7 @@ def delimiter_write_case():
 def main(argv):
     names = argv[1:] or ["lane", "config_readback", "resets", "phases", "rates", "enable_one", "unserved", "workload",
                          "realign", "readback_errors", "resets_running", "realign_twice", "acquisition",
-                         "delimiter_write"]
+                         "delimiter_write", "half_parity"]
     for name in names:
         if name == "lane":
             lane_cases()
@@ -1039,6 +1098,8 @@ def main(argv):
             acquisition_case()
         elif name == "delimiter_write":
             delimiter_write_case()
+        elif name == "half_parity":
+            half_parity_case()
         else:
             print("gen_cases: unknown case group %s" % name)
             return 1

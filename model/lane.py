@@ -15,7 +15,7 @@ TED_LEVEL = 32
 TAU_KP = 0
 TAU_KI = 8
 TAU_STEP = 2
-TAU_CROSS = 1024
+TAU_HOLD = 8
 CORR_SHIFT = 6
 PM_SHIFT = 3
 CONF_SHIFT = 7
@@ -279,21 +279,24 @@ def run_slot(context, survivor, samples, config, frame, init, sfd_pattern):
         level = hold_level(late + early)
         e_tau = sat((level * (late - early)) >> TED_SCALE_SLOW, 7)
     trace["e_tau"] = e_tau
+    edge_count = bits(ctx[7], 31, 25)
     if rate == 0 or second_half:
         integrator_new = sat(integrator + e_tau, 16)
         step = ((e_tau << TAU_KP) + (integrator_new >> TAU_KI)) >> TAU_STEP
         tau_new = max(0, min(255 if rate == 0 else 511, tau + step))
-        if (tau_new >> 8) != (tau >> 8):
-            if abs(integrator_new) < TAU_CROSS:
-                tau_new = 255 if tau < 256 else 256
-            else:
-                integrator_new = 0
-        last_e_tau = e_tau
+        if (tau_new >> 8) == (tau >> 8):
+            edge_count = 0
+        elif edge_count >= TAU_HOLD - 1:
+            integrator_new = 0
+            edge_count = 0
+        else:
+            tau_new = 255 if tau < 256 else 256
+            integrator_new = integrator
+            edge_count += 1
     else:
         integrator_new = integrator
         tau_new = tau
-        last_e_tau = signed(bits(ctx[7], 31, 25), 7)
-    new[7] = (wrap(last_e_tau, 7) << 25) | (wrap(integrator_new, 16) << 9) | tau_new
+    new[7] = (edge_count << 25) | (wrap(integrator_new, 16) << 9) | tau_new
 
     # Correlate with the base waveforms
     half = 1 if second_half else 0

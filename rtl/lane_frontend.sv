@@ -47,7 +47,7 @@ module lane_frontend
   localparam int TAU_KP = 0;
   localparam int TAU_KI = 8;
   localparam int TAU_STEP = 2;
-  localparam int TAU_CROSS = 1024;
+  localparam int TAU_HOLD = 8;
   localparam int CORR_SHIFT = 6;
   localparam int CAR_KI = 14;
   localparam int CAR_KP = 20;
@@ -216,7 +216,7 @@ module lane_frontend
     .TAU_KP         (TAU_KP),
     .TAU_KI         (TAU_KI),
     .TAU_STEP       (TAU_STEP),
-    .TAU_CROSS      (TAU_CROSS)
+    .TAU_HOLD       (TAU_HOLD)
   ) u_timing_loop (
     .clk         (clk),
     .phase       (phase),

@@ -9,7 +9,7 @@ module lane_timing_loop #(
   parameter int TAU_KP = 0,
   parameter int TAU_KI = 8,
   parameter int TAU_STEP = 2,
-  parameter int TAU_CROSS = 1024
+  parameter int TAU_HOLD = 8
 ) (
   input  logic               clk,
   input  logic [3:0]         phase,
@@ -53,7 +53,8 @@ module lane_timing_loop #(
   logic [8:0]         offset_limit;
   logic [8:0]         offset_clipped;
   logic               crossing;
-  logic               integrator_small;
+  logic               crossing_due;
+  logic [6:0]         edge_count;
 
   assign step = phase - 4'(FIRST);
 
@@ -171,21 +172,23 @@ module lane_timing_loop #(
     end
   end
 
-  // A move across the half boundary needs a large integrator, which it then clears.
+  // A move across the half boundary is taken only in the TAU_HOLD-th update in a row that asks for it. The
+  // updates before it hold the offset at the edge and leave the integrator as it was, so that it cannot wind up.
   assign crossing = offset[8] != state[8];
-  assign integrator_small = integrator_next > -16'(TAU_CROSS) && integrator_next < 16'(TAU_CROSS);
+  assign edge_count = state[31:25];
+  assign crossing_due = edge_count >= 7'(TAU_HOLD - 1);
   assign offset_clipped = state[8] ? 9'd256 : 9'd255;
 
   always_ff @(posedge clk) begin
     if (step == 4'd1) begin
       if (!update) begin
         timing_next <= state;
-      end else if (crossing && integrator_small) begin
-        timing_next <= {error, integrator_next, offset_clipped};
+      end else if (crossing && !crossing_due) begin
+        timing_next <= {edge_count + 7'd1, integrator, offset_clipped};
       end else if (crossing) begin
-        timing_next <= {error, 16'd0, offset};
+        timing_next <= {7'd0, 16'd0, offset};
       end else begin
-        timing_next <= {error, integrator_next, offset};
+        timing_next <= {7'd0, integrator_next, offset};
       end
     end
   end

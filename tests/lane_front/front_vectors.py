@@ -16,6 +16,7 @@ SFD = 0x904E
 EXTREMES = [0x80808080, 0x7F7F7F7F, 0x807F807F, 0x7F807F80, 0x80008000, 0x7F007F00, 0x00800080, 0x007F007F]
 TAU_EDGES = [0, 1, 2, 63, 64, 127, 128, 191, 192, 253, 254, 255, 256, 257, 258, 509, 510, 511]
 INTEGRATOR_EDGES = [0, 1, -1, 255, -255, 1023, -1023, 1024, -1024, 1025, -1025, 32767, -32768]
+EDGE_COUNTS = [0, 1, lane.TAU_HOLD - 2, lane.TAU_HOLD - 1, lane.TAU_HOLD, 127]
 
 
 # Pack one slot: control, samples, context as read, phase error, correlations, write-back
@@ -56,6 +57,8 @@ def count_events(events, context, result, config):
     tau = context[7] & 0x1FF
     tau_new = result.context[7] & 0x1FF
     integrator_new = lane.signed((result.context[7] >> 9) & 0xFFFF, 16)
+    edge_count = context[7] >> 25
+    edge_count_new = result.context[7] >> 25
     crossed = (tau_new >> 8) != (tau >> 8)
     hit("slots", True)
     hit("100 kbaud", (config >> 1) & 1)
@@ -64,6 +67,9 @@ def count_events(events, context, result, config):
     hit("tau clipped at the top", tau_new in (255, 511) and tau_new != tau)
     hit("half change refused", not crossed and tau_new in (255, 256) and tau_new != tau and 200 < tau < 300)
     hit("half change taken", crossed and integrator_new == 0)
+    hit("half change after the hold", crossed and edge_count == lane.TAU_HOLD - 1)
+    hit("edge count raised", edge_count_new == edge_count + 1)
+    hit("edge count cleared", edge_count > 0 and edge_count_new == 0 and not crossed)
     hit("integrator saturated", integrator_new in (32767, -32768))
 
 
@@ -105,7 +111,8 @@ def stress_vectors(frames):
         samples = [rng.getrandbits(32) for _ in range(4)]
         if rng.random() < 0.6:
             integrator = rng.choice(INTEGRATOR_EDGES + [rng.randrange(-1500, 1500)])
-            context[7] = (context[7] & 0xFE000000) | ((integrator & 0xFFFF) << 9) | rng.choice(TAU_EDGES)
+            edge_count = rng.choice(EDGE_COUNTS + [context[7] >> 25])
+            context[7] = (edge_count << 25) | ((integrator & 0xFFFF) << 9) | rng.choice(TAU_EDGES)
         if rng.random() < 0.4:
             samples = [rng.choice(EXTREMES) for _ in range(4)]
             for word in (4, 5, 6):
