@@ -136,21 +136,24 @@ level comes near zero in more symbols and the hold acts there too. The loop then
 
 At 100 kbaud the loop is updated only in second-half frames and holds TAU, integ and the edge count in first-half frames.
 At 100 kbaud a TAU' whose bit 8 differs from TAU's moves the symbol's first half to the other frame parity, which repeats or
-drops one half symbol. Such a move is taken only in the TAU_HOLD-th update in a row that asks for it:
+drops one half symbol. Such an update asks for the move, and the move is taken only after TAU_HOLD asks with a clear error:
 
 ::
 
-    no move across bit 8:                  TAU', integ' as above, count' = 0
-    move asked, count < TAU_HOLD - 1:      TAU' = 255 when TAU < 256, else 256; integ' = integ; count' = count + 1
-    move asked, count >= TAU_HOLD - 1:     TAU' as above, integ' = 0, count' = 0
+    no move across bit 8:      TAU', integ' as above, count' = 0
+    move asked:                c = count + 1 if e_out >= TAU_EDGE_ERROR, else count
+                               c >= TAU_HOLD:  TAU' as above, integ' = 0, count' = 0
+                               c < TAU_HOLD:   TAU' = 255 when TAU < 256, else 256
+                                               integ' clipped to -TAU_EDGE_INTEG..TAU_EDGE_INTEG, count' = c
 
-where count is the edge count in context 1 word 3. While the move is refused, TAU waits at the edge of its half and integ
-keeps its value. A packet whose timing lies across the edge asks for the move in every update of its preamble, so it changes
-half parity TAU_HOLD symbols after it reaches the edge, even where the timing lies only a fraction of a sample across. Noise
-seldom asks in eight updates in a row, so it cannot move the parity back and forth. Holding integ keeps the loop from winding
-up while it waits: a timing that lies only a little across the edge, whose error at the edge is too small to ask for the move,
-then stays at the edge and never moves later in the packet. At 200 kbaud TAU' never leaves 0 to 255 from a TAU in that range,
-so the count stays 0.
+where count is the edge count in context 1 word 3 and e_out is e_tau towards the move (e_tau when TAU < 256, else -e_tau).
+At amplitude 80 a packet whose timing lies across the edge by about a sixteenth of a sample or more gives such errors in every update of its
+preamble once TAU reaches the edge, so it changes half parity TAU_HOLD symbols later. A timing that lies less far across
+stays at the edge, because its errors do not count, and the bound on integ keeps the waiting loop from winding up and
+forcing the move later in the packet. Noise seldom gives eight such errors before an update that does not ask clears the
+count, so it seldom moves the parity back and forth. A symbol clock that drifts across the edge moves the parity once the
+timing lies that far across. At 200 kbaud TAU' stays within 0 to 255, so only a context word with TAU above 255 (which the
+lane never writes) can ask for a move there, and it is handled in the same way.
 
 Clipping instead of slipping symbols limits a transmitter's clock error to what a packet's length allows (see Limits).
 
@@ -364,7 +367,9 @@ TED_LEVEL          32     smallest level magnitude of the timing error
 TAU_KP             0      timing loop proportional gain
 TAU_KI             8      timing loop integral gain
 TAU_STEP           2      timing step scaling
-TAU_HOLD           8      updates in a row for a change of half parity
+TAU_HOLD           8      asks with a clear error for a change of half parity
+TAU_EDGE_ERROR     4      smallest error towards the move that counts as clear
+TAU_EDGE_INTEG     1023   integrator bound while TAU waits at the edge
 CORR_SHIFT         6      correlation scaling
 PM_SHIFT           3      path metric resolution
 CONF_SHIFT         7      soft output to confidence
@@ -413,25 +418,25 @@ Rate   Index  FEC  Antenna 1        Sigma  Errors / bits
 100k   0.5    off  0 degrees            0  0 / 3382
 100k   0.5    off  90 degrees           0  0 / 3375
 100k   0.5    off  180 degrees          0  0 / 3388
-100k   0.5    off  0 degrees           40  2 / 3383
-100k   0.5    off  90 degrees          40  85 / 3379
-100k   0.5    off  180 degrees         40  72 / 3392
-100k   0.5    off  0 degrees           56  68 / 3385
-100k   0.5    off  90 degrees          56  103 / 3377
-100k   0.5    off  180 degrees         56  97 / 3391
-100k   0.5    off  antenna 0 alone     56  170 / 3384
-100k   0.5    on   90 degrees          56  79 / 3788
+100k   0.5    off  0 degrees           40  0 / 3383
+100k   0.5    off  90 degrees          40  40 / 3380
+100k   0.5    off  180 degrees         40  80 / 3393
+100k   0.5    off  0 degrees           56  32 / 3385
+100k   0.5    off  90 degrees          56  123 / 3377
+100k   0.5    off  180 degrees         56  82 / 3391
+100k   0.5    off  antenna 0 alone     56  181 / 3384
+100k   0.5    on   90 degrees          56  65 / 3923
 100k   1.0    off  0 degrees            0  0 / 3382
 100k   1.0    off  90 degrees           0  0 / 3385
 100k   1.0    off  180 degrees          0  0 / 3385
 100k   1.0    off  0 degrees           40  8 / 3385
 100k   1.0    off  90 degrees          40  30 / 3387
 100k   1.0    off  180 degrees         40  0 / 3389
-100k   1.0    off  0 degrees           56  56 / 3386
-100k   1.0    off  90 degrees          56  122 / 3388
-100k   1.0    off  180 degrees         56  50 / 3389
-100k   1.0    off  antenna 0 alone     56  245 / 3385
-100k   1.0    on   90 degrees          56  77 / 3924
+100k   1.0    off  0 degrees           56  51 / 3385
+100k   1.0    off  90 degrees          56  117 / 3389
+100k   1.0    off  180 degrees         56  56 / 3390
+100k   1.0    off  antenna 0 alone     56  227 / 3385
+100k   1.0    on   90 degrees          56  81 / 3929
 =====  =====  ===  ===============  =====  ===============
 
 Noise-free runs decode every bit at both rates. Combining antennas after derotation is never worse than antenna 0 alone,
@@ -439,24 +444,27 @@ including antenna 1 at 180 degrees.
 
 At 100 kbaud the start time decides whether the timing must change its half parity. ``python3 model/error_rate.py --starts``
 runs 256 packets a row at 100 kbaud, with 200 data bits, symbol 0 spread evenly over one symbol from sample 24 on, and random
-carrier offset, carrier phase and antenna 1 phase. It counts the packets with any data error and the changes of half parity
-after the delimiter.
+carrier offset, carrier phase and antenna 1 phase. It counts the packets with any data error, those whose delimiter does not
+set the pair phase exactly once, and the changes of half parity from the delimiter's first symbol on.
 
-=====  ===  =====  =======  ===========  ====================================
-Index  FEC  Sigma  Packets  With errors  Changes of half parity in the data
-=====  ===  =====  =======  ===========  ====================================
-0.5    off      0      256            0                                     0
-0.5    on       0      256            0                                     0
-1.0    off      0      256            1                                     0
-1.0    on       0      256            0                                     0
-0.5    off     40      256           31                                     8
-0.5    on      40      256           44                                     8
-1.0    off     40      256           21                                     9
-1.0    on      40      256           29                                    15
-=====  ===  =====  =======  ===========  ====================================
+=====  ===  =====  =======  ===========  =========================  ==========================================
+Index  FEC  Sigma  Packets  With errors  Delimiter not found once   Changes of half parity from the delimiter on
+=====  ===  =====  =======  ===========  =========================  ==========================================
+0.5    off      0      256            0                          3                                           0
+0.5    on       0      256            0                          0                                           0
+1.0    off      0      256            1                          1                                           0
+1.0    on       0      256            0                          0                                           0
+0.5    off     40      256           26                          4                                           9
+0.5    on      40      256           34                          2                                          15
+1.0    off     40      256           24                         15                                          16
+1.0    on      40      256           35                         11                                          25
+=====  ===  =====  =======  ===========  =========================  ==========================================
 
-No noise-free packet changes its half parity after the delimiter. The one noise-free packet with errors (symbol 0 at sample
-24.58, 5 of 200 bits wrong) has its timing below TAU = 0, where the offset is clipped (see Limits).
+No noise-free packet changes its half parity from its delimiter on. The one noise-free packet with errors (symbol 0 at
+sample 24.58, 5 of 200 bits wrong) has its timing below TAU = 0, where the offset is clipped (see Limits). Of the four
+noise-free packets without FEC whose delimiter does not set the pair phase once, two change half parity a few symbols
+before the delimiter, which the match then misses, and two hold the delimiter pattern in their data as well. Without FEC the
+pair phase is not used, so their bits are right.
 
 Limits
 ------
@@ -464,6 +472,8 @@ Limits
 The timing offset is clipped, not slipped, so a transmitter whose symbol clock differs from the channelizer's must stay within
 one sample (at 200 kbaud) over a packet. At 40 ppm that is 6,250 symbols. A packet whose timing lies below TAU = 0 is sampled at
 TAU = 0 and loses bits when it lies far enough below, as one noise-free packet of the 100 kbaud start-time sweep does. At 100
-kbaud a change of half parity after the delimiter still happens with noise, where it drops or repeats half a symbol. The
+kbaud a change of half parity drops or repeats half a symbol. With noise it can still come after the delimiter, and a symbol
+clock that drifts across the edge of the half makes one change in the data, noise-free packets included. A change a few
+symbols before the delimiter can make the match miss it. The
 delimiter search stays armed for the whole time a channel is enabled, so data that happens to contain the delimiter pattern
 sets a new pair phase.

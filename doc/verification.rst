@@ -227,17 +227,20 @@ Run (plusargs)                                        Case             What it c
                                                                        would differ.
 +test=half_parity                                     half_parity      One noise-free 100 kbaud packet on each of
                                                                        channels 12 (index 0.5), 37 (0.5, FEC), 66
-                                                                       (1.0) and 103 (1.0, FEC), whose symbol 0 starts
-                                                                       6.5 to 7.0 samples after the first sample of
-                                                                       frame 6, so that its timing lies just across the
-                                                                       change of half parity from where the loop
-                                                                       arrives (NILTAVA-DEMOD lane datapath, Timing
-                                                                       loop), 360 frames. The generator checks that
-                                                                       the model finds each delimiter once and decides
-                                                                       every data bit right, in order. A crossing rule
-                                                                       that waits for the integrator changes each
-                                                                       channel's half parity after its delimiter or
-                                                                       misses it.
+                                                                       (1.0), 80 (1.0), 103 (1.0, FEC) and 115 (0.5,
+                                                                       FEC), whose symbol 0 starts 6.5 to 7.0 samples
+                                                                       after the first sample of frame 6, so that its
+                                                                       timing lies just across the change of half
+                                                                       parity from where the loop arrives
+                                                                       (NILTAVA-DEMOD lane datapath, Timing loop), 360
+                                                                       frames. The generator checks that the model
+                                                                       finds each delimiter once and decides every
+                                                                       data bit right, in order. A crossing rule that
+                                                                       waits for the integrator changes the half parity
+                                                                       of the first five channels after their delimiter
+                                                                       or misses it, and one that freezes the
+                                                                       integrator and counts every asking update fails
+                                                                       channels 80 and 115.
 ====================================================  ===============  =================================================
 
 Checks in every run

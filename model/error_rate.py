@@ -17,10 +17,11 @@ SWEEP_DATA_BITS = 200
 SWEEP_FIRST = 24.0
 
 
-def run_channel(bits, config, frames, options, changes=None):
+def run_channel(bits, config, frames, options, changes=None, updates=None):
     """Decisions of one channel as (symbol frame, bit), with pair phase updates applied.
 
-    changes, if given, collects the frames in which TAU changes its half parity.
+    changes and updates, if given, collect the frames in which TAU changes its half parity and in which the
+    delimiter sets the pair phase.
     """
     words = transmitter.channel_samples(bits, rate=(config >> 1) & 1, index=(config >> 2) & 1, frames=frames,
                                         amplitude=AMPLITUDE, **options)
@@ -37,6 +38,8 @@ def run_channel(bits, config, frames, options, changes=None):
             changes.append(frame)
         if result.phase_update:
             config = (config & ~0x10) | (result.phase_value << 4)
+            if updates is not None:
+                updates.append(frame)
         if result.decision_valid:
             decisions.append((frame - lane.DECISION_FRAMES, (result.decision_half >> 9) & 1))
     return decisions
@@ -90,7 +93,8 @@ def scenario_run(arguments):
 
 
 def start_run(arguments):
-    """One 100 kbaud packet of the start-time sweep: (data errors, changes of half parity after the delimiter)."""
+    """One 100 kbaud packet of the start-time sweep: (data errors, changes of half parity from the delimiter's first
+    symbol on, delimiter matches)."""
     index, fec, sigma, number, count = arguments
     rng = random.Random(number * 104729 + index * 13 + fec * 7 + int(sigma))
     data = [rng.randint(0, 1) for _ in range(SWEEP_DATA_BITS)]
@@ -101,12 +105,13 @@ def start_run(arguments):
     frames = int(start) // 4 + 2 * len(bits) + 140
     config = 1 | (1 << 1) | (index << 2) | (fec << 3) | (1 << 5)
     changes = []
-    decisions = run_channel(bits, config, frames, options, changes)
-    data_frame = start / 4.0 + 2 * (PREAMBLE + 16)
-    late = sum(1 for frame in changes if frame > data_frame)
+    updates = []
+    decisions = run_channel(bits, config, frames, options, changes, updates)
+    delimiter_frame = start / 4.0 + 2 * PREAMBLE
+    late = sum(1 for frame in changes if frame > delimiter_frame)
     if fec:
-        return count_decoded(decisions, data)[0], late
-    return count_errors(decisions, bits, PREAMBLE + 16, 1)[0], late
+        return count_decoded(decisions, data)[0], late, len(updates)
+    return count_errors(decisions, bits, PREAMBLE + 16, 1)[0], late, len(updates)
 
 
 def start_sweep():
@@ -116,11 +121,12 @@ def start_sweep():
     print("error_rate: start-time sweep, %d packets on 8 processes" % len(tasks), flush=True)
     with Pool(8) as pool:
         results = pool.map(start_run, tasks, chunksize=8)
-    print("index  fec  sigma  packets  with errors  changes of half parity after the delimiter")
+    print("index  fec  sigma  packets  with errors  delimiter not found once  changes of half parity from the delimiter on")
     for n, (index, fec, sigma) in enumerate(rows):
         part = results[n * SWEEP_PACKETS:(n + 1) * SWEEP_PACKETS]
-        print("%-6s %-4s %5.0f  %7d  %11d  %d" % ("0.5" if index == 0 else "1.0", "on" if fec else "off", sigma,
-                                                 len(part), sum(1 for r in part if r[0]), sum(r[1] for r in part)),
+        print("%-6s %-4s %5.0f  %7d  %11d  %24d  %d" % ("0.5" if index == 0 else "1.0", "on" if fec else "off", sigma,
+                                                        len(part), sum(1 for r in part if r[0]),
+                                                        sum(1 for r in part if r[2] != 1), sum(r[1] for r in part)),
               flush=True)
     return 0
 

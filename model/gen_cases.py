@@ -887,25 +887,31 @@ def acquisition_case():
 
 
 # 100 kbaud packets whose timing lies just across the change of half parity from where the loop arrives:
-# (channel, setting, data seed or bits, start sample of symbol 0, carrier Hz, carrier phase in degrees,
-# antenna 1 in degrees). Symbol 0 starts 6.5 to 7.0 samples after the first sample of frame 6. With a
-# crossing rule that waits for the integrator, each of them changes its half parity only after the
-# delimiter and loses data bits.
+# (channel, setting, data bits or (seed, count), start sample of symbol 0, carrier Hz, carrier phase in
+# degrees, antenna 1 in degrees). Symbol 0 starts 6.5 to 7.0 samples after the first sample of frame 6.
+# With a crossing rule that waits for the integrator, the first five change their half parity only after
+# the delimiter and lose data bits. A rule that freezes the integrator while TAU waits at the edge and counts
+# every asking update fails the last two: on channel 80 an update with a small error stops asking and clears
+# the count, so the change falls in the data, and on channel 115 the change falls in the delimiter, which is
+# then missed.
 HALF_PARITY_BITS = "110011000111100000000110101001110010010100100000000101010101"
 HALF_PARITY_CHANNELS = [
     (12, config_word(1, 1, 0, 0, 1, 1), HALF_PARITY_BITS, 30.75, 1302.0, 212.8, 40.1),
-    (37, config_word(1, 1, 0, 1, 1, 1), 6, 30.794, -897.0, 235.9, -50.3),
-    (66, config_word(1, 1, 1, 0, 1, 1), 10, 30.556, 827.0, 34.8, -120.1),
-    (103, config_word(1, 1, 1, 1, 1, 1), 43, 30.593, -1316.0, 59.7, -80.9),
+    (37, config_word(1, 1, 0, 1, 1, 1), (6, 30), 30.794, -897.0, 235.9, -50.3),
+    (66, config_word(1, 1, 1, 0, 1, 1), (10, 60), 30.556, 827.0, 34.8, -120.1),
+    (103, config_word(1, 1, 1, 1, 1, 1), (43, 30), 30.593, -1316.0, 59.7, -80.9),
+    (80, config_word(1, 1, 1, 0, 1, 1), (81, 60), 30.5703, 0.0, 302.34, 137.62),
+    (115, config_word(1, 1, 0, 1, 1, 1), (213, 30), 30.5565, 0.0, 262.55, 188.53),
 ]
 HALF_PARITY_FRAMES = 360
 
 
-def half_parity_data(source, fec):
+def half_parity_data(source):
     if isinstance(source, str):
         return [int(bit) for bit in source]
-    rng = random.Random(source)
-    return [rng.randint(0, 1) for _ in range(30 if fec else 60)]
+    seed, count = source
+    rng = random.Random(seed)
+    return [rng.randint(0, 1) for _ in range(count)]
 
 
 def half_parity_case():
@@ -913,16 +919,16 @@ def half_parity_case():
     sent = {}
     for channel, setting, source, start, carrier, phase, antenna1 in HALF_PARITY_CHANNELS:
         fec = (setting >> 3) & 1
-        data = half_parity_data(source, fec)
+        data = half_parity_data(source)
         bits = transmitter.packet_bits(data, preamble=64, fec=bool(fec))
         stimulus.signal(channel, transmitter.channel_samples(bits, rate=1, index=(setting >> 2) & 1,
                                                              frames=HALF_PARITY_FRAMES, start=start, carrier_hz=carrier,
                                                              carrier_phase_deg=phase, antenna1_deg=antenna1))
         stimulus.config(0, channel, (1 << 28) | setting)
         sent[channel] = (fec, data)
-    model = write_case("half_parity", stimulus, HALF_PARITY_FRAMES, "Channels 12, 37, 66 and 103 at 100 kbaud (index 0.5 "
-                       "and 1.0, without and with FEC), enabled in frame 0, each receiving one noise-free packet whose "
-                       "timing lies just across the change of half parity", model=SlotRecord())
+    model = write_case("half_parity", stimulus, HALF_PARITY_FRAMES, "Channels 12, 37, 66, 80, 103 and 115 at 100 kbaud "
+                       "(index 0.5 and 1.0, without and with FEC), enabled in frame 0, each receiving one noise-free "
+                       "packet whose timing lies just across the change of half parity", model=SlotRecord())
 
     # Check that the delimiter is found once and that the data bits are decided in order, one a symbol or a pair
     for channel, (fec, data) in sent.items():

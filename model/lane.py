@@ -16,6 +16,8 @@ TAU_KP = 0
 TAU_KI = 8
 TAU_STEP = 2
 TAU_HOLD = 8
+TAU_EDGE_ERROR = 4
+TAU_EDGE_INTEG = 1023
 CORR_SHIFT = 6
 PM_SHIFT = 3
 CONF_SHIFT = 7
@@ -286,13 +288,16 @@ def run_slot(context, survivor, samples, config, frame, init, sfd_pattern):
         tau_new = max(0, min(255 if rate == 0 else 511, tau + step))
         if (tau_new >> 8) == (tau >> 8):
             edge_count = 0
-        elif edge_count >= TAU_HOLD - 1:
-            integrator_new = 0
-            edge_count = 0
         else:
-            tau_new = 255 if tau < 256 else 256
-            integrator_new = integrator
-            edge_count += 1
+            outward = -e_tau if tau >> 8 else e_tau
+            if outward >= TAU_EDGE_ERROR:
+                edge_count += 1
+            if edge_count >= TAU_HOLD:
+                integrator_new = 0
+                edge_count = 0
+            else:
+                tau_new = 255 if tau < 256 else 256
+                integrator_new = max(-TAU_EDGE_INTEG, min(TAU_EDGE_INTEG, integrator_new))
     else:
         integrator_new = integrator
         tau_new = tau

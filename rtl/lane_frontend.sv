@@ -48,6 +48,8 @@ module lane_frontend
   localparam int TAU_KI = 8;
   localparam int TAU_STEP = 2;
   localparam int TAU_HOLD = 8;
+  localparam int TAU_EDGE_ERROR = 4;
+  localparam int TAU_EDGE_INTEG = 1023;
   localparam int CORR_SHIFT = 6;
   localparam int CAR_KI = 14;
   localparam int CAR_KP = 20;
@@ -216,7 +218,9 @@ module lane_frontend
     .TAU_KP         (TAU_KP),
     .TAU_KI         (TAU_KI),
     .TAU_STEP       (TAU_STEP),
-    .TAU_HOLD       (TAU_HOLD)
+    .TAU_HOLD       (TAU_HOLD),
+    .TAU_EDGE_ERROR (TAU_EDGE_ERROR),
+    .TAU_EDGE_INTEG (TAU_EDGE_INTEG)
   ) u_timing_loop (
     .clk         (clk),
     .phase       (phase),

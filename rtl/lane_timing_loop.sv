@@ -9,7 +9,9 @@ module lane_timing_loop #(
   parameter int TAU_KP = 0,
   parameter int TAU_KI = 8,
   parameter int TAU_STEP = 2,
-  parameter int TAU_HOLD = 8
+  parameter int TAU_HOLD = 8,
+  parameter int TAU_EDGE_ERROR = 4,
+  parameter int TAU_EDGE_INTEG = 1023
 ) (
   input  logic               clk,
   input  logic [3:0]         phase,
@@ -55,6 +57,9 @@ module lane_timing_loop #(
   logic               crossing;
   logic               crossing_due;
   logic [6:0]         edge_count;
+  logic signed [7:0]  outward_error;
+  logic [7:0]         edge_count_next;
+  logic signed [15:0] integrator_held;
 
   assign step = phase - 4'(FIRST);
 
@@ -172,19 +177,24 @@ module lane_timing_loop #(
     end
   end
 
-  // A move across the half boundary is taken only in the TAU_HOLD-th update in a row that asks for it. The
-  // updates before it hold the offset at the edge and leave the integrator as it was, so that it cannot wind up.
+  // A move across the half boundary is taken once TAU_HOLD updates in a row have asked for it with an error of at
+  // least TAU_EDGE_ERROR towards it. Until then the offset waits at the edge and the integrator is held within
+  // TAU_EDGE_INTEG, so that it cannot wind up and force the move late in a packet.
   assign crossing = offset[8] != state[8];
   assign edge_count = state[31:25];
-  assign crossing_due = edge_count >= 7'(TAU_HOLD - 1);
+  assign outward_error = state[8] ? -8'(error) : 8'(error);
+  assign edge_count_next = {1'b0, edge_count} + 8'(outward_error >= 8'(TAU_EDGE_ERROR));
+  assign crossing_due = edge_count_next >= 8'(TAU_HOLD);
   assign offset_clipped = state[8] ? 9'd256 : 9'd255;
+  assign integrator_held = integrator_next > 16'(TAU_EDGE_INTEG) ? 16'(TAU_EDGE_INTEG)
+                         : integrator_next < -16'(TAU_EDGE_INTEG) ? -16'(TAU_EDGE_INTEG) : integrator_next;
 
   always_ff @(posedge clk) begin
     if (step == 4'd1) begin
       if (!update) begin
         timing_next <= state;
       end else if (crossing && !crossing_due) begin
-        timing_next <= {edge_count + 7'd1, integrator, offset_clipped};
+        timing_next <= {edge_count_next[6:0], integrator_held, offset_clipped};
       end else if (crossing) begin
         timing_next <= {7'd0, 16'd0, offset};
       end else begin

@@ -67,9 +67,11 @@ def count_events(events, context, result, config):
     hit("tau clipped at the top", tau_new in (255, 511) and tau_new != tau)
     hit("half change refused", not crossed and tau_new in (255, 256) and tau_new != tau and 200 < tau < 300)
     hit("half change taken", crossed and integrator_new == 0)
-    hit("half change after the hold", crossed and edge_count == lane.TAU_HOLD - 1)
+    hit("half change after the hold", crossed and edge_count >= lane.TAU_HOLD - 1)
     hit("edge count raised", edge_count_new == edge_count + 1)
     hit("edge count cleared", edge_count > 0 and edge_count_new == 0 and not crossed)
+    hit("edge count kept on a small error", edge_count_new == edge_count and edge_count > 0 and not crossed)
+    hit("integrator bounded at the edge", not crossed and tau_new in (255, 256) and abs(integrator_new) == lane.TAU_EDGE_INTEG)
     hit("integrator saturated", integrator_new in (32767, -32768))
 
 
