@@ -659,3 +659,58 @@ the ECO stage on the runs' databases. Its review found R15-1 to R15-5.
      - The sentence is scoped to a noise-free signal at amplitude 80 and says that noise or a weaker signal makes the
        hold act more often. The amplitude range is not stated.
      - The error-rate table at amplitude 80. Open for the amplitude range.
+
+Review of release 1.6
+---------------------
+
+Release 1.6 changes the rule by which the 100 kbaud timing loop changes its half parity. A reviewer who had no part in it
+read the requirements, the plan, the lane datapath page, the model and the RTL of the first form of the rule (eight asking
+updates in a row, with the integrator frozen while TAU waits at the edge), and ran the lane model, the front-end vectors and
+the testbench. RTL and model agreed bit for bit, and the case half_parity failed on the earlier RTL and passed on the new
+one. The review found R16-1 to R16-5, and the rule was changed to its released form (clear asks only, integrator bounded).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16-1
+     - With a symbol clock 40 ppm fast (index 0.5, symbol 0 at sample 30.50, 3,000 bits), the frozen integrator took
+       only the updates that did not ask, so it ran negative, TAU lagged the timing by about 0.7 of a sample at the
+       edge, and with noise fell to the clip at 0.
+     - Serious
+     - While TAU waits, the integrator runs on and is clipped to plus or minus TAU_EDGE_INTEG (1023).
+     - Runs of the lane model with a scaled symbol clock, made for this review and not kept: 24 packets of 3,000 bits
+       from sample 30.0 to 31.0 at +40 and -40 ppm, without noise and at sigma 40, give 175, 108, 2,077 and 425 wrong
+       bits with the released rule, against 303, 210, 3,352 and 2,928 before release 1.6, and 5,849 at +40 ppm and
+       sigma 40 with the first form. The lane datapath's Limits state that a drifting clock makes one change in the
+       data.
+   * - R16-2
+     - A noise-free packet (index 1.0, symbol 0 at sample 30.5703, data of seed 81) reached a count of 7, then an update
+       with an error of 1 did not ask and cleared it, and the change came in the data (15 of 200 bits wrong).
+     - Serious
+     - Asks with an error below TAU_EDGE_ERROR keep the count, and the running integrator keeps such a packet asking.
+     - Case half_parity, channel 80.
+   * - R16-3
+     - A noise-free packet with FEC (index 0.5, symbol 0 at sample 30.5565, data of seed 213) changed half parity inside
+       its delimiter, which was then missed; the earlier rule never moved it.
+     - Moderate
+     - Only asks with an error of at least TAU_EDGE_ERROR count, so a timing that lies only a little across stays.
+     - Case half_parity, channel 115, and the start-time sweep, which now counts delimiter matches.
+   * - R16-4
+     - The Timing loop text said that a packet across the edge asks in every update, that the loop never moves later in
+       the packet and that noise cannot move the parity back and forth; R16-1 and R16-2 contradicted the first two,
+       and two noisy packets changed twice after their delimiter.
+     - Low
+     - The text describes the released rule and says seldom, with the sweep's figures.
+     - Reading against model/lane.py.
+   * - R16-5
+     - The Limits dropped "noise-free runs included", while R16-2 and R16-3 were noise-free, and said nothing of a
+       drifting symbol clock.
+     - Low
+     - The Limits name the drift, a change just before the delimiter and the clip at TAU = 0.
+     - The start-time sweep (NILTAVA-DEMOD lane datapath, Error rates).
