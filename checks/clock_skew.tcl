@@ -87,7 +87,8 @@ if {$aims ne "" && $corner eq "ss_100C_1v60_aged" && $mode eq "func"} {
         if {[string match "#*" $line]} continue
         if {[llength $line] < 7} { fail "unreadable line in $aims: $line" }
         set pins [lassign $line head trial chain aim x y]
-        set leaf_arrival [tcl::mathfunc::max {*}[lmap pin $pins {rising_arrival clk_core $pin}]]
+        set clock [expr {[string match clk_pkt_* $head] ? "clk_pkt" : "clk_core"}]
+        set leaf_arrival [tcl::mathfunc::max {*}[lmap pin $pins {rising_arrival $clock $pin}]]
         set sinks {}
         foreach pin $pins {
             lassign [split $pin /] inst_name term

@@ -1,12 +1,5 @@
 # Clock head balance
 
-# Delay cells and their delays in a chain at the aged slow corner
-set delay_cells {
-    sky130_fd_sc_hd__clkdlybuf4s50_1 0.88
-    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
-    sky130_fd_sc_hd__clkdlybuf4s15_1 0.42
-    sky130_fd_sc_hd__clkbuf_2 0.21
-}
 set lead_cell sky130_fd_sc_hd__clkbuf_16
 set lead_delay 0.27
 set balance_step 0.12
@@ -82,7 +75,7 @@ for {set round 1} {$round <= 2} {incr round} {
     file delete $out_dir/trial${round}_fast.spef
     set head_arrival [dict create]
     dict for {head pins} $head_leaf_pins {
-        if {![string match clk_core_* $head]} continue
+        if {![string match clk_core_* $head] && ![string match clk_pkt_level0_* $head]} continue
         dict set head_arrival $head [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
     }
     undo_trial
@@ -110,13 +103,17 @@ for {set round 1} {$round <= 2} {incr round} {
     set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $head_arrival] 0 5]
     puts "\[cts\] balance round $round: latest heads [join [lmap {head arrival} $latest {format {%s %.3f (chain %.2f)} $head $arrival [expr {[dict exists $asked $head] ? [dict get $asked $head] : 0}]}] {, }]"
 
-    # Bring every head towards the latest
-    set target [tcl::mathfunc::max {*}[dict values $head_arrival]]
+    # Bring every head towards the latest of its clock
+    foreach clock {clk_core clk_pkt} {
+        set arrivals [dict values [dict filter $head_arrival key ${clock}_*]]
+        dict set target $clock [expr {[llength $arrivals] ? [tcl::mathfunc::max {*}$arrivals] : 0.0}]
+    }
     set fill [expr {$round == 1 ? $first_fill : 1.0}]
     set added [dict create]
     foreach entry $head_inputs {
         lassign $entry name input
-        set missing [expr {$fill * ($target - [dict get $head_arrival $name]) / $chain_scale}]
+        set clock [expr {[string match clk_pkt_* $name] ? "clk_pkt" : "clk_core"}]
+        set missing [expr {$fill * ([dict get $target $clock] - [dict get $head_arrival $name]) / $chain_scale}]
         dict set added $name 0.0
         if {$missing > $balance_step} {
             dict set added $name [add_chain $input $missing $name]
@@ -139,8 +136,14 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     close $handle
     file copy -force $out_dir/balance_round_$round.txt $out_dir/balance_aims.txt
+    set core_arrivals [dict values [dict filter $head_arrival key clk_core_*]]
     puts [format {[cts] balance round %d: heads reach their leaves %.3f to %.3f ns (trial route), %d delay cells added} \
-        $round [tcl::mathfunc::min {*}[dict values $head_arrival]] $target [expr {$chain_cells - $before}]]
+        $round [tcl::mathfunc::min {*}$core_arrivals] [dict get $target clk_core] [expr {$chain_cells - $before}]]
+    set pkt_arrivals [dict values [dict filter $head_arrival key clk_pkt_*]]
+    if {[llength $pkt_arrivals]} {
+        puts [format {[cts] balance round %d: clk_pkt heads reach their leaves %.3f to %.3f ns (trial route)} \
+            $round [tcl::mathfunc::min {*}$pkt_arrivals] [dict get $target clk_pkt]]
+    }
     if {$chain_cells == $before} break
     global_connect
     detailed_placement

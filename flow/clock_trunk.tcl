@@ -524,7 +524,8 @@ foreach y $rib_heights {
 # way there. A Viterbi head's buffer drives copies of the Viterbi gate, each beside a few of its registers.
 # A lane head of more than lane_buffer_pins pins has two gate buffers beside its gate copy, each driving the leaves of
 # one half of the pins, because one clkbuf_16 drove up to 162 fF of trunk wire to eight leaves there and read
-# 0.373 ns at the aged slow corner.
+# 0.373 ns at the aged slow corner. A free head of that size has two second buffers for the same reason (156 fF and
+# 0.36 ns on release 1.6's netlist).
 set lane_buffer_pins [expr {4 * $leaf_size}]
 set head_index 0
 set gate_copies 0
@@ -539,6 +540,14 @@ foreach head $heads {
         drive $first $tap_net
         if {$tap in $far_taps} {
             add_leaves $name [output_net $first] $iterms
+        } elseif {[llength $iterms] > $lane_buffer_pins} {
+            set half 0
+            foreach part [split_points [sink_points $iterms] 2] {
+                set second [add_buffer "${name}_second$half" $x $y $trunk_master]
+                drive $second [output_net $first]
+                add_leaves "${name}_part$half" [output_net $second] [lmap point $part {lindex $point 2}] $name
+                incr half
+            }
         } else {
             set second [add_buffer "${name}_second" $x $y $trunk_master]
             drive $second [output_net $first]
@@ -611,6 +620,9 @@ set pkt_leaves [add_leaves clk_pkt [output_net $pkt_tap] $pkt_sinks]
 
 # Drive clk_pkt's leaves through levels of buffers, each driving three at most, so that no net spans the output column
 # With four, a level buffer's net to its buffers across the output column read 0.351 ns on release 1.5's netlist.
+# The buffers of the first level are heads of the balance below, because a branch that reaches a far sink (the
+# packet reset synchronizer stands 700 um south of the others) crosses more long nets, and each clkbuf_16 on a
+# long net took 0.44 ns against 0.23 ns on a short one; unbalanced, clk_pkt's sinks spread over 0.62 ns.
 set pkt_fanout 3
 set level 0
 while {[llength $pkt_leaves] > $pkt_fanout} {
@@ -622,6 +634,10 @@ while {[llength $pkt_leaves] > $pkt_fanout} {
         foreach node $group {
             [[lindex $node 2] findITerm A] disconnect
             drive [lindex $node 2] [output_net $buffer]
+        }
+        if {$level == 0} {
+            dict set head_leaf_pins [$buffer getName] [lmap node $group {format %s/X [[lindex $node 2] getName]}]
+            lappend head_inputs [list [$buffer getName] [$buffer findITerm A]]
         }
         lappend nodes [concat [centre_of $group] [list $buffer]]
         incr index

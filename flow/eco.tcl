@@ -312,7 +312,7 @@ proc clock_core_spread {} {
             set late_pin $pin
         }
     }
-    return [list [expr {$late - $early}] $late_pin]
+    return [list [expr {$late - $early}] $late_pin $early]
 }
 set skew_aim 0.55
 set spread_before [lindex [clock_core_spread] 0]
@@ -389,17 +389,22 @@ if {$work} {
     }
     puts "\[eco\] [llength $changes] clock drivers resized"
 
-    # Take a delay cell out of the chain of the latest head while clk_core's arrivals spread past skew_aim
+    # Shorten the chain of the latest head while clk_core's arrivals spread past skew_aim
     # The balance times the chains on a trial route, and a head whose nets the final route laid longer than the trial
     # ends late by what its chain then gives too much: on one layout of release 1.5's netlist a head came 0.29 ns after
-    # its aim and alone set the skew at 0.653 ns. Up to three cells go, each from the head that is latest then, and
-    # the clock's other arrivals are left as they are. A cell is a step of 0.44 to 0.70 ns, larger than the gap it
-    # closes, and the spread is read before each step on the parasitics of the routed layout, so the stage prints the
-    # spread after the ECO and CI's skew check judges it. A lane gate copy is not split here: a copy among the farther
-    # half of a far head's leaves cleared its net's slew but moved its sinks 0.34 ns early and the skew to 0.632 ns.
+    # its aim and alone set the skew at 0.653 ns. Each step takes the last delay cell of the latest head's chain one
+    # size down the balance's list (clkdlybuf4s50, s25, s15, clkbuf_2), or out where it is a clkbuf_2, so a step is
+    # 0.13 to 0.33 ns. Taking whole cells out, 0.44 to 0.70 ns each, left the three heads it trimmed on a layout of
+    # release 1.6's netlist 0.52 ns early and the skew at 0.630 ns. A step that would put the head more than
+    # trim_overshoot before the earliest arrival is not taken, and the trim stops there. The spread is read before
+    # each step on the parasitics of the routed layout, so the stage prints it after the ECO and CI's skew check
+    # judges it. A lane gate copy is not split here: a copy among the farther half of a far head's leaves cleared its
+    # net's slew but moved its sinks 0.34 ns early and the skew to 0.632 ns.
+    set trim_cells [dict keys $delay_cells]
+    set trim_overshoot 0.05
     set trimmed 0
-    for {set trim 1} {$trim <= 3} {incr trim} {
-        lassign [clock_core_spread] spread late_pin
+    for {set trim 1} {$trim <= 8} {incr trim} {
+        lassign [clock_core_spread] spread late_pin early
         if {$spread <= $skew_aim} break
         # Walk from the latest pin towards the root to the last delay cell of a chain
         set cell ""
@@ -409,7 +414,7 @@ if {$work} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} break
             set inst [$driver getInst]
-            if {[regexp {_chain\d+_\d+$} [$inst getName]] && [string match *clkdlybuf4s* [[$inst getMaster] getName]]} {
+            if {[regexp {_chain\d+_\d+$} [$inst getName]] && [[$inst getMaster] getName] in $trim_cells} {
                 set cell $inst
                 break
             }
@@ -422,10 +427,29 @@ if {$work} {
             puts [format {[eco] clk_core arrivals spread %.3f ns, the latest pin %s has no chain cell, left} $spread [get_full_name $late_pin]]
             break
         }
-        set input_net [[$cell findITerm A] getNet]
-        set output_net [[$cell findITerm X] getNet]
         set name [$cell getName]
         set master [[$cell getMaster] getName]
+        set position [lsearch -exact $trim_cells $master]
+        set smaller [lindex $trim_cells $position+1]
+        set step [expr {[dict get $delay_cells $master] - ($smaller eq "" ? 0.0 : [dict get $delay_cells $smaller])}]
+        set late [get_property $late_pin arrival_max_rise]
+        if {$late - $step < $early - $trim_overshoot} {
+            puts [format {[eco] clk_core arrivals spread %.3f ns, a step of %.2f ns at %s would pass the earliest arrival, left} \
+                $spread $step $name]
+            break
+        }
+        set input_net [[$cell findITerm A] getNet]
+        if {$smaller ne ""} {
+            set held [$cell isDoNotTouch]
+            $cell setDoNotTouch 0
+            replace_cell $name $smaller
+            $cell setDoNotTouch $held
+            lappend changes [list $name $master $smaller [$input_net getName] \
+                [format {clk_core arrivals spread %.3f ns, latest at %s} $spread [get_full_name $late_pin]]]
+            incr trimmed
+            continue
+        }
+        set output_net [[$cell findITerm X] getNet]
         set net_held [$input_net isDoNotTouch]
         $input_net setDoNotTouch 0
         foreach load [$output_net getITerms] {
@@ -446,7 +470,7 @@ if {$work} {
             [format {clk_core arrivals spread %.3f ns, latest at %s} $spread [get_full_name $late_pin]]]
         incr trimmed
     }
-    puts "\[eco\] $trimmed chain cells taken out"
+    puts "\[eco\] $trimmed chain steps taken"
 
     # Keep the clock network out of the data repairs, which must add no clock buffer
     set clock_nets [lmap net [lindex [clock_network] 2] {expr {[$net isDoNotTouch] ? [continue] : [get_nets [$net getName]]}}]

@@ -43,6 +43,16 @@ set rib_corridor 31.0
 set signal_layers met1-met4
 set clock_layers met1-met5
 
+# Clock tree
+# Delay cells of the head chains and their delays in a chain at the aged slow corner, longest first, for the balance
+# and the ECO's chain trim
+set delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.88
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.42
+    sky130_fd_sc_hd__clkbuf_2 0.21
+}
+
 # Placement
 set place_density 0.62
 set place_routability 0
