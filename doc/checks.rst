@@ -166,17 +166,19 @@ Hold at the fast corner               0 ns (aims at 0.03 ns)      repair_timing
 Clock slew on the tree's input pins   0.30 ns, aged slow          Larger cell of the same kind, in place
 Clock slew on register and SRAM pins  0.24 ns, aged slow          Larger cell of the same kind, in place
 Spread of clk_core's arrivals         0.55 ns, aged slow          The last delay cell of the latest head's
-                                                                  balance chain taken out, three at most
+                                                                  balance chain one size smaller, or out
 ====================================  ==========================  ==========================================
 
 A clock driver is never buffered, split or moved, only resized, because a change there moves a whole branch after the
 balance (runs/clock_tree_1_5.rst). Because a resize changes its branch's delay and the load on the net above it, the
 stage compares every register and SRAM clock arrival before and after, and takes back a resize that moves one by more
 than 50 ps. The balance times its chains on a trial route, so a head whose nets the final route laid longer ends late by
-what its chain then gives too much. While clk_core's arrivals spread more than 0.55 ns, the stage takes the last delay
-cell out of the chain of the head that is latest, up to three times, and the cell's loads move to the net before it. A
-cell is a step of 0.44 to 0.70 ns, larger than the gap that it closes, and the spread is read before each step, not
-after, so the stage prints the spread after the ECO and ``make ci`` runs the skew check on the ECO's layout with the
+what its chain then gives too much. While clk_core's arrivals spread more than 0.55 ns, the stage steps the last delay
+cell of the chain of the head that is latest one size down the balance's list (clkdlybuf4s50, s25, s15, clkbuf_2), up to
+eight times, and takes a clkbuf_2 out, moving its loads to the net before it. A step is 0.13 to 0.33 ns, and the stage
+does not take one that would put the head more than 50 ps before the earliest arrival. Taking whole cells out, 0.44 to
+0.70 ns each, left three heads 0.52 ns early on one layout of release 1.6's netlist. The spread is read before each
+step, not after, so the stage prints the spread after the ECO and ``make ci`` runs the skew check on the ECO's layout with the
 stage's own parasitics. The other cells stay locked while the new and resized cells are legalized, and only the
 nets whose pins changed or moved are routed again. The stage then checks placement, antennas and the router's rules,
 and it prints the slacks and clock slews before and after. build/eco/eco_changes.txt lists one edit a line (instance,

@@ -646,9 +646,10 @@ Far repeater   20     Halfway between its rib driver and a tap site more than 70
                       on the spine side
 Tap            148    In the rows along the ribs, three heads at most, within 800 um of wire. A site on the spine has
                       its taps 60 um from it towards their heads
-Head           379    At the middle of its sinks: two clkbuf_16 (free registers), one at a far site, or a copy of
-                      the lane gate (sdlclkp_4) with a clkbuf_16 behind it, two beside it for more than 96 pins
-                      (gated registers). At a far site a lane head's gate copy drives its leaves itself
+Head           379    At the middle of its sinks: two clkbuf_16 (free registers), one at a far site, with two
+                      second ones beside the first for more than 96 pins, or a copy of the lane gate (sdlclkp_4)
+                      with a clkbuf_16 behind it, two beside it for more than 96 pins (gated registers). At a far
+                      site a lane head's gate copy drives its leaves itself
 Leaf           1,359  At the middle of up to 24 clock pins within 150 um, or beside a single SRAM clock pin; under
                       a Viterbi head, a copy of the Viterbi gate beside up to six registers (168 copies)
 =============  =====  ===========================================================================================
@@ -725,7 +726,9 @@ from heads that the final route laid longer than the balance's trial. A chain ce
 not the 0.1 ns of the balance's finest steps.
 
 clk_pkt enters at the south edge below the output column. Its pin buffer drives one tap at the middle of its 172 sinks, which
-drives the leaves through buffers of three loads each, under the same trunk rule.
+drives the leaves through buffers of three loads each, under the same trunk rule. The packet reset synchronizer stands
+about 700 um south of the other sinks, and every buffer on its branch drives a long net, so the buffers that drive the
+leaves are balanced as heads against the latest of clk_pkt, in the same rounds as clk_core's heads.
 
 ==================================  ==========================  =============  ===================================================
 Figure                              Target                      Limit          Reason for the target
