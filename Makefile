@@ -23,7 +23,7 @@ FLOW_COMMON = flow/settings.tcl flow/read_design.tcl flow/read_constraints.tcl
 
 export DESIGN_TOP RTL_FILES LIB_DIR SYNTH_DIR FLOORPLAN_DIR GRID_DIR SCAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR
 
-.PHONY: all lib synth floorplan power_grid scan place cts route gds check check_met5 picture trunk-picture clean versions FORCE \
+.PHONY: all lib synth floorplan power_grid scan place cts route gds check check_met5 picture trunk-picture trunk-spacing clean versions FORCE \
         model-cases cases-check lane-test lanes2-test bench early flow-gate ci signoff
 all: place
 
@@ -160,6 +160,14 @@ trunk-picture: $(ECO_DIR)/eco.odb
 	@mkdir -p $(BUILD)/pictures
 	PICTURE_DEF=$(CHECK_DEF) PICTURE_BOXES=$(BUILD)/pictures/trunk_boxes.txt $(VIEW_RUN) flow/trunk_picture.tcl | grep "^\[picture\]"
 	python3 flow/trunk_picture.py $(BUILD)/pictures/trunk_boxes.txt $(BUILD)/pictures/trunk.png 2.5
+
+# Places where metal lies inside a trunk net's doubled spacing, on the ECO's layout by default
+SPACING_DB ?= $(ECO_DIR)/eco.odb
+trunk-spacing:
+	@mkdir -p $(BUILD)/checks
+	SPACING_DB=$(SPACING_DB) SPACING_REPORT=$(BUILD)/checks/trunk_spacing.rpt $(PNR_RUN) flow/trunk_spacing_report.tcl \
+	    > $(BUILD)/checks/trunk_spacing.log 2>&1 || { tail -3 $(BUILD)/checks/trunk_spacing.log; exit 1; }
+	@grep "^\[spacing\]" $(BUILD)/checks/trunk_spacing.log
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -129,6 +129,20 @@ spacing (DRT-9801), 27 on the release 1.3 and 1.4 layouts and 267 on release 1.5
 (runs/metal_eco_1_4.rst, runs/clock_tree_1_5.rst). build/checks/clock_trunks.rpt lists every piece of every routed trunk net with its
 layer, width, length and verdict (rule, access or FAULT). make handoff copies it as the hand-off's trunk report.
 
+Trunk spacing
+-------------
+
+``make trunk-spacing`` runs flow/trunk_spacing_report.tcl in the layout tool on SPACING_DB (the ECO stage's database by
+default, or another routed database) and lists every place where metal of another net lies inside a trunk net's doubled
+spacing in build/checks/trunk_spacing.rpt, with the layer, the kind of neighbour (another trunk net, a supply, a signal
+or an SRAM pin), the distance and the place. A trunk piece is a met4 or met5 wire or via pad of a path that carries the
+trunk rule. A tapered path keeps only the least spacing, as in the router's own check, and metal closer than the rule's
+spacing (met4 0.6 um, met5 3.2 um, corners measured straight) makes one place for each piece and neighbouring net. On
+release 1.5's layouts it counts 277 places after routing and 268 after the ECO, where the router's rule check warns of
+274 and 267. The DEF of the same routed layout reads 287, for a reason not yet found, so give it the database. The
+report fails with no layout, with no net under a non-default rule and with no routed trunk net; it was seen to fail on a
+missing database and on the placed one, which has no trunk rule yet. It is a measurement and has no limit of its own.
+
 Floorplan, scan and met5 use
 ----------------------------
 

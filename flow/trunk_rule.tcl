@@ -368,6 +368,36 @@ proc draw_trunk {out_dir stage {named {}}} {
     return $count
 }
 
+# Collect the met4 and met5 boxes of a routed net's wire
+# Each box is {layer x0 y0 x1 y1 ruled via}, ruled where the path carries the net's non-default rule.
+proc wire_boxes {net} {
+    set boxes {}
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        set ruled [expr {[$path cget -rule] ne "NULL"}]
+        while {[$paths getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia]} {
+                lassign [$box getViaXY] x y
+                foreach via_box [[$box getTechVia] getBoxes] {
+                    set layer [[$via_box getTechLayer] getName]
+                    if {$layer ni {met4 met5}} continue
+                    lappend boxes [list $layer [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                        [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}] $ruled 1]
+                }
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni {met4 met5}} continue
+            lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $ruled 0]
+        }
+    }
+    return $boxes
+}
+
 # Route the signal nets around the drawn trunk, on met1 to met4
 # The trunk nets are held as special nets, whose wires the router keeps and routes around at the least spacing,
 # so each widened met4 and met5 piece is also covered, for the call, by an obstruction that reaches one more
