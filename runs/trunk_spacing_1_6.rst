@@ -151,7 +151,10 @@ the trunk spacing report added. Release 1.5's 267 places stay open.
 - Trunk width. Each pass widens only the nets that it routed again, while the router also moves other trunk nets to
   make way and writes their new paths tapered. Those stay at the default width (228 pieces after routing, 115 after the
   ECO, 110 of them on clk_core nets such as clk_core_rib2_west_2_net). The widening after each pass has to take every
-  trunk net, and the next pass then clears what that widening touches; not yet run.
+  trunk net, and the next pass then clears what that widening touches. On the database of x2 and x3 (release 1.5's
+  tree, trunk drawn, signals not yet routed) that variant (x4) widened 634, 199, 174, 165, 159 and 138 paths over the
+  six passes and ended with 24 places by the measurement, no marker and no met4 or met5 wire at the default width. It
+  has not been through the flow, the signal route, the ECO or the clock checks.
 - Clock slew. The ECO's layout reads 0.372 ns at the taps of clk_core_rib2_east_4_net and 0.352 ns at clk_pkt_level1_0's
   loads. Neither net was routed again in the ECO (both kept their length), but the ECO's passes moved 204 trunk nets,
   among them clk_core_rib2_east_10_net on the same rib (+349 um); what raised the slew of a net that kept its length was
