@@ -296,6 +296,60 @@ set clock_nets_over [dict size $clock_drivers]
 set clock_candidates [dict filter $clock_drivers value ?*]
 puts "\[eco\] clock slew over the limits on $clock_nets_over nets, $clock_stuck of them driven by the largest cell of its kind"
 
+# Pick the trunk nets that no larger cell can help, over redraw_slew, whose route runs far past the tree's own length
+# The final route can lay a trunk net longer than the balance's trial: a rib net at the middle rib came out 802 um
+# long against 631 um in the trial, and its taps read 0.350 ns; drawn again alone it took 593 um. Such a net has its
+# wire taken off and is drawn again like the trunk nets that the ECO edits. The tree's length of a net is its pins'
+# spread along its longer side plus each pin's offset from the driver across it.
+set redraw_slew 0.33
+set redraw_ratio 1.5
+proc routed_length {net} {
+    set length 0
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {![$box isVia]} { set length [expr {$length + max([$box getDX], [$box getDY])}] }
+        }
+    }
+    return $length
+}
+proc tree_length {net} {
+    set driver {}
+    set pins {}
+    foreach term [$net getITerms] {
+        lassign [$term getAvgXY] found x y
+        lappend pins [list $x $y]
+        if {[$term isOutputSignal]} { set driver [list $x $y] }
+    }
+    set xs [lmap pin $pins {lindex $pin 0}]
+    set ys [lmap pin $pins {lindex $pin 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set across [expr {$width >= $height}]
+    set length [expr {$across ? $width : $height}]
+    foreach pin $pins {
+        set length [expr {$length + abs([lindex $pin $across] - [lindex $driver $across])}]
+    }
+    return $length
+}
+set redraw_nets {}
+foreach entry $clock_over {
+    lassign $entry slew name kind net
+    if {$slew <= $redraw_slew || [$net getNonDefaultRule] eq "NULL" || $net in $redraw_nets} continue
+    if {![dict exists $clock_drivers [$net getName]] || [llength [dict get $clock_drivers [$net getName]]]} continue
+    set routed [routed_length $net]
+    set tree [tree_length $net]
+    if {$routed <= $redraw_ratio * $tree} continue
+    lappend redraw_nets $net
+    puts [format {[eco] %s: %.3f ns at %s, routed %.0f um against the tree's %.0f um, drawn again} [$net getName] $slew \
+        $name [expr {$routed / 1000.0}] [expr {$tree / 1000.0}]]
+}
+puts "\[eco\] [llength $redraw_nets] trunk nets over $redraw_slew ns with a long route to draw again"
+
 # Read the spread of clk_core's arrivals, which the chain trim below narrows
 proc clock_core_spread {} {
     lassign [clock_network] tree_pins sink_pins
@@ -320,7 +374,7 @@ puts [format {[eco] routed: clk_core arrivals spread %.3f ns, aged slow} $spread
 
 # Stop here if nothing can be mended
 set changes {}
-set work [expr {[dict size $clock_candidates] + ($spread_before > $skew_aim) + [llength $data_misses] + ($setup_before < 0) + ($hold_before < 0)}]
+set work [expr {[dict size $clock_candidates] + [llength $redraw_nets] + ($spread_before > $skew_aim) + [llength $data_misses] + ($setup_before < 0) + ($hold_before < 0)}]
 if {$work} {
     # Free the rows and open an incremental global route
     remove_fillers
@@ -578,6 +632,7 @@ if {$work} {
         set net [$block findNet $name]
         if {[$net getSigType] in {SIGNAL CLOCK}} { dict set touched $name $net }
     }
+    foreach net $redraw_nets { dict set touched [$net getName] $net }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }

@@ -334,10 +334,12 @@ proc route_trunk_alone {} {
 # route led below met4 away from their pins, are routed again on met4 and met5; only the named nets are looked at
 # for the latter, or all with none named. Each round then widens every tapered met4 and met5 path, and the router,
 # with the trunk alone, mends the markers that this leaves by moving trunk wires, tapering some again. A path stays
-# tapered where it met other metal in an earlier round, and the last widening is followed by tapering again each
-# path that still meets a marker. Returns the markers left.
+# tapered in the rounds where it met other metal in an earlier round. A last widening then takes every tapered path,
+# those too, and is followed by tapering again each path that still meets a marker, because a path left tapered
+# where the router had since moved the other metal away stayed off the rule (two met5 pieces of 3.8 um on a layout
+# of release 1.6's netlist). Returns the markers left.
 set trunk_rounds 6
-proc draw_trunk {out_dir stage {named {}}} {
+proc draw_trunk {out_dir stage {named {}} {supplies 1}} {
     global trunk_rounds
     set ::trunk_report $out_dir/trunk_alone.rpt
     set candidates [expr {[llength $named] ? [lmap name $named {[ord::get_db_block] findNet $name}] : [trunk_nets]}]
@@ -355,17 +357,97 @@ proc draw_trunk {out_dir stage {named {}}} {
         widen_trunk_paths $kept
         lassign [router_markers $out_dir/trunk_round_$round.rpt] count boxes
         puts "\[$stage\] trunk, round $round: $count router markers after widening"
-        if {$count == 0} { return 0 }
+        if {$count == 0} break
         lappend kept {*}$boxes
         route_trunk_alone
     }
-    widen_trunk_paths $kept
+    widen_trunk_paths {}
     for {set pass 1} {$pass <= 4} {incr pass} {
         lassign [router_markers $out_dir/trunk_last_$pass.rpt] count boxes
         puts "\[$stage\] trunk, last widening, check $pass: $count router markers"
-        if {$count == 0 || ![widen_trunk_paths $boxes narrow]} { return $count }
+        if {$count == 0} { return 0 }
+        if {$supplies && $pass == 1 && [redraw_beside_supplies $out_dir/trunk_last_1.rpt $stage]} continue
+        if {[free_signals_in_markers $out_dir/trunk_last_$pass.rpt $stage]} continue
+        if {![widen_trunk_paths $boxes narrow]} { return $count }
     }
     return $count
+}
+
+# Take the wires off the signal nets that the last widening put against the trunk
+# Only the ECO draws the trunk with signals in place, and those nets are routed again around the trunk after it, as
+# the routing stage routes every signal. Tapering the trunk there instead left five met4 pieces of head 257's nets at
+# the default width on a layout of release 1.6's netlist. Returns the number of nets freed.
+proc free_signals_in_markers {report stage} {
+    set block [ord::get_db_block]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set freed {}
+    foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend freed $name
+        }
+    }
+    if {[llength $freed]} { puts "\[$stage\] trunk: [llength $freed] signal nets against the widened trunk freed for the signal route" }
+    return [llength $freed]
+}
+
+# Route again, clear of the supplies, the trunk nets that the last widening put against a supply
+# The router keeps only the least spacing to the grid's fixed wires, so a path that it draws tapered beside a strap
+# end meets the strap once widened, and tapering it again leaves it off the rule (two met5 jogs of 3.8 um beside the
+# VGND channel pieces at x 1,286 um on a layout of release 1.6's netlist). For the call, every met4 and met5 shape of
+# the supplies within supply_reach um of such a net's pins is covered by an obstruction that reaches the rule's extra
+# spacing and half its extra width further out, so the path that the router draws there takes the rule's width.
+set supply_reach 100.0
+proc redraw_beside_supplies {report stage} {
+    global supply_reach
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+        if {![regexp {net:(VGND|VPWR)\M} $sources]} continue
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL" || $net in $nets} continue
+            lappend nets $net
+        }
+    }
+    if {![llength $nets]} { return 0 }
+    set reach [expr {round($supply_reach * $dbu)}]
+    set areas {}
+    foreach net $nets {
+        foreach term [$net getITerms] {
+            lassign [$term getAvgXY] found x y
+            lappend areas [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+        }
+    }
+    set obstructions {}
+    foreach supply {VGND VPWR} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [$box getTechLayer]
+                if {[$layer getName] ni {met4 met5}} continue
+                if {![touches_kept [list [list [$box xMin] [$box yMin]] [list [$box xMax] [$box yMax]]] $areas]} continue
+                set grow [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+                lappend obstructions [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $grow}] \
+                    [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+            }
+        }
+    }
+    foreach net $nets { odb::dbWire_destroy [$net getWire] }
+    route_trunk_alone
+    foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+    widen_trunk_paths {}
+    puts "\[$stage\] trunk: [llength $nets] trunk nets against a supply routed again clear of it\
+ ([llength $obstructions] supply shapes covered)"
+    return [llength $nets]
 }
 
 # Collect the met4 and met5 boxes of a routed net's wire
@@ -437,7 +519,8 @@ proc route_around_trunk {args} {
 
 # Route the whole design: a first route with the trunk nets first, then the trunk drawn alone and the signals
 # routed again around it
-# The trial routes of the clock tree stage leave out the antenna mends.
+# The trial routes of the clock tree stage leave out the antenna mends and the redraw beside the supplies, which
+# moved the balance of a whole layout when the trials took it (the trunk spacing went from 16 to 96 places).
 proc route_with_trunk {out_dir stage {antennas 1}} {
     puts "\[$stage\] trunk: [guide_trunk_nets] trunk nets guided along the tree"
     route_first_in_detail [lmap net [trunk_nets] {$net getName}] -bottom_routing_layer met1 -top_routing_layer met5 \
@@ -446,7 +529,7 @@ proc route_with_trunk {out_dir stage {antennas 1}} {
     foreach net [signal_nets] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    set left [draw_trunk $out_dir $stage]
+    set left [draw_trunk $out_dir $stage {} $antennas]
     if {$left} { puts "\[$stage\] trunk: $left router markers left on the trunk" }
     if {$antennas} { mend_trunk_antennas $out_dir $stage }
     for {set pass 1} {$pass <= 2} {incr pass} {
