@@ -44,6 +44,10 @@ rel14        metal ECO,      +0.250      0      +0.076       0                  
              GDS, sign-off
 rel15a-t4e   ECO             see record  0      see record   0                   0      release 1.5's    clock_tree_1_5.rst
 rel15        GDS, sign-off   +0.253      0      +0.066       0                   0      1.412 mm2 cells  signoff_release_1_5.rst
+x1-x4,       routing, ECO    see record  0      see record   0                   0      release 1.5's    trunk_spacing_1_6.rst
+sp1-3
+r16a-r16i    ECO             see record  0      see record   0                   0      n/a              clock_tree_1_6.rst
+rel16        GDS, sign-off   +0.526      0      +0.089       0                   0      1.422 mm2 cells  signoff_release_1_6.rst
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
 
 (2) The ECO stage's own extraction. (3) The routing stage's own extraction. (4) The ECO stage's extraction from
@@ -53,7 +57,7 @@ release 1.2 on, which equals sign-off's (extraction.rst).
 comparable with real11. Route2, route7, route9, full1 and release figures are the whole sign-off's and route8's those of
 sign-off's layout checks, with extracted parasitics; their DRC column is the kit's deck. runs/signoff.csv holds the
 figures of both sign-off configurations, written by the sign-off command's --record option: the rows named niltava_demod
-those of the release 1.5 layout (commit 70501d0, run rel15), and the rows named niltava_demod_eco those of the metal
+those of the release 1.6 layout (commit 53d4a4a, run rel16), and the rows named niltava_demod_eco those of the metal
 ECO's layout (release 1.4, commit 3e50361, run rel14), whose configuration now runs at that commit only.
 
 The mutant check's results are in mutants.rst.
@@ -68,4 +72,6 @@ case realign_twice failed in ``make bench-assert``, and realign_restart.rst hold
 lane_timing_loop and lane_decision after a noise-free 200 kbaud packet was lost at acquisition and a delimiter write in
 t0 + 58 to t0 + 61 could set the pair phase without the survivor clear; the cases acquisition and delimiter_write fail on
 the RTL before it (NILTAVA-DEMOD verification, Runs), and clock_tree_1_5.rst and signoff_release_1_5.rst hold the layout
-that followed.
+that followed. Commits 269e481 and fd251af changed lane_timing_loop after a noise-free 100 kbaud packet changed its half
+parity in its data; the case half_parity fails on the RTL before them, and clock_tree_1_6.rst, trunk_spacing_1_6.rst and
+signoff_release_1_6.rst hold the layout that followed.

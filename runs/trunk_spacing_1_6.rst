@@ -59,7 +59,7 @@ route covered only the wires.
 Spacing passes
 --------------
 
-The change tried (commit f0af996, taken back in c7ed157) runs up to six spacing passes after the widening rounds. Each
+The change tried, which was not kept, runs up to six spacing passes after the widening rounds. Each
 pass measures the places and the router markers, routes again on met4 and met5 the trunk nets that own them (the shorter
 of two trunk nets, both once the shorter one has been routed again), and widens what the router tapered. For the call,
 every met4 and met5 shape of the supplies and the SRAMs within the nets' guides is covered by an obstruction that
@@ -145,8 +145,8 @@ What failed or went unchecked
 -----------------------------
 
 The spacing target is met on sp3 (4 places after routing, 13 after the ECO, against 27), but sp3 is not a fix, because
-it breaks two other targets, so the passes are taken back in the commit after them and the flow is release 1.5's, with
-the trunk spacing report added. Release 1.5's 267 places stay open.
+it breaks two other targets, so the passes were not kept, and the flow stayed release 1.5's, with the trunk spacing
+report added.
 
 - Trunk width. Each pass widens only the nets that it routed again, while the router also moves other trunk nets to
   make way and writes their new paths tapered. Those stay at the default width (228 pieces after routing, 115 after the
@@ -164,3 +164,26 @@ the trunk spacing report added. Release 1.5's 267 places stay open.
 - Not run on any of these layouts: the met5 use and floorplan checks, the scan shift, equivalence, sign-off.
 - The measurement's grouping of places is not the router's own, and the DEF of a layout reads more places than its
   database (287 against 277 on release 1.5's routed layout); the cause of either is not known.
+
+On release 1.6's layout
+-----------------------
+
+Release 1.6 is built anew from synthesis on a new netlist, with its own clock tree changes (clock_tree_1_6.rst), and its
+flow keeps neither spacing pass. Its trunk drawing ends with a last widening of every tapered path, routes again clear of
+the supplies a trunk net that the widening puts against one, and in the ECO frees a signal net that it meets, so that
+no trunk piece is left at the default width. On its ECO stage's layout the router's rule check warns of 16 places, and
+``make trunk-spacing`` counts 20:
+
+=========================================  ======
+Trunk piece beside                         Places
+=========================================  ======
+another trunk net on met5                  13
+a supply strap or via array                6
+an SRAM pin on met4                        1
+=========================================  ======
+
+The runs of that layout show the count following the routing of the whole tree rather than any one setting: with the
+same drawing it read 149, 110, 74, 18, 16 and 96 places on six layouts of the new netlist. Release 1.6 meets the
+target of 27 places on its own layout, and the cause found here (the widening draws at full width what the router had
+tapered where it could not keep the spacing) is not removed.
+
