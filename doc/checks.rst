@@ -125,7 +125,7 @@ is a trunk net, as the specification defines it. For each trunk net it checks th
 On a layout that is not yet routed the check fails, because the wires cannot be measured. With CHECK_PREROUTE=1 it checks only
 the rules and the router's layers and says so in its PASS line. The spacing is checked through the rule and not measured on the
 wires. The router does not always keep it: its rule check warns of places where metal lies inside a trunk net's doubled
-spacing (DRT-9801), 27 on the release 1.3 and 1.4 layouts and 267 on release 1.5's, which this check does not see
+spacing (DRT-9801), 27 on the release 1.3 and 1.4 layouts, 267 on release 1.5's and 16 on release 1.6's, which this check does not see
 (runs/metal_eco_1_4.rst, runs/clock_tree_1_5.rst). build/checks/clock_trunks.rpt lists every piece of every routed trunk net with its
 layer, width, length and verdict (rule, access or FAULT). make handoff copies it as the hand-off's trunk report.
 
@@ -269,10 +269,10 @@ before diode pins were counted as loads.
 Status
 ------
 
-On the release 1.5 layout, with the parasitics of its recording run (runs/signoff_release_1_5.rst), the scan shift
-check passes: every chain shifts in exactly its length. The slew check passes at every corner and mode (0.337 ns at the
-aged slow corner on 31,003 pins, 0.194 ns typical, 0.142 ns fast). The skew check passes clk_core (4.166 ns insertion,
-0.550 ns skew) and clk_pkt (2.460 ns insertion, 0.542 ns skew), and reads 127 of 379 heads more than 50 ps from the
-balance's aim. The trunk check finds no rule or layer fault on the 1,673 trunk nets and no piece off the rule among their
-23,174 pieces. The floorplan check passes at 54.8%, and the met5 check finds no net other than the trunks on met5.
+On the release 1.6 layout, with the parasitics of its recording run (runs/signoff_release_1_6.rst), the scan shift
+check passes: every chain shifts in exactly its length. The slew check passes at every corner and mode (0.339 ns at the
+aged slow corner on 30,497 pins, 0.197 ns typical, 0.148 ns fast). The skew check passes clk_core (4.301 ns insertion,
+0.502 ns skew) and clk_pkt (2.412 ns insertion, 0.271 ns skew), and reads 115 of 345 heads more than 50 ps from the
+balance's aim. The trunk check finds no rule or layer fault on the 1,500 trunk nets and no piece off the rule among their
+20,984 pieces. The floorplan check passes at 54.9%, and the met5 check finds no net other than the trunks on met5.
 make signoff still fails, on the sign-off verdict, because the mutant check stays open.

@@ -1,6 +1,50 @@
 NILTAVA-DEMOD releases
 ======================
 
+Release 1.6
+-----------
+
+Release 1.6 is the commit that brings this note. Its RTL changes the 100 kbaud timing loop's rule for a change of half
+parity, and its layout is built anew from synthesis with a reworked clk_pkt tree and trunk drawing.
+
+What changed
+    * At 100 kbaud a move of TAU across bit 8 is taken once TAU_HOLD (8) updates that ask for it have given an error
+      of at least TAU_EDGE_ERROR (4) towards it, with no update between them that does not ask. While the move is
+      refused, TAU waits at the edge of its half and the integrator runs on within plus or minus TAU_EDGE_INTEG
+      (1023). The earlier rule waited for the integrator to reach 1,024, so a packet whose timing lay just across the
+      edge changed half parity in its data and slipped half a symbol, noise-free packets included. The edge count
+      takes the place of the last e_tau in context 1 word 3 (NILTAVA-DEMOD lane datapath, Timing loop).
+    * ``python3 model/error_rate.py --starts`` sweeps 100 kbaud start times over one symbol. The case half_parity, run
+      by ``make bench-assert``, fails on the RTL before release 1.6 (800 failures).
+    * clk_pkt's first-level buffers are balanced as heads, a free head of more than 96 pins has two second buffers,
+      and the ECO steps delay cells one size down instead of taking them out (runs/clock_tree_1_6.rst).
+    * The trunk drawing widens every tapered trunk path at its end and, where that meets a supply or a signal, routes
+      the trunk net again clear of the supply or frees the signal for the signal route, instead of tapering the trunk
+      again. The ECO draws again a trunk net over 0.33 ns whose route runs more than 1.5 times the tree's length.
+      ``make trunk-spacing`` lists every place inside a trunk net's doubled spacing (runs/trunk_spacing_1_6.rst).
+
+The release run
+    ``make signoff SIGNOFF_ARGS=--record`` ran on the build of commit 53d4a4a, whose layout a CI rehearsal on a clean
+    clone rebuilt byte for byte, and ended SIGNOFF OPEN, 28 checks passed, with the mutant check open. It wrote the
+    figures of runs/signoff.csv. Every own check passed, and ``make handoff`` built and checked the views
+    (runs/signoff_release_1_6.rst). The release run with --release was not made.
+
+What is signed off
+    Nothing as a whole. 28 checks of the sign-off command pass (setup +0.526 ns, hold +0.089 ns, IR drop 0.257%, DRC,
+    LVS, antenna and the rest), and so do the own checks of the floorplan (54.9%), met5 use, the scan shift, the reset
+    simulation, clock slew (0.339 ns at the aged slow corner against 0.35), skew (clk_core 0.502 ns and clk_pkt
+    0.271 ns against 0.6, 4.301 ns of insertion against 4.5) and the trunk report (no piece off the rule), and make
+    handoff's view checks.
+
+What stays open
+    signoff/pending lists the mutant check (24 of 30) with its figure and attempts. The router's rule check warns of 16
+    places inside a trunk net's doubled spacing (267 on release 1.5); the count follows the routing of the whole tree,
+    and its cause, the widening of paths that the router tapered, is not removed (runs/trunk_spacing_1_6.rst). The
+    clock slew's margin is 0.011 ns. At 100 kbaud a packet still loses bits where its timing lies below TAU = 0, a
+    change of half parity can still come after the delimiter with noise, and a drifting symbol clock makes one change
+    in a long packet (NILTAVA-DEMOD lane datapath, Limits). Release 1.6's abstract is new, so every met5 shape of the
+    clock trunk may lie elsewhere than in release 1.5's.
+
 Release 1.5
 -----------
 

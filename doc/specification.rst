@@ -638,19 +638,19 @@ Centre buffer  2      On the spine 150 um south of the middle rib, one for the s
 Spine driver   11     One a side and rib, at the middle rib (the north strip's 300 um and the south strip's 400 um
                       towards them), with a second beside it for a side of more than eight rib drivers (the middle
                       rib's east side). Drives the spine to the rib
-Rib driver     59     At the spine, three taps of one site at most each (on the middle rib, 250 um out along it for
+Rib driver     52     At the spine, three taps of one site at most each (on the middle rib, 250 um out along it for
                       sites more than 500 um from the spine). Drives the met5 rib out to its taps, at most about
                       700 um
-Far repeater   20     Halfway between its rib driver and a tap site more than 700 um from the spine (600 um on the
+Far repeater   19     Halfway between its rib driver and a tap site more than 700 um from the spine (600 um on the
                       strips), in place of the rest of the rib. Where that point falls on an SRAM, 30 um clear of it
                       on the spine side
-Tap            148    In the rows along the ribs, three heads at most, within 800 um of wire. A site on the spine has
+Tap            134    In the rows along the ribs, three heads at most, within 800 um of wire. A site on the spine has
                       its taps 60 um from it towards their heads
-Head           379    At the middle of its sinks: two clkbuf_16 (free registers), one at a far site, with two
+Head           339    At the middle of its sinks: two clkbuf_16 (free registers), one at a far site, with two
                       second ones beside the first for more than 96 pins, or a copy of the lane gate (sdlclkp_4)
                       with a clkbuf_16 behind it, two beside it for more than 96 pins (gated registers). At a far
                       site a lane head's gate copy drives its leaves itself
-Leaf           1,359  At the middle of up to 24 clock pins within 150 um, or beside a single SRAM clock pin; under
+Leaf           1,281  At the middle of up to 24 clock pins within 150 um, or beside a single SRAM clock pin; under
                       a Viterbi head, a copy of the Viterbi gate beside up to six registers (168 copies)
 =============  =====  ===========================================================================================
 
@@ -704,8 +704,12 @@ The trunk is drawn before any signal net is routed, so that the signals route ar
 3. Every other net's wire is removed. Trunk nets that the first route led below met4 away from their pins are routed again on
    met4 and met5 alone.
 4. In up to six rounds, every tapered met4 and met5 path is widened to the rule, and the router, with the trunk alone and the
-   other nets held out, mends the markers that this leaves by moving trunk wires. A path stays tapered where it met other metal
-   in an earlier round, and after the last round a path that still meets a marker is tapered again.
+   other nets held out, mends the markers that this leaves by moving trunk wires. A path stays tapered in the rounds where it
+   met other metal in an earlier round. A last widening then takes every tapered path. A trunk net that it puts against a
+   supply is routed again with the supplies' shapes near its pins covered by the rule's extra spacing and half its extra
+   width, because the router keeps only the least spacing to fixed wires, and a signal net that it meets (in the ECO, which
+   draws with the signals in place) loses its wire for the signal route. Only a path that still meets a marker is tapered
+   again.
 5. Trunk nets over an antenna ratio are mended with the trunk alone (tapered again near the pin, routed again, or given a
    diode at the pin, because no layer above met5 can carry a bridge).
 6. The other nets are routed with met4 as the top layer around the trunk, which is held for the call. Each widened met4 and
@@ -716,14 +720,16 @@ The ECO draws again, in the same way, every trunk net whose wire it removes, and
 The balance trials of the clock tree stage route as the routing stage does, so the heads are balanced on the trunk's final form.
 The clock trunk report measures the layer and width of every piece of every trunk net against the rule. Below met4 a piece
 counts as pin access when it lies within 10 um of a pin of its net, where the router must leave the trunk layers to reach the
-pin's own layer. On release 1.5's layout it finds no piece off the rule. The report does not measure spacing. The router's
-rule check warns of 267 places where metal lies inside a trunk net's doubled spacing on release 1.5 (27 on releases
-1.3 and 1.4), and these stay open.
+pin's own layer. On release 1.6's layout it finds no piece off the rule. The report does not measure spacing. The router's
+rule check warns of 16 places where metal lies inside a trunk net's doubled spacing on release 1.6 (267 on release 1.5,
+27 on releases 1.3 and 1.4), and ``make trunk-spacing`` lists 20, 13 of them met5 wires of two trunk nets on
+neighbouring tracks (NILTAVA-DEMOD project checks, Trunk spacing).
 
-While clk_core's arrivals on the routed tree spread more than 0.55 ns, the ECO stage takes the last delay cell out of the
-latest head's balance chain, up to three times (NILTAVA-DEMOD project checks, ECO stage). On release 1.5 it took out three,
-from heads that the final route laid longer than the balance's trial. A chain cell is a step of 0.44 to 0.70 ns there,
-not the 0.1 ns of the balance's finest steps.
+While clk_core's arrivals on the routed tree spread more than 0.55 ns, the ECO stage steps the last delay cell of the
+latest head's balance chain one size down, or takes out a clkbuf_2, and takes no step that would put the head more than
+50 ps before the earliest arrival (NILTAVA-DEMOD project checks, ECO stage). A step is 0.13 to 0.33 ns. On release 1.6
+the routed spread was 0.507 ns and it took none. The ECO also draws again a trunk net over 0.33 ns whose route runs more
+than 1.5 times the tree's length and that no larger cell can help (one rib net on release 1.6).
 
 clk_pkt enters at the south edge below the output column. Its pin buffer drives one tap at the middle of its 172 sinks, which
 drives the leaves through buffers of three loads each, under the same trunk rule. The packet reset synchronizer stands
