@@ -349,6 +349,13 @@ each time.
 * With +case=tests/cases/unserved it replays that case of the reference model and compares both streams beat by beat. It
   reads the word index of decisions.hex but does not use it.
 
+Both runs start with every word of the reorder buffer's macro filled with a fixed pseudo-random pattern that has both valid
+bits set, as a macro may power up. Only the zero writes of the idle slots clear the words of channels 64 to 127
+(NILTAVA-DEMOD specification, Memories), so a word that they leave unwritten is sent as a decision word and
+fails both runs. A scheduler whose idle slots name channels 64 to 95 twice and 96 to 127 never (slot[6:3] in place of
+slot[6:2] in any_channel) fails the run with its own stimulus with 1,929 failures and the replay from its first beat, while
+both runs passed it without the fill.
+
 Results
 -------
 
@@ -369,6 +376,8 @@ Coverage                       100% of lines and 99.8% of branches, in the mutan
 On the RTL before release 1.6 (commit 74b4e0a) test=half_parity fails with 800 failures, and on the first form of the
 rule (commit 269e481) with 722. On the RTL before release 1.5 (commit e815df8) test=acquisition fails with 402 failures
 and test=delimiter_write with 167; each fails only on an RTL that lacks its own repair.
+
+The two-lane build test with the power-up fill passes both runs on this RTL (``make lanes2-test``).
 
 The four-state simulator was not run on this RTL.
 
@@ -731,5 +740,7 @@ What is not covered
   315). A configuration write in cycle t0 + 80 of the channel's slot loses to that slot's pair-phase update in the model and
   wins in the block, and a write that disables the channel up to cycle t0 + 78 drops the slot's decision in the block only
   (the cases keep configuration words at least 100 cycles after the channel's slot start).
+* No simulation builds LANES = 3, whose idle slots carry channels 96 to 127, so the idle-slot writes are tested at LANES = 2
+  alone.
 * The two-lane test with its own stimulus checks the structure of the output only, not decision values, and its latency check
   has a loose upper bound of L plus 20 clk_pkt cycles. Its replay of the model's case has no latency or protocol checks.

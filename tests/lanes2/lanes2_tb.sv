@@ -92,6 +92,20 @@ module lanes2_tb;
 
   always #(CORE_HALF) clk_core = ~clk_core;
 
+  // Fill the reorder buffer as a macro may power up, with both valid bits of every word set.
+  // Nothing but the idle slots' writes clears the words of the channels that this build does
+  // not serve, and any of them left unwritten is sent as a decision word.
+  localparam int BUFFER_WORDS = 256;
+  logic [31:0] power_up = 32'h9E37_79B9;
+
+  initial begin
+    for (int address = 0; address < BUFFER_WORDS; address++) begin
+      power_up = {power_up[30:0], power_up[31] ^ power_up[21] ^ power_up[1] ^ power_up[0]};
+      dut.u_output.u_buffer.u_macro.mem[address] = power_up | 32'h8000_8000;
+    end
+    $display("reorder buffer filled with %0d power-up words", BUFFER_WORDS);
+  end
+
   initial begin
     #3.3;
     forever #(PKT_HALF) clk_pkt = ~clk_pkt;
