@@ -12,7 +12,7 @@ PREAMBLE = 64
 DATA_BITS = 400
 RUNS = 24
 AMPLITUDE = 80.0
-SWEEP_PACKETS = 256
+SWEEP_PACKETS = 2048
 SWEEP_DATA_BITS = 200
 SWEEP_FIRST = 24.0
 
@@ -92,10 +92,9 @@ def scenario_run(arguments):
     return count_errors(decisions, bits, PREAMBLE + 16, rate)
 
 
-def start_run(arguments):
-    """One 100 kbaud packet of the start-time sweep: (data errors, changes of half parity from the delimiter's first
-    symbol on, delimiter matches)."""
-    index, fec, sigma, number, count = arguments
+def sweep_packet(index, fec, sigma, number, count):
+    """Data bits, channel bits, transmitter options, frames and configuration of packet number of a start-time sweep
+    row with count packets."""
     rng = random.Random(number * 104729 + index * 13 + fec * 7 + int(sigma))
     data = [rng.randint(0, 1) for _ in range(SWEEP_DATA_BITS)]
     bits = transmitter.packet_bits(data, preamble=PREAMBLE, fec=bool(fec))
@@ -104,10 +103,18 @@ def start_run(arguments):
                    antenna1_deg=rng.uniform(0.0, 360.0), noise_sigma=sigma, seed=number + 1)
     frames = int(start) // 4 + 2 * len(bits) + 140
     config = 1 | (1 << 1) | (index << 2) | (fec << 3) | (1 << 5)
+    return data, bits, options, frames, config
+
+
+def start_run(arguments):
+    """One 100 kbaud packet of the start-time sweep: (data errors, changes of half parity from the delimiter's first
+    symbol on, delimiter matches)."""
+    index, fec, sigma, number, count = arguments
+    data, bits, options, frames, config = sweep_packet(index, fec, sigma, number, count)
     changes = []
     updates = []
     decisions = run_channel(bits, config, frames, options, changes, updates)
-    delimiter_frame = start / 4.0 + 2 * PREAMBLE
+    delimiter_frame = options["start"] / 4.0 + 2 * PREAMBLE
     late = sum(1 for frame in changes if frame > delimiter_frame)
     if fec:
         return count_decoded(decisions, data)[0], late, len(updates)

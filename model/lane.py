@@ -18,6 +18,8 @@ TAU_STEP = 2
 TAU_HOLD = 8
 TAU_EDGE_ERROR = 4
 TAU_EDGE_INTEG = 1023
+TAU_WINDOW = 15
+TAU_QUIET = 4
 CORR_SHIFT = 6
 PM_SHIFT = 3
 CONF_SHIFT = 7
@@ -188,6 +190,49 @@ class SlotResult:
         self.trace = {}
 
 
+def update_timing(tau, integrator, edge_state, e_tau, rate, level):
+    """One timing loop update: (TAU', integ', edge state'). level is the error's level factor before the hold."""
+    integrator_new = sat(integrator + e_tau, 16)
+    step = ((e_tau << TAU_KP) + (integrator_new >> TAU_KI)) >> TAU_STEP
+    if rate == 0:
+        return max(0, min(255, tau + step)), integrator_new, 0
+    window = edge_state & 15
+    count = edge_state >> 4
+
+    # Open a closed edge after TAU_QUIET updates in a row without signal
+    if window == TAU_WINDOW:
+        count = count + 1 if -TED_LEVEL < level < TED_LEVEL else 0
+        if count >= TAU_QUIET:
+            window = 0
+            count = 0
+
+    # Move within the half
+    target = tau + step
+    low = tau & 256
+    if low <= target <= low + 255:
+        if (target >> 7) != (tau >> 7):
+            return target, integrator_new, 0
+        if window == TAU_WINDOW:
+            return target, integrator_new, (count << 4) | window
+        return target, integrator_new, window + 1 if window else 0
+
+    # Ask for a change of half parity, at either edge of the half
+    upward = target > low + 255
+    outward = e_tau if upward else -e_tau
+    edge = low + 255 if upward else low
+    bounded = max(-TAU_EDGE_INTEG, min(TAU_EDGE_INTEG, integrator_new))
+    if window == TAU_WINDOW:
+        return edge, bounded, (count << 4) | window
+    window += 1
+    if outward >= TAU_EDGE_ERROR:
+        count += 1
+    if count >= TAU_HOLD:
+        return wrap(target, 9), 0, TAU_WINDOW
+    if window == TAU_WINDOW:
+        return edge, bounded, TAU_WINDOW
+    return edge, bounded, (count << 4) | window
+
+
 def run_slot(context, survivor, samples, config, frame, init, sfd_pattern):
     """One lane slot of one channel.
 
@@ -274,34 +319,22 @@ def run_slot(context, survivor, samples, config, frame, init, sfd_pattern):
     span = y[3][1] * y[0][0] - y[3][0] * y[0][1]
     late = sat(span >> TED_SHIFT, 16)
     if rate == 0:
-        level = hold_level(q[2] >> TED_SHIFT)
+        raw_level = q[2] >> TED_SHIFT
+        level = hold_level(raw_level)
         e_tau = sat((level * ((q[3] - q[1]) >> TED_SHIFT)) >> TED_SCALE, 7)
     else:
         early = signed(ctx[3] >> 16, 16)
-        level = hold_level(late + early)
+        raw_level = late + early
+        level = hold_level(raw_level)
         e_tau = sat((level * (late - early)) >> TED_SCALE_SLOW, 7)
     trace["e_tau"] = e_tau
-    edge_count = bits(ctx[7], 31, 25)
+    edge_state = bits(ctx[7], 31, 25)
     if rate == 0 or second_half:
-        integrator_new = sat(integrator + e_tau, 16)
-        step = ((e_tau << TAU_KP) + (integrator_new >> TAU_KI)) >> TAU_STEP
-        tau_new = max(0, min(255 if rate == 0 else 511, tau + step))
-        if (tau_new >> 8) == (tau >> 8):
-            edge_count = 0
-        else:
-            outward = -e_tau if tau >> 8 else e_tau
-            if outward >= TAU_EDGE_ERROR:
-                edge_count += 1
-            if edge_count >= TAU_HOLD:
-                integrator_new = 0
-                edge_count = 0
-            else:
-                tau_new = 255 if tau < 256 else 256
-                integrator_new = max(-TAU_EDGE_INTEG, min(TAU_EDGE_INTEG, integrator_new))
+        tau_new, integrator_new, edge_state = update_timing(tau, integrator, edge_state, e_tau, rate, raw_level)
     else:
         integrator_new = integrator
         tau_new = tau
-    new[7] = (edge_count << 25) | (wrap(integrator_new, 16) << 9) | tau_new
+    new[7] = (edge_state << 25) | (wrap(integrator_new, 16) << 9) | tau_new
 
     # Correlate with the base waveforms
     half = 1 if second_half else 0

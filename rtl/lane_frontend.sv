@@ -50,6 +50,8 @@ module lane_frontend
   localparam int TAU_HOLD = 8;
   localparam int TAU_EDGE_ERROR = 4;
   localparam int TAU_EDGE_INTEG = 1023;
+  localparam int TAU_WINDOW = 15;
+  localparam int TAU_QUIET = 4;
   localparam int CORR_SHIFT = 6;
   localparam int CAR_KI = 14;
   localparam int CAR_KP = 20;
@@ -220,7 +222,9 @@ module lane_frontend
     .TAU_STEP       (TAU_STEP),
     .TAU_HOLD       (TAU_HOLD),
     .TAU_EDGE_ERROR (TAU_EDGE_ERROR),
-    .TAU_EDGE_INTEG (TAU_EDGE_INTEG)
+    .TAU_EDGE_INTEG (TAU_EDGE_INTEG),
+    .TAU_WINDOW     (TAU_WINDOW),
+    .TAU_QUIET      (TAU_QUIET)
   ) u_timing_loop (
     .clk         (clk),
     .phase       (phase),

@@ -11,7 +11,9 @@ module lane_timing_loop #(
   parameter int TAU_STEP = 2,
   parameter int TAU_HOLD = 8,
   parameter int TAU_EDGE_ERROR = 4,
-  parameter int TAU_EDGE_INTEG = 1023
+  parameter int TAU_EDGE_INTEG = 1023,
+  parameter int TAU_WINDOW = 15,
+  parameter int TAU_QUIET = 4
 ) (
   input  logic               clk,
   input  logic [3:0]         phase,
@@ -52,13 +54,26 @@ module lane_timing_loop #(
   logic signed [STEP-1:0]       increment;
   logic signed [OFFSET_SUM-1:0] offset_sum;
   logic [8:0]         offset;
-  logic [8:0]         offset_limit;
-  logic [8:0]         offset_clipped;
-  logic               crossing;
-  logic               crossing_due;
-  logic [6:0]         edge_count;
+  logic [8:0]         half_low;
+  logic [8:0]         half_high;
+  logic               within_half;
+  logic               downward;
+  logic               upward;
+  logic               middle_crossed;
+  logic [8:0]         edge_offset;
+  logic signed [16:0] level_sum;
+  logic               quiet;
+  logic [3:0]         edge_window;
+  logic [2:0]         edge_count;
+  logic               edge_closed;
+  logic [3:0]         quiet_count;
+  logic               reopened;
+  logic [3:0]         window_now;
+  logic [2:0]         count_now;
+  logic [3:0]         window_next;
   logic signed [7:0]  outward_error;
-  logic [7:0]         edge_count_next;
+  logic [3:0]         count_next;
+  logic               crossing_due;
   logic signed [15:0] integrator_held;
 
   assign step = phase - 4'(FIRST);
@@ -145,10 +160,13 @@ module lane_timing_loop #(
       span_late <= saturate_16(20'(difference >>> TED_SHIFT));
     end
     if (step == 4'd10 && half_rate) begin
-      factor_a <= hold_level(17'(span_late) + 17'(span_early));
+      factor_a <= hold_level(level_sum);
       factor_b <= 17'(span_late) - 17'(span_early);
+      quiet <= level_sum > -17'(TED_LEVEL) && level_sum < 17'(TED_LEVEL);
     end
   end
+
+  assign level_sum = 17'(span_late) + 17'(span_early);
 
   // scale the error product, at 100 kbaud by the slow discriminator's own scale
   assign scaled = half_rate ? factor_product >>> TED_SCALE_SLOW : factor_product >>> TED_SCALE;
@@ -165,27 +183,42 @@ module lane_timing_loop #(
   assign increment_sum = (STEP_SUM'(error) <<< TAU_KP) + STEP_SUM'(integrator_next >>> TAU_KI);
   assign increment = STEP'(increment_sum >>> TAU_STEP);
   assign offset_sum = OFFSET_SUM'($signed({1'b0, state[8:0]})) + OFFSET_SUM'(increment);
-  assign offset_limit = half_rate ? 9'd511 : 9'd255;
 
+  // clip at 200 kbaud, where TAU covers one symbol
   always_comb begin
     if (offset_sum < 0) begin
       offset = '0;
-    end else if (offset_sum > OFFSET_SUM'($signed({1'b0, offset_limit}))) begin
-      offset = offset_limit;
+    end else if (offset_sum > OFFSET_SUM'(255)) begin
+      offset = 9'd255;
     end else begin
       offset = offset_sum[8:0];
     end
   end
 
-  // A move across the half boundary is taken once TAU_HOLD updates in a row have asked for it with an error of at
-  // least TAU_EDGE_ERROR towards it. Until then the offset waits at the edge and the integrator is held within
-  // TAU_EDGE_INTEG, so that it cannot wind up and force the move late in a packet.
-  assign crossing = offset[8] != state[8];
-  assign edge_count = state[31:25];
-  assign outward_error = state[8] ? -8'(error) : 8'(error);
-  assign edge_count_next = {1'b0, edge_count} + 8'(outward_error >= 8'(TAU_EDGE_ERROR));
-  assign crossing_due = edge_count_next >= 8'(TAU_HOLD);
-  assign offset_clipped = state[8] ? 9'd256 : 9'd255;
+  // At 100 kbaud TAU wraps around one symbol, and a move out of its half of the symbol at either edge changes
+  // the half parity. Such a move is taken only while the edge is open, once TAU_HOLD asks with an error of at least
+  // TAU_EDGE_ERROR come without an update between them that does not ask. The edge closes TAU_WINDOW updates after
+  // the first ask, and after a move, so that a timing that lies near the edge never changes the parity later in a
+  // packet. It opens again when TAU crosses the middle of its half or after TAU_QUIET updates without signal.
+  assign half_low = {state[8], 8'h00};
+  assign half_high = {state[8], 8'hFF};
+  assign downward = offset_sum < OFFSET_SUM'($signed({1'b0, half_low}));
+  assign upward = offset_sum > OFFSET_SUM'($signed({1'b0, half_high}));
+  assign within_half = !downward && !upward;
+  assign middle_crossed = offset_sum[7] != state[7];
+  assign edge_offset = upward ? half_high : half_low;
+
+  assign edge_window = state[28:25];
+  assign edge_count = state[31:29];
+  assign edge_closed = edge_window == 4'(TAU_WINDOW);
+  assign quiet_count = quiet ? 4'(edge_count) + 4'd1 : 4'd0;
+  assign reopened = edge_closed && quiet_count >= 4'(TAU_QUIET);
+  assign window_now = reopened ? 4'd0 : edge_window;
+  assign count_now = reopened ? 3'd0 : edge_closed ? quiet_count[2:0] : edge_count;
+  assign window_next = window_now + 4'd1;
+  assign outward_error = upward ? 8'(error) : -8'(error);
+  assign count_next = 4'(count_now) + 4'(outward_error >= 8'(TAU_EDGE_ERROR));
+  assign crossing_due = count_next >= 4'(TAU_HOLD);
   assign integrator_held = integrator_next > 16'(TAU_EDGE_INTEG) ? 16'(TAU_EDGE_INTEG)
                          : integrator_next < -16'(TAU_EDGE_INTEG) ? -16'(TAU_EDGE_INTEG) : integrator_next;
 
@@ -193,12 +226,22 @@ module lane_timing_loop #(
     if (step == 4'd1) begin
       if (!update) begin
         timing_next <= state;
-      end else if (crossing && !crossing_due) begin
-        timing_next <= {edge_count_next[6:0], integrator_held, offset_clipped};
-      end else if (crossing) begin
-        timing_next <= {7'd0, 16'd0, offset};
-      end else begin
+      end else if (!half_rate) begin
         timing_next <= {7'd0, integrator_next, offset};
+      end else if (within_half && middle_crossed) begin
+        timing_next <= {7'd0, integrator_next, offset_sum[8:0]};
+      end else if (within_half && window_now == 4'(TAU_WINDOW)) begin
+        timing_next <= {count_now, window_now, integrator_next, offset_sum[8:0]};
+      end else if (within_half) begin
+        timing_next <= {3'd0, (window_now == 4'd0) ? 4'd0 : window_next, integrator_next, offset_sum[8:0]};
+      end else if (window_now == 4'(TAU_WINDOW)) begin
+        timing_next <= {count_now, window_now, integrator_held, edge_offset};
+      end else if (crossing_due) begin
+        timing_next <= {3'd0, 4'(TAU_WINDOW), 16'd0, offset_sum[8:0]};
+      end else if (window_next == 4'(TAU_WINDOW)) begin
+        timing_next <= {3'd0, window_next, integrator_held, edge_offset};
+      end else begin
+        timing_next <= {count_next[2:0], window_next, integrator_held, edge_offset};
       end
     end
   end

@@ -16,7 +16,10 @@ SFD = 0x904E
 EXTREMES = [0x80808080, 0x7F7F7F7F, 0x807F807F, 0x7F807F80, 0x80008000, 0x7F007F00, 0x00800080, 0x007F007F]
 TAU_EDGES = [0, 1, 2, 63, 64, 127, 128, 191, 192, 253, 254, 255, 256, 257, 258, 509, 510, 511]
 INTEGRATOR_EDGES = [0, 1, -1, 255, -255, 1023, -1023, 1024, -1024, 1025, -1025, 32767, -32768]
-EDGE_COUNTS = [0, 1, lane.TAU_HOLD - 2, lane.TAU_HOLD - 1, lane.TAU_HOLD, 127]
+EDGE_STATES = [0, 1, 2, lane.TAU_WINDOW - 1, lane.TAU_WINDOW, ((lane.TAU_HOLD - 1) << 4) | 1,
+               ((lane.TAU_HOLD - 1) << 4) | (lane.TAU_WINDOW - 1), ((lane.TAU_HOLD - 2) << 4) | 6,
+               ((lane.TAU_QUIET - 1) << 4) | lane.TAU_WINDOW, ((lane.TAU_QUIET - 2) << 4) | lane.TAU_WINDOW,
+               (7 << 4) | lane.TAU_WINDOW, (7 << 4), 127]
 
 
 # Pack one slot: control, samples, context as read, phase error, correlations, write-back
@@ -57,21 +60,33 @@ def count_events(events, context, result, config):
     tau = context[7] & 0x1FF
     tau_new = result.context[7] & 0x1FF
     integrator_new = lane.signed((result.context[7] >> 9) & 0xFFFF, 16)
-    edge_count = context[7] >> 25
-    edge_count_new = result.context[7] >> 25
+    edge = context[7] >> 25
+    edge_new = result.context[7] >> 25
     crossed = (tau_new >> 8) != (tau >> 8)
+    wrapped = crossed and abs(tau_new - tau) > 256
+    rate = (config >> 1) & 1
     hit("slots", True)
-    hit("100 kbaud", (config >> 1) & 1)
+    hit("100 kbaud", rate)
     hit("e_tau saturated", trace["e_tau"] in (63, -64))
-    hit("tau clipped at 0", tau_new == 0 and tau != 0)
-    hit("tau clipped at the top", tau_new in (255, 511) and tau_new != tau)
-    hit("half change refused", not crossed and tau_new in (255, 256) and tau_new != tau and 200 < tau < 300)
-    hit("half change taken", crossed and integrator_new == 0)
-    hit("half change after the hold", crossed and edge_count >= lane.TAU_HOLD - 1)
-    hit("edge count raised", edge_count_new == edge_count + 1)
-    hit("edge count cleared", edge_count > 0 and edge_count_new == 0 and not crossed)
-    hit("edge count kept on a small error", edge_count_new == edge_count and edge_count > 0 and not crossed)
-    hit("integrator bounded at the edge", not crossed and tau_new in (255, 256) and abs(integrator_new) == lane.TAU_EDGE_INTEG)
+    hit("tau clipped at 0", tau_new == 0 and tau != 0 and not rate)
+    hit("tau clipped at 255", tau_new == 255 and tau != 255 and not rate)
+    hit("half change refused", rate and not crossed and tau_new in (0, 255, 256, 511) and (edge_new & 15) > 0)
+    hit("half change taken upward", crossed and not wrapped and integrator_new == 0 and tau_new > tau)
+    hit("half change taken downward", crossed and not wrapped and integrator_new == 0 and tau_new < tau)
+    hit("half change across 0 and 511", wrapped and integrator_new == 0)
+    hit("edge window started", rate and (edge & 15) == 0 and (edge_new & 15) == 1)
+    hit("edge count raised", rate and (edge_new >> 4) == (edge >> 4) + 1 and (edge & 15) < lane.TAU_WINDOW)
+    hit("edge count kept on a small error", rate and (edge_new >> 4) == (edge >> 4) > 0 and (edge_new & 15) == (edge & 15) + 1)
+    hit("edge count cleared", rate and (edge >> 4) > 0 and (edge_new >> 4) == 0 and 0 < (edge_new & 15) < lane.TAU_WINDOW)
+    hit("edge closed by the window", rate and (edge & 15) == lane.TAU_WINDOW - 1 and edge_new == lane.TAU_WINDOW)
+    hit("edge closed by a change", crossed and edge_new == lane.TAU_WINDOW)
+    hit("move refused at a closed edge", rate and (edge & 15) == lane.TAU_WINDOW and (edge_new & 15) == lane.TAU_WINDOW
+        and tau_new in (0, 255, 256, 511))
+    hit("edge opened in the middle", rate and edge != 0 and edge_new == 0 and (tau_new >> 7) != (tau >> 7) and not crossed)
+    hit("quiet update counted", rate and (edge & 15) == lane.TAU_WINDOW and (edge_new >> 4) == (edge >> 4) + 1)
+    hit("edge opened by quiet updates", rate and (edge & 15) == lane.TAU_WINDOW and (edge >> 4) == lane.TAU_QUIET - 1
+        and (edge_new & 15) != lane.TAU_WINDOW)
+    hit("integrator bounded at the edge", not crossed and tau_new in (0, 255, 256, 511) and abs(integrator_new) == lane.TAU_EDGE_INTEG)
     hit("integrator saturated", integrator_new in (32767, -32768))
 
 
@@ -107,25 +122,32 @@ def stress_vectors(frames):
             state["context"] = result.context
             lane.apply_writes(state["survivor"], result.survivor_writes)
 
-        # random state, often at the edges of the timing loop and with full-scale samples
-        config = rng.choice([0b000001, 0b000011, 0b000101, 0b000111])
-        context = [rng.getrandbits(32) for _ in range(16)]
-        samples = [rng.getrandbits(32) for _ in range(4)]
-        if rng.random() < 0.6:
-            integrator = rng.choice(INTEGRATOR_EDGES + [rng.randrange(-1500, 1500)])
-            edge_count = rng.choice(EDGE_COUNTS + [context[7] >> 25])
-            context[7] = (edge_count << 25) | ((integrator & 0xFFFF) << 9) | rng.choice(TAU_EDGES)
-        if rng.random() < 0.4:
-            samples = [rng.choice(EXTREMES) for _ in range(4)]
-            for word in (4, 5, 6):
-                context[word] = rng.choice(EXTREMES)
-        survivor = [[rng.getrandbits(8) for _ in range(8)] for _ in range(4)]
-        frame = rng.getrandbits(8)
-        result = lane.run_slot(context, survivor, samples, config, frame, 0, SFD)
-        count_events(events, context, result, config)
-        records.append(slot_record(1, 0, config, frame, 99, samples, context, result))
-        if frame % 3 == 0:
-            records.append(idle_record())
+        # random states, often at the edges of the timing loop, with full-scale or silent samples
+        for _ in range(8):
+            config = rng.choice([0b000001, 0b000011, 0b000101, 0b000111])
+            context = [rng.getrandbits(32) for _ in range(16)]
+            samples = [rng.getrandbits(32) for _ in range(4)]
+            if rng.random() < 0.6:
+                integrator = rng.choice(INTEGRATOR_EDGES + [rng.randrange(-1500, 1500)])
+                edge = rng.choice(EDGE_STATES + [context[7] >> 25])
+                context[7] = (edge << 25) | ((integrator & 0xFFFF) << 9) | rng.choice(TAU_EDGES)
+                if rng.random() < 0.5:
+                    context[3] = ((rng.randrange(-64, 64) & 0xFFFF) << 16) | (context[3] & 0xFFFF)
+            if rng.random() < 0.4:
+                samples = [rng.choice(EXTREMES) for _ in range(4)]
+                for word in (4, 5, 6):
+                    context[word] = rng.choice(EXTREMES)
+            elif rng.random() < 0.25:
+                samples = [0] * 4
+                for word in (3, 4, 5, 6):
+                    context[word] = 0
+            survivor = [[rng.getrandbits(8) for _ in range(8)] for _ in range(4)]
+            frame = rng.getrandbits(8)
+            result = lane.run_slot(context, survivor, samples, config, frame, 0, SFD)
+            count_events(events, context, result, config)
+            records.append(slot_record(1, 0, config, frame, 99, samples, context, result))
+            if frame % 3 == 0:
+                records.append(idle_record())
     for name in sorted(events):
         print("front_vectors: %-24s %d" % (name, events[name]))
     return records
