@@ -7,6 +7,7 @@ import random
 import sys
 
 import block
+import error_rate
 import lane
 import transmitter
 
@@ -930,25 +931,65 @@ def half_parity_case():
                        "(index 0.5 and 1.0, without and with FEC), enabled in frame 0, each receiving one noise-free "
                        "packet whose timing lies just across the change of half parity", model=SlotRecord())
 
-    # Check that the delimiter is found once and that the data bits are decided in order, one a symbol or a pair
+    check_packets("half_parity", model, sent)
+
+
+def check_packets(name, model, sent):
+    """Fail unless every channel finds the delimiter once and decides its data bits in order, one a symbol or a pair."""
     for channel, (fec, data) in sent.items():
         updates = [frame for (updated, frame), result in model.finished.items() if updated == channel and result.phase_update]
         if len(updates) != 1:
-            raise ValueError("half_parity: channel %d updates its pair phase in frames %s, not once" % (channel, updates))
+            raise ValueError("%s: channel %d updates its pair phase in frames %s, not once" % (name, channel, updates))
         decided = sorted(channel_decisions(model, channel).items())
         step = 4 if fec else 2
         found = [n for n in range(len(decided) - len(data) + 1)
                  if all(decided[n + k] == (decided[n][0] + step * k, data[k]) for k in range(len(data)))]
         if len(found) != 1:
-            raise ValueError("half_parity: channel %d does not decide its %d data bits once, in order and right"
-                             % (channel, len(data)))
+            raise ValueError("%s: channel %d does not decide its %d data bits once, in order and right"
+                             % (name, channel, len(data)))
         if not fec:
             delimiter = transmitter.packet_bits([], preamble=0)
             before = [bit for _, bit in decided[found[0] - 16:found[0]]]
             if before != delimiter:
-                raise ValueError("half_parity: channel %d decides %s before its data, not the delimiter" % (channel, before))
-        print("gen_cases: half_parity: channel %d finds the delimiter once and decides all %d data bits from frame %d"
-              % (channel, len(data), decided[found[0]][0]), flush=True)
+                raise ValueError("%s: channel %d decides %s before its data, not the delimiter" % (name, channel, before))
+        print("gen_cases: %s: channel %d finds the delimiter once and decides all %d data bits from frame %d"
+              % (name, channel, len(data), decided[found[0]][0]), flush=True)
+
+
+# Packets of the 100 kbaud start-time sweep at 2,048 packets a row (NILTAVA-DEMOD lane datapath, Error rates) that
+# the timing loop of release 1.6 lost: (channel, index, FEC, sweep number). On the first four the loop waits at the
+# edge of its half and changes the half parity late, in the preamble's last symbols or in the data. On the other
+# seven the timing lies just below TAU = 0, where that loop clipped it.
+TIMING_EDGE_PACKETS = [
+    (10, 0, 1, 1702),
+    (21, 0, 1, 1693),
+    (32, 1, 1, 1680),
+    (43, 1, 1, 1683),
+    (54, 1, 0, 159),
+    (65, 1, 1, 116),
+    (76, 1, 0, 150),
+    (87, 1, 0, 152),
+    (98, 1, 0, 181),
+    (109, 1, 1, 141),
+    (120, 1, 1, 171),
+]
+TIMING_EDGE_FRAMES = 1040
+
+
+def timing_edge_case():
+    stimulus = Stimulus()
+    sent = {}
+    for channel, index, fec, number in TIMING_EDGE_PACKETS:
+        data, bits, options, _, setting = error_rate.sweep_packet(index, fec, 0.0, number, 2048)
+        stimulus.signal(channel, transmitter.channel_samples(bits, rate=1, index=index, frames=TIMING_EDGE_FRAMES,
+                                                             amplitude=error_rate.AMPLITUDE, **options))
+        stimulus.config(0, channel, (1 << 28) | setting)
+        sent[channel] = (fec, data)
+    model = write_case("timing_edge", stimulus, TIMING_EDGE_FRAMES, "Channels 10, 21, 32, 43, 54, 65, 76, 87, 98, 109 "
+                       "and 120 at 100 kbaud, enabled in frame 0, each receiving one noise-free packet of 200 data bits "
+                       "from the start-time sweep whose timing lies near the edge of its half or just below TAU = 0",
+                       model=SlotRecord())
+    check_packets("timing_edge", model, sent)
 
 
 # Searching FEC channels that run, stop and run again, so that their survivor rings hold bytes of
@@ -1074,7 +1115,7 @@ def delimiter_write_case():
 def main(argv):
     names = argv[1:] or ["lane", "config_readback", "resets", "phases", "rates", "enable_one", "unserved", "workload",
                          "realign", "readback_errors", "resets_running", "realign_twice", "acquisition",
-                         "delimiter_write", "half_parity"]
+                         "delimiter_write", "half_parity", "timing_edge"]
     for name in names:
         if name == "lane":
             lane_cases()
@@ -1106,6 +1147,8 @@ def main(argv):
             delimiter_write_case()
         elif name == "half_parity":
             half_parity_case()
+        elif name == "timing_edge":
+            timing_edge_case()
         else:
             print("gen_cases: unknown case group %s" % name)
             return 1

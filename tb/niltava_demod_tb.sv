@@ -8,14 +8,14 @@ module niltava_demod_tb;
   import niltava_pkg::*;
 
   // case files
-  localparam int STIMULUS_DEPTH = 1 << 19;
+  localparam int STIMULUS_DEPTH = 1 << 20;
   localparam int BEAT_DEPTH = 1 << 15;
   localparam logic [43:0] STIMULUS_END = 44'hFFF_FFFF_FFFF;
   localparam logic [43:0] DECISION_END = 44'hFFF_FFFF_FFFF;
   localparam logic [35:0] BEAT_END = 36'hF_FFFF_FFFF;
 
   // bookkeeping sizes
-  localparam int FRAME_DEPTH = 1024;
+  localparam int FRAME_DEPTH = 2048;
   localparam int REQUEST_DEPTH = 8192;
   localparam int PACKET_DEPTH = 72;
   localparam int ERROR_PRINT_LIMIT = 100;
