@@ -223,6 +223,10 @@ def update_timing(tau, integrator, edge_state, e_tau, rate, level):
     bounded = max(-TAU_EDGE_INTEG, min(TAU_EDGE_INTEG, integrator_new))
     if window == TAU_WINDOW:
         return edge, bounded, (count << 4) | window
+
+    # Keep an open edge open on an ask without signal
+    if window == 0 and -TED_LEVEL < level < TED_LEVEL:
+        return edge, bounded, 0
     window += 1
     if outward >= TAU_EDGE_ERROR:
         count += 1

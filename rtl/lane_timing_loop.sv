@@ -199,7 +199,8 @@ module lane_timing_loop #(
   // the half parity. Such a move is taken only while the edge is open, once TAU_HOLD asks with an error of at least
   // TAU_EDGE_ERROR come without an update between them that does not ask. The edge closes TAU_WINDOW updates after
   // the first ask, and after a move, so that a timing that lies near the edge never changes the parity later in a
-  // packet. It opens again when TAU crosses the middle of its half or after TAU_QUIET updates without signal.
+  // packet. It opens again when TAU crosses the middle of its half or after TAU_QUIET updates without signal, and an
+  // ask without signal leaves an open edge open, so that silence between packets cannot close it.
   assign half_low = {state[8], 8'h00};
   assign half_high = {state[8], 8'hFF};
   assign downward = offset_sum < OFFSET_SUM'($signed({1'b0, half_low}));
@@ -236,6 +237,8 @@ module lane_timing_loop #(
         timing_next <= {3'd0, (window_now == 4'd0) ? 4'd0 : window_next, integrator_next, offset_sum[8:0]};
       end else if (window_now == 4'(TAU_WINDOW)) begin
         timing_next <= {count_now, window_now, integrator_held, edge_offset};
+      end else if (window_now == 4'd0 && quiet) begin
+        timing_next <= {7'd0, integrator_held, edge_offset};
       end else if (crossing_due) begin
         timing_next <= {3'd0, 4'(TAU_WINDOW), 16'd0, offset_sum[8:0]};
       end else if (window_next == 4'(TAU_WINDOW)) begin

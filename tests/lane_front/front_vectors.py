@@ -86,6 +86,8 @@ def count_events(events, context, result, config):
     hit("quiet update counted", rate and (edge & 15) == lane.TAU_WINDOW and (edge_new >> 4) == (edge >> 4) + 1)
     hit("edge opened by quiet updates", rate and (edge & 15) == lane.TAU_WINDOW and (edge >> 4) == lane.TAU_QUIET - 1
         and (edge_new & 15) != lane.TAU_WINDOW)
+    hit("ask without signal on an open edge", rate and edge == 0 and edge_new == 0 and tau_new in (0, 255, 256, 511)
+        and tau_new != tau)
     hit("integrator bounded at the edge", not crossed and tau_new in (0, 255, 256, 511) and abs(integrator_new) == lane.TAU_EDGE_INTEG)
     hit("integrator saturated", integrator_new in (32767, -32768))
 
