@@ -208,7 +208,7 @@ bench: lib
 # that signoff/pending lists as bench_assert/NAME is printed but does not fail the target.
 BENCH_ASSERT_DIR = $(BUILD)/bench_assert
 # Runs outside the sign-off bench list, which holds the sign-off command's limit of twelve runs
-BENCH_ASSERT_MORE = +test=realign +case=realign_twice\n+test=acquisition\n+test=delimiter_write\n+test=half_parity\n+test=timing_edge
+BENCH_ASSERT_MORE = +test=realign +case=realign_twice\n+test=acquisition\n+test=delimiter_write\n+test=half_parity\n+test=timing_edge\n+test=timing_gap
 BENCH_ASSERT_JOBS ?= 8
 BENCH_ASSERT_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_ASSERT_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')

@@ -992,6 +992,54 @@ def timing_edge_case():
     check_packets("timing_edge", model, sent)
 
 
+# Two noise-free 100 kbaud packets on channel 7 with 300 frames of zero samples between them: (start sample of
+# symbol 0, carrier phase in degrees) of each. The first leaves TAU at 0 with a negative integrator, so in the
+# silence the loop asks to move below 0 in every update. An edge that such asks close stays closed into the second
+# packet, whose timing lies about 230 units across it, and 6 of its bits are lost.
+TIMING_GAP_PACKETS = [(26.5, 30.0), (23.0, 200.0)]
+TIMING_GAP_SILENCE = 300
+TIMING_GAP_DATA_BITS = 200
+
+
+def timing_gap_case():
+    rng = random.Random(3)
+    data = [[rng.randint(0, 1) for _ in range(TIMING_GAP_DATA_BITS)] for _ in TIMING_GAP_PACKETS]
+    words = []
+    firsts = []
+    for (start, phase), bits in zip(TIMING_GAP_PACKETS, data):
+        if words:
+            words += [0] * (4 * TIMING_GAP_SILENCE)
+        firsts.append(len(words) // 4)
+        channel_bits = transmitter.packet_bits(bits, preamble=64)
+        frames = int(start) // 4 + 2 * len(channel_bits) + 4
+        frames += frames & 1
+        words += transmitter.channel_samples(channel_bits, rate=1, index=0, frames=frames, start=start,
+                                             carrier_phase_deg=phase)
+    frames = len(words) // 4 + 70
+    words += [0] * (4 * 70)
+    stimulus = Stimulus()
+    stimulus.signal(7, words)
+    stimulus.config(0, 7, (1 << 28) | config_word(1, 1, 0, 0, 0, 1))
+    model = write_case("timing_gap", stimulus, frames, "Channel 7 at 100 kbaud and index 0.5, enabled in frame 0, "
+                       "receiving two noise-free packets of 200 data bits with %d frames of zero samples between them"
+                       % TIMING_GAP_SILENCE, model=SlotRecord())
+
+    # Check that each packet finds its delimiter once and decides its data bits in order and right
+    updates = sorted(frame for (updated, frame), result in model.finished.items() if updated == 7 and result.phase_update)
+    decided = sorted(channel_decisions(model, 7).items())
+    for n, bits in enumerate(data):
+        begin = firsts[n]
+        end = firsts[n + 1] if n + 1 < len(firsts) else 1 << 30
+        found = [m for m in range(len(decided) - len(bits) + 1) if begin <= decided[m][0] < end
+                 and all(decided[m + k] == (decided[m][0] + 2 * k, bits[k]) for k in range(len(bits)))]
+        matches = [frame for frame in updates if begin <= frame < end]
+        if len(found) != 1 or len(matches) != 1:
+            raise ValueError("timing_gap: packet %d decides its data %d times with %d delimiter matches"
+                             % (n + 1, len(found), len(matches)))
+        print("gen_cases: timing_gap: packet %d finds the delimiter once and decides all %d data bits from frame %d"
+              % (n + 1, len(bits), decided[found[0]][0]), flush=True)
+
+
 # Searching FEC channels that run, stop and run again, so that their survivor rings hold bytes of
 # the first run. In each channel's slot that starts in cycle t0 a number of frames after the second
 # enable, the delimiter register is written with the history that the slot makes, in cycle t0 + 57
@@ -1115,7 +1163,7 @@ def delimiter_write_case():
 def main(argv):
     names = argv[1:] or ["lane", "config_readback", "resets", "phases", "rates", "enable_one", "unserved", "workload",
                          "realign", "readback_errors", "resets_running", "realign_twice", "acquisition",
-                         "delimiter_write", "half_parity", "timing_edge"]
+                         "delimiter_write", "half_parity", "timing_edge", "timing_gap"]
     for name in names:
         if name == "lane":
             lane_cases()
@@ -1149,6 +1197,8 @@ def main(argv):
             half_parity_case()
         elif name == "timing_edge":
             timing_edge_case()
+        elif name == "timing_gap":
+            timing_gap_case()
         else:
             print("gen_cases: unknown case group %s" % name)
             return 1
