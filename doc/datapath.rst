@@ -40,7 +40,7 @@ Bank       Word   Content
 1          0      combined samples s[-5] in [31:16] and s[-6] in [15:0], each {Q[7:0], I[7:0]}
 1          1      s[-3] and s[-4]
 1          2      s[-1] and s[-2]
-1          3      [8:0] timing offset TAU, [24:9] timing integrator, [31:25] edge count of the timing loop
+1          3      [8:0] timing offset TAU, [24:9] timing integrator, [28:25] edge window w, [31:29] edge count c
 2          0..3   trellis path metrics, state s in word s div 4, bits [8 (s mod 4) + 7 : 8 (s mod 4)]
 3          0..3   Viterbi and decision state (see Context bank 3)
 =========  =====  ======================================================================================================
@@ -132,30 +132,49 @@ level comes near zero in more symbols and the hold acts there too. The loop then
 
     integ' = sat_16(integ + e_tau)
     step   = ((e_tau << TAU_KP) + (integ' >> TAU_KI)) >> TAU_STEP
-    TAU'   = TAU + step, clipped to 0..255 at 200 kbaud and 0..511 at 100 kbaud
+    TAU'   = TAU + step
 
-At 100 kbaud the loop is updated only in second-half frames and holds TAU, integ and the edge count in first-half frames.
-At 100 kbaud a TAU' whose bit 8 differs from TAU's moves the symbol's first half to the other frame parity, which repeats or
-drops one half symbol. Such an update asks for the move, and the move is taken only after TAU_HOLD asks with a clear error:
+At 200 kbaud TAU' is clipped to 0..255 and the edge state is written as zero. At 100 kbaud the loop is updated only in
+second-half frames and holds TAU, integ, w and c in first-half frames. TAU covers one symbol there, so TAU' is taken
+modulo 512 and never clipped. A TAU' in the other half of the symbol (bit 8 of TAU' modulo 512 differs from TAU's, at
+256 or at 0) moves the symbol's first half to the other frame parity, which repeats or drops one half symbol. Such an
+update asks for the move, and the edge state decides it. The edge is open for w = 0, deciding for 0 < w < TAU_WINDOW and
+closed for w = TAU_WINDOW. An update first counts silence on a closed edge and then takes the first line that applies:
 
 ::
 
-    no move across bit 8:      TAU', integ' as above, count' = 0
-    move asked:                c = count + 1 if e_out >= TAU_EDGE_ERROR, else count
-                               c >= TAU_HOLD:  TAU' as above, integ' = 0, count' = 0
-                               c < TAU_HOLD:   TAU' = 255 when TAU < 256, else 256
-                                               integ' clipped to -TAU_EDGE_INTEG..TAU_EDGE_INTEG, count' = c
+    closed edge, first:        c = c + 1 if quiet, else 0
+                               c >= TAU_QUIET: w = 0, c = 0
+    no move asked:             TAU', integ' as above
+                               TAU'[7] differs from TAU[7]:  w' = 0, c' = 0
+                               closed:                       w' = w, c' = c
+                               otherwise:                    w' = w + 1 when w > 0, else 0, c' = 0
+    move asked, closed:        TAU' = edge, integ' clipped to -TAU_EDGE_INTEG..TAU_EDGE_INTEG, w' = w, c' = c
+    move asked, open, quiet:   TAU' = edge, integ' clipped, w' = 0, c' = 0
+    move asked, not closed:    w1 = w + 1, c1 = c + 1 when e_out >= TAU_EDGE_ERROR, else c
+                               c1 >= TAU_HOLD:    TAU' modulo 512, integ' = 0, w' = TAU_WINDOW, c' = 0
+                               w1 = TAU_WINDOW:   TAU' = edge, integ' clipped, w' = TAU_WINDOW, c' = 0
+                               otherwise:         TAU' = edge, integ' clipped, w' = w1, c' = c1
 
-where count is the edge count in context 1 word 3 and e_out is e_tau towards the move (e_tau when TAU < 256, else -e_tau).
-At amplitude 80 a packet whose timing lies across the edge by about a sixteenth of a sample or more gives such errors in every update of its
-preamble once TAU reaches the edge, so it changes half parity TAU_HOLD symbols later. A timing that lies less far across
-stays at the edge, because its errors do not count, and the bound on integ keeps the waiting loop from winding up and
-forcing the move later in the packet. Noise seldom gives eight such errors before an update that does not ask clears the
-count, so it seldom moves the parity back and forth. A symbol clock that drifts across the edge moves the parity once the
-timing lies that far across. At 200 kbaud TAU' stays within 0 to 255, so only a context word with TAU above 255 (which the
-lane never writes) can ask for a move there, and it is handled in the same way.
+where level is the error's level factor before the hold (V + V_first), quiet means -TED_LEVEL < level < TED_LEVEL (no
+signal), edge is the end of TAU's half towards the move (255 or 511 upwards, 0 or 256 downwards), and e_out is e_tau
+towards the move (e_tau upwards, -e_tau downwards).
 
-Clipping instead of slipping symbols limits a transmitter's clock error to what a packet's length allows (see Limits).
+A move is therefore taken only within TAU_WINDOW updates of the first ask, after TAU_HOLD asks with a clear error and no
+update between them that does not ask. In the preamble a timing that lies clearly across the edge gives such errors in
+every update once TAU reaches the edge, so the move comes TAU_HOLD symbols after the first ask. A timing that lies only
+a little across gives them in some updates only and keeps its half parity, sampled at the edge. Either way the edge
+closes, and a closed edge takes no move for the rest of the packet, because random data make the error swing by up to
+the full range of e_tau from symbol to symbol, and a rule that counts such errors reaches its threshold sooner or
+later in a long packet. A move closes the edge it passed as well, so the parity does not change back. The edge opens
+again when TAU crosses the middle of its half (bit 7), two samples from either end, or after TAU_QUIET updates in a row
+without signal, as between packets. An ask without signal leaves an open edge open, because in silence the integrator
+alone can keep the loop asking, and windows that such asks opened and closed would meet the next packet with the edge
+closed. While TAU waits at the edge the integrator runs on within the bound, so that it cannot wind up. With TAU taken
+modulo 512 every timing lies within reach, and the loop runs to it the shorter way round from its start value.
+
+The clip at 200 kbaud and the closed edge at 100 kbaud, instead of slipping symbols, limit a transmitter's clock error
+to what a packet's length allows (see Limits).
 
 Correlator
 ----------
@@ -370,6 +389,8 @@ TAU_STEP           2      timing step scaling
 TAU_HOLD           8      asks with a clear error for a change of half parity
 TAU_EDGE_ERROR     4      smallest error towards the move that counts as clear
 TAU_EDGE_INTEG     1023   integrator bound while TAU waits at the edge
+TAU_WINDOW         15     updates from the first ask to the closing of the edge
+TAU_QUIET          4      updates without signal that open a closed edge
 CORR_SHIFT         6      correlation scaling
 PM_SHIFT           3      path metric resolution
 CONF_SHIFT         7      soft output to confidence
@@ -418,62 +439,90 @@ Rate   Index  FEC  Antenna 1        Sigma  Errors / bits
 100k   0.5    off  0 degrees            0  0 / 3382
 100k   0.5    off  90 degrees           0  0 / 3375
 100k   0.5    off  180 degrees          0  0 / 3388
-100k   0.5    off  0 degrees           40  0 / 3383
-100k   0.5    off  90 degrees          40  40 / 3380
+100k   0.5    off  0 degrees           40  0 / 3384
+100k   0.5    off  90 degrees          40  21 / 3381
 100k   0.5    off  180 degrees         40  80 / 3393
 100k   0.5    off  0 degrees           56  32 / 3385
-100k   0.5    off  90 degrees          56  123 / 3377
-100k   0.5    off  180 degrees         56  82 / 3391
+100k   0.5    off  90 degrees          56  95 / 3378
+100k   0.5    off  180 degrees         56  53 / 3392
 100k   0.5    off  antenna 0 alone     56  181 / 3384
-100k   0.5    on   90 degrees          56  65 / 3923
+100k   0.5    on   90 degrees          56  70 / 3924
 100k   1.0    off  0 degrees            0  0 / 3382
 100k   1.0    off  90 degrees           0  0 / 3385
 100k   1.0    off  180 degrees          0  0 / 3385
-100k   1.0    off  0 degrees           40  8 / 3385
-100k   1.0    off  90 degrees          40  30 / 3387
-100k   1.0    off  180 degrees         40  0 / 3389
-100k   1.0    off  0 degrees           56  51 / 3385
-100k   1.0    off  90 degrees          56  117 / 3389
-100k   1.0    off  180 degrees         56  56 / 3390
-100k   1.0    off  antenna 0 alone     56  227 / 3385
-100k   1.0    on   90 degrees          56  81 / 3929
+100k   1.0    off  0 degrees           40  2 / 3389
+100k   1.0    off  90 degrees          40  64 / 3390
+100k   1.0    off  180 degrees         40  0 / 3391
+100k   1.0    off  0 degrees           56  57 / 3387
+100k   1.0    off  90 degrees          56  85 / 3391
+100k   1.0    off  180 degrees         56  49 / 3389
+100k   1.0    off  antenna 0 alone     56  232 / 3386
+100k   1.0    on   90 degrees          56  90 / 3799
 =====  =====  ===  ===============  =====  ===============
 
 Noise-free runs decode every bit at both rates. Combining antennas after derotation is never worse than antenna 0 alone,
 including antenna 1 at 180 degrees.
 
-At 100 kbaud the start time decides whether the timing must change its half parity. ``python3 model/error_rate.py --starts``
-runs 256 packets a row at 100 kbaud, with 200 data bits, symbol 0 spread evenly over one symbol from sample 24 on, and random
-carrier offset, carrier phase and antenna 1 phase. It counts the packets with any data error, those whose delimiter does not
-set the pair phase exactly once, and the changes of half parity from the delimiter's first symbol on.
+At 100 kbaud the start time decides whether the timing must change its half parity. ``python3 model/error_rate.py
+--starts`` runs 2,048 packets a row at 100 kbaud, with 200 data bits, symbol 0 spread evenly over one symbol from sample
+24 on, and random carrier offset, carrier phase and antenna 1 phase. It counts the packets with any data error, those
+whose delimiter does not set the pair phase exactly once, and the changes of half parity from the delimiter's first
+symbol on.
 
 =====  ===  =====  =======  ===========  =========================  ==========================================
 Index  FEC  Sigma  Packets  With errors  Delimiter not found once   Changes of half parity from the delimiter on
 =====  ===  =====  =======  ===========  =========================  ==========================================
-0.5    off      0      256            0                          3                                           0
-0.5    on       0      256            0                          0                                           0
-1.0    off      0      256            1                          1                                           0
-1.0    on       0      256            0                          0                                           0
-0.5    off     40      256           26                          4                                           9
-0.5    on      40      256           34                          2                                          15
-1.0    off     40      256           24                         15                                          16
-1.0    on      40      256           35                         11                                          25
+0.5    off      0     2048            0                          9                                           0
+0.5    on       0     2048            0                          6                                           1
+1.0    off      0     2048            0                          4                                           0
+1.0    on       0     2048            0                          0                                           0
+0.5    off     40     2048          196                         38                                          11
+0.5    on      40     2048          242                         45                                          18
+1.0    off     40     2048          198                         63                                           2
+1.0    on      40     2048          143                         64                                           7
 =====  ===  =====  =======  ===========  =========================  ==========================================
 
-No noise-free packet changes its half parity from its delimiter on. The one noise-free packet with errors (symbol 0 at
-sample 24.58, 5 of 200 bits wrong) has its timing below TAU = 0, where the offset is clipped (see Limits). Of the four
-noise-free packets without FEC whose delimiter does not set the pair phase once, two change half parity a few symbols
-before the delimiter, which the match then misses, and two hold the delimiter pattern in their data as well. Without FEC the
-pair phase is not used, so their bits are right.
+No noise-free packet has a data error. The one noise-free change from the delimiter on falls in the delimiter's first
+symbol (index 0.5 with FEC, symbol 0 at sample 24.37), and that packet still finds it once. Eight of the noise-free
+packets without FEC whose delimiter does not set the pair phase once hold the delimiter pattern in their data as well.
+The other eleven, at index 0.5 with symbol 0 at samples 24.25 to 24.56, find no delimiter, because their timing starts
+about half a symbol from TAU's start value and locks only after it (see Limits). Their data bits are right, without FEC
+because the pair phase is not used and with FEC because the configured pair phase fits these packets.
+
+``python3 model/error_rate.py --drift`` runs 48 packets a row of 3,000 data bits at 100 kbaud and index 0.5 without FEC,
+symbol 0 spread over one sample from sample 30 on, with the transmitter's symbol clock 40 ppm fast or slow, so the
+timing moves by about one sample over a packet.
+
+====  =====  =======  ==========  ======================
+ppm   Sigma  Packets  Wrong bits  Changes of half parity
+====  =====  =======  ==========  ======================
++40       0       48           0                      16
++40      40       48         316                       6
+-40       0       48           0                      16
+-40      40       48       5,227                       7
+====  =====  =======  ==========  ======================
+
+Noise-free, a timing that drifts across a closed edge is sampled at the edge for the rest of the packet without loss.
+With noise the growing offset costs bits, most where the timing crosses a closed edge early in the packet, as it does at
+-40 ppm for most of these start times.
 
 Limits
 ------
 
-The timing offset is clipped, not slipped, so a transmitter whose symbol clock differs from the channelizer's must stay within
-one sample (at 200 kbaud) over a packet. At 40 ppm that is 6,250 symbols. A packet whose timing lies below TAU = 0 is sampled at
-TAU = 0 and loses bits when it lies far enough below, as one noise-free packet of the 100 kbaud start-time sweep does. At 100
-kbaud a change of half parity drops or repeats half a symbol. With noise it can still come after the delimiter, and a symbol
-clock that drifts across the edge of the half makes one change in the data, noise-free packets included. A change a few
-symbols before the delimiter can make the match miss it. The
-delimiter search stays armed for the whole time a channel is enabled, so data that happens to contain the delimiter pattern
-sets a new pair phase.
+The timing offset is never slipped. At 200 kbaud it is clipped at the ends of the symbol, and at 100 kbaud it waits at a
+closed edge of its half, so a transmitter whose symbol clock differs from the channelizer's must keep its timing within
+about one sample of where the preamble left it over a packet. At 40 ppm that is 6,250 symbols at 200 kbaud and 3,125 at
+100 kbaud. Farther off, bits are lost: a noise-free packet of 16,000 bits at 40 ppm loses bits from about symbol 9,000
+on (NILTAVA-DEMOD design review, R17-1).
+
+At 100 kbaud a change of half parity drops or repeats half a symbol, so it must come in the preamble. With noise the
+clear asks can fail to come in a row within the window, and the edge then closes with the timing across it, up to about
+two samples off for the whole packet. Noise can also carry TAU across the middle of its half, which opens the edge, so a
+change can still come after the delimiter, as the start-time sweep counts. Noise before a packet can close an edge that
+the packet's timing lies across, and the packet is then sampled at that edge.
+
+A timing that starts about half a symbol from TAU's start value leaves that point slowly when a carrier offset biases
+the level. At index 0.5 such a packet can reach its half parity only at the end of its preamble and lock only in its
+delimiter, which is then missed, as eleven noise-free packets of the start-time sweep show. A change of half parity a few
+symbols before the delimiter can make the match miss it too. The delimiter search stays armed for the whole time a
+channel is enabled, so data that happens to contain the delimiter pattern sets a new pair phase.

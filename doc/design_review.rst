@@ -714,3 +714,77 @@ one. The review found R16-1 to R16-5, and the rule was changed to its released f
      - Low
      - The Limits name the drift, a change just before the delimiter and the clip at TAU = 0.
      - The start-time sweep (NILTAVA-DEMOD lane datapath, Error rates).
+
+Review of release 1.7
+---------------------
+
+Release 1.7 changes the 100 kbaud timing loop again. TAU wraps around the symbol, and each edge of its half is decided
+within a window of updates and then closed. A reviewer who had no part in it read the requirements, the lane datapath
+page and the model, and ran the lane model on cases of its own (runs made for this review and not kept, a few hundred
+packets at most each). The model's rule matched the page line for line. The review found R17-1 to R17-7. R17-4 was
+fixed before the release and R17-7 with it, and the others stand in the Limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17-1
+     - A symbol clock 40 ppm fast, 16,000 data bits, index 0.5 without FEC, noise-free, symbol 0 at sample 30.2. The
+       edge closes with TAU at 255 and the timing drifts on past it, so from about symbol 9,000 on, with the timing
+       about 155 units past the edge, bits are lost (596 of 15,985). Release 1.6's rule changed half parity once
+       instead.
+     - Serious for long packets
+     - None verified. Opening a closed edge when the integrator reaches its bound brought back losses on noise-free FEC
+       packets at the edge. The Limits give the drift that a packet may have, as for the clip at 200 kbaud.
+     - ``python3 model/error_rate.py --drift`` (3,000 bits, no noise-free loss).
+   * - R17-2
+     - Sigma 40, index 1.0 without FEC, packet 190 of the start-time sweep at 2,048 (symbol 0 at sample 24.746). Noise
+       breaks the run of clear asks, the window closes at frame 64 with the count at 2, and TAU stays at 239 to 255,
+       about 2.2 samples off, for the whole packet (44 bits wrong, no delimiter match). Over packets 100 to 231 of that
+       row, 41 have errors against 30 with release 1.6's rule.
+     - Moderate
+     - None. Counting clear asks in the window without the run condition helped index 1.0 and hurt index 0.5. The full
+       sweep rows at sigma 40 have fewer packets with errors than release 1.6's rule.
+     - The start-time sweep and the error-rate table (NILTAVA-DEMOD lane datapath, Error rates).
+   * - R17-3
+     - Noise-free, index 0.5, a fresh channel, symbol 0 at samples 24.25 to 24.56 (packets 65 to 143 of the sweep, with
+       and without FEC). The carrier offset biases the level where the timing starts half a symbol from TAU's start
+       value, so TAU leaves 128 slowly, moves its half parity at frames 120 to 130 and is still about 60 units from
+       lock during the delimiter, which is not matched. Release 1.6's rule misses the same number.
+     - Serious
+     - None in this release. Twice the TED_LEVEL cut the misses in this band but gave more changes after the delimiter
+       with noise.
+     - The start-time sweep's column of delimiters not found once.
+   * - R17-4
+     - Two noise-free packets at index 0.5 on one channel with 300 to 308 frames of zeros between them. The first
+       leaves TAU at 0 with the integrator at -392, so every update of the silence asks to move below 0. Each ask
+       opened a window that closed the edge, four quiet updates opened it again, and the second packet met a closed
+       edge with its timing about 230 units across it (6 bits wrong).
+     - Moderate
+     - An ask without signal leaves an open edge open.
+     - Case timing_gap.
+   * - R17-5
+     - 300 frames of sigma 40 noise on a fresh channel, then a noise-free packet with FEC at index 0.5 whose timing
+       lies about half a symbol from where the noise left TAU. The edge that the noise closed holds TAU at 0 through
+       the preamble and delimiter, and the data are not decoded (4 of 128 such packets at each index, against 10 and
+       22 with release 1.6's rule).
+     - Moderate
+     - None. Not a regression.
+     - Not covered by a test.
+   * - R17-6
+     - Amplitude 40, noise-free, index 1.0 without FEC, packet 10 of 256 (symbol 0 at sample 24.34). TAU reaches 0
+       only at frame 196 and moves in the data (12 bits wrong), where release 1.6's rule stayed clipped and decoded.
+       Both rules lose about one packet in six at this amplitude by slow acquisition.
+     - Low
+     - None. The specification gives no amplitude range (R15-5).
+     - Not covered by a test.
+   * - R17-7
+     - The Error rates and Limits still described the clipped rule, and their tables held its figures.
+     - Low
+     - Tables run again with the released model and the Limits rewritten.
+     - The error-rate runs (NILTAVA-DEMOD lane datapath, Error rates).

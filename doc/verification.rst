@@ -241,6 +241,31 @@ Run (plusargs)                                        Case             What it c
                                                                        or misses it, and one that freezes the
                                                                        integrator and counts every asking update fails
                                                                        channels 80 and 115.
++test=timing_edge                                     timing_edge      Eleven noise-free 100 kbaud packets of 200 data
+                                                                       bits on channels 10 to 120, each made exactly as
+                                                                       the packet of the same number in the start-time
+                                                                       sweep at 2,048 packets a row (NILTAVA-DEMOD lane
+                                                                       datapath, Error rates): 1702 and 1693 (index 0.5,
+                                                                       FEC) and 1680 and 1683 (1.0, FEC), whose timing
+                                                                       lies near the edge of the half where the loop
+                                                                       arrives, and 159, 150, 152 and 181 (1.0) and 116,
+                                                                       141 and 171 (1.0, FEC), whose timing lies just
+                                                                       below TAU = 0, 1,040 frames. The generator checks
+                                                                       that the model finds each delimiter once and
+                                                                       decides every data bit right, in order. The
+                                                                       timing loop of release 1.6 misses the delimiter
+                                                                       of 1702 and loses data bits on every channel.
++test=timing_gap                                      timing_gap       Two noise-free 100 kbaud packets of 200 data bits
+                                                                       on channel 7 (index 0.5) with 300 frames of zero
+                                                                       samples between them, 1,510 frames. The first
+                                                                       leaves TAU at 0 with a negative integrator, so
+                                                                       the loop asks to move below 0 in every update of
+                                                                       the silence, and the second lies about 230 units
+                                                                       across that edge. The generator checks that each
+                                                                       packet finds its delimiter once and decides every
+                                                                       data bit right, in order. An edge that asks
+                                                                       without signal can close stays closed into the
+                                                                       second packet, which then loses 6 bits.
 ====================================================  ===============  =================================================
 
 Checks in every run

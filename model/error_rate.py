@@ -15,6 +15,8 @@ AMPLITUDE = 80.0
 SWEEP_PACKETS = 2048
 SWEEP_DATA_BITS = 200
 SWEEP_FIRST = 24.0
+DRIFT_PACKETS = 48
+DRIFT_DATA_BITS = 3000
 
 
 def run_channel(bits, config, frames, options, changes=None, updates=None):
@@ -138,9 +140,48 @@ def start_sweep():
     return 0
 
 
+def drift_run(arguments):
+    """One 100 kbaud packet whose symbol clock runs ppm off the channelizer's: (wrong bits, changes of half parity)."""
+    ppm, sigma, number = arguments
+    rng = random.Random(number * 7 + 1)
+    data = [rng.randint(0, 1) for _ in range(DRIFT_DATA_BITS)]
+    bits = transmitter.packet_bits(data, preamble=PREAMBLE, fec=False)
+    start = 30.0 + number / float(DRIFT_PACKETS)
+    options = dict(start=start, carrier_hz=rng.uniform(-1500.0, 1500.0), carrier_phase_deg=rng.uniform(0.0, 360.0),
+                   antenna1_deg=rng.uniform(0.0, 360.0), noise_sigma=sigma, seed=number + 1)
+    frames = int(start) // 4 + 2 * len(bits) + 140
+    config = 1 | (1 << 1) | (1 << 5)
+    changes = []
+    phase = transmitter.gfsk_phase
+    transmitter.gfsk_phase = lambda bits, index, spacing, first, count: phase(bits, index, spacing / (1.0 + ppm * 1e-6),
+                                                                               first, count)
+    try:
+        decisions = run_channel(bits, config, frames, options, changes)
+    finally:
+        transmitter.gfsk_phase = phase
+    return count_errors(decisions, bits, PREAMBLE + 16, 1)[0], len(changes)
+
+
+def drift_sweep():
+    """Long 100 kbaud packets at index 0.5 with the symbol clock 40 ppm fast and slow."""
+    rows = [(ppm, sigma) for ppm in (40, -40) for sigma in (0.0, 40.0)]
+    tasks = [row + (number,) for row in rows for number in range(DRIFT_PACKETS)]
+    print("error_rate: drift runs, %d packets of %d bits on 8 processes" % (len(tasks), DRIFT_DATA_BITS), flush=True)
+    with Pool(8) as pool:
+        results = pool.map(drift_run, tasks, chunksize=2)
+    print("ppm  sigma  packets  wrong bits  changes of half parity")
+    for n, (ppm, sigma) in enumerate(rows):
+        part = results[n * DRIFT_PACKETS:(n + 1) * DRIFT_PACKETS]
+        print("%+4d %6.0f  %7d  %10d  %d" % (ppm, sigma, len(part), sum(r[0] for r in part), sum(r[1] for r in part)),
+              flush=True)
+    return 0
+
+
 def main():
     if sys.argv[1:] == ["--starts"]:
         return start_sweep()
+    if sys.argv[1:] == ["--drift"]:
+        return drift_sweep()
     rows = []
     for rate in (0, 1):
         for index in (0, 1):

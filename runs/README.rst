@@ -75,3 +75,6 @@ the RTL before it (NILTAVA-DEMOD verification, Runs), and clock_tree_1_5.rst and
 that followed. Commits 269e481 and fd251af changed lane_timing_loop after a noise-free 100 kbaud packet changed its half
 parity in its data; the case half_parity fails on the RTL before them, and clock_tree_1_6.rst, trunk_spacing_1_6.rst and
 signoff_release_1_6.rst hold the layout that followed.
+Commits b22ba74 and fa7f9c0 changed lane_timing_loop after the start-time sweep at 2,048 packets a row lost data on
+eleven noise-free 100 kbaud packets; the cases timing_edge and timing_gap fail on the RTL before them, timing_loop_1_7.rst
+holds the model runs, and signoff_release_1_7.rst the layout that followed.
