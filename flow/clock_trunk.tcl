@@ -612,10 +612,30 @@ set pkt_sinks [$pkt_net getITerms]
 foreach iterm $pkt_sinks { $iterm disconnect }
 set pin_box [[lindex [[$block findBTerm clk_pkt] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pkt_pin_buffer [add_buffer clk_pkt_pin_buffer $pin_x [expr {[lindex $core_box 1] + 1.5 * $row_height}] $trunk_master]
+set pkt_pin_y [expr {[lindex $core_box 1] + 1.5 * $row_height}]
+set pkt_pin_buffer [add_buffer clk_pkt_pin_buffer $pin_x $pkt_pin_y $trunk_master]
 drive $pkt_pin_buffer $pkt_net
-set pkt_tap [add_buffer clk_pkt_tap {*}[centre_of [sink_points $pkt_sinks]] $trunk_master]
-drive $pkt_tap [output_net $pkt_pin_buffer]
+lassign [centre_of [sink_points $pkt_sinks]] pkt_tap_x pkt_tap_y
+set pkt_feed [output_net $pkt_pin_buffer]
+
+# Feed the tap through repeaters up the channel east of the output column, at most a rib driver's reach apart
+# The output column's SRAMs block met4 between the clk_pkt pin and the middle of the sinks, so the feed runs round the
+# column's east side. On release 1.7's first layout the pin buffer drove the tap alone over about 2,000 um and read
+# 0.449 ns at the tap; with one repeater halfway the tap's own net, which also ran round the column, read 0.370 ns.
+set pkt_channel_x [expr {([column_edge $output_boxes 2 max] + [lindex $core_box 2]) / 2}]
+set pkt_path [expr {abs($pkt_channel_x - $pin_x) + abs($pkt_tap_y - $pkt_pin_y) + abs($pkt_channel_x - $pkt_tap_x)}]
+set pkt_repeater ""
+set pkt_repeaters [expr {int(ceil($pkt_path / $rib_reach)) - 1}]
+for {set index 0} {$index < $pkt_repeaters} {incr index} {
+    set along [expr {$pkt_path * ($index + 1) / ($pkt_repeaters + 1) - abs($pkt_channel_x - $pin_x)}]
+    set y [expr {$pkt_pin_y + max(0.0, min($along, abs($pkt_tap_y - $pkt_pin_y)))}]
+    set pkt_repeater [add_buffer clk_pkt_repeater_$index $pkt_channel_x $y $trunk_master]
+    drive $pkt_repeater $pkt_feed
+    set pkt_feed [output_net $pkt_repeater]
+    puts [format {[cts] clk_pkt: repeater %d at %.1f, %.1f} $index $pkt_channel_x $y]
+}
+set pkt_tap [add_buffer clk_pkt_tap $pkt_tap_x $pkt_tap_y $trunk_master]
+drive $pkt_tap $pkt_feed
 set pkt_leaves [add_leaves clk_pkt [output_net $pkt_tap] $pkt_sinks]
 
 # Drive clk_pkt's leaves through levels of buffers, each driving three at most, so that no net spans the output column
@@ -644,6 +664,18 @@ while {[llength $pkt_leaves] > $pkt_fanout} {
     }
     set pkt_leaves $nodes
     incr level
+}
+
+# Hang the top buffers east of the output column on the last repeater, which runs up that channel, so that the tap's
+# net stays on the west and north of the column
+if {$pkt_repeater ne ""} {
+    foreach node $pkt_leaves {
+        if {[lindex $node 0] > [column_edge $output_boxes 2 max]} {
+            [[lindex $node 2] findITerm A] disconnect
+            drive [lindex $node 2] $pkt_feed
+            puts "\[cts\] clk_pkt: [[lindex $node 2] getName] hangs on [$pkt_repeater getName]"
+        }
+    }
 }
 
 # Connect the supplies of the new cells
