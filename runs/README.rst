@@ -48,6 +48,8 @@ x1-x4,       routing, ECO    see record  0      see record   0                  
 sp1-3
 r16a-r16i    ECO             see record  0      see record   0                   0      n/a              clock_tree_1_6.rst
 rel16        GDS, sign-off   +0.526      0      +0.089       0                   0      1.422 mm2 cells  signoff_release_1_6.rst
+c17a-c17c    ECO             see record  0      see record   0                   0      n/a              clock_tree_1_7.rst
+rel17        GDS, sign-off   +0.493      0      +0.070       0                   0      1.418 mm2 cells  signoff_release_1_7.rst
 ===========  ==============  ==========  =====  ===========  ==================  =====  ===============  =========================
 
 (2) The ECO stage's own extraction. (3) The routing stage's own extraction. (4) The ECO stage's extraction from
@@ -57,7 +59,7 @@ release 1.2 on, which equals sign-off's (extraction.rst).
 comparable with real11. Route2, route7, route9, full1 and release figures are the whole sign-off's and route8's those of
 sign-off's layout checks, with extracted parasitics; their DRC column is the kit's deck. runs/signoff.csv holds the
 figures of both sign-off configurations, written by the sign-off command's --record option: the rows named niltava_demod
-those of the release 1.6 layout (commit 53d4a4a, run rel16), and the rows named niltava_demod_eco those of the metal
+those of the release 1.7 layout (commit 4c865d5, run rel17), and the rows named niltava_demod_eco those of the metal
 ECO's layout (release 1.4, commit 3e50361, run rel14), whose configuration now runs at that commit only.
 
 The mutant check's results are in mutants.rst.
