@@ -269,10 +269,10 @@ before diode pins were counted as loads.
 Status
 ------
 
-On the release 1.6 layout, with the parasitics of its recording run (runs/signoff_release_1_6.rst), the scan shift
-check passes: every chain shifts in exactly its length. The slew check passes at every corner and mode (0.339 ns at the
-aged slow corner on 30,497 pins, 0.197 ns typical, 0.148 ns fast). The skew check passes clk_core (4.301 ns insertion,
-0.502 ns skew) and clk_pkt (2.412 ns insertion, 0.271 ns skew), and reads 115 of 345 heads more than 50 ps from the
-balance's aim. The trunk check finds no rule or layer fault on the 1,500 trunk nets and no piece off the rule among their
-20,984 pieces. The floorplan check passes at 54.9%, and the met5 check finds no net other than the trunks on met5.
+On the release 1.7 layout, with the parasitics of its recording run (runs/signoff_release_1_7.rst), the scan shift
+check passes: every chain shifts in exactly its length. The slew check passes at every corner and mode (0.310 ns at the
+aged slow corner on 30,597 pins, 0.183 ns typical, 0.136 ns fast). The skew check passes clk_core (4.232 ns insertion,
+0.535 ns skew) and clk_pkt (2.758 ns insertion, 0.223 ns skew), and reads 189 of 345 heads more than 50 ps from the
+balance's aim. The trunk check finds no rule or layer fault on the 1,526 trunk nets and no piece off the rule among their
+21,092 pieces. The floorplan check passes at 54.9%, and the met5 check finds no net other than the trunks on met5.
 make signoff still fails, on the sign-off verdict, because the mutant check stays open.

@@ -13,9 +13,10 @@ from the project's own checks with that run's parasitics, and from make handoff 
 clock tree, release 1.3 (commit 4dcde17) the power grid's met5 beside the clock ribs and the clock tree, release 1.4
 (commit 3e50361) the wires of three clock trunk nets by a metal-only ECO on release 1.3's layout, release 1.5 two
 lane modules and the clock tree, with a layout built anew (recording run of commit 70501d0), and release 1.6 the timing
-loop, the clock tree and the trunk drawing, with a layout built anew again (recording run of commit 53d4a4a); the rows and
-sections that name them were measured on their layouts (run records Whole sign-off of release 1.1 to 1.6), and the
-others were not measured again. Each table names its source. The block is 3,392 by 2,261 um.
+loop, the clock tree and the trunk drawing, with a layout built anew again (recording run of commit 53d4a4a), and
+release 1.7 the timing loop and clk_pkt's feed, with a layout built anew again (recording run of commit 4c865d5); the
+rows and sections that name them were measured on their layouts (run records Whole sign-off of release 1.1 to 1.7), and
+the others were not measured again. Each table names its source. The block is 3,392 by 2,261 um.
 
 Views
 -----
@@ -49,8 +50,8 @@ The LEF closes met1 to met4 over the whole outline and gives met5 shape by shape
 straps and clock trunks. You can route the chip on met5 between them. The abstract merges met5 shapes that lie closer than
 the layer's spacing into one rectangle.
 
-Release 1.6's layout is new, so its met5 shapes of the clock trunk lie elsewhere than release 1.5's, while the supply
-straps are unchanged. If your chip routes met5 between the block's shapes, check the routing against release 1.6's LEF as
+Release 1.7's layout is new, so its met5 shapes of the clock trunk lie elsewhere than release 1.6's, while the supply
+straps are unchanged. If your chip routes met5 between the block's shapes, check the routing against release 1.7's LEF as
 a whole.
 
 Pins
@@ -87,12 +88,12 @@ lines (y 669.9, 1,166.64, 1,663.38 and 2,130.95 um) instead of on the 84 um patt
 fed there only.
 
 ===============================================  ================  =============================
-Figure (recording run of release 1.6)            Value             Limit
+Figure (recording run of release 1.7)            Value             Limit
 ===============================================  ================  =============================
-Power on the workload, typical corner            412.5 mW          
-of which the clock network                       87.5 mW           
-of which the SRAMs                               140.7 mW          
-Current (power over 1.8 V)                       229 mA            
+Power on the workload, typical corner            410.9 mW          
+of which the clock network                       87.3 mW           
+of which the SRAMs                               140.8 mW          
+Current (power over 1.8 V)                       228 mA            
 Static IR drop, VPWR                             0.257% (4.62 mV)  2% a rail (specification)
 Static IR drop, VGND                             0.223% (4.02 mV)  2% a rail (specification)
 ===============================================  ================  =============================
@@ -121,19 +122,19 @@ with the mode; sign-off's figures are equal in all three modes.
 =================  ========  =================  ===========  ==========  ==========================
 Corner             Clock     Earliest register  Mean         Latest      Port registers (sign-off)
 =================  ========  =================  ===========  ==========  ==========================
-ss_100C_1v60_aged  clk_core  3.799 ns           4.027 ns     4.301 ns    3.835 ns
-ss_100C_1v60       clk_core  3.542 ns           3.757 ns     4.010 ns    not run
-tt_025C_1v80       clk_core  1.977 ns           2.082 ns     2.236 ns    1.983 ns
-ff_n40C_1v95       clk_core  1.330 ns           1.401 ns     1.503 ns    1.334 ns
-ss_100C_1v60_aged  clk_pkt   2.141 ns           2.337 ns     2.412 ns    2.226 ns
-ss_100C_1v60       clk_pkt   1.997 ns           2.182 ns     2.253 ns    not run
-tt_025C_1v80       clk_pkt   1.119 ns           1.229 ns     1.271 ns    1.171 ns
-ff_n40C_1v95       clk_pkt   0.758 ns           0.837 ns     0.867 ns    0.797 ns
+ss_100C_1v60_aged  clk_core  3.697 ns           3.949 ns     4.232 ns    3.761 ns
+ss_100C_1v60       clk_core  3.450 ns           3.685 ns     3.947 ns    not run
+tt_025C_1v80       clk_core  1.880 ns           2.041 ns     2.192 ns    1.944 ns
+ff_n40C_1v95       clk_core  1.252 ns           1.375 ns     1.477 ns    1.309 ns
+ss_100C_1v60_aged  clk_pkt   2.535 ns           2.620 ns     2.758 ns    2.494 ns
+ss_100C_1v60       clk_pkt   2.366 ns           2.445 ns     2.572 ns    not run
+tt_025C_1v80       clk_pkt   1.327 ns           1.373 ns     1.447 ns    1.307 ns
+ff_n40C_1v95       clk_pkt   0.902 ns           0.934 ns     0.981 ns    0.889 ns
 =================  ========  =================  ===========  ==========  ==========================
 
-Every row is release 1.6's. clk_core's latest arrival, 4.301 ns at the aged slow corner, is within the specification's
-4.5 ns, and its skew over every register and SRAM clock pin is 0.502 ns against 0.6 ns (0.271 ns for clk_pkt). Sign-off's
-port registers lie within 0.194 ns of their mean at the aged slow corner (0.070 ns for clk_pkt's).
+Every row is release 1.7's. clk_core's latest arrival, 4.232 ns at the aged slow corner, is within the specification's
+4.5 ns, and its skew over every register and SRAM clock pin is 0.535 ns against 0.6 ns (0.223 ns for clk_pkt). Sign-off's
+port registers lie within 0.108 ns of their mean at the aged slow corner.
 
 Port timing
 -----------
@@ -228,39 +229,39 @@ Netlist     Ports, instance names and masters of both netlists with the routed  
 SDC         Each mode read alone on the netlist: no name unmatched, no          pass            one pin name misspelled and one
             unconstrained endpoint                                                              output's delays left out
 Liberty     Setup, hold and clock to output of every port, rise and fall, at    pass, largest   one setup table 0.2 ns looser
-            each corner: the model hung in an empty top against the block with  0.016 ns at
-            its parasitics, within 0.03 ns (0.05 ns at 50 fF, where the model   50 fF (1.6)
+            each corner: the model hung in an empty top against the block with  0.018 ns at
+            its parasitics, within 0.03 ns (0.05 ns at 50 fF, where the model   50 fF (1.7)
             interpolates between its load points)
-Trunks      The project's clock trunk check on the same layout                  pass (1.6)      
+Trunks      The project's clock trunk check on the same layout                  pass (1.7)      
 ==========  ==================================================================  ==============  ================================
 
-On release 1.3 the trunk check failed (3 pieces of trunk nets off the rule); on releases 1.4 to 1.6 it passes. Release
+On release 1.3 the trunk check failed (3 pieces of trunk nets off the rule); on releases 1.4 to 1.7 it passes. Release
 1.4 also compared every met5 rectangle of its LEF with release 1.3's; that check belongs to its metal ECO and runs at
 commit 3e50361.
 
 Metal-only fixes
 ----------------
 
-A later fix that changes only wires starts from the released base, release 1.6's routed layout, which make rebuilds
+A later fix that changes only wires starts from the released base, release 1.7's routed layout, which make rebuilds
 unchanged from the same scripts (build/eco/niltava_demod.def). Release 1.4 was such a fix on release 1.3, and its scripts
 show the way: eco/layout_digest.py takes a digest of the base's cells, wires and special wires and stops the fix when the
 base has moved, eco/trunk_fix.py applies the wire edits that eco/trunk_edits.txt lists, eco/metal_eco.tcl checks the
 wiring, rules and antennas and extracts, and signoff/niltava_demod_eco.toml freezes every routing and cut layer but for the
-named nets. They run at commit 3e50361. A fix on release 1.6 takes a new digest, its own edits and its own configuration,
+named nets. They run at commit 3e50361. A fix on release 1.7 takes a new digest, its own edits and its own configuration,
 and make targets for them, and signs off again with the whole sign-off and the own checks.
 
 What is not signed off
 ----------------------
 
-Release 1.6 is not signed off: the sign-off verdict is SIGNOFF OPEN. signoff/pending lists the one miss with its figure:
+Release 1.7 is not signed off: the sign-off verdict is SIGNOFF OPEN. signoff/pending lists the one miss with its figure:
 the mutant check catches 24 of 30 mutants against the 85% needed (NILTAVA-DEMOD verification, Mutants).
 
-The trunk report finds no piece off the rule. It measures layer and width. The router's rule check warns of 16 places
-where metal lies inside a clock trunk net's doubled spacing (267 on release 1.5, 27 on release 1.4), 13 of them two trunk
-nets' met5 wires on neighbouring tracks; ``make trunk-spacing`` lists them, and no check holds them to a limit.
+The trunk report finds no piece off the rule. It measures layer and width. The router's rule check warns of 116 places
+where metal lies inside a clock trunk net's doubled spacing (16 on release 1.6, 267 on release 1.5); ``make
+trunk-spacing`` lists them, and no check holds them to a limit.
 
-Clock slew passes at 0.339 ns on the tree's pins at the aged slow corner, against 0.35 ns (0.197 ns typical, 0.148 ns
-fast), and clk_core's skew at 0.502 ns against 0.6 ns.
+Clock slew passes at 0.310 ns on the tree's pins at the aged slow corner, against 0.35 ns (0.183 ns typical, 0.136 ns
+fast), and clk_core's skew at 0.535 ns against 0.6 ns.
 
 No signal net uses met5, which carries only the supply straps and the clock trunks. Keep the chip's met5 routing off the
 block's met5 shapes, which the LEF obstructs one by one.

@@ -1,6 +1,52 @@
 NILTAVA-DEMOD releases
 ======================
 
+Release 1.7
+-----------
+
+Release 1.7 is the commit that brings this note. Its RTL changes the 100 kbaud timing loop, and its layout is built
+anew from synthesis with release 1.6's flow and a repeater on clk_pkt's first net.
+
+What changed
+    * At 100 kbaud TAU wraps around the symbol instead of being clipped at 0 and 511, so a timing just below TAU = 0
+      is reached by a change of half parity like one just above 255. A change is taken only within TAU_WINDOW (15)
+      updates of the first ask, after TAU_HOLD (8) clear asks without an update between them that does not ask. The
+      edge then closes until TAU crosses the middle of its half or TAU_QUIET (4) updates see no signal, and an ask
+      without signal leaves an open edge open. The edge window and count take context 1 word 3 [31:25]
+      (NILTAVA-DEMOD lane datapath, Timing loop). Release 1.6 lost data on 11 of 8,192 noise-free packets of the
+      start-time sweep at 2,048 packets a row; release 1.7 loses none, and its noisy sweep rows have fewer packets
+      with errors and fewer late changes (runs/timing_loop_1_7.rst).
+    * The cases timing_edge (the eleven lost packets) and timing_gap (two packets with silence between them), run by
+      ``make bench-assert``, fail on the RTL before the change. ``python3 model/error_rate.py --drift`` runs packets
+      with a drifting symbol clock.
+    * clk_pkt's feed runs up the channel east of the output column through repeaters at most 700 um apart, and the
+      top buffers east of the column hang on the last repeater. On the first layout of this netlist the pin buffer's
+      net ran about 2,000 um round the column and read 0.449 ns at the tap against the 0.35 ns limit
+      (NILTAVA-DEMOD specification, Clock structure).
+
+The release run
+    ``make signoff SIGNOFF_ARGS=--record`` ran on the build of commit 4c865d5, whose layout a CI rehearsal on a clean
+    clone rebuilt byte for byte, and ended SIGNOFF OPEN, 28 checks passed, with the mutant check open. It wrote the
+    figures of runs/signoff.csv. Every own check passed, and ``make handoff`` built and checked the views
+    (runs/signoff_release_1_7.rst). The release run with --release was not made.
+
+What is signed off
+    Nothing as a whole. 28 checks of the sign-off command pass (setup +0.493 ns, hold +0.070 ns, IR drop 0.257%, DRC,
+    LVS, antenna and the rest), and so do the own checks of the floorplan (54.9%), met5 use, the scan shift, the reset
+    simulation, clock slew (0.310 ns at the aged slow corner against 0.35), skew (clk_core 0.535 ns and clk_pkt
+    0.223 ns against 0.6, 4.232 ns of insertion against 4.5) and the trunk report (no piece off the rule), and make
+    handoff's view checks.
+
+What stays open
+    signoff/pending lists the mutant check (24 of 30) with its figure and attempts. Coverage is 99.86% of lines and
+    99.39% of branches, because the sign-off bench list has no room for the runs that reopen a closed edge. The
+    router's rule check warns of 116 places inside a trunk net's doubled spacing (16 on release 1.6); the count
+    follows the routing of the whole tree. At 100 kbaud a packet loses bits where its symbol clock drifts more than
+    about one sample over the packet, with noise an edge can close with the timing across it or reopen, and a timing
+    that starts half a symbol from TAU's start value can still lock only in the delimiter at index 0.5 (NILTAVA-DEMOD
+    lane datapath, Limits; NILTAVA-DEMOD design review, R17-1 to R17-6). Release 1.7's abstract is new, so every met5
+    shape of the clock trunk may lie elsewhere than in release 1.6's.
+
 Release 1.6
 -----------
 

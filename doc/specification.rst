@@ -732,7 +732,9 @@ the routed spread was 0.507 ns and it took none. The ECO also draws again a trun
 than 1.5 times the tree's length and that no larger cell can help (one rib net on release 1.6).
 
 clk_pkt enters at the south edge below the output column. Its pin buffer drives one tap at the middle of its 172 sinks, which
-drives the leaves through buffers of three loads each, under the same trunk rule. The packet reset synchronizer stands
+drives the leaves through buffers of three loads each, under the same trunk rule. The output column's SRAMs block met4 on
+the straight way from the pin to the tap, so the feed runs up the channel east of the column through repeaters at most
+700 um apart, and the top buffers east of the column hang on the last repeater instead of the tap. The packet reset synchronizer stands
 about 700 um south of the other sinks, and every buffer on its branch drives a long net, so the buffers that drive the
 leaves are balanced as heads against the latest of clk_pkt, in the same rounds as clk_core's heads.
 

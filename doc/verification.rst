@@ -384,23 +384,28 @@ both runs passed it without the fill.
 Results
 -------
 
-The RTL of release 1.6 (commit 53d4a4a, with the timing loop's edge count) was run with the cases of this page in its
-recording run (runs/signoff_release_1_6.rst). The sign-off bench check is ``signoff run signoff/niltava_demod.toml --only
-lock,design,bench -j 8``.
+The RTL of release 1.7 (commit 4c865d5, with the timing loop's wrapped offset and edge window) was run with the cases of
+this page in its recording run (runs/signoff_release_1_7.rst). The sign-off bench check is ``signoff run
+signoff/niltava_demod.toml --only lock,design,bench -j 8``.
 
 =============================  ==============================================================================
 Run                            Outcome
 =============================  ==============================================================================
-Sign-off bench check           All 12 runs pass in 21 s of simulation, beside a CI rehearsal (rtl_simulation_s
-                               12.1 s alone). bench_symbols_per_frame 128, bench_latency_cycles 31756.
-``make bench-assert``          All 16 runs pass, and no assertion fires in any run (CI rehearsal of commit
-                               53d4a4a).
-Coverage                       100% of lines and 99.8% of branches, in the mutant run of the recording run.
+Sign-off bench check           All 12 runs pass in 22 s of simulation, beside a CI rehearsal.
+                               bench_symbols_per_frame 128, bench_latency_cycles 31756.
+``make bench-assert``          All 18 runs pass, and no assertion fires in any run (CI rehearsal of commit
+                               4c865d5).
+Coverage                       99.86% of lines and 99.39% of branches, in the mutant run of the recording run.
+                               The lines not reached are lane_timing_loop's reopening of a closed edge and its
+                               ask without signal, which only the runs of ``make bench-assert`` reach, because
+                               the sign-off bench list is full.
 =============================  ==============================================================================
 
-On the RTL before release 1.6 (commit 74b4e0a) test=half_parity fails with 800 failures, and on the first form of the
-rule (commit 269e481) with 722. On the RTL before release 1.5 (commit e815df8) test=acquisition fails with 402 failures
-and test=delimiter_write with 167; each fails only on an RTL that lacks its own repair.
+On the RTL of release 1.6 (commit a11ec10) test=timing_edge fails with 4,191 failures, and on the RTL of commit b22ba74,
+which lacks the rule for an ask without signal, test=timing_gap fails with 308. On the RTL before release 1.6 (commit
+74b4e0a) test=half_parity fails with 800 failures, and on the first form of that rule (commit 269e481) with 722. On the
+RTL before release 1.5 (commit e815df8) test=acquisition fails with 402 failures and test=delimiter_write with 167; each
+fails only on an RTL that lacks its own repair.
 
 The two-lane build test with the power-up fill passes both runs on this RTL (``make lanes2-test``).
 
@@ -443,9 +448,9 @@ Result                                 BENCH PASS from seed1, seed2, seed3 and o
 L is 62 frames, 31,744 clk_core cycles (NILTAVA-DEMOD specification, Latency). The spread of 2.6 cycles over the channels
 is the place of each channel's beat in the clk_pkt stream, and the RTL run gives the same figures, so the routed netlist
 adds no latency. The other eleven runs of the bench list also passed on the routed netlist from all four starts. The
-recording runs of release 1.5 (commit 70501d0, runs/signoff_release_1_5.rst) and release 1.6 (commit 53d4a4a,
-runs/signoff_release_1_6.rst) gave the same latency figures on their new layouts, and every run of the bench list passed
-there from all four starts.
+recording runs of release 1.5 (commit 70501d0, runs/signoff_release_1_5.rst), release 1.6 (commit 53d4a4a,
+runs/signoff_release_1_6.rst) and release 1.7 (commit 4c865d5, runs/signoff_release_1_7.rst) gave the same latency
+figures on their new layouts, and every run of the bench list passed there from all four starts.
 
 Checks seen to fail
 -------------------
